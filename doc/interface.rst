@@ -181,7 +181,14 @@ Output link
 
 The output of each symbol is a sequence of user blocks, one per user that has at least
 one allocation in the symbol's table, in ascending user order. Symbols follow in the order
-they were received. A user block is exactly one frame. It holds the LLRs of the user's
+they were received.
+
+A symbol whose last LLR could not leave within 40 us of its last input sample is dropped
+instead of being sent late. Such a symbol is missing from the output: its symbol number
+is skipped in the HDR words, and it is counted in SYMBOLS_LATE. This happens to every
+symbol that is open when the transmit side is reset, and to symbols that would have to
+wait for the IDLE run that follows that reset. The rule is given in the specification
+(link transmitter, late rule). A user block is exactly one frame. It holds the LLRs of the user's
 allocations in layer order, and within an allocation the time-domain samples in order
 (the inverse transform's output index 0 to N-1). Each sample gives 2, 4 or 6 LLRs in the
 bit order ``b(0)``, ``b(1)``, ... of the modulation mapper of 3GPP TS 38.211, section
@@ -362,6 +369,10 @@ WO write only (reads return zero), RW1C read, and write 1 to clear.
      - LATENCY_CLEAR
      - WO
      - Writing 1 to bit 0 clears LATENCY_MAX
+   * - ``0x0024``
+     - SYMBOLS_LATE
+     - RO
+     - Counter, see the counter table, value as of the last snapshot
    * - ``0x0100`` to ``0x01BF``
      - TABLE
      - RW
@@ -441,6 +452,11 @@ WO write only (reads return zero), RW1C read, and write 1 to clear.
      - TABLES_REFUSED
      - ctrl
      - Commits refused
+   * - ``0x0024``
+     - SYMBOLS_LATE
+     - tx
+     - Symbols dropped because they could not leave within 40 us, each missing from the
+       output
 
 Allocation table
 ~~~~~~~~~~~~~~~~
@@ -541,3 +557,9 @@ Each of the four clock domains (rx, core, tx, ctrl) has its own reset, from ``re
 the soft reset bits in CONTROL, and for rx the loss of the forwarded clock. What a reset
 of one domain alone does to traffic in flight, and when each port accepts transfers
 again, is given in the specification (resets).
+
+After the ctrl soft reset (CONTROL bit 3), the SPI port serves every transaction whose
+``spi_cs_n`` falls at least 400 ns (20 ``ctrl_clk`` periods) after the last rising
+``spi_sck`` edge of the CONTROL write, and every register then reads its reset value. A
+transaction that starts earlier may be ignored whole: its writes are lost and its reads
+return zeros.

@@ -240,6 +240,69 @@ synchronizer flops and the gearing start state have power-up values equal to the
 values, which matches the cleared flops after configuration and keeps a four-state simulation
 defined before the first clock edge.
 
+Local reset copies
+^^^^^^^^^^^^^^^^^^
+
+A domain reset leaves its synchronizer on general routing, and a net that reaches every
+flip-flop of a domain spreads across the device and sets the pace of the domain. Each unit
+therefore takes its own registered copies of the domain reset. A copy is set
+asynchronously by the domain reset and falls on the first clock edge after the reset has
+fallen, so assertion stays asynchronous and release moves one clock later. Copies of one
+unit are duplicated, one per group of logic, so that each drives a few hundred loads at
+most. They carry the Yosys ``keep`` attribute, which stops the synthesis from merging
+them. ECP5 slices share one LSR between two flip-flops, so every distinct reset net also
+restricts placement, and the number of copies is kept small.
+
+Only state that needs a defined value is reset: control state, valid flags, counters,
+pointers, register values and outputs whose reset value the specification names. Data
+registers, pipelines qualified by a valid flag, shift registers and anything loaded before
+it is read have no reset.
+
+.. list-table:: Local copies of the domain resets
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Unit
+     - Domain
+     - Copies
+     - Release and ports
+   * - ``link_rx``
+     - rx
+     - 6
+     - One clock after ``rx_rst``. The input link word of that clock is ignored like every
+       word before alignment, and ``entry_valid`` stays low.
+   * - ``link_tx``
+     - tx
+     - 1
+     - One clock after ``tx_rst``. ``fifo_ready`` is low in that clock, as before, and the
+       link shows IDLE 0 for one more clock.
+   * - ``regs``
+     - ctrl
+     - 3
+     - One clock after ``ctrl_rst``. The SPI port needs 24 ``spi_sck`` periods before its
+       first request, so a transaction that starts in the first clock is served.
+   * - ``engine_pair``
+     - core
+     - 9
+     - One clock after ``core_rst``. ``job_ready`` is low in that clock.
+   * - ``demap``
+     - core
+     - 1
+     - One clock after ``core_rst``. A sample presented in that clock is dropped.
+   * - ``transpose``
+     - core
+     - 3
+     - One clock after ``core_rst``. ``rq_ready`` is low, and a write announced in that
+       clock is dropped.
+
+Each module of the core control unit also takes its own registered copy of ``core_rst``
+(core control section), and all of them and the units above release in the same clock as
+one another. The engines give their first output hundreds of clocks after they
+take a job, so nothing reaches the demappers or the transpose array while either is still
+in reset. The crossing ends (``cdc_link`` and its users) and ``spi_slave``, whose
+reset is ``spi_cs_n`` and whose clock stops between transactions, use their own resets
+directly.
+
 Crossings
 ~~~~~~~~~
 
@@ -384,12 +447,17 @@ may do.
        the far side stops within 4 cycles
    * - ``tb_cdc_toggle``
      - no merged, lost or false event; an odd number of events followed by a reset of either
-       end
+       end; an event offered in the first source cycle after a source reset is refused and
+       dropped; no event in the first destination cycle after a destination reset
    * - ``tb_cdc_handshake``
-     - words in order and unchanged, at most one lost per reset, none during a reset
+     - words in order and unchanged, at most one lost per reset, none during a reset; a word
+       offered in the first source cycle after a source reset is refused, then taken within
+       16 cycles of the slower clock and delivered; no word in the first destination cycle
+       after a destination reset
    * - ``tb_cdc_gray_count``
      - monotonic reading within a bounded lag, 8-bit wrap-around, restart after a reset of
-       either side, source faster and slower than the reader
+       either side, source faster and slower than the reader; neither valid flag high in
+       the first cycle after its own side's reset
    * - ``tb_rx_clock_monitor``
      - the presence windows above, hold, a slow and a stuttering clock, a monitor reset
    * - ``tb_meagre_clocks``
@@ -407,7 +475,9 @@ that goes active without the other end's confirmation, a link end that zeroes be
 other end is inactive (caught only in the random-capture run), a binary instead of a Gray
 timestamp, a gearing start without STOP, a soft reset reaching two domains, swapped
 receive bits, and an rx power reset that the soft rx reset or the clock presence also
-asserts, or that ``reset_n`` does not.
+asserts, or that ``reset_n`` does not. A handshake or toggle source whose ready ignores
+the link state, and a Gray count whose source valid is always high, fail the first-cycle
+checks (planted by hand in copies of the crossing sources, not part of the script).
 
 Primitive models
 ~~~~~~~~~~~~~~~~

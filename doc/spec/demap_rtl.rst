@@ -18,7 +18,8 @@ allocation between two samples costs nothing.
    * - ``clk``, ``rst``
      - in
      - 1
-     - core_clk and the core reset (asserted asynchronously, released on a clock edge)
+     - core_clk and the core reset (asserted asynchronously, released on a clock edge).
+       The demapper runs on its own copy of the reset, released one clock later.
    * - ``in_valid``
      - in
      - 1
@@ -87,10 +88,16 @@ the group would carry ``b0`` and ``b1`` only, as for QPSK.
 Reset
 """""
 
-The reset clears the five valid stages and ``out_llr``. Samples in the pipeline when the
-reset asserts are lost, and ``out_valid`` stays low until five clocks after the first
-sample presented after release. A sample presented in the first clock after release is
-processed normally. The data registers of stages 1 to 4 are not reset.
+The demapper runs on a local copy of the core reset, a register that the reset sets
+asynchronously and that falls one clock after it. The copy clears the five valid stages.
+Samples in the pipeline when the reset asserts are lost, and ``out_valid`` stays low until
+five clocks after the first sample taken after release. A sample presented in the first
+clock after the core reset ends is dropped, and one presented in the second clock is
+processed normally. The engine that feeds the demapper leaves reset in the same clock and
+gives its first output hundreds of clocks later, so no sample is lost in service. The data
+registers of every stage and ``out_llr`` are not reset, because ``out_valid`` qualifies
+them. The unit test presents a sample in the first and in the second clock after each of
+its six resets and expects only the second.
 
 Resources and timing
 """"""""""""""""""""
@@ -126,6 +133,8 @@ core_clk), placed and routed on three seeds:
      -
      -
 
-The critical path is the multiplier, from the scale register through a MULT18X18D
-without its internal registers into the product register (5.6 ns). The other stages have
+With the local reset copy the unit has one register more, and seed 1 reached 174.1 MHz
+(commit <to be filled>); the other seeds were not run again. The critical path is the
+multiplier, from the scale register through a MULT18X18D without its internal registers
+into the product register (5.6 ns). The other stages have
 more than 2.7 ns of slack at 120 MHz.

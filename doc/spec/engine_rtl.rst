@@ -397,13 +397,17 @@ for every job.
 Reset
 """""
 
-``rst`` is sampled on the clock. While it is high ``job_ready`` and ``out_valid`` are low,
-and one clock of reset clears every counter, register line and valid flag, so the jobs in
-flight are lost. Lane contents are not cleared, because a group is always written before it
-is read. A delay line in LUT RAM or EBR still holds entries written before the reset, so its
-valid, first and last bits read as zero until it has been filled again. A job offered in
-the first clock after release is taken in that clock, and its output follows ``D_engine``
-clocks after its first read as usual.
+The pair runs on nine local copies of ``rst``: one each for the front, the start line,
+the six stage positions and the output. Each copy is set asynchronously with ``rst`` and
+falls one clock after it, and the logic samples its copy on the clock. While a copy is
+high ``job_ready`` and ``out_valid`` are low, and one clock of reset clears every counter,
+register line and valid flag, so the jobs in flight are lost. Lane contents are not
+cleared, because a group is always written before it is read. A delay line in LUT RAM or
+EBR still holds entries written before the reset, so its valid, first and last bits read
+as zero until it has been filled again. A job offered from the first clock after ``rst``
+falls is refused in that clock and taken in the second, and its output follows
+``D_engine`` clocks after its first read as usual. The unit test offers a job throughout a
+reset in mid-traffic and checks that it is taken in exactly that clock.
 
 Resources
 """""""""

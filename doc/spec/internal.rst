@@ -45,6 +45,10 @@ A frame with a good header gives HEAD, its DATA entries, then GOOD or BAD. Entri
 other frames never come in between. The timestamp is the transmit-side time counter
 (tx_clk, 12.5 ns) seen in rx_clk through a Gray-coded crossing.
 
+Payload bits that the table does not name are undefined, and so is the whole payload of
+kinds 3 to 6. The receiver loads its entry register from the held word without clearing
+any field, so these bits carry whatever the word held.
+
 Transmit FIFO
 ^^^^^^^^^^^^^
 
@@ -73,10 +77,23 @@ body.
      - SYMBOL_END
      - The symbol's last block has been queued. ``[31:0]`` is the receive timestamp of
        the symbol's last input word, ``[32]`` says it is valid.
+   * - 5
+     - SYMBOL_START
+     - Written before the first HEAD of every symbol's output. ``[31:0]`` is the same
+       timestamp as in the symbol's SYMBOL_END (``T0`` in tx time), ``[32]`` says it is
+       valid, and ``[33]`` (stale) says that a tx reset rose after the symbol opened or
+       that the tx reset was asserted when it opened.
 
 The framer sends FILL whenever it is inside a frame and the FIFO is empty. It measures a
 symbol's latency when it takes SYMBOL_END, as the time counter at which the symbol's last
-DATA word was sent, minus the timestamp.
+DATA word was sent, minus the timestamp. It judges each SYMBOL_START by the late rule of
+the link transmitter and drops a symbol that cannot leave in time: every entry up to and
+including the symbol's SYMBOL_END is then read and discarded.
+
+The core writes SYMBOL_START for every symbol that it outputs, lost symbols included, and
+sets the stale bit itself. A symbol whose SYMBOL_START is missing is sent without being
+judged. The core must clear the valid bit of a stamp taken before either side of the time
+count crossing was last reset, as for SYMBOL_END.
 
 Engine pair ports
 ^^^^^^^^^^^^^^^^^

@@ -14,12 +14,14 @@ between lanes, checks and strips the framing, and writes the entries of the rece
    * - ``clk``, ``rst``
      - in
      - 1
-     - rx_clk and the rx reset (asserted asynchronously, released on a clock edge)
+     - rx_clk and the rx reset (asserted asynchronously, released on a clock edge). The
+       receiver runs on local copies of it, released one clock later (see reset).
    * - ``power_rst``
      - in
      - 1
      - The rx power reset, from ``reset_n`` only (``rx_power_rst``). It is asserted only
-       while ``rst`` is and never released after it. It clears the kept eye positions.
+       while ``rst`` is and never released after it. It clears the eyes-kept flag, so the
+       kept eye positions are forgotten.
    * - ``phy_data``
      - in
      - 84
@@ -251,9 +253,10 @@ Kept eyes
 
 The eye positions survive every rx reset except the power reset, so an rx reset during
 traffic, including one caused by a loss of the forwarded clock, needs only word alignment,
-deskew and confirmation. Each lane keeps its centre in a register that only ``power_rst``
-clears, and a flag (eyes kept) records that every DELAYF holds its lane's centre. While
-``rst`` is asserted, LOADN is high and MOVE is low, so no DELAYF setting changes.
+deskew and confirmation. Each lane keeps its centre in a register that only a scan loads,
+and a flag (eyes kept), which ``power_rst`` clears, records that every DELAYF holds its
+lane's centre. While ``rst`` is asserted, LOADN is high and MOVE is low, so no DELAYF
+setting changes.
 
 The flag is set three clocks after the last positioning pulse ends and is cleared one clock
 before LOADN falls at the start of a scan. MOVE pulses are given only while the flag is
@@ -273,7 +276,9 @@ Fallback to a scan
 ^^^^^^^^^^^^^^^^^^
 
 If the link has not realigned 11,429 clocks (142.9 us, four symbol periods) after a loss or
-an rx reset, the eye scan runs again. At least two runs of 160 IDLE words fall within that
+an rx reset, the eye scan runs again. The scan starts when the controller next returns to
+word alignment, so a deskew, flush and confirmation in progress at that moment delay it by
+up to 324 clocks. At least two runs of 160 IDLE words fall within that
 time. The fallback serves an eye that has moved, for example with temperature, so far that
 the kept settings no longer sample cleanly.
 
@@ -352,13 +357,24 @@ such event counts one overflow. The FIFO is sized so that this never happens in 
 Reset
 ^^^^^
 
-The rx reset clears every state, counter and owed entry except the kept eye positions.
-During the reset and in the first clock after it, ``entry_valid``, ``phy_slip`` and
-``delay_move`` are low and ``delay_loadn`` is high. Word alignment or, after a power reset,
-the eye scan then starts, and nothing is written until the link is aligned. An entry in
-the register when the reset asserts is lost, so a frame in progress ends without GOOD or
-BAD, and the core closes it on the reset level. When the reset ends inside a run of IDLE
-words, the link can align in what is left of that run or in the next one.
+The receiver runs on six local copies of the rx reset: three for the lanes, four each,
+and one each for the eye tracker, the controller and the framer. A copy is set
+asynchronously with ``rst`` and falls one clock after it, so the receiver leaves reset one
+clock after the rx reset ends. The reset clears the controller and framer states, the
+counters, the owed entries and the output flags and pulses. The eyes-kept flag is cleared
+by ``power_rst`` alone. Registers that are loaded before they are read have no reset: the
+lane word pipeline, the deskew select, the eye-scan flags and centres, the tracker's
+records, the hunt and recentring counters, the last IDLE index, the error ages, the CRC,
+the timestamp and the entry register's payload.
+
+During the reset and in the first clock after it, ``entry_valid``, ``aligned``,
+``phy_slip`` and ``delay_move`` are low and ``delay_loadn`` is high. Word alignment or,
+after a power reset, the eye scan then starts, and nothing is written until the link is
+aligned. A word on ``phy_data`` in the first clock after the reset, a frame header for
+example, is ignored like every word before alignment. An entry in the register when the
+reset asserts is lost, so a frame in progress ends without GOOD or BAD, and the core
+closes it on the reset level. When the reset ends inside a run of IDLE words, the link can
+align in what is left of that run or in the next one.
 
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^
@@ -369,18 +385,16 @@ Resources and timing
    * - Item
      - Value
    * - TRELLIS_COMB (LUT4, carry and LUT RAM)
-     - 2,350
+     - 2,295
    * - TRELLIS_FF
-     - 1,383
+     - 1,393, of which 449 are reset, 211 of them by the framer's copy
    * - EBR
      - 0 (the 512 x 72 receive FIFO adds 2 EBR and about 80 LUT4s)
-   * - Fmax, grade 8, seed 1
-     - 137.3 MHz against 107 MHz
-   * - Fmax before the eyes were kept (run D), grade 8 seeds 2 and 3, grade 7 seed 1
-     - 136.7, 141.9 and 118.1 MHz
+   * - Fmax, grade 8 seeds 1 and 2, grade 7 seed 1 (run F, commit <to be filled>)
+     - 141.3, 138.3 and 120.0 MHz against 107 MHz
 
-The critical path on grade 8 runs from the window tracker's lane counter through its LUT
-RAM and run arithmetic.
+The critical path runs from the window tracker's lane counter through its LUT RAM and run
+arithmetic on every run.
 
 Unit test
 ^^^^^^^^^
@@ -392,7 +406,8 @@ PHY's chunk interface, with per-lane skews of up to 5 bits and sampling phases c
 that one lane lands a word apart from the others, before and after the eye moves. It
 models DELAYF (25 ps steps), ALIGNWD (one or two bits per pulse) and an eye 1,186 ps wide
 with random samples within 300 ps of an edge. It checks every entry in order, each GOOD
-timestamp, the counters before every reset and at the end, that every lane sits at least
+timestamp, the payload bits that each kind defines (the rest are undefined), the
+counters before every reset and at the end, that every lane sits at least
 500 ps inside its eye after a scan, the alignment times and the number of alignments.
 ALIVE must come only outside frames, and while the link is aligned no more than 70 clocks
 may pass without an entry. No control output may be unknown after the first reset, which
@@ -423,12 +438,15 @@ in periods of five frames and one run of 160 IDLE words.
    * - rx resets with new random word boundaries (gearing restart): in the middle of a
        frame, over a whole run (325 clocks), ending 3 words before a run, between frames
      - as above
+   * - rx reset ending so that a frame's HDR is the first word after it
+     - the frame and the rest of its period skipped without an entry, aligned within the
+       next run
    * - 32 rx resets ending 4 to 19 words before a run, with every lane on its boundary and
        with every lane six slips from it
      - as above, 135 clocks at worst from the first word of the run on ``phy_data``
    * - rx reset during which the eye moves by half a bit
-     - no alignment on the 160-word runs, the eye scan 11,432 clocks after the reset, lanes
-       centred in the moved eye
+     - no alignment on the 160-word runs, the eye scan 11,430 to 11,762 clocks after the
+       reset (11,450 in the run), lanes centred in the moved eye
 
 While the eyes are kept, the testbench compares every lane's centre register with its
 DELAYF model in every clock. During every reset and in the clock after it, LOADN must be
@@ -438,7 +456,7 @@ when the first word after the first whole run of 160 IDLE words reaches the line
 
 ``sim/unit/link_rx/run_planted.sh`` plants four faults in copies of the receiver, and each
 must be reported by its own check: eyes that every rx reset clears (the realignment time),
-centres cleared by the rx reset (the centre and DELAYF comparison), eyes kept through a
+centres given a reset by the rx reset (the centre and DELAYF comparison), eyes kept through a
 power reset (no eye scan after a power reset) and no fallback (fallback scan not seen).
 
 The CRC module is compared with a bit-serial reference on 2,000 random words, and runs

@@ -1,8 +1,9 @@
 The framer (``rtl/link_tx/link_tx.v``) runs in tx_clk. It takes the readout's entries
 from the read side of the transmit FIFO and gives ``lvds_tx_phy`` one 84-bit link word
 per clock from a register. Outside frames it sends IDLE words, and inside a frame it
-sends HDR, DATA and CRC words, with FILL whenever the FIFO has nothing ready. It also
-measures each symbol's latency and keeps the tx counters of the register map.
+sends HDR, DATA and CRC words, with FILL whenever the FIFO has nothing ready. It drops a
+symbol that can no longer leave within the latency limit, measures each symbol's latency
+and keeps the tx counters of the register map.
 
 .. list-table:: link_tx ports, all in tx_clk
    :header-rows: 1
@@ -15,7 +16,8 @@ measures each symbol's latency and keeps the tx counters of the register map.
    * - ``clk``, ``rst``
      - in
      - 1
-     - tx_clk and the tx reset (asserted asynchronously, released on a clock edge)
+     - tx_clk and the tx reset (asserted asynchronously, released on a clock edge). The
+       framer runs on its own copy of the reset, released one clock later.
    * - ``fifo_valid``
      - in
      - 1
@@ -60,8 +62,13 @@ measures each symbol's latency and keeps the tx counters of the register map.
      - out
      - 32
      - FIFO entries that a correct readout never writes (see below)
+   * - ``symbols_late``
+     - out
+     - 32
+     - Symbols dropped by the late rule (SYMBOLS_LATE)
 
-The counters wrap at 32 bits and are cleared by the tx reset.
+The counters wrap at 32 bits and are cleared by the tx reset. The parameter
+``LATE_LIMIT`` (880) exists for the unit test, which must fail with any other value.
 
 Words and timing
 ^^^^^^^^^^^^^^^^
@@ -90,14 +97,17 @@ the same clock. It is never high in reset or in the first clock after it.
    * - SYMBOL_END
      - Taken, FILL sent in that clock. 160 IDLE words are owed after the frame.
      - Taken, IDLE sent in that clock, the first of 160 owed IDLE words
+   * - SYMBOL_START
+     - Counted as an error and discarded (see errors)
+     - Taken, also while IDLE words are owed, and judged by the late rule. It sends
+       nothing, so the IDLE word of that clock goes out as usual.
    * - none
      - FILL word
      - IDLE word
 
 Every entry other than a waiting HEAD is taken in the clock in which it appears, so FILL
 goes out only when the FIFO was empty in the clock before or the entry taken then was a
-SYMBOL_END. A CRC word follows the last
-DATA word with no gap. After a CRC word exactly one IDLE word is owed, so a HEAD that is
+SYMBOL_END or a SYMBOL_START. A CRC word follows the last DATA word with no gap. After a CRC word exactly one IDLE word is owed, so a HEAD that is
 already waiting gives its HDR two clocks after the CRC word. A frame therefore costs
 three words besides its DATA words.
 
@@ -111,7 +121,7 @@ transmitter are kept this way:
    * - After
      - IDLE words before the next HDR
    * - Release of the tx reset
-     - 6,144, after the IDLE word shown during the reset
+     - 6,144, after the IDLE 0 words shown during the reset and in the clock after it
    * - CRC word
      - 1
    * - SYMBOL_END taken outside a frame
@@ -131,6 +141,79 @@ its CRC-16, and each DATA word. It is kept in a register that runs one word behi
 ``tx_word``, and the CRC word takes the register combined with the last word sent. Both
 checks use ``crc_par`` from the link receiver.
 
+Late rule
+^^^^^^^^^
+
+The last LLR of a symbol must leave within 40 us (3,200 tx clocks) of the symbol's last
+input sample (``T0``), and a symbol that cannot is dropped, never sent late. The framer
+decides in the clock in which it takes the symbol's SYMBOL_START. The symbol's first HDR
+can then leave no earlier than after the IDLE words still owed, and a full 64QAM symbol
+needs 2,312 words from its first HDR on. The symbol is dropped when
+
+.. math::
+
+   \mathit{stale} \lor \left(\mathit{valid} \land
+   \left((\mathit{time\_count} + \mathit{owed} - \mathit{stamp}) \bmod 2^{32}\right)
+   > \mathit{LATE\_LIMIT}\right)
+
+where ``owed`` is the number of IDLE words owed in that clock and ``stamp``, ``valid`` and
+``stale`` are the fields of the entry. ``LATE_LIMIT`` is 3,200 - 2,312 - 8 = 880 tx
+clocks. The margin of 8 words covers the steps that the count does not see:
+
+.. list-table:: Margin of the late rule
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Step
+     - tx clocks
+   * - HEAD taken to HDR on ``tx_word``
+     - 1
+   * - ``tx_word`` to the last bit of a word at the pins: the PHY register, ODDR71B (one
+       SCLK and half an ECLK period) and the word itself
+     - 3
+   * - The stamp is taken after ``T0``: the receive gearing, lane and framer registers
+       put the stamp register about 6 rx clocks after the word's last bit is in, and the
+       time count crossing shows the count 3 clocks late; one more covers a late
+       synchronizer flop and the offset between the two link clocks over 40 us
+     - 4
+   * - Total
+     - 8
+
+Dropping means that every entry up to and including the symbol's SYMBOL_END is taken in
+the clock in which it appears and discarded. Nothing of the symbol is sent, it owes no
+IDLE words, no entry error is counted for it and SYMBOLS_OUT does not count it.
+SYMBOLS_LATE counts it two clocks after its SYMBOL_START is taken, a clock later than the
+decision, which keeps the arithmetic of the rule off the counter's enable. The output link
+keeps sending IDLE words, so an IDLE run that was owed before the symbol goes on. A
+SYMBOL_START taken while a symbol is dropped ends that drop and is judged for its own
+symbol, and a core reset (``flush``) ends it too. A symbol that is not dropped goes out
+as usual.
+
+A stamp is judged only while it can be compared with the count. The count restarts from
+zero when either side of its crossing is reset, and a SYMBOL_START that waits in the
+transmit FIFO at that moment carries a stamp from before the restart. The framer
+therefore keeps a flag that its own reset and every clock with ``time_valid`` low set, and
+that bit 16 of the count clears (65,536 clocks, 0.82 ms, after the restart). While the
+flag is set, a stamp above ``time_count`` is not judged, and the symbol goes out. An
+entry waits in the FIFO for at most about 28,000 clocks (512 entries, of which at most
+171 HEADs can each wait 160 clocks for an IDLE run), so every stamp from before a
+restart meets the flag. A stamp from an earlier restart that lies below the new count,
+which needs two restarts within about 0.8 ms, is judged as if it were new.
+
+The rule assumes that the symbol leaves at the full link rate once its first HDR is out.
+FILL words inside its frames, which the readout causes when it falls behind the link,
+delay it further and are not covered. A symbol smaller than a full 64QAM symbol is judged
+as if it were full, so it may be dropped although it could still have made it.
+
+After a tx reset the framer owes 6,144 IDLE words (76.8 us). The figure comes from the
+receiver at the far end, which is of this design. After a loss of alignment it falls back
+to an eye scan, and an unbroken run of about 5,540 IDLE words always lets that scan end:
+the rest of a pass that began on frames (at most about 2,580 clocks) and a whole pass
+with the alignment (about 2,965 clocks), as the link receiver's fallback section
+derives. The 6,144 words leave 604 words (7.5 us) of margin, about 11 %. Every symbol
+whose SYMBOL_START is taken with most of that run still owed is dropped. A symbol that
+opened before the tx reset or during it carries the stale bit and is dropped in any case.
+
 Latency measurement
 ^^^^^^^^^^^^^^^^^^^
 
@@ -142,7 +225,9 @@ taken, the framer pulses ``latency_valid`` in the next clock with
 
    \mathit{latency} = (\text{send time of the last DATA word} - \mathit{stamp}) \ \mathrm{mod}\ 2^{32}
 
-where ``stamp`` is ``[31:0]`` of the entry. No pulse is given when no DATA word has gone
+where ``stamp`` is ``[31:0]`` of the entry. No pulse is given when the difference has
+bit 31 set, which happens when a symbol's last block left before its last input sample
+(a symbol whose later layers hold none of its users), when no DATA word has gone
 out since the previous SYMBOL_END or the last reset, or when ``time_valid`` has been low
 at any clock since the last DATA word went out. The count restarts from zero when either
 side of the crossing is reset, so a send time from before the restart cannot be compared
@@ -159,19 +244,29 @@ Errors
 These entries are never written by a correct readout. Each counts once in
 ``entry_errors`` and raises an ``$error`` in simulation:
 
-- a kind other than 1 to 4, which is dropped;
+- a kind other than 1 to 5, which is dropped;
 - DATA or END outside a frame, which is dropped;
+- SYMBOL_START inside a frame, which is dropped without a judgement, so its symbol goes
+  out;
 - HEAD inside a frame. The frame is cut with an IDLE word in place of its CRC word, so
   the far end discards it, and the HEAD then starts its own frame in the next clock.
+
+Entries of a symbol that is being dropped are never counted, whatever their kind.
 
 Reset
 ^^^^^
 
-While the tx reset is asserted, ``tx_word`` holds IDLE with index 0 and ``fifo_ready``
-is low. A frame in progress is cut without its CRC word, and the far end discards it.
-After release the framer sends 6,144 more IDLE words (76.8 us), starting at index 1,
-before the first HDR can go out, and takes entries from the second clock on. The counters
-and the latency outputs are cleared.
+The framer runs on a local copy of the tx reset, a register that the reset sets
+asynchronously and that falls one clock after the reset. While the copy is set,
+``tx_word`` holds IDLE with index 0 and ``fifo_ready`` is low, so the link shows IDLE 0
+for one clock more than the reset lasts. A frame in progress is cut without its CRC
+word, and the far end discards it. From the first clock after the copy falls, which is the
+second clock after the tx reset ends, the framer takes entries, sends 6,144 more IDLE
+words (76.8 us) starting at index 1, and then the first HDR. An entry offered in the first
+clock after the tx reset is therefore taken in the second, or, if it is a HEAD, when the
+IDLE run is over. The counters and ``latency_valid`` are cleared. Only the control state,
+the output word, the valid flags and the counters are reset. The CRC register, the
+latency value and the last send time are not, because each is loaded before it is used.
 
 The transmit FIFO (``cdc_async_fifo``) empties on both sides when either side is reset
 and transfers nothing until both sides are out of reset, so entries queued before the
@@ -183,21 +278,60 @@ Unit test
 ^^^^^^^^^
 
 ``sim/unit/run_link_tx.sh`` runs ``tb_link_tx`` in Icarus and Verilator on three traffic
-streams and one stream of bad entries, and ``check_trace.py`` checks the traced words,
-counters and latencies against the entries. For the IDLE runs it checks that the first HDR
-after every reset follows at least 6,144 IDLE words, that the HDR after every SYMBOL_END
-follows at least 160 consecutive IDLE words sent after it, and that every HEAD is taken in
-the first clock that its owed IDLE words allow. The streams include a SYMBOL_END inside a
-frame that a HEAD then cuts. The checker's self-test damages a trace ten ways, among them
-an HDR two words early after a reset and one word early after a SYMBOL_END, and each must
-be detected.
+streams, one stream of bad entries and one stream for the late rule, and
+``check_trace.py`` checks the traced words, counters and latencies against the entries.
+For the IDLE runs it checks that the first HDR after every reset follows at least 6,144
+IDLE words, that the HDR after every SYMBOL_END follows at least 160 consecutive IDLE
+words sent after it, and that every HEAD is taken in the first clock that its owed IDLE
+words allow. The streams include a SYMBOL_END inside a frame that a HEAD then cuts.
+
+The checker judges every SYMBOL_START by the late rule from the trace alone: the time
+count of the clock in which it was taken, the IDLE words owed then as the checker's own
+model of the framer gives them, and the flag of the count restart. It then expects the
+symbol either on the wire or absent, with every entry of a dropped symbol taken in the
+clock in which it appears, and SYMBOLS_LATE one higher two clocks later. The late stream
+has these cases, and the checker fails when one of them is not reached:
+
+.. list-table:: Cases of the late stream
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Expected
+   * - Stale symbol whose SYMBOL_START is offered in the first clock after the initial
+       reset, and a stale one offered in the first clock after a later tx reset
+     - Taken in the second clock, dropped while the start-up IDLE words are owed
+   * - Valid stamp, in time when the symbol arrives, but behind the start-up IDLE run
+     - Dropped while IDLE words are owed
+   * - Age exactly 880 with five IDLE words owed, and exactly 880 with none owed
+     - Sent, its first HDR right after the start-up run, which a dropped symbol does not
+       lengthen
+   * - Age 881 with 60 IDLE words owed
+     - Dropped
+   * - No stamp
+     - Sent
+   * - Stale symbol without its SYMBOL_END, followed by a SYMBOL_START in time
+     - First dropped, second sent
+   * - Stamp from before a restart of the count, and a new stamp 1,000 clocks old
+     - First sent without a judgement, second dropped
+
+The first clock after every reset is checked in every stream: ``fifo_ready`` stays low,
+an entry shown then is taken in the next clock unless it is a HEAD, and the link shows
+IDLE 0 in both clocks.
+
+The checker's self-test damages a trace eleven ways, among them an HDR two words early
+after a reset and one word early after a SYMBOL_END, and a symbol without a stamp turned
+stale, so that the trace shows a symbol sent that the rule drops. On the late stream it
+moves the stamp of a symbol sent at the limit one clock older, so that the trace shows a
+late symbol sent, and lowers SYMBOLS_LATE by one. Each damage must be detected. Framers
+built with a limit of 879 and of 881 must fail the late stream.
 
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^
 
-Out of context on the LFE5U-85F, grade 8, at a target of 107 MHz (a third above tx_clk),
-with registers standing in for the FIFO output and the time count crossing
-(``flow/ooc/link_tx``), placed and routed on three seeds:
+Out of context on the LFE5U-85F at a target of 107 MHz (a third above tx_clk), with
+registers standing in for the FIFO output and the time count crossing
+(``flow/ooc/link_tx``, run 6 of ``runs/ooc_link_tx.md``, commit <to be filled>):
 
 .. list-table:: link_tx framer
    :header-rows: 1
@@ -205,18 +339,16 @@ with registers standing in for the FIFO output and the time count crossing
    * - Item
      - Figure
    * - Logic cells (TRELLIS_COMB)
-     - 1,515
-   * - Registers (framer alone, from synthesis)
-     - 325
+     - 1,381
+   * - Registers (with the 119 of the wrapper)
+     - 485, of which 269 on the framer's reset copy
    * - EBR, MULT18X18D
      - 0, 0
-   * - Fmax, seeds 1 to 3
-     - 166.7, 162.5, 157.3 MHz
+   * - Fmax, grade 8 seeds 1 and 2, grade 7 seed 1
+     - 137.1, 137.2 and 114.8 MHz
 
-These figures were taken before the IDLE runs after a reset and after each SYMBOL_END
-were added, which widened the owed count from 7 to 13 bits, and have not been taken again.
-
-The critical path runs from ``tx_word`` through the CRC-32 network into the CRC word
-multiplexer and back to ``tx_word`` (6.0 ns, three quarters of it routing). The link_tx
-unit budget of 2,000 logic cells also covers the transmit FIFO's pointers and
-synchronizers, which leaves about 480 cells for them.
+The critical path runs from the time count through the two 32-bit carry chains of the
+late rule and its compare into the drop state, 3.1 to 3.6 ns of logic. Before the rule
+the framer reached 158.5 MHz on grade 8 and 144.2 MHz on grade 7, limited by the CRC
+networks into ``tx_word``. The link_tx unit budget of 2,000 logic cells also covers the
+transmit FIFO's pointers and synchronizers, which leaves about 600 cells for them.

@@ -28,7 +28,8 @@ Ports
    * - ``ctrl_clk``, ``ctrl_rst``
      - 1
      - ctrl
-     - Clock and reset of the register block
+     - Clock and reset of the register block, which runs on local copies of the reset
+       released one clock later (see resets)
    * - ``rx_clk``, ``rx_rst``, ``core_clk``, ``core_rst``, ``tx_clk``, ``tx_rst``
      - 1
      - own
@@ -96,9 +97,9 @@ Ports
      - core
      - One-clock pulse when the core has applied the table
    * - ``tx_counters``
-     - 96
+     - 128
      - tx
-     - Counters 0x001B to 0x001D
+     - Counters 0x001B to 0x001D in ``k`` = 0 to 2 and SYMBOLS_LATE (0x0024) in ``k`` = 3
    * - ``tx_latency_valid``, ``tx_latency``
      - 1, 32
      - tx
@@ -120,7 +121,7 @@ reset generator holds ``ctrl_rst`` for those clocks and the two of its release
 synchronizer. CONTROL bit 3 reads as zero, and the other bits of the same write are lost in
 the reset.
 
-Counters 0x0010 to 0x001E are read from snapshot banks in their own domains
+Counters 0x0010 to 0x001E and 0x0024 are read from snapshot banks in their own domains
 (``counter_snap``). A write of SNAPSHOT sends a request to each of the rx, core and tx
 domains whose crossing is active. The domain copies all its counters in one of its clocks
 and returns the acknowledge in the same clock. TABLES_REFUSED is counted in ``ctrl_clk``
@@ -138,7 +139,10 @@ SPI timing
 ^^^^^^^^^^
 
 The shift logic samples ``spi_mosi`` and counts bits on the rising edge of ``spi_sck`` and
-changes ``spi_miso`` on the falling edge. Its state resets while ``spi_cs_n`` is high. The
+changes ``spi_miso`` on the falling edge. Its state, its bit count and ``spi_miso`` reset
+while ``spi_cs_n`` is high. The shift registers, the command and the address have no
+reset, because each is loaded before it is used, so the first rising edge after
+``spi_cs_n`` falls already counts bit 0. The
 request word has no reset, because the last word of a write is still crossing when
 ``spi_cs_n`` rises. A new request is issued only once the acknowledge of the one before it
 has been seen on ``spi_sck``. If it has not, the shift logic ignores the rest of the
@@ -189,6 +193,10 @@ that toggles the request and is stable for two or more ``ctrl_clk`` periods befo
 copied. Both paths are bounded in the routed design (crossings below). The pin timing of
 the interface document (``spi_miso`` valid within 15 ns of the falling edge) depends on pin
 placement and is checked at the top level.
+
+The unit test cuts a write inside a data word, holds ``spi_cs_n`` high for the shortest
+100 ns, and then starts a write whose first rising edge comes 40 ns after ``spi_cs_n``
+falls, and a read in the same way. Both are served in full.
 
 Table commit
 ^^^^^^^^^^^^
@@ -333,12 +341,21 @@ and CONTROL to zero, which releases the soft resets of the other domains. The sh
 (LUT RAM) and the snapshot banks keep their contents. A pending commit is cancelled, the
 check included, and the core drops a copy in progress because ``table_commit`` falls.
 
+The register block runs on three local copies of ``ctrl_rst``: one for the port and
+CONTROL, one for the commit and the rule checker, and one for the events, the latency
+registers and the read data. Each copy is set asynchronously with ``ctrl_rst`` and falls
+one clock after it, so the block leaves reset one clock later than the crossing ends of
+the other domains, whose links take far longer to become active. Only control state,
+valid flags, counters and register values are reset. The access word (write flag,
+address and data) is loaded with every request and has no reset.
+
 After a ctrl reset the port takes requests only once ``spi_cs_n`` has been seen high, and
 until then the acknowledge follows the request without executing it. A transaction cut by
 the reset is therefore dropped from the reset on: no further word is written and reads
 return zero. The ``spi_cs_n`` history and the request synchronizer have no reset. A
-transaction that starts in the first clock after the reset ends is therefore served in
-full.
+transaction whose ``spi_cs_n`` falls in the first clock after the reset ends is served in
+full, because its first request reaches ``ctrl_clk`` at least 24 ``spi_sck`` periods
+later. The unit test starts a write and a read in exactly that clock.
 
 A reset of the rx, core or tx domain restarts that domain's crossings. A snapshot request
 in flight is dropped and the domain's registers keep the last snapshot. Events and a
@@ -355,7 +372,7 @@ follows the loss of the clock restarts the crossing and releases later reads.
 Resources
 ^^^^^^^^^
 
-.. list-table:: Resources on grade 8, out of context (seed 1)
+.. list-table:: Resources on grade 8, out of context (seed 1, commit <to be filled>)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -363,22 +380,23 @@ Resources
      - Used
      - Budget
    * - Logic and carry LUTs
-     - 2,318
+     - 2,324
      - 
    * - LUT RAM (``TRELLIS_DPR16X4`` x 120, with write LUTs)
      - 720
      -
    * - All LUTs
-     - 3,038
+     - 3,044
      - about 2,500
    * - Flip-flops of the unit
-     - 1,685
+     - 1,720
      -
    * - EBR, multipliers
      - 0
      - 0
 
-The unit is 22% above its LUT budget. The shadow table is held twice, once for SPI reads
+The unit is 22% above its LUT budget. The SYMBOLS_LATE snapshot and the three reset
+copies added 35 flip-flops and 6 LUTs. The shadow table is held twice, once for SPI reads
 and the checker and once for the core, and takes 720 LUTs as RAM and about 450 more in its
 read selects. The rule checker takes about 900 LUTs, most of them in the 100-bit block
 mask and map. The figures and timing are recorded in ``runs/ooc_regs.md``.

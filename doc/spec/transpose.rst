@@ -41,7 +41,8 @@ Ports
 ^^^^^
 
 All ports are in core_clk. ``rst`` is the core reset, asserted asynchronously and
-released on a clock edge.
+released on a clock edge. The unit runs on local copies of it, released one clock later
+(see reset).
 
 .. list-table:: Write side
    :header-rows: 1
@@ -224,13 +225,17 @@ the progress counts it.
 Reset
 ^^^^^
 
-``rst`` clears the request state, the waiting request, the pairs in flight and the
-write pipeline. While ``rst`` is high ``rq_ready`` and ``rd_valid`` are low and writes are
-dropped. Array contents are kept but are not used, because a new request cannot be granted
-before its progress counts the new writes. ``rq_ready`` rises in the second clock after
-``rst`` falls. A write whose look-ahead fields are presented in the first clock after
-``rst`` falls is stored, and one whose look-ahead fields were presented during reset is
-dropped even when its data arrives after reset.
+The unit runs on three local copies of ``rst``, one for the write side, one for the
+arbiter and one for the read data. Each is set asynchronously with ``rst`` and falls one
+clock after it. The copies clear the request state, the waiting request, the pairs in
+flight and the write pipeline. While they are set ``rq_ready`` and ``rd_valid`` are low
+and writes are dropped. Array contents are kept but are not used, because a new request
+cannot be granted before its progress counts the new writes. ``rq_ready`` rises in the
+third clock after ``rst`` falls. A write whose look-ahead fields are presented in the
+first clock after ``rst`` falls is dropped, one presented in the second clock is stored,
+and one whose look-ahead fields were presented during reset is dropped even when its data
+arrives after reset. The engines, whose output the writes carry, leave reset in the same
+clock as this unit and write nothing for hundreds of clocks.
 
 Readout rate
 ^^^^^^^^^^^^
@@ -327,8 +332,13 @@ Verification
 ^^^^^^^^^^^^
 
 ``sim/unit/run_transpose.sh`` runs every case in Icarus and Verilator and requires both to
-give the same cycle-by-cycle log. An assertion in each bank stops the run when a bank is
-written and read in one clock. The testbench checks every pair read against the pair
+give the same cycle-by-cycle log. The banks' memories carry ``no_rw_check``, which lets
+Yosys leave out the bypass that a read of the address being written would need. That
+rests on the arbiter never reading a bank in the clock in which it is written. Each bank
+therefore holds a simulation assertion (left out when ``SYNTHESIS`` is defined) that stops
+the run with ``$fatal`` when its read and write enables are both high, naming the bank,
+the read and write rows and the time, and adding "one address" when the rows are equal.
+It runs in the unit test and in every top-level simulation. The testbench checks every pair read against the pair
 written, its order, ``rd_k`` and ``rd_last``, that it was granted after the progress
 counted it and after it was written, and that nothing appears during reset. The address
 arithmetic is checked exhaustively for every slot, resource block and ``k``.
@@ -357,10 +367,14 @@ arithmetic is checked exhaustively for every slot, resource block and ``k``.
      - One 600-pair request while the writer starts every 12-point job on the bank pair
        the readout will ask for, with and without the link model
    * - reset
-     - A core reset in mid-traffic, new traffic from the first clock after it
+     - A core reset in mid-traffic, new traffic from the second clock after it, the first
+       in which the unit takes writes
 
-The script also shows that each check fails on a planted fault: without the bank check
-the bank assertion fires, a corrupted pair fails the data check, progress reported three
+The script also shows that each check fails on a planted fault. With ``CHECK_CONFLICT``
+set to 0, a parameter that only the unit test changes and that removes the writer's bank
+pair from the read grant, the run must fail with the bank assertion's message, for
+example ``transpose: bank 37 (odd bank of pair 18) read at row 119 and written at row 0 in
+one clock``. Further, a corrupted pair fails the data check, progress reported three
 pairs early fails the write-order check, a wrong slot pitch fails the address check, the
 value iteration finds no bound with odd bases, and with a pitch of 601 the adversary case
 breaks the bound.

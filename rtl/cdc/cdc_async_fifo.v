@@ -2,7 +2,8 @@
 // both sides active again
 module cdc_async_fifo #(
     parameter WIDTH = 32,
-    parameter ADDR_WIDTH = 9
+    parameter ADDR_WIDTH = 9,
+    parameter OUTPUT_STAGE = 0
 ) (
     input              wr_clk,
     input              wr_rst,
@@ -70,10 +71,14 @@ module cdc_async_fifo #(
             memory[wr_pointer[ADDR_WIDTH-1:0]] <= wr_data;
     end
 
-    // read side with one output register
+    // read side: the memory's own output register, and with OUTPUT_STAGE a fabric register
+    // behind it, because the block RAM's clock-to-output is too slow to feed the reader's
+    // decisions directly
     wire [ADDR_WIDTH:0] wr_gray_in_rd;
-    reg  [WIDTH-1:0]    out_data;
-    reg                 out_valid;
+    reg  [WIDTH-1:0]    ram_data;
+    reg                 ram_valid;
+    reg  [WIDTH-1:0]    stage_data;
+    reg                 stage_valid;
 
     cdc_sync #(.WIDTH(ADDR_WIDTH + 1)) wr_pointer_sync (
         .clk (rd_clk),
@@ -82,32 +87,42 @@ module cdc_async_fifo #(
         .q   (wr_gray_in_rd)
     );
 
+    wire out_valid = OUTPUT_STAGE ? stage_valid : ram_valid;
     assign rd_valid = rd_active && out_valid;
-    assign rd_data = out_data;
+    assign rd_data = OUTPUT_STAGE ? stage_data : ram_data;
     wire pop = rd_valid && rd_ready;
+    wire move = OUTPUT_STAGE && ram_valid && (!stage_valid || pop);
+    wire ram_free = OUTPUT_STAGE ? (!ram_valid || move) : (!ram_valid || pop);
     wire stored = rd_gray != wr_gray_in_rd;
-    wire fetch = rd_active && stored && (!out_valid || pop);
+    wire fetch = rd_active && stored && ram_free;
     wire [ADDR_WIDTH:0] rd_pointer_next = rd_pointer + 1'b1;
 
     always @(posedge rd_clk) begin
         if (rd_zero) begin
             rd_pointer <= {(ADDR_WIDTH + 1){1'b0}};
             rd_gray <= {(ADDR_WIDTH + 1){1'b0}};
-            out_valid <= 1'b0;
+            ram_valid <= 1'b0;
+            stage_valid <= 1'b0;
         end else begin
             if (fetch) begin
                 rd_pointer <= rd_pointer_next;
                 rd_gray <= rd_pointer_next ^ (rd_pointer_next >> 1);
             end
             if (fetch)
-                out_valid <= 1'b1;
+                ram_valid <= 1'b1;
+            else if (OUTPUT_STAGE ? move : pop)
+                ram_valid <= 1'b0;
+            if (move)
+                stage_valid <= 1'b1;
             else if (pop)
-                out_valid <= 1'b0;
+                stage_valid <= 1'b0;
         end
     end
 
     always @(posedge rd_clk) begin
         if (fetch)
-            out_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
+            ram_data <= memory[rd_pointer[ADDR_WIDTH-1:0]];
+        if (move)
+            stage_data <= ram_data;
     end
 endmodule

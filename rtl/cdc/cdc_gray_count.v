@@ -67,17 +67,18 @@ module cdc_gray_count #(
             binary = binary ^ (binary >> shift);
     end
 
+    // the sample is only read with its valid flag, so it is never cleared
     reg [WIDTH-1:0] sampled;
     reg             sampled_valid;
 
+    always @(posedge dst_clk)
+        sampled <= binary;
+
     always @(posedge dst_clk) begin
-        if (dst_zero) begin
-            sampled <= {WIDTH{1'b0}};
+        if (dst_zero)
             sampled_valid <= 1'b0;
-        end else begin
-            sampled <= binary;
+        else
             sampled_valid <= dst_active;
-        end
     end
 
     assign dst_count = sampled;

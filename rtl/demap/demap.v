@@ -25,6 +25,16 @@ module demap (
             saturate = value[5:0];
     endfunction
 
+    // local copy of the core reset, asserted with it and released one clock later
+    reg reset;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            reset <= 1'b1;
+        else
+            reset <= 1'b0;
+
     // input register
     reg signed [17:0] y_i, y_q;
     reg        [15:0] scale;
@@ -97,18 +107,16 @@ module demap (
     wire uses_b2 = modulation4 == 2'd1 || modulation4 == 2'd2;
     wire uses_b4 = modulation4 == 2'd2;
 
-    always @(posedge clk or posedge rst)
-        if (rst)
-            out_llr <= 36'd0;
-        else if (zero4)
+    always @(posedge clk)
+        if (zero4)
             out_llr <= 36'd0;
         else
             out_llr <= {llr0, llr1,
                         uses_b2 ? {saturate(round2), saturate(round3)} : 12'd0,
                         uses_b4 ? {saturate(round4), saturate(round5)} : 12'd0};
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge reset)
+        if (reset) begin
             valid1    <= 1'b0;
             valid2    <= 1'b0;
             valid3    <= 1'b0;

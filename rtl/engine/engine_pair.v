@@ -71,6 +71,17 @@ module engine_pair #(
     line_style = delay <= 8 ? "registers" : delay <= 48 ? "lut" : "block";
   endfunction
 
+  // local copies of the core reset, asserted with it and released one clock later: the
+  // front, the start line, each stage position and the output each have their own
+  reg [8:0] reset;
+
+  (* keep *)
+  always @(posedge clk or posedge rst)
+    if (rst)
+      reset <= 9'h1ff;
+    else
+      reset <= 9'h000;
+
   // each position starts a job one clock before its first sample and is told one clock
   // before its last
   wire loaded, loaded_last;
@@ -79,7 +90,7 @@ module engine_pair #(
   wire [5:0] start_size [0:6];
 
   engine_pipe #(.WIDTH(8), .STAGES(ARRIVAL_1)) first_start (
-    .clk(clk), .rst(rst), .in({loaded, loaded_last, loaded_size}),
+    .clk(clk), .rst(reset[1]), .in({loaded, loaded_last, loaded_size}),
     .out({start[0], start_last[0], start_size[0]}));
 
   // front
@@ -89,7 +100,7 @@ module engine_pair #(
   wire [35:0] front_a, front_b;
 
   engine_front front (
-    .clk(clk), .rst(rst), .job_valid(job_valid), .job_ready(job_ready), .job_size(job_size),
+    .clk(clk), .rst(reset[0]), .job_valid(job_valid), .job_ready(job_ready), .job_size(job_size),
     .job_plane(job_plane), .job_first_rb(job_first_rb), .rd_en(rd_en), .rd_plane(rd_plane),
     .rd_first_rb(rd_first_rb), .rd_m(rd_m), .rd_lo(rd_lo), .rd_hi(rd_hi),
     .twiddle_index(front_index), .twiddle_class(front_class), .twiddle_re(front_re),
@@ -115,7 +126,7 @@ module engine_pair #(
                  .LANE_WIDTH(LANE_1), .DEPTH(DEPTH_1), .BLOCK(0), .SLOTS(1),
                  .GAP(EMISSION_1 - ARRIVAL_1), .NEXT_GAP(ARRIVAL_2 - ARRIVAL_1),
                  .LINE_STYLE(line_style(EMISSION_1 - ARRIVAL_1))) stage_1 (
-    .clk(clk), .rst(rst), .arrival_start(start[0]), .arrival_last(start_last[0]),
+    .clk(clk), .rst(reset[2]), .arrival_start(start[0]), .arrival_last(start_last[0]),
     .arrival_size(start_size[0]), .next_start(start[1]), .next_last(start_last[1]),
     .next_size(start_size[1]), .in_a(stream_a[0]),
     .in_b(stream_b[0]), .twiddle_index(index[1]), .twiddle_class(class_index[1]),
@@ -125,7 +136,7 @@ module engine_pair #(
                  .LANE_WIDTH(LANE_2), .DEPTH(DEPTH_2), .BLOCK(0), .SLOTS(5),
                  .GAP(EMISSION_2 - ARRIVAL_2), .NEXT_GAP(ARRIVAL_3 - ARRIVAL_2),
                  .LINE_STYLE(line_style(EMISSION_2 - ARRIVAL_2))) stage_2 (
-    .clk(clk), .rst(rst), .arrival_start(start[1]), .arrival_last(start_last[1]),
+    .clk(clk), .rst(reset[3]), .arrival_start(start[1]), .arrival_last(start_last[1]),
     .arrival_size(start_size[1]), .next_start(start[2]), .next_last(start_last[2]),
     .next_size(start_size[2]), .in_a(stream_a[1]),
     .in_b(stream_b[1]), .twiddle_index(index[2]), .twiddle_class(class_index[2]),
@@ -135,7 +146,7 @@ module engine_pair #(
                  .LANE_WIDTH(LANE_3), .DEPTH(DEPTH_3), .BLOCK(0),
                  .GAP(EMISSION_3 - ARRIVAL_3), .NEXT_GAP(ARRIVAL_4 - ARRIVAL_3),
                  .LINE_STYLE(line_style(EMISSION_3 - ARRIVAL_3))) stage_3 (
-    .clk(clk), .rst(rst), .arrival_start(start[2]), .arrival_last(start_last[2]),
+    .clk(clk), .rst(reset[4]), .arrival_start(start[2]), .arrival_last(start_last[2]),
     .arrival_size(start_size[2]), .next_start(start[3]), .next_last(start_last[3]),
     .next_size(start_size[3]), .in_a(stream_a[2]),
     .in_b(stream_b[2]), .twiddle_index(index[3]), .twiddle_class(class_index[3]),
@@ -145,7 +156,7 @@ module engine_pair #(
                  .LANE_WIDTH(LANE_4), .DEPTH(DEPTH_4), .BLOCK(1),
                  .GAP(EMISSION_4 - ARRIVAL_4), .NEXT_GAP(ARRIVAL_5 - ARRIVAL_4),
                  .LINE_STYLE(line_style(EMISSION_4 - ARRIVAL_4))) stage_4 (
-    .clk(clk), .rst(rst), .arrival_start(start[3]), .arrival_last(start_last[3]),
+    .clk(clk), .rst(reset[5]), .arrival_start(start[3]), .arrival_last(start_last[3]),
     .arrival_size(start_size[3]), .next_start(start[4]), .next_last(start_last[4]),
     .next_size(start_size[4]), .in_a(stream_a[3]),
     .in_b(stream_b[3]), .twiddle_index(index[4]), .twiddle_class(class_index[4]),
@@ -155,7 +166,7 @@ module engine_pair #(
                  .LANE_WIDTH(LANE_5), .DEPTH(DEPTH_5), .BLOCK(1),
                  .GAP(EMISSION_5 - ARRIVAL_5), .NEXT_GAP(ARRIVAL_6 - ARRIVAL_5),
                  .LINE_STYLE(line_style(EMISSION_5 - ARRIVAL_5))) stage_5 (
-    .clk(clk), .rst(rst), .arrival_start(start[4]), .arrival_last(start_last[4]),
+    .clk(clk), .rst(reset[6]), .arrival_start(start[4]), .arrival_last(start_last[4]),
     .arrival_size(start_size[4]), .next_start(start[5]), .next_last(start_last[5]),
     .next_size(start_size[5]), .in_a(stream_a[4]),
     .in_b(stream_b[4]), .twiddle_index(index[5]), .twiddle_class(class_index[5]),
@@ -165,7 +176,7 @@ module engine_pair #(
                  .LANE_WIDTH(LANE_6), .DEPTH(DEPTH_6), .BLOCK(1),
                  .GAP(EMISSION_6 - ARRIVAL_6), .NEXT_GAP(OUTPUT - ARRIVAL_6),
                  .LINE_STYLE(line_style(EMISSION_6 - ARRIVAL_6))) stage_6 (
-    .clk(clk), .rst(rst), .arrival_start(start[5]), .arrival_last(start_last[5]),
+    .clk(clk), .rst(reset[7]), .arrival_start(start[5]), .arrival_last(start_last[5]),
     .arrival_size(start_size[5]), .next_start(start[6]), .next_last(start_last[6]),
     .next_size(start_size[6]), .in_a(stream_a[5]),
     .in_b(stream_b[5]), .twiddle_index(index[6]), .twiddle_class(class_index[6]),
@@ -196,7 +207,7 @@ module engine_pair #(
   reg out_active;
 
   // no output is shown while the reset is asserted
-  assign out_valid = out_active && !rst;
+  assign out_valid = out_active && !reset[8];
 
   always @(posedge clk) begin
     if (job_valid && job_ready)
@@ -206,7 +217,7 @@ module engine_pair #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (reset[8]) begin
       tag_write <= 9'd0;
       tag_read <= 9'd0;
       out_active <= 1'b0;

@@ -63,6 +63,21 @@ module link_rx #(
     wire [1:0]  word_index;
     wire        loss;
 
+    // local copies of the rx reset, asserted with it and released one clock later: three for
+    // the lanes, one each for the eye tracker, the controller and the framer
+    reg [5:0] reset;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            reset <= 6'b111111;
+        else
+            reset <= 6'b000000;
+
+    wire reset_eye = reset[3];
+    wire reset_align = reset[4];
+    wire reset_frame = reset[5];
+
     // only upward moves are used, and LOADN returns a lane to its base setting
     assign delay_loadn = {LANES{loadn}};
     assign delay_direction = {LANES{1'b0}};
@@ -72,8 +87,7 @@ module link_rx #(
         for (n = 0; n < LANES; n = n + 1) begin : g_lane
             link_rx_lane u_lane (
                 .clk           (clk),
-                .rst           (rst),
-                .power_rst     (power_rst),
+                .rst           (reset[n / 4]),
                 .phy_chunk     (phy_data[7*n +: 7]),
                 .delay_cflag   (delay_cflag[n]),
                 .delay_move    (delay_move[n]),
@@ -106,7 +120,7 @@ module link_rx #(
         .MIN_EYE (MIN_EYE)
     ) u_eye (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (reset_eye),
         .tap_end      (tap_end),
         .tap          (tap),
         .lane_ok      (tap_ok),
@@ -123,7 +137,7 @@ module link_rx #(
         .RECENTER_LIMIT (RECENTER_LIMIT)
     ) u_align (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (reset_align),
         .power_rst     (power_rst),
         .delay_loadn   (loadn),
         .scan_clear    (scan_clear),
@@ -152,7 +166,7 @@ module link_rx #(
 
     link_rx_frame u_frame (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (reset_frame),
         .word          (word),
         .active        (aligned),
         .ts_rx         (ts_rx),
@@ -172,8 +186,8 @@ module link_rx #(
         .overflows     (overflows)
     );
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
+    always @(posedge clk or posedge reset_frame) begin
+        if (reset_frame)
             lost <= 1'b0;
         else
             lost <= loss;

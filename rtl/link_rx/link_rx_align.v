@@ -87,11 +87,32 @@ module link_rx_align #(
                         (confirmed == 5'd0 || word_index == confirm_index + 2'd1);
     wire realigning = (state == ALIGN) || (state == DESKEW) || (state == FLUSH) || (state == CONFIRM);
 
+    // the hunt and recentering counters are cleared outside ALIGN and the realignment states,
+    // and START lasts one clock, so they need no reset
+    always @(posedge clk) begin
+        if (state == ALIGN) begin
+            hunt_count <= hunt_count + 4'd1;
+            watch <= !hunt_count[3];
+        end else begin
+            hunt_count <= 4'd0;
+            watch <= 1'b0;
+        end
+
+        // a realignment that keeps failing falls back to a new eye scan
+        if (realigning && recenter_count != RECENTER_LIMIT)
+            recenter_count <= recenter_count + 15'd1;
+        else if (!realigning)
+            recenter_count <= 15'd0;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= START;
             count <= 8'd0;
             tap <= 7'd0;
+            late_index <= 2'd0;
+            confirmed <= 5'd0;
+            confirm_index <= 2'd0;
             delay_loadn <= 1'b1;
             scan_clear <= 1'b0;
             dwell <= 1'b0;
@@ -99,14 +120,8 @@ module link_rx_align #(
             move_scan <= 1'b0;
             move_position <= 1'b0;
             align_clear <= 1'b0;
-            watch <= 1'b0;
             slip_now <= 1'b0;
-            hunt_count <= 4'd0;
             delay_load <= 1'b0;
-            late_index <= 2'd0;
-            confirmed <= 5'd0;
-            confirm_index <= 2'd0;
-            recenter_count <= 15'd0;
             aligned <= 1'b0;
             scanning <= 1'b0;
         end else begin
@@ -116,24 +131,10 @@ module link_rx_align #(
             move_position <= 1'b0;
             align_clear <= 1'b0;
             delay_load <= 1'b0;
-            slip_now <= 1'b0;
 
             // eight clocks of watching for patterns, a slip where none were seen, eight
             // clocks for it to take effect
-            if (state == ALIGN) begin
-                hunt_count <= hunt_count + 4'd1;
-                watch <= !hunt_count[3];
-                slip_now <= (hunt_count == 4'd7);
-            end else begin
-                hunt_count <= 4'd0;
-                watch <= 1'b0;
-            end
-
-            // a realignment that keeps failing falls back to a new eye scan
-            if (realigning && recenter_count != RECENTER_LIMIT)
-                recenter_count <= recenter_count + 15'd1;
-            else if (!realigning)
-                recenter_count <= 15'd0;
+            slip_now <= (state == ALIGN) && (hunt_count == 4'd7);
 
             case (state)
                 START: begin

@@ -58,35 +58,38 @@ module link_rx_eye #(
             record[lane] <= {new_run_start, new_run_length, new_best_start, new_best_length};
     end
 
+    // only the visit and the centre strobes are reset, and every scan loads the rest
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            pending <= {LANES{1'b0}};
             select <= {LANES{1'b0}};
-            lane <= 4'd0;
-            scan_tap <= 7'd0;
             center_load <= {LANES{1'b0}};
-            center_value <= 7'd0;
-            eyes_ok <= 1'b0;
         end else begin
             center_load <= {LANES{1'b0}};
-            if (tap_end) begin
-                pending <= lane_ok;
+            if (tap_end)
                 select <= {{LANES-1{1'b0}}, 1'b1};
-                lane <= 4'd0;
-                scan_tap <= tap;
-                if (tap == 7'd127)
-                    eyes_ok <= 1'b1;
-            end else if (busy) begin
-                pending <= pending >> 1;
+            else if (busy) begin
                 select <= select << 1;
-                lane <= lane + 4'd1;
-                // the middle of the widest window, the upper one when its width is even
-                if (last) begin
+                if (last)
                     center_load <= select;
-                    center_value <= new_best_start + new_best_length[7:1];
-                    if (new_best_length < MIN_EYE)
-                        eyes_ok <= 1'b0;
-                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (tap_end) begin
+            pending <= lane_ok;
+            lane <= 4'd0;
+            scan_tap <= tap;
+            if (tap == 7'd127)
+                eyes_ok <= 1'b1;
+        end else if (busy) begin
+            pending <= pending >> 1;
+            lane <= lane + 4'd1;
+            // the middle of the widest window, the upper one when its width is even
+            if (last) begin
+                center_value <= new_best_start + new_best_length[7:1];
+                if (new_best_length < MIN_EYE)
+                    eyes_ok <= 1'b0;
             end
         end
     end

@@ -223,20 +223,35 @@ module link_rx_frame (
             kind = HEADER_BAD;
     end
 
+    // the IDLE index and the error ages are only read once a confirmed IDLE run or the error
+    // history has written them, so they have no reset
+    always @(posedge clk) begin
+        if (word_idle && word_agree)
+            last_index <= word_index;
+
+        if (active && !lose) begin
+            if (format_error) begin
+                error_age0 <= 7'd0;
+                error_age1 <= older(error_age0);
+                error_age2 <= older(error_age1);
+            end else begin
+                error_age0 <= older(error_age0);
+                error_age1 <= older(error_age1);
+                error_age2 <= older(error_age2);
+            end
+        end
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             entry_valid <= 1'b0;
             state <= OUTSIDE;
-            last_index <= 2'd0;
             dropping <= 1'b0;
             close_pending <= 1'b0;
             lost_pending <= 1'b0;
             alive_pending <= 1'b0;
             alive_count <= 6'd0;
             error_seen <= 3'd0;
-            error_age0 <= 7'd0;
-            error_age1 <= 7'd0;
-            error_age2 <= 7'd0;
             frames_good <= 32'd0;
             headers_bad <= 32'd0;
             frames_bad <= 32'd0;
@@ -244,9 +259,6 @@ module link_rx_frame (
             link_losses <= 32'd0;
             overflows <= 32'd0;
         end else begin
-            if (word_idle && word_agree)
-                last_index <= word_index;
-
             // output register
             if (take || owed || alive_push)
                 entry_valid <= 1'b1;
@@ -289,16 +301,8 @@ module link_rx_frame (
                 error_seen <= 3'd0;
             end else begin
                 state <= next_state;
-                if (format_error) begin
+                if (format_error)
                     error_seen <= {error_seen[1:0], 1'b1};
-                    error_age0 <= 7'd0;
-                    error_age1 <= older(error_age0);
-                    error_age2 <= older(error_age1);
-                end else begin
-                    error_age0 <= older(error_age0);
-                    error_age1 <= older(error_age1);
-                    error_age2 <= older(error_age2);
-                end
             end
 
             if (active) begin
@@ -316,16 +320,15 @@ module link_rx_frame (
         end
     end
 
+    // the payload follows the held word alone: only HEAD, DATA and GOOD carry one, and
+    // each finds its own fields. no field is cleared, which keeps the entry register off
+    // the set and reset inputs and the framer decision out of its data path.
+    wire [67:0] payload = {held[79:76], is_header ? held[75:47] : held[63:35], held[34:33],
+                           is_data ? held[32:0] : stamp};
+
     always @(posedge clk) begin
-        if (take)
-            entry_data <= {kind, (kind == HEAD) ? held[79:76] : 4'd0,
-                           (kind == HEAD) ? held[75:47] : (kind == DATA) ? held[63:35] : 29'd0,
-                           (kind == DATA) ? held[34:33] : 2'd0,
-                           (kind == DATA) ? held[32:0] : (kind == GOOD) ? stamp : 33'd0};
-        else if (owed)
-            entry_data <= {close_pending ? BAD : LOST, 68'd0};
-        else if (alive_push)
-            entry_data <= {ALIVE, 68'd0};
+        if (room)
+            entry_data <= {take ? kind : owed ? (close_pending ? BAD : LOST) : ALIVE, payload};
 
         if (active && (is_header || is_data))
             crc <= crc_carry ^ word_term_held;

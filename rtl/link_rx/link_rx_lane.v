@@ -1,7 +1,6 @@
 module link_rx_lane (
     input            clk,
     input            rst,
-    input            power_rst,
 
     input      [6:0] phy_chunk,
     input            delay_cflag,
@@ -58,7 +57,9 @@ module link_rx_lane (
     end
 
     // eye scan
-    // IDLE repeats every four words and changes every word, and a clean sample does too
+    // IDLE repeats every four words and changes every word, and a clean sample does too.
+    // the scan clears its flags before every tap and the positioning before its first
+    // pulse, so only MOVE itself is reset.
     reg        stable;
     reg        seen;
     reg        ended;
@@ -67,41 +68,37 @@ module link_rx_lane (
 
     assign tap_ok = stable && seen && !ended;
 
-    // the centre is what the DELAYF holds while the eyes are kept, so only the power reset
-    // clears it
-    always @(posedge clk or posedge power_rst) begin
-        if (power_rst)
-            center <= 7'd0;
-        else if (center_load)
+    // the centre is what the DELAYF holds while the eyes are kept. it has no reset, because
+    // every scan loads it before the positioning reads it.
+    always @(posedge clk) begin
+        if (center_load)
             center <= center_value;
     end
 
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
+    always @(posedge clk) begin
+        if (scan_clear || tap_end) begin
             stable <= 1'b1;
             seen <= 1'b0;
             ended <= 1'b0;
-            arrived <= 1'b0;
-            delay_move <= 1'b0;
-        end else begin
-            if (scan_clear || tap_end) begin
-                stable <= 1'b1;
-                seen <= 1'b0;
-                ended <= 1'b0;
-            end else if (dwell) begin
-                stable <= stable && (chunk == back4);
-                seen <= seen || (chunk != back1);
-                // the line reports its end before the last tap
-                if (delay_cflag && !last_tap)
-                    ended <= 1'b1;
-            end
-
-            if (scan_clear)
-                arrived <= 1'b0;
-            else if (move_position && tap == center)
-                arrived <= 1'b1;
-            delay_move <= move_scan || (move_position && !arrived && tap != center);
+        end else if (dwell) begin
+            stable <= stable && (chunk == back4);
+            seen <= seen || (chunk != back1);
+            // the line reports its end before the last tap
+            if (delay_cflag && !last_tap)
+                ended <= 1'b1;
         end
+
+        if (scan_clear)
+            arrived <= 1'b0;
+        else if (move_position && tap == center)
+            arrived <= 1'b1;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            delay_move <= 1'b0;
+        else
+            delay_move <= move_scan || (move_position && !arrived && tap != center);
     end
 
     // word alignment
@@ -120,19 +117,14 @@ module link_rx_lane (
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             align_state <= HOLD;
-            run <= 2'd0;
-            last_index <= 2'd0;
             slip <= 1'b0;
         end else begin
             slip <= 1'b0;
-            last_index <= index;
             if (scan_clear) begin
                 align_state <= HOLD;
             end else if (align_clear) begin
                 align_state <= HUNT;
-                run <= 2'd0;
             end else if (align_state == HUNT) begin
-                run <= (watch && in_order) ? run + 2'd1 : {1'b0, watch && exact};
                 if (watch && in_order && run == 2'd3)
                     align_state <= LOCKED;
                 else if (slip_now)
@@ -141,16 +133,23 @@ module link_rx_lane (
         end
     end
 
+    // the run restarts with every hunt
+    always @(posedge clk) begin
+        last_index <= index;
+        if (align_clear)
+            run <= 2'd0;
+        else if (align_state == HUNT)
+            run <= (watch && in_order) ? run + 2'd1 : {1'b0, watch && exact};
+    end
+
     assign locked = (align_state == LOCKED);
 
     // deskew
     // last_index is the index of the clock in which the controller decided
     reg late;
 
-    always @(posedge clk or posedge rst) begin
-        if (rst)
-            late <= 1'b0;
-        else if (delay_load)
+    always @(posedge clk) begin
+        if (delay_load)
             late <= (last_index != late_index);
     end
 

@@ -1,4 +1,6 @@
-module link_tx (
+module link_tx #(
+    parameter [31:0] LATE_LIMIT = 32'd880
+) (
     input             clk,
     input             rst,
     input             flush,
@@ -17,13 +19,15 @@ module link_tx (
     output reg [31:0] symbols_out,
     output reg [31:0] blocks_out,
     output reg [31:0] blocks_lost,
-    output reg [31:0] entry_errors
+    output reg [31:0] entry_errors,
+    output reg [31:0] symbols_late
 );
 
-    localparam [3:0] KIND_HEAD       = 4'd1;
-    localparam [3:0] KIND_DATA       = 4'd2;
-    localparam [3:0] KIND_END        = 4'd3;
-    localparam [3:0] KIND_SYMBOL_END = 4'd4;
+    localparam [3:0] KIND_HEAD         = 4'd1;
+    localparam [3:0] KIND_DATA         = 4'd2;
+    localparam [3:0] KIND_END          = 4'd3;
+    localparam [3:0] KIND_SYMBOL_END   = 4'd4;
+    localparam [3:0] KIND_SYMBOL_START = 4'd5;
 
     localparam [3:0] TYPE_HDR  = 4'b0001;
     localparam [3:0] TYPE_DATA = 4'b0010;
@@ -44,23 +48,28 @@ module link_tx (
         endcase
     endfunction
 
-    // no fifo transfer in reset or in the first clock after it
-    reg running;
+    // local copy of the tx reset, asserted with it and released one clock later. it keeps
+    // the framer off the synchronizer's net, and no fifo transfer happens in the clock
+    // after the release.
+    reg reset;
 
+    (* keep *)
     always @(posedge clk or posedge rst)
         if (rst)
-            running <= 1'b0;
+            reset <= 1'b1;
         else
-            running <= 1'b1;
+            reset <= 1'b0;
 
     // framer decision
     reg         in_frame;
     reg         resync;
+    reg         dropping;
+    reg         restart_recent;
     reg   [1:0] idle_index;
     reg  [12:0] idles_owed;
     reg         frame_lost;
 
-    wire        head_valid = running && fifo_valid;
+    wire        head_valid = !reset && fifo_valid;
     wire  [3:0] head_kind = fifo_data[83:80];
 
     wire [15:0] header_crc;
@@ -74,6 +83,16 @@ module link_tx (
         .crc_out (header_crc)
     );
 
+    // late rule: the symbol's first HDR can leave once the owed IDLE words are out, and a
+    // full 64QAM symbol then needs 2,312 words. a stamp above the count while the count is
+    // new was taken before the count restarted, and cannot be judged.
+    wire        stamp_valid = fifo_data[32];
+    wire        stamp_stale = fifo_data[33];
+    wire [31:0] stamp = fifo_data[31:0];
+    wire [31:0] stamp_age = time_count + {19'd0, idles_owed} - stamp;
+    wire        stamp_unknown = restart_recent && stamp > time_count;
+    wire        symbol_late = stamp_stale || (stamp_valid && !stamp_unknown && stamp_age > LATE_LIMIT);
+
     reg         take;
     reg         send_idle;
     reg         send_header;
@@ -81,21 +100,31 @@ module link_tx (
     reg         send_crc;
     reg         cut_frame;
     reg         symbol_end;
+    reg         symbol_start;
+    reg         drop_end;
     reg         bad_entry;
 
     always @* begin
-        take        = 1'b0;
-        send_header = 1'b0;
-        send_data   = 1'b0;
-        send_crc    = 1'b0;
-        cut_frame   = 1'b0;
-        symbol_end  = 1'b0;
-        bad_entry   = 1'b0;
+        take         = 1'b0;
+        send_header  = 1'b0;
+        send_data    = 1'b0;
+        send_crc     = 1'b0;
+        cut_frame    = 1'b0;
+        symbol_end   = 1'b0;
+        symbol_start = 1'b0;
+        drop_end     = 1'b0;
+        bad_entry    = 1'b0;
 
         // a core reset empties the fifo, so the frame being sent can never be closed
         if (flush)
             cut_frame = in_frame;
-        else if (head_valid) begin
+        else if (head_valid && dropping) begin
+            take = 1'b1;
+            if (head_kind == KIND_SYMBOL_END)
+                drop_end = 1'b1;
+            else if (head_kind == KIND_SYMBOL_START)
+                symbol_start = 1'b1;
+        end else if (head_valid) begin
             case (head_kind)
                 KIND_HEAD:
                     if (in_frame) begin
@@ -119,6 +148,11 @@ module link_tx (
                     take       = 1'b1;
                     symbol_end = 1'b1;
                 end
+                KIND_SYMBOL_START: begin
+                    take         = 1'b1;
+                    symbol_start = !in_frame;
+                    bad_entry    = in_frame;
+                end
                 default: begin
                     take      = 1'b1;
                     bad_entry = 1'b1;
@@ -134,6 +168,7 @@ module link_tx (
     // frame check sequence
     // The CRC register runs one word behind tx_word, and the CRC word takes
     // the combined value so that it can follow the last DATA word directly.
+    // The register itself starts again at every HDR and needs no reset.
     reg  [31:0] crc_acc;
     reg         word_counted;
     reg         word_first;
@@ -150,27 +185,30 @@ module link_tx (
         .crc_out (crc_step)
     );
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            crc_acc      <= 32'hffffffff;
+    always @(posedge clk)
+        crc_acc <= crc_now;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
             word_counted <= 1'b0;
             word_first   <= 1'b0;
         end else begin
-            crc_acc      <= crc_now;
             word_counted <= send_header || send_data;
             word_first   <= send_header;
         end
 
     // output word
     // The link shows IDLE 0 while in reset, so the rotation resumes at 1.
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            tx_word    <= idle_word(2'd0);
-            in_frame   <= 1'b0;
-            resync     <= 1'b1;
-            idle_index <= 2'd1;
-            idles_owed <= IDLES_AFTER_RESET;
-            frame_lost <= 1'b0;
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            tx_word        <= idle_word(2'd0);
+            in_frame       <= 1'b0;
+            resync         <= 1'b1;
+            dropping       <= 1'b0;
+            restart_recent <= 1'b1;
+            idle_index     <= 2'd1;
+            idles_owed     <= IDLES_AFTER_RESET;
+            frame_lost     <= 1'b0;
         end else begin
             if (send_header)
                 tx_word <= {TYPE_HDR, fifo_data[79:16], header_crc};
@@ -210,6 +248,19 @@ module link_tx (
 
             if (flush)
                 resync <= 1'b1;
+
+            // a dropped symbol's entries are read and discarded up to its SYMBOL_END
+            if (flush || drop_end)
+                dropping <= 1'b0;
+            else if (symbol_start)
+                dropping <= symbol_late;
+
+            // the count restarts from zero whenever time_valid falls, and every entry queued
+            // before that has left the fifo long before bit 16 of the new count is set
+            if (!time_valid)
+                restart_recent <= 1'b1;
+            else if (time_count[16])
+                restart_recent <= 1'b0;
         end
 
     // latency measurement
@@ -221,38 +272,42 @@ module link_tx (
     wire [31:0] data_time = data_on_wire ? time_count : last_data_time;
     wire        data_seen = (data_on_wire || data_sent) && time_valid;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            last_data_time <= 32'd0;
-            data_sent      <= 1'b0;
-            latency_valid  <= 1'b0;
-            latency        <= 32'd0;
-        end else begin
+    // a symbol whose last block left before its last input sample gives a negative
+    // difference, which is no measurement rather than a huge one
+    wire [31:0] difference = data_time - fifo_data[31:0];
+
+    always @(posedge clk) begin
+        if (data_on_wire)
+            last_data_time <= time_count;
+        if (symbol_end)
+            latency <= difference;
+    end
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            data_sent     <= 1'b0;
             latency_valid <= 1'b0;
+        end else begin
+            latency_valid <= symbol_end && fifo_data[32] && data_seen && !difference[31];
 
-            if (!time_valid)
+            if (!time_valid || symbol_end || drop_end)
                 data_sent <= 1'b0;
-            else if (data_on_wire) begin
-                last_data_time <= time_count;
-                data_sent      <= 1'b1;
-            end
-
-            if (symbol_end) begin
-                data_sent <= 1'b0;
-                if (fifo_data[32] && data_seen) begin
-                    latency_valid <= 1'b1;
-                    latency       <= data_time - fifo_data[31:0];
-                end
-            end
+            else if (data_on_wire)
+                data_sent <= 1'b1;
         end
 
-    // counters
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    // counters. a drop is counted a clock after its decision, which keeps the late rule's
+    // arithmetic off the counter's enable.
+    reg dropped;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
             symbols_out  <= 32'd0;
             blocks_out   <= 32'd0;
             blocks_lost  <= 32'd0;
             entry_errors <= 32'd0;
+            symbols_late <= 32'd0;
+            dropped      <= 1'b0;
         end else begin
             if (symbol_end)
                 symbols_out <= symbols_out + 32'd1;
@@ -262,13 +317,17 @@ module link_tx (
                 blocks_lost <= blocks_lost + 32'd1;
             if (bad_entry)
                 entry_errors <= entry_errors + 32'd1;
+            dropped <= symbol_start && symbol_late;
+            if (dropped)
+                symbols_late <= symbols_late + 32'd1;
         end
 
 `ifndef SYNTHESIS
     always @(posedge clk)
         if (bad_entry)
             $error("link_tx: fifo entry of kind %0d %s", head_kind,
-                   head_kind == KIND_HEAD ? "inside a frame" : "outside a frame or unknown");
+                   head_kind == KIND_HEAD || head_kind == KIND_SYMBOL_START ? "inside a frame" :
+                   "outside a frame or unknown");
 `endif
 
 endmodule

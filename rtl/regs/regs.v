@@ -38,13 +38,29 @@ module regs #(
     input    [6:0] table_entry,
     output  [63:0] table_data,
 
-    input   [95:0] tx_counters,
+    input  [127:0] tx_counters,
     input          tx_latency_valid,
     input   [31:0] tx_latency
 );
     localparam [31:0] ID_VALUE      = 32'h4D44_4654;
     localparam [31:0] VERSION_VALUE = 32'h0001_0000;
     localparam [31:0] LIMIT_RESET   = 32'd3200;
+
+    // local copies of the ctrl reset, asserted with it and released one clock later: one for
+    // the port and CONTROL, one for the commit and the checker, one for the events, the
+    // latency registers and the read data
+    reg [2:0] reset;
+
+    (* keep *)
+    always @(posedge ctrl_clk or posedge ctrl_rst)
+        if (ctrl_rst)
+            reset <= 3'b111;
+        else
+            reset <= 3'b000;
+
+    wire port_reset = reset[0];
+    wire commit_reset = reset[1];
+    wire status_reset = reset[2];
 
     // spi_sck side
     wire        spi_request;
@@ -98,14 +114,17 @@ module regs #(
     wire       access_stall;
     wire       access_done = access_valid && !access_stall;
 
-    always @(posedge ctrl_clk or posedge ctrl_rst) begin
-        if (ctrl_rst) begin
+    wire access_take = spi_enable && !access_valid && spi_request_seen != spi_acknowledge;
+
+    // the address keeps its reset, which stops Yosys from merging it into the read port of
+    // the shadow table. merged, the table would be read straight from the SPI request word
+    // and the read data registered instead, a crossing of its own.
+    always @(posedge ctrl_clk or posedge port_reset) begin
+        if (port_reset) begin
             spi_enable <= 1'b0;
             spi_acknowledge <= 1'b0;
             access_valid <= 1'b0;
-            access_write <= 1'b0;
             access_address <= 16'd0;
-            access_data <= 32'd0;
         end else begin
             if (deselected)
                 spi_enable <= 1'b1;
@@ -115,12 +134,17 @@ module regs #(
             else if (access_done) begin
                 access_valid <= 1'b0;
                 spi_acknowledge <= ~spi_acknowledge;
-            end else if (!access_valid && spi_request_seen != spi_acknowledge) begin
+            end else if (access_take) begin
                 access_valid <= 1'b1;
-                access_write <= spi_request_write;
                 access_address <= spi_request_address;
-                access_data <= spi_request_data;
             end
+        end
+    end
+
+    always @(posedge ctrl_clk) begin
+        if (access_take) begin
+            access_write <= spi_request_write;
+            access_data <= spi_request_data;
         end
     end
 
@@ -141,8 +165,8 @@ module regs #(
     // soft resets
     reg [2:0] control;
 
-    always @(posedge ctrl_clk or posedge ctrl_rst) begin
-        if (ctrl_rst)
+    always @(posedge ctrl_clk or posedge port_reset) begin
+        if (port_reset)
             control <= 3'd0;
         else if (write_control)
             control <= access_data[2:0];
@@ -232,7 +256,7 @@ module regs #(
     wire         tx_snap_seen;
     wire [159:0] rx_snapshot;
     wire [223:0] core_snapshot;
-    wire  [95:0] tx_snapshot;
+    wire [127:0] tx_snapshot;
 
     cdc_sync rx_snap_request_sync (
         .clk (rx_clk),
@@ -289,7 +313,7 @@ module regs #(
         .q   (tx_snap_request_tx)
     );
 
-    counter_snap #(.COUNT(3)) tx_snap (
+    counter_snap #(.COUNT(4)) tx_snap (
         .clk         (tx_clk),
         .zero        (tx_zero),
         .enable      (tx_active),
@@ -336,7 +360,8 @@ module regs #(
     wire rx_counter = in_counters && counter_index >= 5'h10 && counter_index <= 5'h14;
     wire core_counter = in_counters && ((counter_index >= 5'h15 && counter_index <= 5'h1A) ||
                                         counter_index == 5'h1E);
-    wire tx_counter = in_counters && counter_index >= 5'h1B && counter_index <= 5'h1D;
+    wire tx_counter = (in_counters && counter_index >= 5'h1B && counter_index <= 5'h1D) ||
+                      (low_page && access_address[5:0] == 6'h24);
 
     assign access_stall = access_valid && !access_write &&
                           ((rx_counter && rx_snap_busy) || (core_counter && core_snap_busy) ||
@@ -386,7 +411,7 @@ module regs #(
 
     table_check #(.DISABLED_RULE(DISABLED_RULE)) check (
         .clk          (ctrl_clk),
-        .rst          (ctrl_rst),
+        .rst          (commit_reset),
         .start        (write_commit && !pending),
         .entry        (check_entry),
         .word         (table_b_word0),
@@ -414,8 +439,8 @@ module regs #(
     wire commit_applied = commit_state == COMMIT_WAIT && core_active_ctrl &&
                           commit_seen_ctrl == commit_request;
 
-    always @(posedge ctrl_clk or posedge ctrl_rst) begin
-        if (ctrl_rst) begin
+    always @(posedge ctrl_clk or posedge commit_reset) begin
+        if (commit_reset) begin
             commit_state <= COMMIT_IDLE;
             check_select <= 1'b0;
             refused <= 1'b0;
@@ -499,7 +524,7 @@ module regs #(
 
     cdc_sync #(.WIDTH(5)) status_sync (
         .clk (ctrl_clk),
-        .rst (ctrl_rst),
+        .rst (status_reset),
         .d   ({tx_rst, core_rst, rx_rst, rx_aligned, rx_clock_present}),
         .q   ({tx_reset_seen, core_reset_seen, rx_reset_seen, rx_aligned_seen, rx_clock_seen})
     );
@@ -572,8 +597,8 @@ module regs #(
 
     wire latency_over = latency_valid && latency_value > latency_limit;
 
-    always @(posedge ctrl_clk or posedge ctrl_rst) begin
-        if (ctrl_rst) begin
+    always @(posedge ctrl_clk or posedge status_reset) begin
+        if (status_reset) begin
             latency_last <= 32'd0;
             latency_max <= 32'd0;
             latency_limit <= LIMIT_RESET;
@@ -608,8 +633,8 @@ module regs #(
 
     wire [7:0] event_clear = write_events ? access_data[7:0] : 8'd0;
 
-    always @(posedge ctrl_clk or posedge ctrl_rst) begin
-        if (ctrl_rst) begin
+    always @(posedge ctrl_clk or posedge status_reset) begin
+        if (status_reset) begin
             events <= 8'd0;
             irq_enable <= 8'd0;
             rx_clock_before <= 1'b0;
@@ -659,12 +684,13 @@ module regs #(
                 6'h20: read_value = latency_last;
                 6'h21: read_value = latency_max;
                 6'h22: read_value = latency_limit;
+                6'h24: read_value = tx_snapshot[127:96];
                 default: read_value = 32'd0;
             endcase
     end
 
-    always @(posedge ctrl_clk or posedge ctrl_rst) begin
-        if (ctrl_rst)
+    always @(posedge ctrl_clk or posedge status_reset) begin
+        if (status_reset)
             read_hold <= 32'd0;
         else if (access_done && !access_write)
             read_hold <= read_value;

@@ -51,25 +51,19 @@ module spi_slave (
     wire issue_first = header_done && !is_write;
     wire issue = answered && (issue_first || turn_done || read_done || write_done);
 
-    // transaction state
+    // transaction state. only the state and the bit count are reset by spi_cs_n: the shift
+    // registers, the command and the address are loaded before they are used.
     always @(posedge spi_sck or posedge spi_cs_n) begin
         if (spi_cs_n) begin
             state <= COMMAND;
             count <= 5'd0;
-            shift <= 31'd0;
-            is_write <= 1'b0;
-            address <= 16'd0;
-            out_shift <= 32'd0;
         end else begin
-            shift <= word[30:0];
             count <= count + 1'b1;
-            out_shift <= {out_shift[30:0], 1'b0};
 
             case (state)
                 COMMAND:
                     if (count == 5'd7) begin
                         count <= 5'd0;
-                        is_write <= word[7:0] == 8'h02;
                         if (word[7:0] == 8'h02 || word[7:0] == 8'h03)
                             state <= ADDRESS;
                         else
@@ -79,39 +73,44 @@ module spi_slave (
                 ADDRESS:
                     if (header_done) begin
                         count <= 5'd0;
-                        if (is_write) begin
-                            address <= word[15:0];
+                        if (is_write)
                             state <= WRITE;
-                        end else if (answered) begin
-                            address <= word[15:0] + 1'b1;
+                        else if (answered)
                             state <= TURNAROUND;
-                        end else
+                        else
                             state <= IGNORE;
                     end
 
                 TURNAROUND, READ:
                     if (turn_done || read_done) begin
                         count <= 5'd0;
-                        if (answered) begin
-                            out_shift <= read_data;
-                            address <= address + 1'b1;
-                            state <= READ;
-                        end else
-                            state <= IGNORE;
+                        state <= answered ? READ : IGNORE;
                     end
 
                 WRITE:
-                    if (write_done) begin
-                        if (answered)
-                            address <= address + 1'b1;
-                        else
-                            state <= IGNORE;
-                    end
+                    if (write_done && !answered)
+                        state <= IGNORE;
 
                 default:
                     count <= 5'd0;
             endcase
         end
+    end
+
+    always @(posedge spi_sck) begin
+        shift <= word[30:0];
+        out_shift <= {out_shift[30:0], 1'b0};
+
+        if (state == COMMAND && count == 5'd7)
+            is_write <= word[7:0] == 8'h02;
+
+        if (header_done)
+            address <= is_write ? word[15:0] : word[15:0] + 1'b1;
+        else if ((turn_done || read_done || write_done) && answered)
+            address <= address + 1'b1;
+
+        if ((turn_done || read_done) && answered)
+            out_shift <= read_data;
     end
 
     // the held request has no reset, because the last word of a write is still crossing

@@ -188,7 +188,7 @@ module meagre_top (
     wire        tx_entry_valid, tx_entry_ready;
     wire [83:0] tx_entry;
 
-    cdc_async_fifo #(.WIDTH(84), .ADDR_WIDTH(9)) tx_fifo (
+    cdc_async_fifo #(.WIDTH(84), .ADDR_WIDTH(9), .OUTPUT_STAGE(1)) tx_fifo (
         .wr_clk   (core_clk),
         .wr_rst   (core_rst),
         .wr_valid (out_valid),
@@ -204,7 +204,7 @@ module meagre_top (
     wire [83:0] tx_word;
     wire        latency_valid;
     wire [31:0] latency;
-    wire [31:0] tx_symbols_out, tx_blocks_out, tx_blocks_lost, tx_entry_errors;
+    wire [31:0] tx_symbols_out, tx_blocks_out, tx_blocks_lost, tx_entry_errors, tx_symbols_late;
 
     // a core reset empties the transmit fifo on both sides, so link_tx drops its frame
     wire core_rst_tx;
@@ -231,7 +231,8 @@ module meagre_top (
         .symbols_out   (tx_symbols_out),
         .blocks_out    (tx_blocks_out),
         .blocks_lost   (tx_blocks_lost),
-        .entry_errors  (tx_entry_errors)
+        .entry_errors  (tx_entry_errors),
+        .symbols_late  (tx_symbols_late)
     );
 
     lvds_tx_phy tx_phy (
@@ -278,7 +279,7 @@ module meagre_top (
         .table_done          (table_done),
         .table_entry         (table_entry),
         .table_data          (table_data),
-        .tx_counters         ({tx_blocks_lost, tx_blocks_out, tx_symbols_out}),
+        .tx_counters         ({tx_symbols_late, tx_blocks_lost, tx_blocks_out, tx_symbols_out}),
         .tx_latency_valid    (latency_valid),
         .tx_latency          (latency)
     );

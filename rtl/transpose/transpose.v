@@ -35,6 +35,21 @@ module transpose #(
     output reg [35:0] rd_odd1
 );
 
+    // local copies of the core reset, asserted with it and released one clock later: one for
+    // the write side, one for the arbiter and one for the read data
+    reg [2:0] reset;
+
+    (* keep *)
+    always @(posedge clk or posedge rst)
+        if (rst)
+            reset <= 3'b111;
+        else
+            reset <= 3'b000;
+
+    wire write_reset = reset[0];
+    wire read_reset = reset[1];
+    wire data_reset = reset[2];
+
     // write address from the look-ahead fields
     wire       ahead_valid;
     wire [4:0] ahead_bank;
@@ -42,7 +57,7 @@ module transpose #(
 
     transpose_address #(.SLOT_PITCH(SLOT_PITCH)) write_address (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (write_reset),
         .in_valid    (wr_ahead_valid),
         .in_slot     (wr_ahead_slot),
         .in_first_rb (wr_ahead_first_rb),
@@ -63,8 +78,8 @@ module transpose #(
     reg  [71:0] write2_data;
     wire [19:0] write1_select;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge write_reset)
+        if (write_reset) begin
             write1_valid  <= 1'b0;
             write2_enable <= 20'd0;
         end else begin
@@ -91,7 +106,7 @@ module transpose #(
         .CHECK_CONFLICT (CHECK_CONFLICT)
     ) read (
         .clk              (clk),
-        .rst              (rst),
+        .rst              (read_reset),
         .request_valid    (rq_valid),
         .request_ready    (rq_ready),
         .request_slot     (rq_slot),
@@ -125,7 +140,10 @@ module transpose #(
 
             assign write1_select[pair] = (write1_bank == NUMBER);
 
-            transpose_bank even_bank (
+            transpose_bank #(
+                .PAIR (pair),
+                .ODD  (0)
+            ) even_bank (
                 .clk           (clk),
                 .write_enable  (write2_enable[pair]),
                 .write_address (write2_row),
@@ -135,7 +153,10 @@ module transpose #(
                 .read_data     (bank_data[pair][71:36])
             );
 
-            transpose_bank odd_bank (
+            transpose_bank #(
+                .PAIR (pair),
+                .ODD  (1)
+            ) odd_bank (
                 .clk           (clk),
                 .write_enable  (write2_enable[pair]),
                 .write_address (write2_row),
@@ -155,8 +176,8 @@ module transpose #(
     reg [9:0] fetch_k, select_k;
     reg       fetch_last, select_last;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge data_reset)
+        if (data_reset) begin
             fetch_valid  <= 2'b00;
             select_valid <= 2'b00;
         end else begin
@@ -181,8 +202,8 @@ module transpose #(
     wire [71:0] even_pair = bank_data[{select_even_index, 1'b0}];
     wire [71:0] odd_pair  = bank_data[{select_odd_index, 1'b1}];
 
-    always @(posedge clk or posedge rst)
-        if (rst)
+    always @(posedge clk or posedge data_reset)
+        if (data_reset)
             rd_valid <= 2'b00;
         else
             rd_valid <= select_valid;

@@ -1,4 +1,7 @@
-module transpose_bank (
+module transpose_bank #(
+    parameter PAIR = 0,
+    parameter ODD  = 0
+) (
     input             clk,
 
     input             write_enable,
@@ -27,11 +30,13 @@ module transpose_bank (
         read_data <= fetched;
 
 `ifndef SYNTHESIS
+    // no_rw_check above rests on this: a bank is never read in a clock in which it is
+    // written, so a read never meets a write at its own address
     always @(posedge clk)
-        if (write_enable && read_enable) begin
-            $display("%m: two requesters in one clock at %0t", $time);
-            $fatal(1);
-        end
+        if (write_enable && read_enable)
+            $fatal(1, "transpose: bank %0d (%0s bank of pair %0d) read at row %0d and written at row %0d in one clock%0s at %0t",
+                   2 * PAIR + ODD, ODD ? "odd" : "even", PAIR, read_address, write_address,
+                   read_address == write_address ? ", one address" : "", $time);
 `endif
 
 endmodule

@@ -2,7 +2,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=${UNIT_BUILD:-$root/build/clocks/unit}
+out=${UNIT_BUILD:-${BUILD:-$root/build}/clocks/unit}
 mkdir -p "$out"
 cd "$root"
 
@@ -99,6 +99,9 @@ run_test() {
 for test in "${tests[@]}"; do
     run_test "$test" "" "" ""
 done
+
+# the transmit FIFO's form, with a fabric register behind the block RAM
+run_test tb_cdc_async_fifo "_stage" "-Ptb_cdc_async_fifo.OUTPUT_STAGE=1" "-GOUTPUT_STAGE=1"
 
 for test in "${skewed[@]}"; do
     run_test "$test" "_skewed" "-DCDC_RANDOM_CAPTURE=$skew" "+define+CDC_RANDOM_CAPTURE=$skew"

@@ -3,7 +3,7 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 here=sim/unit/demap
-out=build/txdemap/unit_demap
+out=${BUILD:-build}/txdemap/unit_demap
 rm -rf "$out"
 mkdir -p "$out"
 

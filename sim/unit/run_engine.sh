@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-OUT=build/engine/unit
+OUT=${BUILD:-build}/engine/unit
 rm -rf "$OUT"
 mkdir -p "$OUT"
 SOURCES=$(ls rtl/engine/engine_*.v)

@@ -3,7 +3,7 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 here=sim/unit/link_tx
-out=build/txdemap/unit_link_tx
+out=${BUILD:-build}/txdemap/unit_link_tx
 rtl="rtl/link_tx/link_tx.v rtl/link_rx/crc_par.v"
 rm -rf "$out"
 mkdir -p "$out"
@@ -14,7 +14,7 @@ iverilog -g2012 -Wall -Wno-timescale -o "$out/icarus.vvp" $here/tb_link_tx.v $rt
 verilator --binary --timing -j 2 --top-module tb_link_tx -Mdir "$out/verilator_obj" -o tb \
     $here/tb_link_tx.v $rtl > "$out/verilator_build.log"
 
-for case in traffic:1 traffic:2 traffic:3 errors:1; do
+for case in traffic:1 traffic:2 traffic:3 errors:1 late:1; do
     scenario=${case%:*}
     seed=${case#*:}
     name=$scenario$seed
@@ -37,6 +37,37 @@ for case in traffic:1 traffic:2 traffic:3 errors:1; do
     cmp "$out/icarus/$name/trace.txt" "$out/verilator/$name/trace.txt"
 done
 
-python3 $here/check_trace.py "$out/icarus/traffic1" "$out/icarus/traffic1/sim.log" --selftest > "$out/selftest.log"
-grep -c "^selftest: .* detected" "$out/selftest.log" | sed 's/^/checker self-test mutations detected: /'
+# the checker must detect every damage planted in a good trace
+selftest() {
+    log=$out/selftest_$1.log
+    python3 $here/check_trace.py "$out/icarus/$1" "$out/icarus/$1/sim.log" --selftest > "$log"
+    shift
+    for name in "$@"; do
+        if ! grep -q "^selftest: $name detected" "$log"; then
+            echo "FAIL run_link_tx: self-test mutation \"$name\" not run or not detected"
+            exit 1
+        fi
+    done
+    grep -c "^selftest: .* detected" "$log" | sed 's/^/checker self-test mutations detected: /'
+}
+
+selftest traffic1 "start-up IDLE run cut short" "symbol IDLE run cut short" "CRC-32 bit flipped" \
+    "CRC-16 bit flipped" "DATA bit flipped" "DATA replaced by FILL" "IDLE index skipped" \
+    "FILL outside a frame" "latency off by one" "block counter early" "stale symbol sent"
+selftest late1 "late symbol sent" "stale symbol sent" "SYMBOLS_LATE missed a drop"
+
+# a framer whose late limit is one clock off either way must fail the late stream
+for limit in 879 881; do
+    dir=$out/limit$limit
+    iverilog -g2012 -Wno-timescale -Ptb_link_tx.LATE_LIMIT=$limit -o "$out/limit$limit.vvp" \
+        $here/tb_link_tx.v $rtl
+    cp -r "$out/stream_late1" "$dir"
+    vvp -n "$out/limit$limit.vvp" +dir="$dir" > "$dir/sim.log" 2>&1
+    if python3 $here/check_trace.py "$dir" "$dir/sim.log" > "$dir/check.log"; then
+        echo "FAIL run_link_tx: a late limit of $limit passed the checker"
+        exit 1
+    fi
+    echo "late limit $limit caught: $(grep -m1 '^FAIL' "$dir/check.log")"
+done
+
 echo "PASS run_link_tx"

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-build=build/regs/sim
+build=${BUILD:-build}/regs/sim
 mkdir -p "$build"
 
 for tool in iverilog vvp verilator; do

@@ -3,7 +3,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/sim/unit/transpose
-out=$root/build/transpose/unit
+out=${BUILD:-$root/build}/transpose/unit
 rtl="$root/rtl/transpose/transpose_address.v $root/rtl/transpose/transpose_bank.v
      $root/rtl/transpose/transpose_read.v $root/rtl/transpose/transpose.v"
 status=0
@@ -79,7 +79,8 @@ done
 python3 "$here/cases.py" make random_1 planted.txt
 vvp -n tb_unchecked.vvp +schedule=planted.txt +log=unchecked.log > unchecked.out 2>&1 \
     && fail "arbiter without its conflict check passed"
-grep -q "two requesters in one clock" unchecked.out || fail "no bank assertion without the conflict check"
+grep -q "transpose: bank .* read at row .* and written at row .* in one clock" unchecked.out || fail "no bank assertion without the conflict check"
+grep -m1 "transpose: bank" unchecked.out | sed "s/^/bank assertion without the conflict check: /"
 vvp -n tb.vvp +schedule=planted.txt +log=corrupt.log +corrupt=500 > corrupt.out 2>&1 \
     && fail "a corrupted pair passed"
 grep -q "data differs" corrupt.out || fail "data check missed a corrupted pair"

@@ -2,7 +2,7 @@
 set -eu
 cd "$(dirname "$0")/../../.."
 
-out=build/txdemap/ooc_demap
+out=${BUILD:-build}/txdemap/ooc_demap
 seed=${1:-1}
 mkdir -p "$out"
 

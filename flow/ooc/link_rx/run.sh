@@ -13,6 +13,7 @@ yosys -q -l "$out/yosys.log" -p "
     read_verilog rtl/link_rx/link_rx_align.v rtl/link_rx/link_rx_frame.v rtl/link_rx/link_rx.v
     synth_ecp5 -top link_rx -nowidelut -json $out/link_rx.json
     tee -q -o $out/synth_stat.txt stat"
+python3 flow/ooc/link_rx/reset_nets.py "$out/link_rx.json"
 
 # no allow-fail option: a clock below 107 MHz ends the run with an error
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --freq 107 \

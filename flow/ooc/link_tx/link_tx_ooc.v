@@ -19,7 +19,8 @@ module link_tx_ooc (
     output     [31:0] symbols_out,
     output     [31:0] blocks_out,
     output     [31:0] blocks_lost,
-    output     [31:0] entry_errors
+    output     [31:0] entry_errors,
+    output     [31:0] symbols_late
 );
 
     reg        fifo_valid_q;
@@ -51,7 +52,8 @@ module link_tx_ooc (
         .symbols_out   (symbols_out),
         .blocks_out    (blocks_out),
         .blocks_lost   (blocks_lost),
-        .entry_errors  (entry_errors)
+        .entry_errors  (entry_errors),
+        .symbols_late  (symbols_late)
     );
 
 endmodule

@@ -34,7 +34,7 @@ module regs_ooc (
     input    [6:0] table_entry,
     output reg [63:0] table_data,
 
-    input   [95:0] tx_counters,
+    input  [127:0] tx_counters,
     input          tx_latency_valid,
     input   [31:0] tx_latency
 );
@@ -42,7 +42,7 @@ module regs_ooc (
     // core's table reader, so that the paths into and out of the unit are timed
     reg  [159:0] rx_counters_q;
     reg  [223:0] core_counters_q;
-    reg  [95:0]  tx_counters_q;
+    reg  [127:0] tx_counters_q;
     reg          tx_latency_valid_q;
     reg  [31:0]  tx_latency_q;
     reg  [6:0]   table_entry_q;

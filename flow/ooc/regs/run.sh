@@ -1,10 +1,12 @@
 #!/bin/sh
+# usage: flow/ooc/regs/run.sh [seed] [speed grade] [sdc]
 set -eu
 cd "$(dirname "$0")/../../.."
 
-out=build/regs/ooc
+out=${BUILD:-build}/regs/ooc
 seed=${1:-1}
-sdc=${2:-flow/ooc/regs/regs_ooc.sdc}
+speed=${2:-8}
+sdc=${3:-flow/ooc/regs/regs_ooc.sdc}
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "read_verilog rtl/cdc/cdc_sync.v rtl/cdc/cdc_link.v \
@@ -12,9 +14,10 @@ yosys -q -l "$out/synth.log" -p "read_verilog rtl/cdc/cdc_sync.v rtl/cdc/cdc_lin
     rtl/regs/spi_slave.v rtl/regs/counter_snap.v rtl/regs/shadow_table.v \
     rtl/regs/table_check.v rtl/regs/regs.v flow/ooc/regs/regs_ooc.v; \
     synth_ecp5 -top regs_ooc -json $out/regs.json; tee -o $out/synth_stat.txt stat"
+python3 flow/ooc/link_rx/reset_nets.py "$out/regs.json"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
+nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context \
     --json "$out/regs.json" --sdc "$sdc" --placer static --threads 1 --seed "$seed" \
-    --report "$out/report_seed$seed.json" -l "$out/pnr_seed$seed.log" -q
+    --report "$out/report_s${seed}_g$speed.json" -l "$out/pnr_s${seed}_g$speed.log" -q
 
-python3 flow/ooc/regs/check_timing.py "$out/report_seed$seed.json"
+python3 flow/ooc/regs/check_timing.py "$out/report_s${seed}_g$speed.json"

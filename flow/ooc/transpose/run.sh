@@ -7,7 +7,7 @@ root=$(cd "$here/../../.." && pwd)
 speed=${1:-8}
 seed=${2:-1}
 top=${3:-transpose}
-out=$root/build/transpose/ooc/$top-speed$speed-seed$seed
+out=${BUILD:-$root/build}/transpose/ooc/$top-speed$speed-seed$seed
 mkdir -p "$out"
 
 yosys -q -l "$out/synth.log" -p "

@@ -1,5 +1,5 @@
 `timescale 1ns / 1fs
-module tb_cdc_async_fifo;
+module tb_cdc_async_fifo #(parameter OUTPUT_STAGE = 0);
     localparam ADDR_WIDTH = 4;
     localparam LATENCY_LIMIT = 5;
 
@@ -31,7 +31,7 @@ module tb_cdc_async_fifo;
             rd_clk = ~rd_clk;
     end
 
-    cdc_async_fifo #(.WIDTH(32), .ADDR_WIDTH(ADDR_WIDTH)) dut (
+    cdc_async_fifo #(.WIDTH(32), .ADDR_WIDTH(ADDR_WIDTH), .OUTPUT_STAGE(OUTPUT_STAGE)) dut (
         .wr_clk   (wr_clk),
         .wr_rst   (wr_rst),
         .wr_valid (wr_valid),

@@ -55,6 +55,38 @@ module tb_cdc_gray_count;
 
     integer src_down_cycles = 0;
 
+    // neither side shows a valid count in the first cycle after its own reset ends. each flag
+    // is set by its reset and checked at the first edge after it.
+    reg     src_armed = 1'b1;
+    reg     dst_armed = 1'b1;
+    integer first_checks = 0;
+
+    always @(posedge src_clk or posedge src_rst) begin
+        if (src_rst) begin
+            src_armed <= 1'b1;
+        end else if (src_armed) begin
+            src_armed <= 1'b0;
+            first_checks = first_checks + 1;
+            if (src_valid !== 1'b0 || narrow_src_valid !== 1'b0) begin
+                $display("FAIL gray: source valid in the first cycle after src_rst");
+                errors = errors + 1;
+            end
+        end
+    end
+
+    always @(posedge dst_clk or posedge dst_rst) begin
+        if (dst_rst) begin
+            dst_armed <= 1'b1;
+        end else if (dst_armed) begin
+            dst_armed <= 1'b0;
+            first_checks = first_checks + 1;
+            if (dst_valid !== 1'b0 || narrow_dst_valid !== 1'b0) begin
+                $display("FAIL gray: destination valid in the first cycle after dst_rst");
+                errors = errors + 1;
+            end
+        end
+    end
+
     always @(posedge dst_clk) begin
         src_down_cycles = src_valid ? 0 : src_down_cycles + 1;
         if (dst_valid) begin
@@ -135,6 +167,10 @@ module tb_cdc_gray_count;
 
         if (samples < 1000) begin
             $display("FAIL gray: only %0d samples", samples);
+            errors = errors + 1;
+        end
+        if (first_checks != 4) begin
+            $display("FAIL gray: %0d first-cycle checks, 4 expected", first_checks);
             errors = errors + 1;
         end
         if (errors == 0)

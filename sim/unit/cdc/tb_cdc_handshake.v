@@ -45,7 +45,55 @@ module tb_cdc_handshake;
         random_state = random_state ^ (random_state << 5);
         if (src_valid && src_ready)
             sent <= sent + 1;
-        src_valid <= (random_state % 100) < 60;
+        // offered throughout every reset, so also in the first cycle after it
+        src_valid <= (random_state % 100) < 60 || src_rst || dst_rst;
+    end
+
+    // first cycle after a reset: the source refuses the word, the destination shows none,
+    // and the word offered then is taken once both ends are active again. each flag is set
+    // by its reset and checked at the first edge after it.
+    reg      src_armed = 1'b1;
+    reg      dst_armed = 1'b1;
+    integer  first_checks = 0;
+    realtime released_at = -1.0;
+    realtime worst_restart = 0.0;
+
+    always @(posedge src_clk or posedge src_rst) begin
+        if (src_rst) begin
+            src_armed <= 1'b1;
+        end else if (src_armed) begin
+            src_armed <= 1'b0;
+            first_checks = first_checks + 1;
+            if (src_ready !== 1'b0 || src_valid !== 1'b1) begin
+                $display("FAIL handshake: word not offered or taken in the first cycle after src_rst");
+                errors = errors + 1;
+            end
+        end
+    end
+
+    always @(posedge dst_clk or posedge dst_rst) begin
+        if (dst_rst) begin
+            dst_armed <= 1'b1;
+        end else if (dst_armed) begin
+            dst_armed <= 1'b0;
+            first_checks = first_checks + 1;
+            if (dst_valid !== 1'b0) begin
+                $display("FAIL handshake: word shown in the first cycle after dst_rst");
+                errors = errors + 1;
+            end
+        end
+    end
+
+    always @(posedge src_clk) begin
+        if (src_valid && src_ready && released_at >= 0.0) begin
+            if ($realtime - released_at > worst_restart)
+                worst_restart = $realtime - released_at;
+            if ($realtime - released_at > 16.0 * 2.0 * (src_half > dst_half ? src_half : dst_half)) begin
+                $display("FAIL handshake: first word taken %0.1f ns after the reset ended", $realtime - released_at);
+                errors = errors + 1;
+            end
+            released_at = -1.0;
+        end
     end
 
     always @(posedge dst_clk) begin
@@ -72,6 +120,7 @@ module tb_cdc_handshake;
             repeat (cycles) @(posedge src_clk);
             #0.2;
             if (source_side) src_rst = 1'b0; else dst_rst = 1'b0;
+            released_at = $realtime;
         end
     endtask
 
@@ -103,6 +152,11 @@ module tb_cdc_handshake;
             $display("FAIL handshake: only %0d words", received);
             errors = errors + 1;
         end
+        if (first_checks != resets + 2) begin
+            $display("FAIL handshake: %0d first-cycle checks for %0d resets", first_checks, resets);
+            errors = errors + 1;
+        end
+        $display("tb_cdc_handshake: first word after a reset taken within %0.1f ns", worst_restart);
         if (errors == 0)
             $display("PASS tb_cdc_handshake: %0d words, %0d lost at %0d resets", received, lost, resets);
         else

@@ -41,6 +41,45 @@ module tb_cdc_toggle;
         src_event <= ((random_state % 100) < send_percent) && (sent < send_limit);
     end
 
+    // an event offered in the first source cycle after src_rst ends is refused and dropped,
+    // and no event shows in the first destination cycle after dst_rst ends. each flag is set
+    // by its reset and checked at the first edge after it.
+    reg     src_armed = 1'b1;
+    reg     dst_armed = 1'b1;
+    reg     offered = 1'b0;
+    integer first_checks = 0;
+    integer releases = 2;
+
+    always @(posedge src_clk or posedge src_rst) begin
+        if (src_rst) begin
+            src_armed <= 1'b1;
+        end else if (src_armed) begin
+            src_armed <= 1'b0;
+            first_checks = first_checks + 1;
+            if (offered && src_event !== 1'b1) begin
+                $display("FAIL toggle: no event offered in the first cycle after src_rst");
+                errors = errors + 1;
+            end
+            if (src_ready !== 1'b0) begin
+                $display("FAIL toggle: event taken in the first cycle after src_rst");
+                errors = errors + 1;
+            end
+        end
+    end
+
+    always @(posedge dst_clk or posedge dst_rst) begin
+        if (dst_rst) begin
+            dst_armed <= 1'b1;
+        end else if (dst_armed) begin
+            dst_armed <= 1'b0;
+            first_checks = first_checks + 1;
+            if (dst_event !== 1'b0) begin
+                $display("FAIL toggle: event shown in the first cycle after dst_rst");
+                errors = errors + 1;
+            end
+        end
+    end
+
     always @(posedge dst_clk) begin
         if (dst_event) begin
             received = received + 1;
@@ -85,6 +124,7 @@ module tb_cdc_toggle;
             repeat (4) @(posedge src_clk);
             #0.2;
             if (source_side) src_rst = 1'b0; else dst_rst = 1'b0;
+            releases = releases + 1;
             repeat (60) @(posedge src_clk);
             if (received != sent) begin
                 $display("FAIL toggle: odd count then reset: sent %0d, received %0d", sent, received);
@@ -98,9 +138,17 @@ module tb_cdc_toggle;
             #(src_half * 0.7);
             if (source_side) src_rst = 1'b1; else dst_rst = 1'b1;
             resets = resets + 1;
-            repeat (cycles) @(posedge src_clk);
+            repeat (cycles - 1) @(posedge src_clk);
+            // the event is offered in the clock in which the reset ends
+            send_percent = 100;
+            @(posedge src_clk);
+            offered = source_side;
             #0.2;
             if (source_side) src_rst = 1'b0; else dst_rst = 1'b0;
+            releases = releases + 1;
+            send_percent = 50;
+            @(posedge src_clk);
+            offered = 1'b0;
         end
     endtask
 
@@ -135,6 +183,10 @@ module tb_cdc_toggle;
 
         if (received < 300) begin
             $display("FAIL toggle: only %0d events", received);
+            errors = errors + 1;
+        end
+        if (first_checks != releases) begin
+            $display("FAIL toggle: %0d first-cycle checks for %0d releases", first_checks, releases);
             errors = errors + 1;
         end
         if (errors == 0)

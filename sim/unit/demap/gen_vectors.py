@@ -75,6 +75,10 @@ def main():
     def add(valid, zero, modulation, scale, y_i, y_q, rst=0):
         stimulus.append((rst, valid, zero, modulation, scale, y_i, y_q))
 
+    # the testbench releases its reset with the first line, whose clock the pipeline's own
+    # reset still holds
+    add(0, 0, 0, 0, 0, 0)
+
     # every corner value on I and on Q, for every corner scale and modulation
     scales = CORNER_SCALES + [rng.randrange(1 << 16) for _ in range(4)]
     for scale in scales:
@@ -99,12 +103,14 @@ def main():
         reach = min(Y_MAX, 3 * T // scale + 1)
         add(1, 0, rng.randrange(3), scale, rng.randint(-reach, reach), rng.randint(-reach, reach))
 
-    # resets in mid-stream, each followed by a sample in its first clock after release
+    # resets in mid-stream, each followed by samples in its first clock after release, which
+    # is dropped, and in the second, which is processed
     for position in sorted(rng.sample(range(1000, len(stimulus) - 1000), 6)):
         length = rng.choice([1, 2, 7])
         for k in range(length):
             stimulus.insert(position + k, (1, 1, 0, 2, 1000, 5000 + k, -5000))
         stimulus.insert(position + length, (0, 1, 0, 2, 40000, 27, -27))
+        stimulus.insert(position + length + 1, (0, 1, 0, 2, 40000, -29, 31))
 
     lines = []
     groups = [0] * len(stimulus)
@@ -140,11 +146,12 @@ def main():
         control = (rst << 3) | (valid << 2) | (zero << 1)
         lines.append("%x%x%04x%09x%09x" % (control, modulation, scale, y, groups[k]))
 
-    # outputs expected: valid samples with no reset from their own clock until the
-    # clock in which they leave the pipeline
+    # outputs expected: valid samples with no reset from the clock before their own until
+    # the clock in which they leave the pipeline, because the pipeline's reset is released
+    # one clock after rst
     checked = 0
     for k, (rst, valid, *_rest) in enumerate(stimulus):
-        later = [s[0] for s in stimulus[k:k + LATENCY + 1]]
+        later = [s[0] for s in stimulus[max(k - 1, 0):k + LATENCY + 1]]
         if valid and not any(later):
             checked += 1
 

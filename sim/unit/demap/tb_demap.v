@@ -33,13 +33,21 @@ module tb_demap;
         .out_llr       (out_llr)
     );
 
-    // expected output, delayed and cleared like the pipeline
+    // expected output, delayed and cleared like the pipeline, whose reset is released one
+    // clock after rst
     reg [LATENCY:1] expected_valid;
     reg      [35:0] expected_group [1:LATENCY];
+    reg             held;
     integer k;
 
     always @(posedge clk or posedge rst)
-        if (rst) begin
+        if (rst)
+            held <= 1'b1;
+        else
+            held <= 1'b0;
+
+    always @(posedge clk or posedge held)
+        if (held) begin
             expected_valid <= {LATENCY{1'b0}};
         end else begin
             expected_valid <= {expected_valid[LATENCY-1:1], in_valid};

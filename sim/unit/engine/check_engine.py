@@ -85,6 +85,10 @@ def expected(jobs):
     return result
 
 
+# the engine's reset is a local copy of rst, released one clock later
+RELEASE_CLOCKS = 1
+
+
 def check(work, jobs):
     errors = []
     reads, rows, delay, front, peaks, ends = {}, [], None, None, None, None
@@ -117,12 +121,14 @@ def check(work, jobs):
     order = list(range(len(jobs)))
     if reset is not None:
         # jobs taken before the reset may be cut short, and none of theirs may follow it
-        inside = [row for row in rows if reset[0] <= int(row[0]) < reset[1]]
+        # the engine leaves reset one clock after rst and takes the job that has been offered
+        # since rst fell in that clock
+        inside = [row for row in rows if reset[0] <= int(row[0]) < reset[1] + RELEASE_CLOCKS]
         if inside:
             errors.append(f"{len(inside)} outputs during the reset")
         after = [number for number in order if taken.get(number, -1) >= reset[1]]
-        if not after or taken[after[0]] != reset[1]:
-            errors.append("no job taken in the first clock after the reset")
+        if not after or taken[after[0]] != reset[1] + RELEASE_CLOCKS:
+            errors.append("the job offered after the reset was not taken in the engine's first clock")
             return errors, delay, peaks
         before_rows = [row for row in rows if int(row[0]) < reset[0]]
         rows = [row for row in rows if int(row[0]) >= reset[1]]

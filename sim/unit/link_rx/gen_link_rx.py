@@ -487,6 +487,16 @@ def build(seed, slip_step, plant, plant_eyes):
     period()
     period()
 
+    # the HDR of a frame is the first word after an rx reset: the frame and the rest of
+    # the period are skipped without an entry, and the link realigns on the next run
+    stream.frame()
+    spacer()
+    start = stream.frame()
+    resets.append((start - 2 - 6, 6, KEPT))
+    spacer()
+    period()
+    period()
+
     # released 4 to 19 words before a run, so that the run starts at each phase of the
     # 16-clock hunting cycle, with every lane on its boundary and six slips from it
     for kind in (KEPT, FARTHEST):

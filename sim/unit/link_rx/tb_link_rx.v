@@ -16,9 +16,23 @@ module tb_link_rx;
     localparam MIN_MARGIN   = 500;
     localparam POSITION     = 7;
     localparam LINE_TO_PHY  = 2;
+    // the receiver leaves reset one clock after rst, and a deskew, flush and confirmation
+    // in progress when the realignment limit runs out finish first
+    localparam RELEASE_CLOCKS = 1;
+    localparam ATTEMPT_CLOCKS = 64 + 4 + 256;
 
     localparam [3:0] HEAD = 4'd0, DATA = 4'd1, GOOD = 4'd2, BAD = 4'd3, LOST = 4'd5, ALIVE = 4'd6;
     localparam [3:0] EXACT = 4'd0, GOOD_OP = 4'd1, RESET_OP = 4'd2;
+
+    // the entry bits that each kind defines; the payload of every other kind is undefined
+    function [71:0] defined_bits(input [3:0] kind);
+        case (kind)
+            HEAD:    defined_bits = {4'hf, {33{1'b1}}, 35'd0};
+            DATA:    defined_bits = {4'hf, 4'h0, {64{1'b1}}};
+            GOOD:    defined_bits = {4'hf, 35'd0, {33{1'b1}}};
+            default: defined_bits = {4'hf, 68'd0};
+        endcase
+    endfunction
     localparam [7:0] POWER = 8'd0, KEPT = 8'd1, RESTART = 8'd2, MOVED = 8'd3, INTERRUPTED = 8'd4,
                      FARTHEST = 8'd5;
 
@@ -357,8 +371,8 @@ module tb_link_rx;
 
         // nothing leaves during a reset or in the clock after it, and LOADN stays high
         if ((rst || rst_after == 1) && cycle > 1) begin
-            if (entry_valid !== 1'b0 || phy_slip !== 12'd0 || delay_move !== 12'd0 ||
-                delay_loadn !== 12'hfff)
+            if (entry_valid !== 1'b0 || aligned !== 1'b0 || phy_slip !== 12'd0 ||
+                delay_move !== 12'd0 || delay_loadn !== 12'hfff)
                 fail("output active in or just after reset");
         end
         if (rst)
@@ -377,7 +391,7 @@ module tb_link_rx;
             if (^{entry_valid, aligned, lost, scanning, phy_slip, delay_loadn, delay_move,
                   delay_direction, counters} === 1'bx)
                 fail("unknown control output");
-            if (entry_valid && ^entry_data === 1'bx)
+            if (entry_valid && ^(entry_data & defined_bits(entry_data[71:68])) === 1'bx)
                 fail("unknown entry");
         end
 
@@ -413,7 +427,8 @@ module tb_link_rx;
             if (last_kind == MOVED) begin
                 fallback_seen = fallback_seen + 1;
                 $display("tb_link_rx: fallback scan %0d clocks after the reset", cycle - release_cycle);
-                if (cycle - release_cycle < RECENTER_LIMIT || cycle - release_cycle > RECENTER_LIMIT + 8)
+                if (cycle - release_cycle < RECENTER_LIMIT + RELEASE_CLOCKS ||
+                        cycle - release_cycle > RECENTER_LIMIT + RELEASE_CLOCKS + ATTEMPT_CLOCKS + 8)
                     fail("fallback scan at the wrong time");
             end
         end
@@ -518,8 +533,6 @@ module tb_link_rx;
             if (entry_data[71:68] == ALIVE) begin
                 if (frame_open)
                     fail("ALIVE inside a frame");
-                if (entry_data[67:0] != 68'd0)
-                    fail("ALIVE payload");
                 if (cycle - last_alive < 56) begin
                     $display("tb_link_rx: ALIVE %0d clocks after the last", cycle - last_alive);
                     fail("ALIVE too often");
@@ -532,11 +545,11 @@ module tb_link_rx;
                 if (want[75:72] == RESET_OP)
                     fail("entry where a reset was expected");
                 else if (want[75:72] == GOOD_OP) begin
-                    if (entry_data[71:32] !== want[71:32])
+                    if ({entry_data[71:68], entry_data[32]} !== {want[71:68], want[32]})
                         fail("GOOD entry");
                     else if (last_data_cycle - entry_data[31:0] != TS_LATENCY)
                         fail("GOOD timestamp");
-                end else if (entry_data !== want[71:0]) begin
+                end else if (((entry_data ^ want[71:0]) & defined_bits(want[71:68])) !== 72'd0) begin
                     fail("entry mismatch");
                 end
                 if (entry_data[71:68] == HEAD)

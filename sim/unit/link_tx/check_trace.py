@@ -7,7 +7,7 @@ import sys
 
 import crc_ref
 
-HEAD, DATA, END, SYMBOL_END = 1, 2, 3, 4
+HEAD, DATA, END, SYMBOL_END, SYMBOL_START = 1, 2, 3, 4, 5
 TYPE_HDR, TYPE_DATA, TYPE_FILL, TYPE_CRC = 1, 2, 3, 4
 PATTERNS = [0b1110000, 0b1111000, 0b1100000, 0b1111100]
 IDLE_WORDS = {sum(p << (7 * n) for n in range(12)): k for k, p in enumerate(PATTERNS)}
@@ -16,9 +16,18 @@ MASK32 = 0xFFFFFFFF
 TAKE_TO_WIRE = 1
 IDLES_AFTER_RESET = 6144
 IDLES_AFTER_SYMBOL = 160
+# the framer's reset is released one clock after tx_rst
+RELEASE_CLOCKS = 1
+# late rule: 40 us less a full 64QAM symbol (2,312 words) and a margin of 8 words
+LATE_LIMIT = 3200 - 2312 - 8
+# a stamp above the count is not judged until bit 16 of the count has been set since the
+# framer's reset or the last restart of the count
+RESTART_WINDOW_BIT = 16
+# SYMBOLS_LATE shows a drop this many clocks after its SYMBOL_START is taken
+LATE_COUNT_CLOCKS = 2
 ASSERT_TEXT = "link_tx: fifo entry of kind"
 FIELDS = ["cycle", "word", "time", "lat_valid", "lat", "symbols", "blocks", "lost",
-          "errors", "rst", "time_rst", "valid", "ready", "popped"]
+          "errors", "late", "rst", "time_rst", "valid", "ready", "popped"]
 
 
 class Failed(Exception):
@@ -45,7 +54,7 @@ def load(streamdir, simlog):
                 rec = {}
                 for name, text in zip(FIELDS, parts):
                     rec[name] = int(text, 16 if name in ("word", "time", "lat", "symbols",
-                                                         "blocks", "lost", "errors") else 10)
+                                                         "blocks", "lost", "errors", "late") else 10)
                 records.append(rec)
             else:
                 raise Failed("trace line %d not understood: %r" % (number, line))
@@ -70,14 +79,28 @@ def classify(word):
     return "BAD", None
 
 
-def process(popped):
-    """Expected effect of each entry taken by the framer, in order."""
+def process(popped, judge, owed_until):
+    """Expected effect of each entry taken by the framer, in order.
+
+    judge(cycle, entry, owed_until) gives the late rule's decision for a SYMBOL_START taken
+    at cycle, where owed_until is the first cycle in which a waiting HEAD could be taken."""
     out = []
-    in_frame, resync = False, True
+    in_frame, resync, dropping = False, True, False
     symbol_inside = False
     for cycle, index, entry in popped:
         kind = entry >> 80
         item = {"pop": cycle, "index": index, "entry": entry}
+        if dropping:
+            if kind == SYMBOL_END:
+                out.append(dict(item, what="DROPEND"))
+                dropping = False
+            elif kind == SYMBOL_START:
+                drop, reason = judge(cycle, entry, owed_until)
+                out.append(dict(item, what="DROPSTART" if drop else "START", reason=reason))
+                dropping = drop
+            else:
+                out.append(dict(item, what="DROP"))
+            continue
         if kind == HEAD:
             if in_frame:
                 out.append(dict(item, what="CUT", symbol_inside=symbol_inside))
@@ -95,6 +118,8 @@ def process(popped):
             if in_frame:
                 out.append(dict(item, what="CRC"))
                 in_frame = False
+                owed_until = max(owed_until, cycle + TAKE_TO_WIRE + (IDLES_AFTER_SYMBOL if symbol_inside else 1))
+                symbol_inside = False
             elif not resync:
                 out.append(dict(item, what="ERR"))
             else:
@@ -102,14 +127,21 @@ def process(popped):
         elif kind == SYMBOL_END:
             out.append(dict(item, what="SYM", inside=in_frame))
             symbol_inside = symbol_inside or in_frame
+            if not in_frame:
+                owed_until = max(owed_until, cycle + IDLES_AFTER_SYMBOL)
+        elif kind == SYMBOL_START and not in_frame:
+            drop, reason = judge(cycle, entry, owed_until)
+            out.append(dict(item, what="DROPSTART" if drop else "START", reason=reason))
+            dropping = drop
         else:
             out.append(dict(item, what="ERR", inside=in_frame))
     return out
 
 
-def check(data):
+def check(data, keep_items=False):
     failures = []
     coverage = {}
+    items = []
 
     def fail(text):
         failures.append(text)
@@ -165,14 +197,17 @@ def check(data):
         index = pops_at.get(cycle)
         return index is not None and (entries[index][1] >> 80) not in (HEAD, DATA, END)
 
-    # reset cycles
+    # reset cycles, and the clocks after tx_rst in which the framer is still held
+    held = 0
     for rec in records:
-        if rec["rst"]:
+        held = RELEASE_CLOCKS + 1 if rec["rst"] else max(held - 1, 0)
+        if held:
             if rec["word"] != RESET_WORD:
                 fail("cycle %d: word %021x in reset" % (rec["cycle"], rec["word"]))
             if rec["ready"]:
                 fail("cycle %d: fifo_ready in reset" % rec["cycle"])
-            if rec["lat_valid"] or rec["symbols"] or rec["blocks"] or rec["lost"] or rec["errors"]:
+            if (rec["lat_valid"] or rec["symbols"] or rec["blocks"] or rec["lost"] or rec["errors"]
+                    or rec["late"]):
                 fail("cycle %d: counters or latency not cleared in reset" % rec["cycle"])
 
     # segments between resets
@@ -196,11 +231,70 @@ def check(data):
         stop = seg[-1]["cycle"]
         time_at = {r["cycle"]: r["time"] for r in seg}
         seg_pops = [(c, i, entries[i][1]) for c, i in pops if start <= c <= stop]
-        expected = process(seg_pops)
+
+        # the late rule's restart window, as the framer's flag holds it in each clock
+        recent_at = {}
+        recent = True
+        for k, rec in enumerate(seg):
+            recent_at[rec["cycle"]] = recent
+            if k < RELEASE_CLOCKS:
+                recent = True
+            elif rec["time_rst"]:
+                recent = True
+            elif (rec["time"] >> RESTART_WINDOW_BIT) & 1:
+                recent = False
+
+        def judge(cycle, entry, owed_until):
+            stamp, valid, stale = entry & MASK32, (entry >> 32) & 1, (entry >> 33) & 1
+            owed = max(0, owed_until - cycle)
+            if stale:
+                return True, "stale"
+            if not valid:
+                return False, "no stamp"
+            if recent_at[cycle] and stamp > time_at[cycle]:
+                return False, "stamp before a restart"
+            age = (time_at[cycle] + owed - stamp) & MASK32
+            if age > LATE_LIMIT:
+                return True, "late by %d, %d owed" % (age - LATE_LIMIT, owed)
+            return False, "in time, age %d, %d owed" % (age, owed)
+
+        expected = process(seg_pops, judge, start + RELEASE_CLOCKS + IDLES_AFTER_RESET)
+        items.extend(expected)
+        for e in expected:
+            if e["what"] in ("START", "DROPSTART"):
+                reason = e["reason"]
+                if e["what"] == "DROPSTART":
+                    cover("stale drop" if reason == "stale" else "late drop")
+                    if reason != "stale" and " 0 owed" not in reason:
+                        cover("late drop while IDLE words are owed")
+                    if reason == "stale" and e["pop"] < start + RELEASE_CLOCKS + IDLES_AFTER_RESET:
+                        cover("stale drop while IDLE words are owed")
+                    if reason.startswith("late by 1,"):
+                        cover("dropped one clock beyond the limit")
+                elif reason.startswith("in time, age %d," % LATE_LIMIT):
+                    cover("sent exactly at the limit")
+                elif reason == "stamp before a restart":
+                    cover("stamp from before a count restart not judged")
+            if e["what"] == "DROPEND":
+                cover("dropped symbol end")
+            if e["what"] in ("START", "DROPSTART") and e["pop"] == start + RELEASE_CLOCKS and number > 0:
+                cover("SYMBOL_START taken in the first clock of the framer after a tx reset")
+
+        # a dropped symbol's entries are taken in the clock they show
+        dropped = {e["index"] for e in expected if e["what"] in ("DROPSTART", "DROP", "DROPEND")}
+        for rec in seg:
+            if rec["valid"] and not rec["ready"] and rec["popped"] in dropped and not rec["rst"]:
+                if rec["cycle"] > start + RELEASE_CLOCKS - 1:
+                    fail("cycle %d: entry %d of a dropped symbol held" % (rec["cycle"], rec["popped"]))
         if valid_at.get(start) == 1 and number > 0:
             cover("entry ready in first clock after reset")
         if seg[0]["ready"]:
             fail("cycle %d: fifo_ready in the first clock after reset" % start)
+        if valid_at.get(start) == 1 and number > 0 and len(seg) > RELEASE_CLOCKS + 1:
+            first = seg[RELEASE_CLOCKS]
+            if not first["ready"] and (entries[first["popped"]][1] >> 80) != HEAD:
+                fail("cycle %d: entry shown in the first clock after reset not taken in the next"
+                     % first["cycle"])
 
         # the framer may hold an entry only while it is a HEAD
         for rec in seg[1:]:
@@ -217,7 +311,7 @@ def check(data):
         symbol_pops = [e["pop"] for e in expected if e["what"] == "SYM"]
         last_symbol = None
         run = run_before = 0
-        for rec in seg:
+        for rec in seg[RELEASE_CLOCKS:]:
             cycle, word = rec["cycle"], rec["word"]
             what, index = classify(word)
             while symbol_pops and symbol_pops[0] < cycle:
@@ -347,7 +441,7 @@ def check(data):
             if before is not None and before["what"] == "CUT":
                 continue
             previous = max((k for k in range(position) if expected[k]["what"] == "HDR"), default=-1)
-            owed = [start + IDLES_AFTER_RESET] if previous < 0 else []
+            owed = [start + RELEASE_CLOCKS + IDLES_AFTER_RESET] if previous < 0 else []
             symbol_inside = False
             for item in expected[previous + 1:position]:
                 if item["what"] == "SYM" and item["inside"]:
@@ -359,12 +453,12 @@ def check(data):
                     symbol_inside = False
             if not owed:
                 continue
-            shown = first_valid(before["pop"] + 1 if before is not None else start + 1)
+            shown = first_valid(before["pop"] + 1 if before is not None else start + RELEASE_CLOCKS + 1)
             earliest = max(max(owed), shown)
             if e["pop"] != earliest:
                 fail("cycle %d: HEAD taken, cycle %d expected" % (e["pop"], earliest))
             elif previous < 0:
-                if earliest == start + IDLES_AFTER_RESET:
+                if earliest == start + RELEASE_CLOCKS + IDLES_AFTER_RESET:
                     cover("first HDR exactly after the start-up IDLE words")
             elif any(item["what"] == "SYM" for item in expected[previous + 1:position]):
                 cover("HDR exactly after the IDLE run of a symbol end")
@@ -380,6 +474,17 @@ def check(data):
             if rec["blocks"] != blocks or rec["lost"] != lost:
                 fail("cycle %d: blocks %d lost %d, %d and %d expected" % (rec["cycle"], rec["blocks"], rec["lost"], blocks, lost))
                 break
+        # SYMBOLS_LATE counts every drop decision two clocks after it
+        drops = sorted(e["pop"] for e in expected if e["what"] == "DROPSTART")
+        counted = 0
+        for rec in seg:
+            while counted < len(drops) and drops[counted] + LATE_COUNT_CLOCKS <= rec["cycle"]:
+                counted += 1
+            if rec["late"] != counted:
+                fail("cycle %d: SYMBOLS_LATE %d, %d expected" % (rec["cycle"], rec["late"], counted))
+                break
+        cover("symbols dropped late", len(drops))
+
         for name in ("symbols", "errors"):
             values = [r[name] for r in seg]
             if any(b < a for a, b in zip(values, values[1:])):
@@ -414,6 +519,8 @@ def check(data):
                 cover("symbol end with no DATA since the last")
             elif not all(time_ok[c] for c in range(last_data, taken + 1)):
                 cover("symbol end after a time count restart")
+            elif (time_at[last_data] - stamp) & MASK32 >= 1 << 31:
+                cover("symbol end before its stamp")
             else:
                 wanted.append({"value": (time_at[last_data] - stamp) & MASK32,
                                "cycle": taken + 1, "sure": k < last_sure})
@@ -441,14 +548,22 @@ def check(data):
                     "first HDR exactly after the start-up IDLE words",
                     "HDR after the IDLE run of a symbol end",
                     "HDR exactly after the IDLE run of a symbol end", "latency across counter wrap",
-                    "latency without wrap", "symbol end without timestamp",
+                    "latency without wrap", "symbol end without timestamp", "symbol end before its stamp",
                     "symbol end with no DATA since the last", "symbol end after a time count restart"],
         "errors": ["frame cut by IDLE", "frame cut by reset", "assertions", "latency pulses",
                    "HDR after the IDLE run of a symbol end", "cut held for the IDLE run of a symbol end"],
+        "late": ["stale drop", "late drop", "late drop while IDLE words are owed",
+                 "stale drop while IDLE words are owed", "dropped one clock beyond the limit",
+                 "sent exactly at the limit", "stamp from before a count restart not judged",
+                 "dropped symbol end", "entry ready in first clock after reset",
+                 "SYMBOL_START taken in the first clock of the framer after a tx reset",
+                 "first HDR exactly after the start-up IDLE words", "latency pulses"],
     }[scenario["scenario"]]
     for name in needs:
         if not coverage.get(name):
             fail("case not reached: %s" % name)
+    if keep_items:
+        return failures, items
     return failures, coverage
 
 
@@ -469,12 +584,10 @@ def mutations(data):
         change(copy_["records"])
         return name, copy_
 
-    k_crc = first(lambda r: kind(r) == "CRC")
-    k_hdr = first(lambda r: kind(r) == "HDR")
-    k_data = first(lambda r: kind(r) == "DATA")
-    k_idle = first(lambda r: kind(r) == "IDLE" and r["cycle"] > records[k_hdr]["cycle"])
-    k_lat = first(lambda r: r["lat_valid"])
-    k_blocks = first(lambda r: r["blocks"] > 0)
+    def damaged_entries(name, change):
+        copy_ = copy.deepcopy(data)
+        change(copy_["entries"])
+        return name, copy_
 
     def flip(k, bit):
         return lambda recs: recs[k].__setitem__("word", recs[k]["word"] ^ (1 << bit))
@@ -482,30 +595,66 @@ def mutations(data):
     def set_word(k, word):
         return lambda recs: recs[k].__setitem__("word", word)
 
-    # the first HDR two words early, and an HDR one word into the IDLE run of a symbol end
-    k_first = k_hdr
-    entries = data["entries"]
-    symbol_pops = [rec["cycle"] for rec in records if rec["valid"] and rec["ready"] and not rec["rst"]
-                   and entries[rec["popped"]][1] >> 80 == SYMBOL_END]
-    k_after = first(lambda r: kind(r) == "HDR" and r["cycle"] - 161 in symbol_pops)
-
     def early(k, by):
         return lambda recs: recs[k - by].__setitem__("word", recs[k]["word"])
 
     fill = TYPE_FILL << 80
     idle_next = {k: w for w, k in IDLE_WORDS.items()}
-    return [
-        damaged("start-up IDLE run cut short", early(k_first, 2)),
-        damaged("symbol IDLE run cut short", early(k_after, 1)),
-        damaged("CRC-32 bit flipped", flip(k_crc, 50)),
-        damaged("CRC-16 bit flipped", flip(k_hdr, 3)),
-        damaged("DATA bit flipped", flip(k_data, 40)),
-        damaged("DATA replaced by FILL", set_word(k_data, fill)),
-        damaged("IDLE index skipped", set_word(k_idle, idle_next[(IDLE_WORDS[records[k_idle]["word"]] + 1) % 4])),
-        damaged("FILL outside a frame", set_word(k_idle, fill)),
-        damaged("latency off by one", lambda recs: recs[k_lat].__setitem__("lat", (recs[k_lat]["lat"] + 1) & MASK32)),
-        damaged("block counter early", lambda recs: recs[k_blocks - 1].__setitem__("blocks", recs[k_blocks]["blocks"])),
-    ]
+    entries = data["entries"]
+    symbol_pops = [rec["cycle"] for rec in records if rec["valid"] and rec["ready"] and not rec["rst"]
+                   and entries[rec["popped"]][1] >> 80 == SYMBOL_END]
+
+    # the first HDR two words early, and an HDR one word into the IDLE run of a symbol end
+    def frame_mutations():
+        k_crc = first(lambda r: kind(r) == "CRC")
+        k_hdr = first(lambda r: kind(r) == "HDR")
+        k_data = first(lambda r: kind(r) == "DATA")
+        k_idle = first(lambda r: kind(r) == "IDLE" and r["cycle"] > records[k_hdr]["cycle"])
+        k_lat = first(lambda r: r["lat_valid"])
+        k_blocks = first(lambda r: r["blocks"] > 0)
+        k_after = first(lambda r: kind(r) == "HDR" and r["cycle"] - 161 in symbol_pops)
+        return [
+            damaged("start-up IDLE run cut short", early(k_hdr, 2)),
+            damaged("symbol IDLE run cut short", early(k_after, 1)),
+            damaged("CRC-32 bit flipped", flip(k_crc, 50)),
+            damaged("CRC-16 bit flipped", flip(k_hdr, 3)),
+            damaged("DATA bit flipped", flip(k_data, 40)),
+            damaged("DATA replaced by FILL", set_word(k_data, fill)),
+            damaged("IDLE index skipped", set_word(k_idle, idle_next[(IDLE_WORDS[records[k_idle]["word"]] + 1) % 4])),
+            damaged("FILL outside a frame", set_word(k_idle, fill)),
+            damaged("latency off by one", lambda recs: recs[k_lat].__setitem__("lat", (recs[k_lat]["lat"] + 1) & MASK32)),
+            damaged("block counter early", lambda recs: recs[k_blocks - 1].__setitem__("blocks", recs[k_blocks]["blocks"])),
+        ]
+
+    # late rule: a symbol sent at the limit gets a stamp one clock older, so the trace shows a
+    # late symbol sent, and a symbol without a stamp becomes stale, so it shows one sent that
+    # the rule drops
+    def late_mutations():
+        out = []
+        _, items = check(data, keep_items=True)
+        at_limit = [e["index"] for e in items
+                    if e["what"] == "START" and e["reason"].startswith("in time, age %d," % LATE_LIMIT)]
+        unstamped = [e["index"] for e in items if e["what"] == "START" and e["reason"] == "no stamp"]
+
+        def restamp(index, change):
+            def apply(entries_):
+                available, entry = entries_[index]
+                entries_[index] = (available, change(entry))
+            return apply
+
+        if at_limit:
+            out.append(damaged_entries("late symbol sent", restamp(at_limit[0], lambda e: e - 1)))
+        if unstamped:
+            out.append(damaged_entries("stale symbol sent", restamp(unstamped[0], lambda e: e | (1 << 33))))
+        if any(r["late"] for r in records):
+            k_late = first(lambda r: r["late"] > 0)
+            out.append(damaged("SYMBOLS_LATE missed a drop",
+                               lambda recs: recs[k_late].__setitem__("late", recs[k_late]["late"] - 1)))
+        return out
+
+    if data["scenario"]["scenario"] == "late":
+        return late_mutations()
+    return frame_mutations() + late_mutations()
 
 
 def main():

@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Usage: gen_stream.py traffic|errors OUTDIR [--seed N]"""
+"""Usage: gen_stream.py traffic|errors|late OUTDIR [--seed N]"""
 import argparse
 import json
 import os
 import random
 
-HEAD, DATA, END, SYMBOL_END = 1, 2, 3, 4
+HEAD, DATA, END, SYMBOL_END, SYMBOL_START = 1, 2, 3, 4, 5
 INITIAL_RESET = 8
+# the framer leaves reset one clock after tx_rst, and the time count reads 0 in the first
+# clock after the initial release
+RELEASE_CLOCKS = 1
+LATE_LIMIT = 880
 IDLES_AFTER_RESET = 6144
 IDLES_AFTER_SYMBOL = 160
 
@@ -20,6 +24,15 @@ class Stream:
         self.planted = {}
         self.slot = 0
         self.symbol = 0
+        self.time_origin = INITIAL_RESET
+        self.notes = {}
+
+    # the testbench's time count reads 0 in the first clock after a restart ends
+    def time_at(self, cycle):
+        return (cycle - self.time_origin) & 0xFFFFFFFF
+
+    def note(self, name):
+        self.notes[name] = self.notes.get(name, 0) + 1
 
     def push(self, kind, body=0, gap=0):
         self.cycle += gap
@@ -37,6 +50,7 @@ class Stream:
 
     def restart_time(self, start, length):
         self.events.append((start, length, 0, 2))
+        self.time_origin = start + length
 
     def header(self, user, data_words, lost):
         modulation = self.rng.randrange(3)
@@ -78,6 +92,18 @@ class Stream:
             return self.rng.getrandbits(32)
         return self.rng.randrange(0, 2000 if choice == 1 else 20000)
 
+    # stamp None leaves the valid bit clear
+    def symbol_start(self, stamp=None, stale=False, gap=1):
+        valid = stamp is not None
+        value = stamp if valid else self.rng.getrandbits(32)
+        self.push(SYMBOL_START, (int(stale) << 33) | (int(valid) << 32) | (value & 0xFFFFFFFF), gap)
+
+    # a stamp that the framer finds in time, when the symbol follows the stream closely
+    def recent_stamp(self):
+        if self.rng.random() < 0.3 or self.cycle - self.time_origin < 600:
+            return None
+        return self.time_at(self.cycle - self.rng.randrange(0, 400))
+
     def symbol_end(self, valid=True, gap=1):
         body = (int(valid) << 32) | (self.stamp() if valid else self.rng.getrandbits(32))
         self.push(SYMBOL_END, body, gap)
@@ -88,6 +114,7 @@ class Stream:
             self.slot = (self.slot + 1) % 256
 
     def symbol_of_blocks(self, users, modes=("burst", "steady", "slow", "stall")):
+        self.symbol_start(self.recent_stamp(), gap=0)
         for user in users:
             words = self.rng.choice([1, 2, 3, 7, 13, 26, 40, self.rng.randrange(1, 150)])
             self.block(user, words, lost=self.rng.random() < 0.25,
@@ -166,7 +193,7 @@ def errors(stream):
     stream.plant("data_outside", DATA, stream.data())
     stream.plant("end_outside", END)
     stream.plant("unknown_outside", 0, stream.data())
-    stream.plant("unknown_outside", 5, stream.data())
+    stream.plant("unknown_outside", 6, stream.data())
     stream.plant("unknown_outside", 15, stream.data())
     stream.block(2, 6, mode="steady")
     stream.symbol_end()
@@ -174,6 +201,7 @@ def errors(stream):
     stream.push(HEAD, stream.header(4, 3, False))
     stream.push(DATA, stream.data())
     stream.plant("unknown_inside", 7, stream.data())
+    stream.plant("start_inside", SYMBOL_START, (1 << 33) | (1 << 32))
     stream.push(DATA, stream.data())
     stream.push(SYMBOL_END, (1 << 32) | 1234)
     stream.push(DATA, stream.data())
@@ -191,6 +219,95 @@ def errors(stream):
     stream.block(8, 3, mode="burst", head_gap=10)
     stream.plant("data_outside", DATA, stream.data())
     stream.symbol_end()
+
+
+def late(stream):
+    """Symbols dropped by the late rule, and symbols just within it."""
+    rng = stream.rng
+    run_end = INITIAL_RESET + RELEASE_CLOCKS + IDLES_AFTER_RESET
+
+    def blocks(users):
+        for user in users:
+            stream.block(user, rng.randrange(1, 12), mode="burst", head_gap=0)
+
+    # a stale symbol waiting when the initial reset ends: its SYMBOL_START is offered in the
+    # first clock after the release, and the symbol is dropped while IDLE words are owed
+    stream.cycle = 0
+    stream.symbol_start(stamp=0, stale=True, gap=0)
+    blocks([1, 2])
+    stream.symbol_end(valid=True, gap=0)
+    stream.note("stale")
+
+    # in time when it arrives, but the start-up run makes it late
+    stream.cycle = 2000
+    stream.symbol_start(stamp=stream.time_at(2000) - 100)
+    blocks([0, 4, 9])
+    stream.symbol_end(valid=True, gap=0)
+    stream.note("late while owed")
+
+    # exactly at the limit while five IDLE words are still owed: sent, and its HDR leaves
+    # right after the start-up run, since a dropped symbol owes nothing
+    arrive = run_end - 5
+    stream.cycle = arrive
+    stream.symbol_start(stamp=stream.time_at(arrive) + 5 - LATE_LIMIT, gap=0)
+    blocks([3, 5])
+    stream.symbol_end(valid=True, gap=100)
+    symbol_taken = stream.entries[-1][0]
+    stream.note("at the limit")
+
+    # one clock beyond the limit, 60 words into the run of the symbol end before
+    arrive = symbol_taken + 100
+    stream.cycle = arrive
+    stream.symbol_start(stamp=stream.time_at(arrive) + 60 - LATE_LIMIT - 1, gap=0)
+    blocks([2, 6, 7])
+    stream.symbol_end(valid=True, gap=20)
+    stream.note("beyond the limit")
+
+    # in time with nothing owed, then one without a stamp
+    stream.cycle = symbol_taken + 400
+    stream.symbol_start(stamp=stream.time_at(stream.cycle) - LATE_LIMIT, gap=0)
+    blocks([1, 8])
+    stream.symbol_end(valid=True, gap=100)
+    stream.symbol_start(gap=300)
+    blocks([5])
+    stream.symbol_end(valid=False, gap=100)
+
+    # a stale symbol whose end never comes, and the next symbol that is judged on its own
+    stream.cycle += 400
+    stream.symbol_start(stamp=stream.time_at(stream.cycle), stale=True, gap=0)
+    blocks([0, 1])
+    stream.symbol_start(stamp=stream.time_at(stream.cycle + 3), gap=3)
+    blocks([2])
+    stream.symbol_end(valid=True, gap=100)
+    stream.note("start while dropping")
+
+    # the time count restarts: a stamp from before it is not judged, a new one is
+    stream.cycle += 600
+    before = stream.time_at(stream.cycle)
+    stream.restart_time(stream.cycle, 3)
+    stream.cycle += 200
+    stream.symbol_start(stamp=before, gap=0)
+    blocks([4])
+    stream.symbol_end(valid=True, gap=100)
+    stream.note("stamp before the restart")
+    stream.cycle += 1200
+    stream.symbol_start(stamp=stream.time_at(stream.cycle) - 1000, gap=0)
+    blocks([6])
+    stream.symbol_end(valid=True, gap=100)
+
+    # a tx reset: a stale SYMBOL_START is offered in the first clock after the release and
+    # dropped during the start-up run, the next symbol after the run is sent
+    stream.cycle += 500
+    start = stream.cycle
+    stream.events.append((start, 4, 0, 1))
+    stream.cycle = start + 2
+    stream.symbol_start(stamp=stream.time_at(start), stale=True, gap=0)
+    blocks([3])
+    stream.symbol_end(valid=True, gap=0)
+    stream.cycle = start + 4 + RELEASE_CLOCKS + IDLES_AFTER_RESET + 50
+    stream.symbol_start(stamp=stream.time_at(stream.cycle) - 300, gap=0)
+    blocks([0, 23])
+    stream.symbol_end(valid=True, gap=100)
 
 
 def write(stream, outdir, scenario):
@@ -213,17 +330,17 @@ def write(stream, outdir, scenario):
         f.write("%08x\n%08x\n%08x\n" % (len(entries), last, len(events)))
     with open(os.path.join(outdir, "scenario.json"), "w") as f:
         json.dump({"scenario": scenario, "entries": len(entries), "last_cycle": last,
-                   "events": events, "planted": stream.planted}, f, indent=1)
+                   "events": events, "planted": stream.planted, "notes": stream.notes}, f, indent=1)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("scenario", choices=["traffic", "errors"])
+    parser.add_argument("scenario", choices=["traffic", "errors", "late"])
     parser.add_argument("outdir")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     stream = Stream(random.Random(args.seed))
-    {"traffic": traffic, "errors": errors}[args.scenario](stream)
+    {"traffic": traffic, "errors": errors, "late": late}[args.scenario](stream)
     write(stream, args.outdir, args.scenario)
 
 

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module tb_link_tx;
+module tb_link_tx #(
+    parameter [31:0] LATE_LIMIT = 32'd880
+);
 
     reg clk = 1'b0;
     always #6.25 clk = !clk;
@@ -55,8 +57,9 @@ module tb_link_tx;
     wire [31:0] blocks_out;
     wire [31:0] blocks_lost;
     wire [31:0] entry_errors;
+    wire [31:0] symbols_late;
 
-    link_tx dut (
+    link_tx #(.LATE_LIMIT(LATE_LIMIT)) dut (
         .clk           (clk),
         .rst           (tx_rst),
         .flush         (1'b0),
@@ -71,7 +74,8 @@ module tb_link_tx;
         .symbols_out   (symbols_out),
         .blocks_out    (blocks_out),
         .blocks_lost   (blocks_lost),
-        .entry_errors  (entry_errors)
+        .entry_errors  (entry_errors),
+        .symbols_late  (symbols_late)
     );
 
     // time count as the Gray crossing gives it, restarting from zero
@@ -144,14 +148,15 @@ module tb_link_tx;
         end
     end
 
+    // the latency register holds data only with its valid pulse
     always @(negedge clk) begin
         if (fifo_ready && tx_rst) begin
             $display("FAIL tb_link_tx: fifo_ready in reset at cycle %0d", cycle);
             tb_errors = tb_errors + 1;
         end
-        $fwrite(trace, "%0d %021h %08h %0d %08h %08h %08h %08h %08h %0d %0d %0d %0d %0d\n",
-                cycle, tx_word, time_count, latency_valid, latency,
-                symbols_out, blocks_out, blocks_lost, entry_errors,
+        $fwrite(trace, "%0d %021h %08h %0d %08h %08h %08h %08h %08h %08h %0d %0d %0d %0d %0d\n",
+                cycle, tx_word, time_count, latency_valid, latency_valid ? latency : 32'd0,
+                symbols_out, blocks_out, blocks_lost, entry_errors, symbols_late,
                 tx_rst, time_rst, fifo_valid, fifo_ready, popped);
         if (cycle == last_cycle) begin
             $fwrite(trace, "end %0d %0d %0d\n", popped, visible, entry_count);

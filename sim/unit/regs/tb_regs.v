@@ -57,7 +57,7 @@ module tb_regs;
     reg  [31:0]  tx_base = 32'd0;
     reg  [159:0] rx_counters;
     reg  [223:0] core_counters;
-    reg  [95:0]  tx_counters;
+    reg  [127:0] tx_counters;
     integer      c;
 
     always @(posedge rx_clk) if (counters_running) rx_base <= rx_base + 1;
@@ -67,7 +67,7 @@ module tb_regs;
     always @(*) begin
         for (c = 0; c < 5; c = c + 1) rx_counters[32*c +: 32] = rx_base + 1000 * c;
         for (c = 0; c < 7; c = c + 1) core_counters[32*c +: 32] = core_base + 1000 * c;
-        for (c = 0; c < 3; c = c + 1) tx_counters[32*c +: 32] = tx_base + 1000 * c;
+        for (c = 0; c < 4; c = c + 1) tx_counters[32*c +: 32] = tx_base + 1000 * c;
     end
 
     // other inputs

@@ -9,8 +9,8 @@
             if (^{irq_n, rx_soft_reset, core_soft_reset, tx_soft_reset, ctrl_soft_reset,
                   table_commit, spi_miso, spi_miso_oe, table_data} === 1'bx)
                 fail("unknown output after reset", 0, 0);
-            spi_read(16'h0000, 36);
-            for (a = 0; a < 36; a = a + 1) begin
+            spi_read(16'h0000, 37);
+            for (a = 0; a < 37; a = a + 1) begin
                 case (a)
                     0: expected = 32'h4D444654;
                     1: expected = 32'h00010000;
@@ -26,7 +26,7 @@
     task test_registers;
         integer a;
         reg [31:0] value;
-        reg [31:0] earlier_words [0:35];
+        reg [31:0] earlier_words [0:36];
         begin
             // soft resets of the other domains
             write_register(16'h0002, 32'h7);
@@ -49,8 +49,8 @@
             write_register(16'h0022, 32'd3200);
 
             // read-only, write-only and unknown addresses
-            spi_read(16'h0000, 36);
-            for (a = 0; a < 36; a = a + 1) earlier_words[a] = read_words[a];
+            spi_read(16'h0000, 37);
+            for (a = 0; a < 37; a = a + 1) earlier_words[a] = read_words[a];
             write_register(16'h0000, 32'hFFFFFFFF);
             write_register(16'h0001, 32'hFFFFFFFF);
             write_register(16'h0004, 32'hFFFFFFFF);
@@ -65,16 +65,17 @@
             write_register(16'h0009, 32'hFFFFFFFF);
             write_register(16'h000F, 32'hFFFFFFFF);
             write_register(16'h0024, 32'hFFFFFFFF);
+            write_register(16'h0025, 32'hFFFFFFFF);
             write_register(16'h003F, 32'hFFFFFFFF);
             write_register(16'h00FF, 32'hFFFFFFFF);
             write_register(16'h01C0, 32'hFFFFFFFF);
             write_register(16'h8002, 32'hFFFFFFFF);
             write_register(16'hFFFF, 32'hFFFFFFFF);
-            spi_read(16'h0000, 36);
-            for (a = 0; a < 36; a = a + 1)
+            spi_read(16'h0000, 37);
+            for (a = 0; a < 37; a = a + 1)
                 expect_value("register after stray writes", read_words[a], earlier_words[a]);
             expect_register("unknown 0x0009", 16'h0009, 32'h0);
-            expect_register("unknown 0x0024", 16'h0024, 32'h0);
+            expect_register("unknown 0x0025", 16'h0025, 32'h0);
             expect_register("unknown 0x00FF", 16'h00FF, 32'h0);
             expect_register("unknown 0x01C0", 16'h01C0, 32'h0);
             expect_register("unknown 0x8002", 16'h8002, 32'h0);
@@ -172,6 +173,30 @@
             spi_stop;
             expect_value("cut read", shifted_in[12:0], 32'h4D444654 >> 19);
             expect_register("read after a cut read", 16'h0001, 32'h00010000);
+
+            // spi_cs_n high resets the shift logic. after a write cut inside a word and the
+            // shortest 100 ns of spi_cs_n high, a write whose first rising edge comes 40 ns
+            // after spi_cs_n falls is served in full
+            spi_start;
+            spi_bits(32'h02, 8, 1'b1);
+            spi_bits(32'h0007, 16, 1'b1);
+            spi_bits(32'h000000FF, 17, 1'b1);
+            spi_stop;
+            spi_cs_n = 1'b0;
+            if (half_period < 40) #(40 - half_period);
+            spi_bits(32'h02, 8, 1'b1);
+            spi_bits(32'h0007, 16, 1'b1);
+            spi_bits(32'h0000005A, 32, 1'b1);
+            spi_stop;
+            expect_register("write with its first edge 40 ns after spi_cs_n falls", 16'h0007, 32'h5A);
+            spi_cs_n = 1'b0;
+            if (half_period < 40) #(40 - half_period);
+            spi_bits(32'h03, 8, 1'b1);
+            spi_bits(32'h0007, 16, 1'b1);
+            spi_bits(32'h0, 8, 1'b1);
+            spi_bits(32'h0, 32, 1'b0);
+            spi_stop;
+            expect_value("read with its first edge 40 ns after spi_cs_n falls", shifted_in, 32'h5A);
             write_register(16'h0007, 32'h0);
         end
     endtask
@@ -335,7 +360,10 @@
 
     task check_snapshot(input [8*64-1:0] what);
         integer k;
+        reg [31:0] late_word;
         begin
+            spi_read(16'h0024, 1);
+            late_word = read_words[0];
             spi_read(16'h0010, 16);
             for (k = 1; k < 5; k = k + 1)
                 expect_value({what, " rx counters in one clock"}, read_words[k] - read_words[0], 1000 * k);
@@ -344,6 +372,7 @@
             expect_value({what, " TABLES_APPLIED in one clock"}, read_words[14] - read_words[5], 6000);
             for (k = 1; k < 3; k = k + 1)
                 expect_value({what, " tx counters in one clock"}, read_words[11 + k] - read_words[11], 1000 * k);
+            expect_value({what, " SYMBOLS_LATE with the tx counters"}, late_word - read_words[11], 3000);
         end
     endtask
 

@@ -231,3 +231,13 @@ planted fault of `sim/unit/run_engine.sh` edits a line of the radix-4 butterfly 
 rewrite removed, so that step stops with "the mutant was not made". The same fault now lives
 in the radix-4 constants of `engine_stage.v`, and flipping the sign of the constant of
 digit 1 there makes 10 of the 34 jobs of the size sweep differ from the model.
+
+## Local reset copies (not run out of context)
+
+The pair now takes nine registered copies of the core reset, one each for the front, the
+start line, the six stage positions and the output, each set with the reset and released
+a clock later, so a job offered from the first clock after the reset is taken in the
+second. The logic behind each copy is unchanged. `sim/unit/run_engine.sh` passes with the
+reset case checking the new release clock (commit <to be filled>). The pair was not placed
+and routed again; run O above is the latest figure, and the effect of the copies on its
+timing and size is not measured.

@@ -82,10 +82,66 @@ testbench, and its design still let the lanes slip during the eye scan, which th
 test runs showed and which was fixed before run C. Run D is 6 MHz slower than run C on
 grade 7 with fewer cells, within the spread of the seeds on grade 8.
 
+## Run F: resets on local copies
+
+The second whole-device place and route (`runs/pnr_grade8_run2`, commit 60cf0bd) reached
+rx_clk 75.7 MHz against 80 MHz. Its path ran from `link_rx.u_frame.word_idle` through the
+framer's loss and take decision, 13 LUT levels with 10.01 ns of routing, and ended at the
+LSR pin of `u_frame.entry_data`. That register had no reset, but the BAD, LOST and ALIVE
+entries cleared its payload, and Yosys mapped the clear to the flip-flops' set and reset
+input, so the slowest decision of the framer drove a 62-load LSR net. The rx reset itself
+went straight from its synchronizer to 514 flip-flops, and the power reset to 85. Run E
+was rerun on seed 2 and grade 7 before the change, and its grade 7 path is the same LSR
+path as in the whole device.
+
+For run F (commit <to be filled>) the receiver takes six registered copies of the rx reset, one for each group
+of four lanes and one each for the eye tracker, the controller and the framer. Each copy
+is set asynchronously by the rx reset and falls one clock after it. Registers that are
+loaded before they are read lost their reset: the lane centres, eye-scan flags and deskew
+select, the hunt and recentring counters, the tracker's records and lane index, the last
+IDLE index and the error ages. The entry register now takes its payload from the held
+word alone in every clock in which it is free, and only HEAD, DATA and GOOD define payload
+bits, so nothing in it is cleared. `flow/ooc/link_rx/reset_nets.py` counts the flip-flops
+on each LSR net of the synthesized netlist:
+
+```
+run E:  flip-flops 1383, on a set or reset net 669, nets 6
+          514  g_lane[0].u_lane.rst
+           85  g_lane[0].u_lane.power_rst
+           62  entry_ready_LUT4_D_Z_LUT4_Z_1_C_LUT4_C_Z_LUT4_D_Z_LUT4_C_1_Z
+run F:  flip-flops 1393, on a set or reset net 449, nets 17
+          211  reset[5]
+           49  reset[4]
+           36  u_align.scan_clear_LUT4_C_Z
+```
+
+The largest reset net is now the framer's copy, 192 of its loads being the six counters,
+which the specification clears with the rx reset. The 36 and 24 loads on `scan_clear` and
+`align_clear` are the scan and hunt flags that those pulses clear, not resets.
+
+```
+Info: Max frequency for clock 'clk': 141.28 MHz (PASS at 107.00 MHz)
+Info:      setup  0.00  7.08 Source u_eye.center_value_TRELLIS_FF_Q_6.DI
+```
+
+| Run | Grade | Seed | LUT4 | FF | Fmax (MHz) | Limiting path |
+|---|---|---|---|---|---|---|
+| E | 8 | 1 | 2,350 | 1,383 | 137.3 | tracker lane counter to `center_value` |
+| E | 8 | 2 | 2,350 | 1,383 | 139.0 | frame CRC to `entry_data` |
+| E | 7 | 1 | 2,350 | 1,383 | 124.1 | `word_agree` through the decision to the `entry_data` LSR |
+| F | 8 | 1 | 2,295 | 1,393 | 141.3 | tracker lane counter to `center_value` |
+| F | 8 | 2 | 2,295 | 1,393 | 138.3 | the same |
+| F | 7 | 1 | 2,295 | 1,393 | 120.0 | the same, 2.66 ns logic and 5.22 ns routing |
+
+The framer's decision no longer limits on any run. The grade 7 figure is 4 MHz below run
+E, within the spread of the seeds, and the eye tracker path that now limits is not new.
+The copies add ten flip-flops after synthesis, and the logic fell by 55 LUT4s. Run F was
+made on a design that passed `sim/unit/run_link_rx.sh` and `run_planted.sh`.
+
 ## Not checked
 
-Run E was made on grade 8 with seed 1 only. Seeds 2 and 3 and grade 7 were not rerun
-after the change.
+Runs E and F were made on seeds 1 and 2 of grade 8 and seed 1 of grade 7; seed 3 was not
+rerun.
 
 Hold time is not reported by nextpnr for this out-of-context run. Out of context the clock
 is on general routing and the ports have no I/O timing, so the paths from `phy_data` and

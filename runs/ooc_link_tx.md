@@ -30,4 +30,37 @@ Info: 1.49 ns logic, 4.51 ns routing
 Info: Max frequency for clock 'clk': 166.72 MHz (PASS at 107.00 MHz)
 ```
 
-Not checked here: the clock is not promoted to a global network in this mode (DCCA 0 of 56), so clock skew is not part of the figures. The path from `fifo_ready` into the FIFO's fetch logic and EBR enable ends at a wrapper register and is only timed in the full design. Grade 7 was not run.
+## Runs 5 and 6: local reset and the late rule
+
+Before these runs the framer had the IDLE runs after a reset and after each symbol end (13-bit owed count), and `rst` came straight from the synchronizer to 331 of its flip-flops. Run 5 is that design, commit a52e933, run again with `flow/ooc/link_tx/run.sh <seed> <grade>`, which now takes the grade and writes its reports per seed and grade.
+
+For run 6 (commit <to be filled>) the framer runs on one registered copy of the tx reset, set with it and released a clock later. The copy takes over the `running` flag that held `fifo_ready` low in the first clock after the reset, so entries are taken from the same clock as before. The CRC register, the latency value and the last send time lost their reset. The same run carries the late rule: the SYMBOL_START entry, the 32-bit judgement `(time_count + owed - stamp) mod 2^32 > 880`, the flag of the count restart, the drop state and the SYMBOLS_LATE counter. `flow/ooc/link_rx/reset_nets.py` on the two netlists:
+
+```
+run 5:  flip-flops 450, on a set or reset net 332, nets 2
+          331  framer.rst
+run 6:  flip-flops 485, on a set or reset net 271, nets 3
+          269  framer.reset
+```
+
+The tx reset net now has one load, and the copy drives 269, of which 84 are `tx_word`, whose IDLE 0 in reset the specification requires, and 160 the five counters.
+
+The first version of run 6 counted a drop in the clock of its decision. The judgement then ended at the enables of the 32 counter flip-flops, and the framer reached 133.1, 127.3 and 115.9 MHz (grade 8 seeds 1 and 2, grade 7 seed 1). A flag now carries the decision into the counter a clock later, so SYMBOLS_LATE shows a drop two clocks after its SYMBOL_START is taken. The judgement still limits every run, from the registered time count through two 32-bit carry chains and the compare into the drop state, 3.06 to 3.61 ns of logic:
+
+```
+Info: Max frequency for clock 'clk': 137.16 MHz (PASS at 107.00 MHz)
+Info: Max frequency for clock 'clk': 114.77 MHz (PASS at 107.00 MHz)
+```
+
+| Run | Grade | Seed | TRELLIS_COMB | FF (with wrapper) | Fmax (MHz) | Limiting path |
+|---|---|---|---|---|---|---|
+| 5 | 8 | 1 | 1,493 | 450 | 158.5 | `send_header` to `tx_word` |
+| 5 | 8 | 2 | 1,493 | 450 | 158.6 | FIFO head through the CRC-16 to `tx_word` |
+| 5 | 7 | 1 | 1,493 | 450 | 144.2 | CRC-32 to the CRC word in `tx_word` |
+| 6 | 8 | 1 | 1,381 | 485 | 137.1 | time count through the late rule to the drop state |
+| 6 | 8 | 2 | 1,381 | 485 | 137.2 | the same |
+| 6 | 7 | 1 | 1,381 | 485 | 114.8 | the same, 3.61 ns logic and 4.64 ns routing |
+
+Every run met 107 MHz; grade 7 keeps 7 % of margin. The late rule costs about 20 MHz, and the 35 added flip-flops are SYMBOLS_LATE, the drop and restart flags and the count flag. The logic fell by 112 cells although the rule was added. The netlists were not compared in detail to find out why. Both designs passed `sim/unit/run_link_tx.sh` before their runs.
+
+Not checked here: the clock is not promoted to a global network in this mode (DCCA 0 of 56), so clock skew is not part of the figures. The path from `fifo_ready` into the FIFO's fetch logic and EBR enable ends at a wrapper register and is only timed in the full design. Seed 3 was not run for runs 5 and 6.

@@ -114,9 +114,74 @@ The final run passed in 7 min 37 s, most of it in the Verilator build:
 | Verilator, 1 MHz, 4 rounds | 1,412 |
 | Builds with one rule disabled, rules 1 to 7 | each stopped at its own directed case |
 
+## Resets on local copies and SYMBOLS_LATE
+
+`ctrl_rst` went straight from its synchronizer to 368 flip-flops of the unit, and
+`spi_cs_n` reset 91 flip-flops of the shift logic, among them the 31-bit shift register,
+the output shift register and the address. The register block now runs on three
+registered copies of `ctrl_rst` (port and CONTROL, commit and checker, events, latency
+and read data), each set with the reset and released one clock after it. The access
+write flag and data, and the shift logic's shift registers, command and address, lost
+their reset, because each is loaded before it is read. The same change added the tx
+counter SYMBOLS_LATE (0x0024) to the tx snapshot bank, so the unit takes 128 bits of tx
+counters. The runs use `flow/ooc/regs/run.sh <seed> <grade>`, which now takes the grade.
+
+The first version also dropped the reset of the access address. Yosys then merged that
+register into the read port of the shadow table's SPI copy and mapped the copy into two
+DP16KD, which took the unit from 3,088 to 2,704 LUT4s but gave a unit planned without
+EBR two blocks. With the table forced into LUT RAM, the address register moved behind the
+LUT RAM as 38 output flip-flops, the request address from `spi_sck` fed the LUT RAM
+directly, and the unit took 3,147 LUT4s. The address keeps its reset, which leaves the
+structure as before: 3,094 LUT4s and the SPI request word captured by `access_address`.
+
+```
+before: flip-flops 2269, on a set or reset net 713, nets 31
+          368  ctrl_rst
+           96  unit.spi_acknowledge_TRELLIS_FF_Q_CE_LUT4_Z_D_LUT4_D_Z_LUT4_D_Z_PFUMX_ALUT_Z[1]
+           91  spi_cs_n
+after:  flip-flops 2336, on a set or reset net 604, nets 35
+          156  unit.reset[2]
+           96  unit.access_write_LUT4_B_Z_PFUMX_ALUT_Z[1]
+           83  ctrl_rst
+```
+
+The 96 loads on the second net are the checker's modulation map, which a pass clears, not
+a reset. The 83 left on `ctrl_rst` are the ctrl ends of the crossings, which must see
+their own reset directly.
+
+| Run | Grade | Seed | ctrl_clk | spi_sck | core_clk | rx_clk | tx_clk | LUT4 | FF | Worst crossing |
+|---|---|---|---|---|---|---|---|---|---|---|
+| before | 8 | 1 | 124.7 | 170.6 | 209.5 | 308.2 | 299.3 | 3,088 | 2,269 | 6.20 ns |
+| before | 8 | 2 | 114.9 | 169.8 | 207.8 | 303.0 | 297.7 | 3,088 | 2,269 | 5.97 ns |
+| before | 7 | 1 | 112.4 | 154.5 | 174.4 | 234.2 | 266.0 | 3,088 | 2,269 | 7.61 ns |
+| after | 8 | 1 | 125.5 | 159.7 | 183.3 | 294.9 | 332.6 | 3,094 | 2,336 | 6.88 ns |
+| after | 8 | 2 | 128.5 | 178.2 | 186.0 | 275.7 | 305.5 | 3,094 | 2,336 | 6.56 ns |
+| after | 7 | 1 | 114.4 | 154.4 | 146.0 | 257.0 | 270.9 | 3,094 | 2,336 | 8.37 ns |
+
+`sim/unit/run_regs.sh` passed on the final design: 2,021 and 235 checks in Icarus at
+25 MHz and 1 MHz, 3,958 and 1,436 in Verilator, and each of the seven rules disabled was
+caught. The checks now include SYMBOLS_LATE in every snapshot, and a write and a read whose
+first rising edge comes 40 ns after `spi_cs_n` falls, after the shortest 100 ns high.
+
+Frequencies are in MHz, against 67, 33, 120, 107 and 107 MHz. "Before" is commit a52e933
+run again with the same script, and "after" is commit <to be filled>; its seed 1 repeats the figures above. Every clock met its
+target and every crossing stayed below 10 ns on all six runs. The worst crossing is
+core_clk to ctrl_clk in every run, `table_entry_q` to the checker's size decode, which is
+the wrapper's core-side table reader meeting the shared read port and not a path the unit
+uses across the clocks. The 67 added flip-flops are the SYMBOLS_LATE snapshot and its
+wrapper register (64) and the three copies. The ctrl_clk limit is still the rule checker.
+
+```
+ctrl_clk   125.47 MHz against   67.00 MHz met
+spi_sck    159.72 MHz against   33.00 MHz met
+crossing spi_sck  -> ctrl_clk  1.20 ns within 10.0 ns, unit.spi.request_address_TRELLIS_FF_Q_3 to unit.access_address_TRELLIS_FF_Q_2
+TRELLIS_COMB 3094
+PASS ooc regs
+```
+
 ## Not checked here
 
 The out-of-context mode keeps the clocks off the global networks, and the pins are not
 placed. The `spi_miso` output delay (15 ns from the falling edge of `spi_sck`), the input
-setup of `spi_mosi` and the clock insertion delays are left to the top-level run. Only one
-grade (8) was run.
+setup of `spi_mosi` and the clock insertion delays are left to the top-level run. Seed 3
+was not run.

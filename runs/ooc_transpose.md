@@ -65,6 +65,18 @@ is written.
 | Address terms folded in the first stage | 143.78 MHz | read select routing |
 | Waiting request takes its limit one clock earlier | 147.84 MHz | read select routing |
 
+## Local reset copies and the bank assertion
+
+The unit now runs on three registered copies of the core reset (write side, arbiter, read
+data), each set with it and released a clock later, and each bank names its pair, side and
+rows in its simulation assertion. Run again on grade 8 seed 1 with
+`flow/ooc/transpose/run.sh 8 1` (commit <to be filled>): 146.01 MHz against 120 MHz, 1.8
+MHz below the run above, 2,554 TRELLIS_COMB, 2,028 flip-flops (three more) and 40 DP16KD.
+The limit is still the read select, `select_even_index` to `rd_even1`, 0.90 ns of logic
+and 5.55 ns of routing. 43 flip-flops sit on a set or reset net, the largest being the
+write side's copy with 23. `sim/unit/run_transpose.sh` passed before the run. Seed 2 and
+grade 7 were not run again.
+
 ## Not checked
 
 Only two seeds on grade 8 and one on grade 7 were run, and the spread between the two
