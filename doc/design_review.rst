@@ -44,7 +44,7 @@ First review
      - Per-symbol descriptor copied at the symbol's opening and used by every later
        stage; commit-pending status bit.
      - Full-slot case ``slot_table_change`` (20 symbols, a new table every slot): passes;
-       protocol model 1 (messages): passes
+       messages protocol model: passes
    * - 4
      - A latency monitor in core clocks plus a fixed delay reads about 6 us low, because
        the transmit FIFO wait varies with load.
@@ -68,7 +68,7 @@ First review
        and on a frame of another symbol or out of sequence; after a core reset frames
        are skipped until layer 0 of a new symbol.
      - Top-level cases ``short_clock_stop``, ``short_rx_reset`` and
-       ``short_link_lost`` (CI): pass; protocol model 1: passes
+       ``short_link_lost`` (CI): pass; messages protocol model: passes
    * - 7
      - The first-subcarrier field of the last frame flips from 1,152 to 128, its samples
        land in user 1's received allocation while the front reads it, and user 1's block
@@ -160,7 +160,7 @@ Second review
      - Lost-symbol rule: when the symbol that opens is not the expected next one, the
        expected one is output with every allocation dropped, once per gap.
      - Top-level case ``short_first_frame`` (CI): passes; model test
-       ``test_bad_first_header_makes_a_lost_symbol``: passes; protocol model 1: passes
+       ``test_bad_first_header_makes_a_lost_symbol``: passes; messages protocol model: passes
    * - 16
      - An equalizer that spreads the layers evenly over the symbol period pauses about
        6.9 us between layers on a healthy link, and the 2 us timeout drops layers 1 to 3
@@ -178,5 +178,114 @@ Second review
      - One time counter in tx_clk, crossed to rx_clk in Gray code for stamping; stamps
        taken before a reset of either domain are marked invalid.
      - CDC unit test of the Gray crossing: passes; top-level case ``short_full1200`` at
-       1,000 ppm with the monitor checked against the pins: passes; a case with an rx reset
-       between measured symbols is not built
+       1,000 ppm with the monitor checked against the pins: passes; ``short_rx_reset_idle``
+       (CI: an rx reset between symbols, the next symbols' latency compared with the
+       monitor): passes
+
+Third review: core control rebuild
+----------------------------------
+
+The core control unit was rebuilt so that it closes and fits: allocation state is
+derived from per-descriptor receive positions instead of a table, write progress from a
+last-job register and one live register, and the packer became a scan. The plan was
+reviewed in the same way before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - User 0 at RB 0 to 3 on layer 0. Symbol A on descriptor 0 writes its 24 pairs; the
+       next three symbols each fail at their first frame and reuse descriptor 0; the
+       fifth reuses it with the same two-bit use count, and its live-register match
+       returns A's 24 pairs, so A's LLRs go out unflagged. A core reset leaves the same
+       stale match.
+     - Breaks bit-exact output
+     - The live progress register has a valid bit, cleared at a core reset and at the
+       opening of the descriptor it names; the use count is dropped.
+     - Core unit protocol case ``pipeline_live_after_reopen``: passes; pipeline model
+       with the live register kept at an opening: fails as required
+   * - 19
+     - The rx reset level is seen in the clock in which the GOOD completing user 0 is
+       handled. The packer sees the window closed with the old position and passes user
+       0 as dropped; the readout then sees it received and waits for its pairs forever,
+       and no descriptor is freed again.
+     - Stops the output
+     - Every close is an event in entry order: level and timer closes are taken only
+       with the entry queue empty, entries of a cut frame are ignored, and positions and
+       window are written by one stage and read in one clock.
+     - Core unit protocol case ``pipeline_good_at_rx_reset`` at all eight offsets:
+       passes; pipeline model with closes outside entry order: fails as required
+   * - 20
+     - User 0 reads layer 0 (24 pairs, written) and then layer 3, whose job is still in
+       the engines. The transpose array latches the progress one clock after the
+       request is taken, when it still shows layer 0's 24 pairs, and grants layer 3's
+       first pairs before they are written.
+     - Breaks bit-exact output
+     - The progress is formed for an allocation before its request is presented.
+     - Core unit protocol case ``pipeline_progress_switch`` and the simulation
+       assertion on ``rq_progress`` in every core and top-level run: pass; pipeline model
+       with the progress register not tied to its allocation: fails as required
+   * - 21
+     - After a tx reset the framer owes 76.8 us of IDLE words. A symbol opened just after
+       the release leaves at least 45.2 us after its last input sample, and at full load
+       the symbols behind it follow at 74.2 down to 40.5 us.
+     - Breaks the 40 us limit
+     - Symbols opened while the tx reset is asserted, or within 7,000 core clocks of its
+       release, are stale, and the framer drops them and counts them in SYMBOLS_LATE.
+     - Core unit case ``short_tx_reset`` (stale symbols dropped): passes; top-level
+       cases ``short_tx_reset`` (CI) and ``slot_tx_reset`` (``make full``), every
+       delivered symbol held to 40 us
+   * - 22
+     - The SYMBOL_START entry is not defined for the framer, which would count it as an
+       entry error.
+     - Breaks the interface
+     - Entry kind 5 defined in the internal streams and transmitter sections.
+     - link_tx unit test (stale drop, late drop, drop while IDLE words are owed,
+       limits of 879 and 881 both caught): passes
+   * - 23
+     - User 0 has one allocation on layer 0 only. Its block leaves about 22.8 us before
+       the symbol's last input sample, and the latency difference wraps to about 53.7 s.
+     - Minor
+     - The framer takes a negative difference as no measurement.
+     - link_tx unit test (a symbol end before its stamp gives no pulse; the framer
+       without the rule is caught): passes
+   * - 24
+     - With the first review's layer 3 table and a bad CRC on layer 3's last frame, a
+       scan that leaves a closed descriptor by comparing only its current allocation
+       passes user 9, which was received, and the readout waits for it forever.
+     - Stops the output
+     - After a close the scan passes the remaining allocations one a clock; only a lost
+       symbol is left at once.
+     - Core unit protocol case ``pipeline_scan_after_close``: passes; pipeline model
+       with the scan leaving on the next allocation's test: fails as required
+   * - 25
+     - A dropped 12-point 64QAM allocation (72 LLRs) written as five whole words and
+       seven LLRs leaves the ring at an odd slot, against the rule that appends start on
+       an even slot.
+     - Minor
+     - Whole zero words are written in pairs.
+     - The zero appends were built as pairs of 12 LLRs a clock, which keeps every
+       append on an even slot; core unit packing tests and ``short_lost_symbols``: pass
+   * - 26
+     - By the plan's own estimates the completion tracker line takes about 4,100 LUT4s
+       against its 3,000, most of it the LLR packing.
+     - Over a unit estimate
+     - Measured figures are recorded against the estimates and an overrun is listed.
+     - Out-of-context run of the control unit (``runs/ooc_core.md``): completion line
+       3,999 LUT4s against 3,000, listed as a known issue
+   * - 27
+     - The fix of row 20 as first worded switches ``rq_progress`` to the new allocation
+       before its request is taken, which lowers the limit of the request still being read
+       in the transpose array, so ``rq_ready`` stays low and the readout stops.
+     - Stops the output
+     - ``rq_progress`` is zero in the clock after a request is taken and then follows the
+       new allocation; a simulation assertion checks that it never exceeds the pairs
+       written.
+     - Core unit protocol cases and every short case (the assertion runs in each):
+       pass

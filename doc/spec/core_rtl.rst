@@ -2,12 +2,24 @@ Core control RTL
 ^^^^^^^^^^^^^^^^
 
 ``core_ctrl`` (``rtl/core/core_ctrl.v``) is the whole core_clk data path between the read
-side of the receive FIFO and the write side of the transmit FIFO. It takes one receive
-FIFO entry per clock and never stalls the receiver, writes the samples into the symbol
-store, issues one job per received allocation to the engine pair, passes the engine
-output through both demappers into the transpose array, and reads every user block back
-in order into 84-bit transmit FIFO entries. It instantiates ``engine_pair``, two ``demap``
-and ``transpose`` unchanged.
+side of the receive FIFO and the write side of the transmit FIFO. It contains the control
+unit ``core_control``, the engine pair, the two demappers with the transpose write fields
+(``core_results``) and the transpose array. ``core_control`` takes one receive FIFO entry
+per clock and never stalls the receiver, writes the samples into the symbol store, issues
+one job per received allocation to the engine pair, follows the pairs written into the
+transpose array, and reads every user block back in order into 84-bit transmit FIFO
+entries.
+
+The control unit keeps no table of per-allocation state. Within a receive window the
+frames are contiguous from layer 0, subcarrier 0, and any bad frame, bad header, LOST
+entry, time-out or rx reset closes the window. The received allocations of a symbol are
+therefore exactly those that end at or below the end of the window's last good frame,
+apart from layers dropped for want of a store plane, and every other allocation is
+receiving while the window is open and dropped once it has closed. Likewise the jobs of a
+symbol go to the engines in one fixed order and leave in that order, so the pairs written
+so far are given by the last job written in full and the pair count of the job being
+written. Both facts reduce the state to a few registers per descriptor, which every
+reader compares with the allocation record that it reads from the table banks anyway.
 
 .. list-table:: Modules of ``rtl/core``
    :header-rows: 1
@@ -15,31 +27,37 @@ and ``transpose`` unchanged.
 
    * - Module
      - Function
+   * - ``core_control``
+     - The control unit below, with the reset level synchronizers, the stamp generations
+       and the count of the IDLE run owed after a tx reset
    * - ``core_ingest``
-     - Receive FIFO entries, receive window, symbol opening with the lost-symbol and
-       slot-start rules, descriptors, store planes, counters
+     - Entry queue, frame sequencer, symbol opening with the lost-symbol and slot-start
+       rules, receive positions, store plane requests, counters
    * - ``core_walk``
      - Position in the layer, allocation under it, store address of each sample pair
    * - ``core_table``
-     - Table banks, staging of a committed table, start records for the walk
-   * - ``core_marker``
-     - Marker lane requests: walks over a descriptor's allocations and received markers
-   * - ``core_tracker``
-     - State, progress and read-done tables with their update pipeline
+     - Table banks, staging of a committed table, start records, presence rows
+   * - ``core_descriptors``
+     - The four descriptors, their opening order and their release
    * - ``core_planes``
      - Store plane slots, taken and released by slot number
    * - ``core_store``
      - Symbol store, four banks of 3,072 x 32
+   * - ``core_ram``
+     - One EBR of 512 x 32 read through its output register, for the store
    * - ``core_packer``
-     - Job selection, hold rule, job issue, store read completion
-   * - ``core_results``
-     - Demappers and transpose writes with the look-ahead fields
+     - Job scan, job issue, store read completion
+   * - ``core_progress``
+     - Write progress from the transpose write port
    * - ``core_readout``
-     - Block sequencing, headers, transpose requests, read-done
+     - Block sequencing, headers, transpose requests
    * - ``core_pack``
      - LLR packing into 13-LLR DATA words and the transmit FIFO writer
-   * - ``core_fifo``, ``core_first``
-     - Small FIFO in LUT RAM, lowest set bit of a vector
+   * - ``core_results``
+     - Demappers and transpose writes with the look-ahead fields, the tag and the last
+       pair of each job
+   * - ``core_fifo``
+     - Small FIFO in LUT RAM
 
 Ports
 """""
@@ -66,7 +84,8 @@ asserted asynchronously and released on a clock edge.
    * - ``rx_ready``
      - out
      - 1
-     - High whenever ``rst`` is low, so every entry is taken in the clock it appears
+     - High whenever the unit is out of reset (from the second clock after ``rst``
+       falls), so every entry is taken in the clock it appears
    * - ``rx_reset_level``, ``tx_reset_level``
      - in
      - 1
@@ -91,49 +110,83 @@ asserted asynchronously and released on a clock edge.
      - 1
      - One-clock events with the counters of the same name
 
-Table banks and staging
-"""""""""""""""""""""""
+``core_control`` has these ports as well and, towards the rest of ``core_ctrl``, the job
+port and the store read port of the engine pair, the write port (``written_valid``, tag,
+``k`` and the job's last pair from ``core_results``) and the request and read ports of
+the transpose array. Every output of ``core_control`` is driven by a register, except the
+store's read data, which come from the output registers of its EBRs through the selection
+of one EBR and one parity, into the engine front's registers.
 
-A descriptor does not copy the table. The core keeps four table banks in one EBR, each
-holding the allocation record of every (layer, user): first RB, size in RBs, modulation
-and scale. A descriptor names its bank, and a bank is written only while no descriptor
-in use names it and it is not the active bank. With the active table and at most three
-older symbols in flight, a free bank exists whenever a new table can be committed,
-because symbols arrive at least 31.5 us apart and a commit, its check and its staging take
-about 10 us. When no bank is free the staging waits, and the table takes effect at a
-later slot start.
+Table banks and presence rows
+"""""""""""""""""""""""""""""
+
+A descriptor does not copy the table. The core keeps four table banks, each holding the
+allocation record of every (layer, user) in one EBR per reader (the packer and the
+readout). A record holds the end RB (first RB plus size), the size in RBs, the modulation
+and the scale, 32 bits. The end RB is kept in place of the first because every reader
+compares it with a receive position. A descriptor names its bank, and a bank is written
+only while no descriptor in use names it and it is not the active bank. With the active
+table and at most three older symbols in flight, a free bank exists whenever a new table
+can be committed, because symbols arrive at least 31.5 us apart and a commit, its check
+and its staging take about 10 us. When no bank is free the staging waits, and the table
+takes effect at a later slot start.
+
+Each bank also has five presence rows of 24 bits in LUT RAM: the users present in each
+layer, and the users present in any layer. The staging builds a layer's row in a
+register while it reads that layer's 24 entries, writes it when the layer's last entry is
+read, and writes the union row after layer 3. Beside the rows, each bank keeps the number
+of its allocations (0 to 96) and which of its layers are not empty, in registers.
 
 The staging reads the 96 shadow entries through the table port as soon as
 ``table_commit`` rises, one entry per clock, and keeps the copy only while
 ``table_commit`` stays high. At a slot start the staged bank becomes the active bank in
 the same clock, ``table_done`` is pulsed in that clock, and the descriptor of the symbol
-opened then names it. Reading the 96 entries at the slot start itself, as the register
-port allows, would leave the first frame's samples without their allocations for 96
-clocks.
+opened then names it.
 
-A second EBR holds the start records of the active and of the staged table, one per
-(layer, first RB) with the user and the size, which the walk reads ahead of each
-resource block. The half that is not active is cleared, 512 clocks, before a table is
-staged into it. The active bank, its start records and its presence bits have no reset,
-because a core reset keeps the active table. They are empty at configuration.
+A third EBR holds the start records of the active and of the staged table, one per
+(layer, first RB) with a valid bit and the number of DATA entries in each half of the
+allocation (3 per RB). The half that is not active is cleared, 512 clocks, before a
+table is staged into it. The active bank, its start records, rows and counts have no
+reset, because a core reset keeps the active table. They are empty at configuration.
 
 Ingest
 """"""
 
-Entries pass through a queue of five. An entry taken in clock ``c`` is handled in clock
-``c + 1``, except a HEAD, which takes two clocks: the first compares its fields with the
-window state and the second acts on them. A frame brings at least one IDLE word, so its
-three or more entries arrive in no fewer than 4.5 core clocks and are handled in four,
-and the queue never fills. A HEAD continues the open
-window when it names the open symbol and the expected layer and first subcarrier; any
-other HEAD closes the window with drops and is then handled as a frame outside a window.
-A first frame (layer 0, subcarrier 0) opens its symbol unless the window before was closed
-with drops on that same symbol, or the core was reset and nothing has opened since, in
-which case any first frame opens. Every other HEAD is skipped and counted in
-FRAMES_SKIPPED. BAD, HEADER_BAD and LOST close an open window with drops, as do the
-synchronized rx reset level and 180 clocks (2 us) without any entry, ALIVE included.
+Entries pass through a queue of eight in LUT RAM, with one more in its output register,
+to the frame sequencer. The sequencer handles one entry per clock, except that a HEAD
+takes two clocks and the first HEAD of a layer three. In the first clock of a HEAD its
+fields are compared with the window state (open symbol, expected layer and first
+subcarrier, closed symbol, expected next symbol, last slot), in registers. In the second
+clock the decision is taken from those compare bits and the sequencer mode alone:
+continue the window, close it with drops, open a symbol (with a lost symbol before it),
+or skip the frame. The third clock of a layer's first HEAD starts the walk and chooses a
+store plane, which is taken in the clock after. Every action of a decision (descriptor
+writes, counters, table apply) is made from registers in the clock after it.
 
-.. list-table:: Symbol opening, all in the clock of the HEAD
+The frame format allows this rate. A frame of ``c`` samples (``c`` even, 2 to 128) gives
+``c/2 + 2`` entries (HEAD, DATA entries and GOOD or BAD) and occupies at least
+``c/2 + 3`` words of the input link, because every frame is followed by at least one
+IDLE word. With the input link 1,000 ppm above 80 MHz and the core clock 100 ppm below
+90 MHz, that is at least ``1.1237·(c/2 + 3)`` core clocks. The sequencer needs
+``c/2 + 3`` clocks, or one more for a layer's first frame, so it has 0.49 clocks to spare
+on a frame of two samples and more on longer frames. The first frame of a layer costs up
+to half a clock more than it brings, four times a symbol, and the frames after it repay
+it; with frames of two samples the queue holds at most three entries more than it would
+otherwise, within its eight. Simulation stops if the queue is ever full when an entry
+arrives.
+
+A HEAD continues the open window when it names the open symbol and the expected layer
+and first subcarrier; any other HEAD closes the window with drops and is then handled as
+a frame outside a window. A first frame (layer 0, subcarrier 0) opens its symbol unless
+the window before was closed with drops on that same symbol, or the core was reset and
+nothing has opened since, in which case any first frame opens. Every other HEAD is
+skipped and counted in FRAMES_SKIPPED. BAD, HEADER_BAD and LOST close an open window with
+drops, as do the synchronized rx reset level and 180 clocks (2 us) without any entry,
+ALIVE included. The level and the timer close the window only in a clock in which the
+queue is empty and no HEAD is being handled, and not in the clock after a GOOD, so every
+close is taken in entry order.
+
+.. list-table:: Symbol opening, decided in the second clock of the HEAD
    :header-rows: 1
    :widths: 30 70
 
@@ -148,32 +201,43 @@ synchronized rx reset level and 180 clocks (2 us) without any entry, ALIVE inclu
      - For the lost symbol and then the symbol itself, a slot number different from the
        last one opened (or the first opening after a core reset) applies a staged table.
    * - Descriptor
-     - The lowest free descriptor takes the symbol, with the bank, presence bits, slot,
-       symbol number and window flag. With no free descriptor the symbol is skipped whole,
-       counted in SYMBOLS_MISSING, and still sets the slot and the expected next symbol.
-   * - Marker walks
-     - The marker lane opens every present allocation of the descriptor, and for a lost
-       symbol opens and drops each one.
+     - The lowest free descriptor takes the symbol. With no free descriptor the symbol is
+       skipped whole, counted in SYMBOLS_MISSING, and still sets the slot and the
+       expected next symbol.
 
-The walk (``core_walk``) follows the subcarrier position through the layer. At each
-resource block it takes the start record read in the clock before, and from an
-allocation's start it counts the DATA entries of each half, so sample ``j`` of an
+The free descriptors are taken from registers one clock old, which can only miss a
+descriptor freed in that clock.
+
+The walk (``core_walk``) follows the subcarrier position through the layer, one clock
+behind the sequencer. It keeps the start record of the current resource block and that
+of the next one in registers, reading each record one block ahead, so the record memory's
+output only ever goes into a register; the clock behind the sequencer leaves time for the
+record of a layer's first block, which is read in the third clock of the HEAD. From an
+allocation's start it counts the DATA entries of each half down, so sample ``j`` of an
 allocation of ``N = 12·rbs`` points lands at address
 ``300·plane + 3·first RB + (j mod N/2) div 2`` of the bank given by the half and the
 parity of ``j``. The two samples of one DATA entry are always in one half and one
-resource block, so a DATA entry is one write of two banks. An allocation whose last
-sample is written in a frame becomes received with that frame's GOOD entry; the
-received allocations of a frame go to the marker lane as one request.
+resource block, so a DATA entry is one write of two banks. The walk reports each
+allocation that it completes in a layer with a store plane.
 
-A layer takes the lowest free store plane slot at its first frame when it has an
-allocation. With no slot free, its allocations are dropped, SLOT_OVERFLOWS counts the
-layer, and its frames are followed without writes. A slot is closed, with the number of
-received allocations in it, at the GOOD of the layer's last frame or at a close with
-drops, and ``core_planes`` releases it once the front has read that many jobs from it.
+A good frame is followed by two clocks of actions. In the clock after its GOOD the
+allocations completed in the frame, counted as they fill, are added to the layer's and
+the symbol's received counts, and in the clock after that the layer's receive position
+of the descriptor is set to the number of whole resource blocks of the layer received so
+far (100 at the layer's last frame). At BAD or any other close the frame count is
+discarded.
 
-The GOOD of layer 3's last frame closes the window normally and keeps its timestamp as
-the symbol's stamp. SYMBOLS_DROPPED counts a symbol closed with an allocation not
-received, and a lost symbol with at least one allocation.
+A layer takes the lowest free store plane slot at its first frame when its table row is
+not empty. With no slot free the layer is marked dropped, SLOT_OVERFLOWS counts it, and
+its frames are followed without writes. A slot is closed, with the layer's received
+count, after the GOOD of the layer's last frame or at a close with drops, and
+``core_planes`` releases it once the front has read that many jobs from it.
+
+The last GOOD of layer 3 closes the window normally, in the same action clock as its
+receive position. Every GOOD keeps its timestamp in the descriptor, and a normal close
+marks the last one as the symbol's stamp. SYMBOLS_DROPPED counts a symbol whose window
+closes with its received count below its bank's allocation count, or with a layer
+dropped, and a lost symbol with at least one allocation.
 
 Descriptors
 """""""""""
@@ -184,87 +248,79 @@ Descriptors
 
    * - Field
      - Use
-   * - used, visible
-     - Taken; opening walk written to the tables (the packer and readout wait for it)
-   * - window, lost, normal
-     - Receive window open; made by the gap rule; closed by its last frame
-   * - bank, presence
-     - Table bank and the 96 (layer, user) allocations present
+   * - used, window, lost, normal
+     - Taken; receive window open; made by the gap rule; closed by its last frame
+   * - bank
+     - Table bank
    * - slot, symbol
      - Header fields
-   * - stamp
-     - Timestamp and valid bit of the closing GOOD, with the stamp generation
+   * - received RBs
+     - Per layer, 7 bits: whole resource blocks received, set after each GOOD
+   * - dropped layers
+     - Per layer: no store plane was free
    * - store planes
      - Store slot of each layer
+   * - stamp
+     - Timestamp and valid bit of the last GOOD, with the stamp generation
+   * - tx generation, opened stale
+     - For the SYMBOL_START entry
+   * - scanned, output
+     - The packer has left the descriptor; the readout has finished it
 
-The opening order of the descriptors is a queue of four. The packer ranks symbols by it
-and the readout takes its head. A descriptor is freed when the readout has finished its
-symbol, its window has closed and the read-done flags of all its allocations are set in
-the table.
+Every field is written at the opening, in the clock after the decision, and the
+descriptor is visible to the packer and the readout from the clock after that. The
+allocation (layer ``l``, user ``u``) of a descriptor with record end RB ``e`` is
 
-Tracker update pipeline
-"""""""""""""""""""""""
+- dropped if layer ``l`` is dropped, or if it is not received and the window is closed
+  (always so for a lost symbol, whose receive positions stay 0);
+- received if ``e`` is at most the received RBs of layer ``l``;
+- receiving otherwise.
 
-Allocation entries are numbered {descriptor, layer, user}. The state table and the
-read-done table are flip-flops, so the packer sees every state at once; the progress
-table is one LUT RAM of 96 entries per descriptor. Each lane presents at most one request
-a clock; the request reads in stage 1 and writes at the end of stage 3.
+Within one use of a descriptor the receive positions only grow, the dropped layers only
+set and the window only closes, and the last receive position of a window is written in
+the same clock as its normal close. A reader that forms a state from the window flag and
+the positions of one clock, a few clocks old, therefore only waits longer, and never acts
+on a state that is not final. A layer is marked dropped at its first frame, before any of
+its allocations can be received.
 
-.. list-table:: Lanes
-   :header-rows: 1
-   :widths: 14 30 56
-
-   * - Lane
-     - Requests
-     - Source
-   * - Marker
-     - open, received, drop
-     - ``core_marker``: opening walks, drop walks (present and not received), layer drops
-       and the received allocations of each good frame, one request a clock in layer and
-       user order
-   * - Engine
-     - progress
-     - Every pair on the transpose write port, with the pair count ``k + 1``
-   * - Readout
-     - read, done
-     - ``core_readout``: state and progress of one entry, read-done when an allocation is
-       read to its end or given as zeros
-
-The tracker carries out rules 10 to 15 of the protocol as checked, with one difference in
-how the writes are formed. The marker lane writes receiving, received or dropped without
-reading the entry, because it only asks for received on an allocation still receiving
-and drops only allocations not received. The engine lane writes ``k + 1`` instead of
-incrementing, because the pairs of a job arrive in order of ``k``. Neither lane reads, so
-the read-before-write hazards of those lanes cannot occur. The readout lane reads state
-and progress in stage 1 with the bypasses of rule 11: each field comes from the youngest
-pending write to the same entry in any lane, stage 2 (whose value is the request's own
-result) before stage 3 before the table. An opening in stage 2 or 3 gives progress 0 and
-receiving. Reads in the clock of a write return the value before it (rule 14).
-
-The two writers of a progress RAM, an opening and the engine, never meet in one
-descriptor, because a descriptor is opened again only after every job of its last symbol
-has left the engines (rules 5, 6 and 8); simulation stops if they do. The same holds for
-the read-done flag, which an opening clears and the readout sets. After a core reset the
-state table is dropped and read-done is set (rule 15). The progress RAM is not cleared,
-because an entry is always opened, which writes 0, before it is read.
-
-The packer and the readout's test for the start of a block read the state table
-directly, without the bypass. They only look at a descriptor once its opening walk has
-reached the table plus one clock (rule 12), and from then on a state only moves from
-receiving to received or dropped, so a value up to three clocks old only delays them.
+The opening order of the descriptors is a queue of four, which the packer and the
+readout each read at their own position. A descriptor is freed when the readout has
+finished its symbol, its window has closed and the packer has left it. These happen in
+opening order, so a queue entry is never written while a reader still needs it.
 
 Packer
 """"""
 
-The packer chooses a job in three registered steps. It first forms, for each descriptor,
-the jobs that are received, not yet issued and not held, in (user, layer) order. A job is
-held while a lower user of its layer is still receiving; the held users of a layer are
-the complement of ``x ^ (x - 1)`` for ``x`` the users still receiving. The oldest symbol
-with a job is then chosen, and finally its lowest job, whose record is read from the
-table bank in the same clock. The job is offered in the next clock and taken when
-``job_ready`` is high, so a job follows the one before it with no idle clock. The stages
-can offer a job again for a few clocks after it was taken, but it is never taken twice,
-because the front is then busy for six clocks or more.
+The packer scans the allocations of each descriptor in the opening order, and within a
+descriptor in (layer, user) order: layer 0 to 3, and in each layer the users of its
+presence row in ascending order. It issues every received allocation as a job, passes
+over every dropped one, and waits at the first one still receiving. Waiting at a
+receiving allocation is the hold rule of the plan, extended across layers at no cost:
+frames arrive layer by layer, so no allocation of layer ``l + 1`` is received while one of
+layer ``l`` is still receiving. A lost symbol is left at once; any other descriptor is
+scanned to its end, one dropped allocation a clock after a close.
+
+The scan is a pipeline of registered steps that move together and stop together:
+
+1. Select: the next user of the current presence row (the lowest set bit of the row with
+   the users already passed cleared), or the next layer's row, or the next descriptor in
+   the order. The selected allocation is registered.
+2. Record: the allocation record is read from the packer's table bank copy, and
+   registered once more, because the EBR's output (4.3 ns on grade 8) leaves no time for
+   the decision.
+3. Decide: the allocation moves into the decide register with its receive test (end RB
+   against the received RBs of its layer) and the dropped layer, window and store plane
+   of its descriptor, all from the descriptor registers of one clock; while it waits
+   there they are formed again for it each clock. A received allocation is written into
+   the job register, a dropped one is passed, and a receiving one holds the steps until
+   its state changes.
+
+The job register offers the job to the engines (``job_valid``) and is emptied when
+``job_ready`` takes it; a decided job waits in step 3 while the register is full. With
+no wait the scan passes one allocation a clock, plus a clock for each layer row and each
+descriptor, and a job follows the one before it with no idle clock, because the smallest
+job keeps the front busy for six clocks. The packer leaves a descriptor (``scanned``)
+when the scan has passed its last allocation and its last job has been taken.
 
 .. list-table:: Job tag
    :header-rows: 1
@@ -275,7 +331,7 @@ because the front is then busy for six clocks or more.
      - Use
    * - ``1:0``, ``6:2``, ``8:7``
      - descriptor, user, layer
-     - Tracker entry of the progress writes
+     - Write progress
    * - ``10:9``, ``26:11``
      - modulation, scale
      - Demapper inputs
@@ -292,35 +348,65 @@ clock later.
 
 Transpose planes are fixed: layer ``l`` of descriptor ``d`` uses slot ``4d + l``, so a
 symbol's four slots are consecutive and slot 16 is unused. A plane is free exactly when
-its descriptor is, which gives rule 6 (a descriptor is never reused while its planes are
-held) without a separate release count.
+its descriptor is.
 
-Results path
-""""""""""""
+Write progress
+""""""""""""""
 
-``core_results`` feeds both demappers straight from the engine outputs, with the
-modulation and scale from the tag. The transpose look-ahead fields are taken from a
-register chain beside the demappers three clocks after the engine output, and the data,
-slot, first RB and ``k`` five clocks after it. Simulation stops if the demapper valid
-differs from the chain.
+``core_results`` carries the tag and the last-pair flag of the engine output beside the
+demappers to the transpose write port. ``core_progress`` keeps, for each descriptor, the
+(layer, user) of its last job written in full, with a valid bit cleared at the opening;
+and for the whole unit one live register with the tag (descriptor, layer, user), the pair
+count ``k + 1`` of the pair written last and a valid bit. Both are written from the same
+write port clock, so when a job's last pair is written the job is covered by both, and
+when the next job's first pair replaces the live register the job is still covered by the
+descriptor's register. The live register's valid bit is cleared at a core reset and in
+the clock in which the descriptor that it names is opened, so it is never taken for an
+allocation of the descriptor's next symbol. The pairs written of an allocation (``d``,
+``l``, ``u``) are
+
+- all of them, if the descriptor's register is valid and ``(l, u)`` is at or below it in
+  (layer, user) order;
+- the live count, if the live register is valid and its tag equals (``d``, ``l``, ``u``);
+- none otherwise.
 
 Readout
 """""""
 
-The readout takes the head of the opening queue once it is visible, copies its presence
-bits, and goes through its users in ascending order. For each user it fetches the records
-of its layers from the second table bank port and polls the states of its allocations
-through the readout lane until every one is received or dropped. It then writes the HEAD
-command with the header fields of the interface document, and for each allocation in
-layer order a READ command and a transpose request, or a ZERO command and the read-done
-flag for a dropped allocation. END follows the last allocation.
+The readout takes the descriptor at its position in the opening queue once it is
+visible, reads the union row of its bank and goes through its users in ascending order.
+For each user it reads the records and the presence bits of the four layers from its
+table bank copy and rows, one layer a clock, registers each record as it leaves the EBR
+and forms its fields in the clock after. It then forms the states of the user's
+allocations in registers, from the descriptor registers of one clock, each clock until
+every one is received or dropped. It then writes the HEAD command with the header fields
+of the interface document, and for each allocation in layer order a READ command and a
+transpose request, or a ZERO command for a dropped allocation. END follows the last
+allocation. After the last user the readout waits for the window to close, so that the
+stamp is final, writes SYMBOL_END, and ends the symbol once no request is outstanding.
 
-``rq_progress`` is set to 0 when a request is taken and then follows the progress that the
-readout lane reads for that allocation. The lane alternates progress reads with state
-polls of the next user, and read-done requests go first. When ``rd_last`` leaves the
-transpose array, the allocation of the oldest outstanding request gets its read-done
-flag. After the last user the readout waits for the window to close, so that the stamp is
-final, writes SYMBOL_END, and ends the symbol once no request is outstanding.
+``rq_progress`` follows the write progress of the allocation of the request taken last,
+formed in registers from ``core_progress``. In the clock after a request is taken it is
+zero, and from the clock after that it follows the new allocation, so the transpose
+array, which takes it in the clock after the request, never sees another allocation's
+count for it. It is not switched before the request is taken, because until then the
+array still applies it to the current request, whose limit would fall below its end and
+would keep ``rq_ready`` low for good. Simulation stops if ``rq_progress`` ever counts a
+pair of its allocation that has not reached the write port.
+
+Before the first HEAD of every symbol, a lost symbol included, the readout writes a
+SYMBOL_START command. Its stamp and valid bit are those that SYMBOL_END would carry if the
+window has closed normally, and the valid bit is clear otherwise. Its stale bit is set
+when a tx reset has risen since the symbol opened, or when the symbol opened while the
+tx reset level was high or the output link still owed the IDLE run that follows a tx
+reset. The run is 6,144 words (76.8 us); ``core_control`` counts 7,000 core clocks from
+the fall of the synchronized level, because 6,144 words at 80 MHz less 100 ppm take at
+most 6,914 clocks at 90 MHz plus 100 ppm. A symbol opened within the run cannot meet the
+40 us limit, since its first word would leave after the run. The count is kept through a
+core reset, because the run belongs to the tx domain. The framer drops a symbol whose
+SYMBOL_START is stale or late (transmitter section); the readout writes it in full in
+either case. The stale bit and the stamp's validity are formed when ``core_pack`` writes
+the entry, from the generation counts of the resets that rose since.
 
 .. list-table:: Commands to ``core_pack``
    :header-rows: 1
@@ -328,12 +414,14 @@ final, writes SYMBOL_END, and ends the symbol once no request is outstanding.
 
    * - Command
      - Action
+   * - SYMBOL_START
+     - SYMBOL_START entry
    * - HEAD
      - HEAD entry with the header body
    * - READ
      - Takes the given number of pairs from the transpose output
    * - ZERO
-     - Appends the given number of pairs of zero LLRs
+     - Appends the given number of zero LLRs (the allocation's pairs times 4, 8 or 12)
    * - END
      - Writes the partly filled last word, then the END entry
    * - SYMBOL_END
@@ -344,14 +432,27 @@ LLR packing and transmit FIFO writer
 """"""""""""""""""""""""""""""""""""
 
 ``core_pack`` keeps the transpose output in a queue of 32 pairs, two interleaved banks of
-LUT RAM that take one or two pairs a clock. ``rd_allow`` is high while at most 20 pairs
-are queued, which leaves room for the 12 that a clock of grants and the five clocks
-behind it can still bring. A pair gives 4, 8 or 12 LLRs, the even sample's first, into a
-ring of 26 LLRs. A word of 13 leaves as soon as the ring holds 13, one word a clock, and a
-slot written in the clock its word leaves takes the new LLR. Every block starts at slot
-0, so appends always start on an even slot, and END sends the rest with zeros. The writer
-holds one entry until ``tx_ready``; a full transmit FIFO therefore stops the packing and,
-through ``rd_allow``, the transpose reads, never the engines.
+LUT RAM that take one or two pairs a clock. ``rd_allow`` is high while at most 18 pairs
+were queued in the clock before, which is at most 20 now and leaves room for the 12 that
+a clock of grants and the five clocks behind it can still bring. A pair gives 4, 8 or 12
+LLRs, the even sample's first, into a ring of 26 LLRs. A word of 13 leaves as soon as the
+ring holds 13, one word a clock, and a slot written in the clock its word leaves takes
+the new LLR. Every block starts at slot 0 and every append is a whole number of pairs of
+LLRs, so appends always start on an even slot, and END sends the rest of the last word
+with zeros.
+
+A ZERO command appends 12 zero LLRs a clock and 4, 8 or 12 in its last clock, as a
+64QAM READ does. Zero blocks therefore leave at 12 LLRs a core clock whatever the
+modulation, faster than the output link's 11.6 LLRs a core clock, so a lost symbol's
+blocks take no more link time than a received symbol's.
+
+Every decision of the ring is made from registers: whether a word is ready, whether the
+fill leaves room for 12 more, and whether the command's next append is its last are
+registered flags, and the words leave into a queue of two entries whose room is
+registered, so no decision waits for ``tx_ready``. Room for 12 is enough for every
+append, because a ring that holds more than 14 LLRs has a word ready and makes room as
+the word leaves. A full transmit FIFO therefore stops
+the packing and, through ``rd_allow``, the transpose reads, never the engines.
 
 Latency
 """""""
@@ -363,22 +464,26 @@ Latency
    * - From, to
      - Clocks
    * - GOOD entry taken from the receive FIFO, to the job of an allocation it completes
-       offered to the engines (the marker lane idle, user order within the frame adds one
-       clock per allocation before it)
-     - 11
+       offered to the engines
+     - 7
    * - Job taken, to its first output pair (engine)
      - 687
-   * - Engine output pair, to the look-ahead and to the transpose write port
-     - 3 and 5
+   * - Engine output pair, to the transpose write port
+     - 5
    * - Pair on the transpose write port, to the transmit FIFO entry that holds its LLRs,
        with the readout streaming behind the writer and the FIFO not full
-     - 15
+     - 14
 
 For user 0's 48-point allocation at the end of layer 3, the last GOOD entry to the
-block's last DATA word in the transmit FIFO takes 741 clocks (8.2 us).
+block's last DATA word in the transmit FIFO takes 736 clocks (8.2 us).
 
 Resets
 """"""
+
+Control state, valid bits, counters and pointers are reset from a registered copy of the
+core reset in each module; data registers, the table banks, the rows, the store, the
+progress registers other than their valid bits and the count of the IDLE run owed are
+not reset.
 
 .. list-table:: Effect on the core of a reset of one domain
    :header-rows: 1
@@ -387,111 +492,372 @@ Resets
    * - Domain
      - Core behaviour
    * - core
-     - Every register of the data path is cleared: descriptors, tracker tables, packer,
-       engines, transpose and readout state, and the output in progress is cut. The active
-       table and a commit still requested stay. ``rx_ready`` and ``tx_valid`` are low in
-       reset; the first frame of layer 0 of any symbol after release opens a symbol, and
-       it is a slot start.
+     - Descriptors, packer, engines, transpose and readout state are cleared, and the
+       output in progress is cut. The active table and a commit still requested stay.
+       ``rx_ready`` and ``tx_valid`` are low in reset; the first frame of layer 0 of any
+       symbol after release opens a symbol, and it is a slot start.
    * - rx
      - The synchronized level closes an open window with drops, and its rise makes every
        stamp held so far invalid.
    * - tx
-     - The FIFO refuses writes. If a symbol's output has begun, the rest of that symbol,
-       its SYMBOL_END included, is read and discarded at full rate, so every allocation
-       is still waited for and every plane freed in order (protocol rule 8); the next
-       symbol waits for the FIFO. The rise makes every stamp held so far invalid.
+     - The FIFO refuses writes. If a symbol's output has begun (its SYMBOL_START was
+       written), the rest of that symbol, its SYMBOL_END included, is read and discarded
+       at full rate, so every allocation is still waited for and every plane freed in
+       order (protocol rule 8); the next symbol waits for the FIFO. The rise makes every
+       stamp held so far invalid and every symbol open so far stale, and every symbol
+       opened while the level is high or within 7,000 clocks of its fall opens stale.
    * - ctrl
      - ``table_commit`` falls, and a staged copy is dropped.
 
 Protocol rules as implemented
 """""""""""""""""""""""""""""
 
-Rules 1 to 4, 7 and 9 are implemented as stated. Rule 5 holds, and the readout also
-waits for the window to close before SYMBOL_END, which costs nothing because the next
-symbol cannot open earlier. Rule 6 holds trivially with fixed transpose planes. Rule 8 is
-the discard described under resets. Rules 10 to 15 are described under the tracker
-pipeline, where the marker and engine lanes differ in writing values that do not depend
-on the entry.
+Rules 1 to 4, 7 and 9 of the protocol section are implemented as stated. Rule 5 holds,
+with the packer's leaving in the release, and rule 6 holds trivially with fixed transpose
+planes. Rule 8 is the discard described under resets. Rules 10 to 14 are kept as follows:
 
-A commit that is pending at a core reset is staged again once ``table_commit`` returns,
-which takes about 1.2 us after the release; a symbol opened in that time does not get
-the table. The reference model takes the table to apply to the first symbol after the
-reset.
+- rule 10 by the descriptor registers and their writers, which only grow the receive
+  positions and set the dropped layers, and clear the window once;
+- rule 11 by the release (readout done, window closed, packer left) and by the opening,
+  which writes every field and clears the last-job valid bit;
+- rule 12 by the live register's valid bit, cleared at a core reset and at the opening of
+  the descriptor that it names, and by ``rq_progress``, which is zero in the clock after a
+  take and follows the new allocation only from the clock after that;
+- rule 13 by the packer, which sets ``scanned`` only when its last job has left the job
+  register and leaves at once only a lost symbol;
+- rule 14 by the ingest, which takes level and timer closes only with its queue empty and
+  not in the clock after a GOOD, and writes a frame's receive position and a normal close
+  in one action clock, and by the packer's decide register and the readout's state
+  registers, which take the window flag and the positions from the registers of one
+  clock.
+
+Changes from the plan
+"""""""""""""""""""""
+
+The RTL follows the plan that it was built from, with the fixes of its design review and
+the changes below, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - The live progress register has a valid bit, cleared at a core reset and at the
+       opening of its descriptor; the use count and tag bits 40:39 are gone.
+     - The 2-bit use count wraps after four openings with nothing written, and a core
+       reset left the live register matching the first symbol after it, so a block could
+       be read before it was written.
+   * - Level and timer closes are taken only with the queue empty, and never in the clock
+       after a GOOD; positions and closes are written in one action stage (rule 14).
+     - Otherwise a GOOD still queued could raise a receive position after the window had
+       closed, and the packer and the readout could disagree on an allocation's state,
+       which deadlocks the readout or frees a descriptor with a job in flight.
+   * - ``rq_progress`` is zero in the clock after a take and follows the new allocation
+       from the clock after that; it is not switched before the take.
+     - The array takes the progress of a new request in the clock after the take, so it
+       must not show the previous allocation's full count then. Switching before the take
+       would lower the current request's limit and keep ``rq_ready`` low.
+   * - SYMBOL_START is also stale for a symbol opened while the output link still owes
+       the IDLE run after a tx reset (7,000 core clocks after the level falls).
+     - Such a symbol cannot leave within 40 us, and at full load it delays up to eight
+       symbols behind it past the limit; a SYMBOL_START written before the window closes
+       has no valid stamp, so the framer could not judge it late.
+   * - The packer leaves a descriptor at once only for a lost symbol.
+     - Leaving at a close requires the smallest end RB of every allocation still to be
+       scanned; a test of the next allocation alone leaves received allocations unissued.
+   * - A ZERO appends 12 zero LLRs a clock (the last append 4, 8 or 12) instead of whole
+       words.
+     - Whole words of 13 leave the ring on an odd slot; appends of 12 keep every append
+       on an even slot with the ring logic of a 64QAM READ, and 12 LLRs a core clock is
+       still above the output link's rate.
+   * - The scan has a register after the select step and after the record EBR, and the
+       decide step works from a registered receive test.
+     - The EBR's clock-to-output time (4.3 ns on grade 8, 5.1 ns on grade 7) and a
+       priority encoder in front of its address left no time for the decision and its
+       stall at 120 MHz.
+   * - The walk runs a clock behind the sequencer and reads start records a block ahead;
+       a GOOD's counts are added in the clock after it and its positions written in the
+       clock after that.
+     - The start record went from the EBR straight into the allocation logic.
+   * - The store plane is chosen in the third clock of a layer's first HEAD and taken in
+       the fourth; the free slot is registered.
+     - The take decoded the slot and updated ten slot states after the table bank choice
+       in one clock.
+   * - ``core_pack`` writes into a queue of two entries with registered room, selects the
+       entry from registers, and masks a block's last word by the fill instead of
+       clearing emitted slots.
+     - The ring's decisions ran from ``tx_ready`` through the emission into every slot.
+   * - The store reads its EBRs through their output registers (``core_ram``), with the
+       part and parity selection after them and the same two clocks from ``rd_en``.
+     - Without the output register an EBR's data leave 5.05 ns after the clock on grade 7,
+       and the selection of one of six EBRs and two parities behind them did not fit
+       120 MHz.
+   * - Start records hold the DATA entries of each half (3 per RB) instead of the user and
+       size; records hold the end RB instead of the first.
+     - The walk and the readers then need no adder behind the memory's output.
+
+Resources
+"""""""""
+
+The figures below are Yosys ``synth_ecp5 -nowidelut`` counts of ``core_control`` kept
+hierarchical (``flow/ooc/core/synth.sh``), with LUT4 counted as nextpnr counts them: logic
+LUTs, two per carry cell and six per LUT RAM cell (four RAM and two write LUTs). The
+hierarchy keeps some logic that the flattened netlist shares, so the modules add up to
+6,827 LUT4 against 6,390 for the flattened unit. The estimates are the plan's. The
+figures are those of commit <to be filled>.
+
+.. list-table:: ``core_control`` by module
+   :header-rows: 1
+   :widths: 36 12 12 10 8 22
+
+   * - Module
+     - LUT4 estimate
+     - LUT4
+     - FF
+     - EBR
+     - Budget line
+   * - ``core_store``, ``core_walk``, ``core_planes``
+     - 800
+     - 1,127
+     - 367
+     - 24
+     - store and packer
+   * - ``core_ingest`` with its queue
+     - 1,400
+     - 850
+     - 619
+     - 0
+     - store and packer
+   * - ``core_packer``
+     - 500
+     - 851
+     - 271
+     - 0
+     - store and packer
+   * - ``core_table``
+     - 600
+     - 429
+     - 328
+     - 3
+     - completion
+   * - ``core_descriptors``, ``core_progress``
+     - 600
+     - 351
+     - 547
+     - 0
+     - completion
+   * - ``core_readout``
+     - 900
+     - 859
+     - 311
+     - 0
+     - completion
+   * - ``core_pack`` with its command queue
+     - 2,000
+     - 2,307
+     - 533
+     - 0
+     - completion
+   * - ``core_control`` itself (generations, IDLE run count, synchronizers)
+     -
+     - 53
+     - 36
+     - 0
+     - completion
+
+The store and packer line comes to 2,828 LUT4 against 5,000, and the completion line to
+3,999 against 3,000, a third over, most of it in ``core_pack``: the ring's slot writes
+select one of six LLR groups for each of 13 slot pairs, and the entry and queue
+registers are 84 bits wide. The store's 714 logic LUTs are the read selection over six
+EBRs and two parities behind the EBR output registers. The whole unit takes 27 EBR, no
+multiplier, 3,683 flip-flops with the 857 of the timing wrapper, so 2,826 of its own, and
+6,390 LUT4, against 12,850 LUT4, 5,848 flip-flops and 27 EBR for the unit that it
+replaces.
+
+Placed and routed out of context with every port registered in a wrapper
+(``flow/ooc/core``, 120 MHz, static placer), ``core_control`` meets 120 MHz on both grades
+and both seeds run, in the runs of commit <to be filled> recorded in the run records:
+
+.. list-table:: Out-of-context Fmax of ``core_control``
+   :header-rows: 1
+   :widths: 16 16 20 48
+
+   * - Grade
+     - Seed
+     - Fmax
+     - Limiting path
+   * - 8
+     - 1
+     - 141.62 MHz
+     - command queue output through the append decision into a ring slot
+   * - 8
+     - 2
+     - 143.74 MHz
+     - command queue output through the append decision into a ring slot
+   * - 7
+     - 1
+     - 124.67 MHz
+     - command queue output through the pair queue's count
+   * - 7
+     - 2
+     - 130.65 MHz
+     - output queue state through the pair queue's count
 
 Verification
 """"""""""""
 
-``sim/unit/run_core.sh`` builds ``tb_core`` with the whole core in Verilator and in
-Icarus, runs every short case of ``tests/cases`` with the bank-defeating set and four
-symbols of both latency cases, runs every case of ``tests/cases/protocol``, and exits
-nonzero on any mismatch. ``--icarus`` runs named cases in Icarus instead.
+``sim/unit/run_core.sh`` builds ``tb_core`` with the whole of ``core_ctrl`` in Verilator
+and in Icarus, runs every short case of ``tests/cases`` with the bank-defeating set, four
+symbols of both latency cases and seven symbols of the tx reset case, runs every case of
+``tests/cases/protocol``, and exits nonzero on any mismatch. ``--icarus`` runs named cases
+in Icarus instead. ``CORE_BUILD`` names its build folder (``build/core`` by default).
 
 ``sim/unit/core/prepare.py`` expands a case description through the reference model. It
 turns the input words into receive FIFO entries by the model's receive rules (HEAD,
 DATA, GOOD with the last DATA word's position as stamp, BAD, HEADER_BAD, LOST and ALIVE
 every 64 words while aligned and outside a frame) with their times, the accepted commits
-into tables, and the resets into levels. The bench plays the entries in real time,
-serves the table port, drains a 512-entry transmit FIFO at one word per 80 MHz clock
-with the framer's rules, and logs every entry written and sent. ``check_core.py`` turns
-the entries sent into link words, compares the frames with the model's expected output by
-``meagre_model.files.check_output``, checks each SYMBOL_END and its stamp, the seven
-counters and the two events, and the latency from each symbol's last GOOD entry to its
-last DATA word sent against 3,573 clocks (40 us less the receiver and the framer).
+into tables, and the resets into levels. A symbol that opens before the IDLE run after a
+tx reset has been sent (6,400 words from the end of the reset) may be missing from the
+output. The bench plays the entries in real time, serves the table port, drains a
+512-entry transmit FIFO at one word per 80 MHz clock with the framer's rules (a stale
+SYMBOL_START drops its symbol), and logs every entry written and sent. ``check_core.py``
+turns the entries sent into link words, compares the frames with the model's expected
+output by ``meagre_model.files.check_output``, checks each SYMBOL_START (before the
+symbol's blocks, a valid stamp only the symbol's own, the stale bit against the tx reset
+times) and each SYMBOL_END and its stamp, the seven counters and the two events, and the
+latency from each symbol's last GOOD entry to its last DATA word sent against 3,573
+clocks (40 us less the receiver and the framer), for every measured symbol, the one after
+a lost symbol included.
 
-``protocol.py`` turns the messages cases into a relative-time stimulus with wait, hold
-and run items, and checks the blocks, counters and idle state they name; the pipeline
-cases drive ``core_tracker`` alone in ``tb_tracker``.
+``protocol.py`` turns each protocol case into a relative-time stimulus with wait, hold and
+run items, and checks the blocks, counters and idle state that it names. A case with an
+rx reset against a GOOD runs eight times, with the level rising 0 to 7 clocks after the
+GOOD as the core sees it. ``latency_steps.py`` prints the steps of the latency table from
+the latency case.
 
-The script shows that the checks fail on bad input: a changed LLR, a missing SYMBOL_END, a
-wrong counter and a latency limit of 100 clocks in a log; a changed LLR in an expected
-protocol block; a packing mutant that repeats the even sample; and a tracker without the
-stage 2 bypass, which fails ``pipeline_read_after_open``.
+Results of ``sim/unit/run_core.sh`` on commit <to be filled>, in Verilator. Every case
+passes; the latency is the worst of the case, from a symbol's last GOOD entry to its last
+DATA word sent, against the limit of 3,573 clocks.
 
-.. list-table:: Results
+.. list-table:: Model cases
    :header-rows: 1
-   :widths: 30 14 14 42
+   :widths: 34 10 10 46
 
    * - Case
      - Frames
      - Symbols
      - Worst latency, clocks (us)
-   * - ``short_random``
-     - 90
-     - 4
-     - 2,492 (27.7)
-   * - ``short_full1200``
-     - 12
-     - 3
-     - 3,221 (35.8)
    * - ``short_all12``
      - 72
      - 3
-     - 1,195 (13.3)
+     - 1,143 (12.70)
+   * - ``short_clock_stop``
+     - 72
+     - 3
+     - 3,127 (34.74)
+   * - ``short_core_reset``
+     - 69
+     - 3
+     - 2,734 (30.38)
+   * - ``short_core_reset_first``
+     - 92
+     - 4
+     - 2,997 (33.30)
+   * - ``short_ctrl_reset``
+     - 504
+     - 28
+     - 2,552 (28.36)
+   * - ``short_cut_frame``
+     - 60
+     - 3
+     - 2,881 (32.01)
+   * - ``short_data_bit``
+     - 69
+     - 3
+     - 3,056 (33.96)
+   * - ``short_drop_frame``
+     - 105
+     - 5
+     - 2,369 (26.32), after a lost symbol
+   * - ``short_first_frame``
+     - 80
+     - 4
+     - 2,882 (32.02), 0/2 after a lost symbol 2,882
+   * - ``short_full1200``
+     - 12
+     - 3
+     - 3,216 (35.73)
+   * - ``short_gaps``
+     - 72
+     - 3
+     - 2,726 (30.29)
+   * - ``short_header_bit``
+     - 69
+     - 3
+     - 3,181 (35.34)
+   * - ``short_link_lost``
+     - 66
+     - 3
+     - 2,852 (31.69)
+   * - ``short_lost_symbols``
+     - 94
+     - 4
+     - 3,112 (34.58), 1/2 after a lost symbol 3,111
    * - ``short_qpsk16``
      - 65
      - 3
-     - 2,788 (31.0)
+     - 2,952 (32.80)
+   * - ``short_random``
+     - 90
+     - 4
+     - 2,505 (27.83)
+   * - ``short_rx_reset``
+     - 69
+     - 3
+     - 3,128 (34.76)
+   * - ``short_rx_reset_idle``
+     - 20
+     - 4
+     - 3,220 (35.78)
+   * - ``short_rx_reset_word``
+     - 120
+     - 5
+     - 2,633 (29.26), after a lost symbol
+   * - ``short_tx_reset``
+     - 92
+     - 4
+     - none: every symbol opens stale and is dropped
+   * - ``short_tx_reset``, seven symbols
+     - 161
+     - 7
+     - 3,027 (33.63)
    * - ``bank_defeat``
      - 56
      - 14
-     - 1,789 (19.9)
+     - 1,784 (19.82)
    * - ``slot_latency``, four symbols
      - 20
      - 4
-     - 3,226 (35.8)
+     - 3,221 (35.79)
    * - ``slot_latency_cross``, four symbols
      - 24
      - 4
-     - 3,099 (34.4)
+     - 3,093 (34.37)
 
-Every other short case passes with a worst latency of at most 3,187 clocks (35.4 us),
-and all eight protocol cases pass. ``short_all12`` also passes in Icarus with the same
-result.
+The nine full-slot cases, which the script does not run, pass as well when run through
+the same bench: ``slot_random``, ``slot_all12``, ``slot_full1200``, ``slot_qpsk16``,
+``slot_latency``, ``slot_latency_cross``, ``slot_table_change``, ``slot_link_lost`` and
+``slot_tx_reset``, with a worst latency of 3,221 clocks (35.79 us) in ``slot_latency``.
+``short_all12`` also passes in Icarus.
 
-A symbol that follows a lost symbol is reported but not held to the limit, because the
-lost symbol's blocks take output link time that the latency budget does not count. In
-``short_lost_symbols`` symbol 1/2 takes 3,116 clocks. The lost symbol is made when the
-next symbol opens, which can be while the symbol before the gap is still being sent, up
-to 5 us after the next symbol's T0. With full 64QAM tables the zero blocks then take
-28.9 us of the link and the next symbol's own 28.9 us follow, so its last word leaves up
-to about 63 us after its T0.
+All 15 protocol cases pass, ``pipeline_good_at_rx_reset`` in all eight of its runs.
+
+The script shows that the checks fail on bad input: a changed LLR, a missing SYMBOL_END,
+a missing SYMBOL_START, a wrong counter and a latency limit of 100 clocks in a log; a
+stale bit cleared in the log of the tx reset case; a changed LLR in an expected protocol
+block; a packing mutant that sends an even sample's group for an odd one; and a packer
+mutant that issues allocations still receiving, which stops the run at a store plane
+check. Simulation also stops on a full entry queue, a descriptor opened while in use, a
+store plane taken while held, read while free or closed twice, an engine write of a
+descriptor in the clock of its opening, and an ``rq_progress`` above the pairs written.

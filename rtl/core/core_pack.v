@@ -16,34 +16,43 @@ module core_pack (
 
     input             tx_reset,
     input      [7:0]  generation,
+    input      [7:0]  tx_generation,
 
-    output reg        tx_valid,
-    output reg [83:0] tx_data,
+    output            tx_valid,
+    output     [83:0] tx_data,
     input             tx_ready
 );
 
-    localparam [2:0] CMD_HEAD       = 3'd0;
-    localparam [2:0] CMD_READ       = 3'd1;
-    localparam [2:0] CMD_ZERO       = 3'd2;
-    localparam [2:0] CMD_END        = 3'd3;
-    localparam [2:0] CMD_SYMBOL_END = 3'd4;
+    localparam [2:0] CMD_HEAD         = 3'd0;
+    localparam [2:0] CMD_READ         = 3'd1;
+    localparam [2:0] CMD_ZERO         = 3'd2;
+    localparam [2:0] CMD_END          = 3'd3;
+    localparam [2:0] CMD_SYMBOL_END   = 3'd4;
+    localparam [2:0] CMD_SYMBOL_START = 3'd5;
 
-    localparam [3:0] FIFO_HEAD       = 4'd1;
-    localparam [3:0] FIFO_DATA       = 4'd2;
-    localparam [3:0] FIFO_END        = 4'd3;
-    localparam [3:0] FIFO_SYMBOL_END = 4'd4;
+    localparam [3:0] FIFO_HEAD         = 4'd1;
+    localparam [3:0] FIFO_DATA         = 4'd2;
+    localparam [3:0] FIFO_END          = 4'd3;
+    localparam [3:0] FIFO_SYMBOL_END   = 4'd4;
+    localparam [3:0] FIFO_SYMBOL_START = 4'd5;
 
-    localparam SLOTS = 26;
+    reg reset_local;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            reset_local <= 1'b1;
+        else
+            reset_local <= 1'b0;
 
     // commands
     wire        head_valid;
     wire [2:0]  head_kind;
     wire [63:0] head_data;
-    reg         head_pop;
+    wire        head_pop;
 
     core_fifo #(.WIDTH(67), .ADDR_WIDTH(3)) commands (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (reset_local),
         .in_valid  (cmd_valid),
         .in_ready  (cmd_ready),
         .in_data   ({cmd_kind, cmd_data}),
@@ -81,8 +90,8 @@ module core_pack (
     wire [1:0]  pair_in = write_two ? 2'd2 : write_any ? 2'd1 : 2'd0;
     wire [5:0]  pair_count_next = pair_count + pair_in - pair_refill;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge reset_local)
+        if (reset_local) begin
             pair_write <= 6'd0;
             pair_read <= 6'd0;
             pair_count <= 6'd0;
@@ -95,115 +104,210 @@ module core_pack (
             pair_count <= pair_count_next;
             if (!pair_valid || pair_take)
                 pair_valid <= pair_stored;
-            // five clocks of grants are still on their way when the allow falls
-            rd_allow <= pair_count_next <= 6'd20;
+            // the allow follows the count of the clock before, which can be two pairs
+            // short, and five clocks of grants are still on their way when it falls
+            rd_allow <= pair_count <= 6'd18;
         end
 
     always @(posedge clk)
         if (pair_refill)
             pair <= pair_read[0] ? pair_bank1[pair_read[4:1]] : pair_bank0[pair_read[4:1]];
 
-    // command in progress
-    reg  [9:0]  remaining;
-    reg         started;
-    wire        run_kind = head_valid && (head_kind == CMD_READ || head_kind == CMD_ZERO);
-    wire [9:0]  run_left = started ? remaining : head_data[9:0];
-    wire [1:0]  run_modulation = head_data[11:10];
-    wire [3:0]  run_llrs = (run_modulation == 2'd2) ? 4'd12 : (run_modulation == 2'd1) ? 4'd8 : 4'd4;
-    wire        run_read = head_kind == CMD_READ;
-
-    // LLR ring, two words of 13
-    reg  [5:0]  slot [0:SLOTS-1];
+    // ring of 26 LLR slots, two words of 13, written a pair of slots at a time. The
+    // decisions below use flags registered from the fill, and the words leave into a
+    // queue of two whose room is registered, so no decision waits for tx_ready.
+    reg  [5:0]  slot [0:25];
     reg  [3:0]  write_pair;
     reg         read_half;
     reg  [4:0]  fill;
+    reg         word_ready;
+    reg         fill_empty;
+    reg         fits;
+    reg         out_room;
     reg         discard;
     reg         in_symbol;
 
-    wire        out_free = !tx_valid || tx_ready || discard;
-    wire        emit_full = out_free && fill >= 5'd13;
-    wire        flush = out_free && !emit_full && head_valid && head_kind == CMD_END && fill != 5'd0;
+    // command in progress: a READ counts pairs and a ZERO counts LLRs, 12 a clock and the
+    // rest in its last clock. A command carries whether its count takes one append and the
+    // size of its first append, as 1, 2 or 3 for 4, 8 or 12 LLRs; later sizes are
+    // registered.
+    reg  [12:0] remaining;
+    reg         started;
+    reg         remaining_last;
+    reg  [1:0]  remaining_size;
+    wire        run_kind = head_valid && (head_kind == CMD_READ || head_kind == CMD_ZERO);
+    wire        run_read = head_kind == CMD_READ;
+    wire [1:0]  run_modulation = head_data[14:13];
+    wire        run_last = started ? remaining_last : head_data[15];
+    wire [1:0]  run_size = started ? remaining_size : head_data[17:16];
+    wire [12:0] run_left = started ? remaining : head_data[12:0];
+
+    // a ring holding more than 14 LLRs has a word ready, so a room of 12 is enough for
+    // every append and the size stays out of the decision
+    wire        out_free = out_room || discard;
+    wire        emit_full = out_free && word_ready;
+    wire        at_end = head_valid && head_kind == CMD_END;
+    wire        flush = out_free && !word_ready && at_end && !fill_empty;
     wire        emit_data = emit_full || flush;
-    wire [4:0]  fill_left = emit_full ? fill - 5'd13 : flush ? 5'd0 : fill;
-    wire        append = run_kind && (!run_read || pair_valid) &&
-                         ({1'b0, fill_left} + {2'd0, run_llrs} <= SLOTS);
-    wire        emit_end = out_free && !emit_data && head_valid && head_kind == CMD_END && fill == 5'd0;
-    wire        emit_head = out_free && !emit_data && head_valid && head_kind == CMD_HEAD;
-    wire        emit_symbol = out_free && !emit_data && head_valid && head_kind == CMD_SYMBOL_END;
+    wire        append = run_kind && (!run_read || pair_valid) && (emit_full || fits);
+    wire        emit_end = out_free && !word_ready && at_end && fill_empty;
+    wire        emit_head = out_free && !emit_full && head_valid && head_kind == CMD_HEAD;
+    wire        emit_symbol = out_free && !emit_full && head_valid && head_kind == CMD_SYMBOL_END;
+    wire        emit_start = out_free && !emit_full && head_valid && head_kind == CMD_SYMBOL_START;
+    wire        block_end = flush || emit_end;
 
     assign pair_take = append && run_read;
+    assign head_pop = emit_end || emit_head || emit_symbol || emit_start || (append && run_last);
 
-    always @* begin
-        head_pop = emit_end || emit_head || emit_symbol;
-        if (append && run_left == 10'd1)
-            head_pop = 1'b1;
-    end
+    // LLR pairs of the pair in link order, even sample first: group g of the six holds
+    // bits 71-12g of the pair for g < 3 and bits 35-12(g-3) for the odd sample. Every block
+    // starts at slot 0 and appends an even number of LLRs, so writes start on even slots.
+    wire [11:0] group [0:5];
 
-    // LLR pairs of the pair in link order, even sample first. Every block starts at slot 0
-    // and appends an even number of LLRs, so writes start on even slots only.
-    reg  [11:0] dibit [0:5];
-    integer     index;
+    assign group[0] = pair[71:60];
+    assign group[1] = pair[59:48];
+    assign group[2] = pair[47:36];
+    assign group[3] = pair[35:24];
+    assign group[4] = pair[23:12];
+    assign group[5] = pair[11:0];
 
-    always @* begin
-        for (index = 0; index < 6; index = index + 1)
-            dibit[index] = 12'd0;
-        if (run_read)
-            case (run_modulation)
-                2'd2:
-                    for (index = 0; index < 3; index = index + 1) begin
-                        dibit[index]     = pair[71 - 12*index -: 12];
-                        dibit[index + 3] = pair[35 - 12*index -: 12];
-                    end
-                2'd1:
-                    for (index = 0; index < 2; index = index + 1) begin
-                        dibit[index]     = pair[71 - 12*index -: 12];
-                        dibit[index + 2] = pair[35 - 12*index -: 12];
-                    end
-                default: begin
-                    dibit[0] = pair[71:60];
-                    dibit[1] = pair[35:24];
-                end
-            endcase
-    end
+    // group that the pair of slots at a given offset takes for each modulation, as tables
+    // so that no comparator lands in the data path
+    function [5:0] group_select(input [1:0] modulation, input [3:0] offset);
+        case ({modulation, offset})
+            {2'd2, 4'd0}: group_select = 6'b000001;
+            {2'd2, 4'd1}: group_select = 6'b000010;
+            {2'd2, 4'd2}: group_select = 6'b000100;
+            {2'd2, 4'd3}: group_select = 6'b001000;
+            {2'd2, 4'd4}: group_select = 6'b010000;
+            {2'd2, 4'd5}: group_select = 6'b100000;
+            {2'd1, 4'd0}: group_select = 6'b000001;
+            {2'd1, 4'd1}: group_select = 6'b000010;
+            {2'd1, 4'd2}: group_select = 6'b001000;
+            {2'd1, 4'd3}: group_select = 6'b010000;
+            {2'd0, 4'd0}: group_select = 6'b000001;
+            {2'd0, 4'd1}: group_select = 6'b001000;
+            default:      group_select = 6'b000000;
+        endcase
+    endfunction
 
-    // a slot written in the clock in which it is sent takes the new LLRs
-    reg  [3:0]  offset;
+    // slot pairs that an append of 2, 4 or 6 pairs covers from the write position
+    function covers(input [1:0] size, input [3:0] offset);
+        case (offset)
+            4'd0, 4'd1: covers = size != 2'd0;
+            4'd2, 4'd3: covers = size[1];
+            4'd4, 4'd5: covers = size == 2'd3;
+            default:    covers = 1'b0;
+        endcase
+    endfunction
+
+    // offset of each slot pair from the write position, as logic of the position alone
+    function [3:0] rotation(input integer position, input [3:0] start);
+        integer k;
+        begin
+            rotation = 4'd0;
+            for (k = 0; k < 13; k = k + 1)
+                if (start == k)
+                    rotation = (position + 13 - k) % 13;
+        end
+    endfunction
+
+    reg  [3:0]  offset [0:12];
+    reg  [12:0] slot_write;
+    integer     position;
+    integer     slot_index;
+
+    always @*
+        for (position = 0; position < 13; position = position + 1) begin
+            offset[position] = rotation(position, write_pair);
+            slot_write[position] = append && covers(run_size, offset[position]);
+        end
+
+    reg  [11:0] slot_data [0:12];
+    reg  [5:0]  chosen;
+    integer     data_index;
+    integer     source;
+
+    always @*
+        for (data_index = 0; data_index < 13; data_index = data_index + 1) begin
+            chosen = run_read ? group_select(run_modulation, offset[data_index]) : 6'd0;
+            slot_data[data_index] = 12'd0;
+            for (source = 0; source < 6; source = source + 1)
+                if (chosen[source])
+                    slot_data[data_index] = slot_data[data_index] | group[source];
+        end
+
+    always @(posedge clk)
+        for (slot_index = 0; slot_index < 13; slot_index = slot_index + 1)
+            if (slot_write[slot_index]) begin
+                slot[2*slot_index]     <= slot_data[slot_index][11:6];
+                slot[2*slot_index + 1] <= slot_data[slot_index][5:0];
+            end
+
+    // slots of a block's last word that hold LLRs, below the fill
+    function [12:0] filled_slots(input [4:0] value);
+        case (value)
+            5'd0:    filled_slots = 13'h0000;
+            5'd1:    filled_slots = 13'h0001;
+            5'd2:    filled_slots = 13'h0003;
+            5'd3:    filled_slots = 13'h0007;
+            5'd4:    filled_slots = 13'h000f;
+            5'd5:    filled_slots = 13'h001f;
+            5'd6:    filled_slots = 13'h003f;
+            5'd7:    filled_slots = 13'h007f;
+            5'd8:    filled_slots = 13'h00ff;
+            5'd9:    filled_slots = 13'h01ff;
+            5'd10:   filled_slots = 13'h03ff;
+            5'd11:   filled_slots = 13'h07ff;
+            5'd12:   filled_slots = 13'h0fff;
+            default: filled_slots = 13'h1fff;
+        endcase
+    endfunction
+
+    wire [12:0] kept = word_ready ? 13'h1fff : filled_slots(fill);
     reg  [77:0] word;
     integer     word_index;
-    integer     position;
 
     always @*
         for (word_index = 0; word_index < 13; word_index = word_index + 1)
-            word[77 - 6*word_index -: 6] = read_half ? slot[13 + word_index] : slot[word_index];
+            word[77 - 6*word_index -: 6] = !kept[word_index] ? 6'd0 :
+                                           read_half ? slot[13 + word_index] : slot[word_index];
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            for (position = 0; position < SLOTS; position = position + 1)
-                slot[position] <= 6'd0;
-        end else
-            for (position = 0; position < SLOTS / 2; position = position + 1) begin
-                offset = (position >= write_pair) ? position - write_pair : position + 13 - write_pair;
-                if (append && offset < run_llrs[3:1]) begin
-                    slot[2*position]     <= dibit[offset][11:6];
-                    slot[2*position + 1] <= dibit[offset][5:0];
-                end else if (emit_data) begin
-                    if ((2*position < 13) != read_half)
-                        slot[2*position] <= 6'd0;
-                    if ((2*position + 1 < 13) != read_half)
-                        slot[2*position + 1] <= 6'd0;
-                end
-            end
+    // fill and its flags for the next clock, formed for each outcome and then selected
+    wire [4:0]  fill_kept = fill;
+    wire [4:0]  fill_sent = fill - 5'd13;
+    wire [4:0]  fill_added = fill + {1'b0, run_size, 2'b00};
+    wire [4:0]  fill_both = fill_sent + {1'b0, run_size, 2'b00};
+    wire [4:0]  fill_next = block_end ? 5'd0 :
+                            append ? (emit_full ? fill_both : fill_added) :
+                            emit_full ? fill_sent : fill_kept;
 
-    wire [4:0] write_sum = {1'b0, write_pair} + {2'd0, run_llrs[3:1]};
-    wire [3:0] write_advanced = (write_sum >= 5'd13) ? write_sum[3:0] - 4'd13 : write_sum[3:0];
-    wire       block_end = flush || emit_end;
+    // ready (13 or more), empty and room for 12 (14 or less), as a table so that no
+    // comparator follows the adders
+    function [2:0] flags(input [4:0] value);
+        case (value)
+            5'd0:                 flags = 3'b011;
+            5'd13, 5'd14:         flags = 3'b101;
+            5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12:
+                                  flags = 3'b001;
+            default:              flags = 3'b100;
+        endcase
+    endfunction
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    wire [2:0]  flags_next = block_end ? 3'b011 :
+                             append ? (emit_full ? flags(fill_both) : flags(fill_added)) :
+                             emit_full ? flags(fill_sent) : flags(fill_kept);
+    wire [4:0]  write_added = {1'b0, write_pair} + {2'd0, run_size, 1'b0};
+    wire [3:0]  write_wrapped = (write_added >= 5'd13) ? write_added[3:0] - 4'd13 : write_added[3:0];
+
+    always @(posedge clk or posedge reset_local)
+        if (reset_local) begin
             write_pair <= 4'd0;
             read_half <= 1'b0;
             fill <= 5'd0;
-            remaining <= 10'd0;
+            word_ready <= 1'b0;
+            fill_empty <= 1'b1;
+            fits <= 1'b1;
             started <= 1'b0;
         end else begin
             if (block_end)
@@ -213,20 +317,58 @@ module core_pack (
             if (block_end)
                 write_pair <= 4'd0;
             else if (append)
-                write_pair <= write_advanced;
-            fill <= fill_left + (append ? run_llrs : 4'd0);
-            if (append) begin
-                remaining <= run_left - 10'd1;
-                started <= run_left != 10'd1;
-            end
+                write_pair <= write_wrapped;
+            fill <= fill_next;
+            {word_ready, fill_empty, fits} <= flags_next;
+            if (append)
+                started <= !run_last;
         end
 
-    // transmit FIFO writer
-    wire stamp_good = head_data[32] && head_data[40:33] == generation;
+    wire [12:0] zero_after = run_left - 13'd12;
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            tx_valid <= 1'b0;
+    always @(posedge clk)
+        if (append) begin
+            remaining <= run_read ? run_left - 13'd1 : zero_after;
+            remaining_last <= run_read ? run_left == 13'd2 : run_left <= 13'd24;
+            remaining_size <= run_read ? run_size : (run_left <= 13'd24) ? zero_after[3:2] : 2'd3;
+        end
+
+    // output queue of two entries. A stamp is good while no rx or tx reset has risen
+    // since it was taken, and a symbol is stale once a tx reset has risen since it opened.
+    wire        stamp_good = head_data[32] && head_data[40:33] == generation;
+    wire        stale = head_data[49] || head_data[48:41] != tx_generation;
+    wire        push = emit_data || emit_end || emit_head || emit_symbol || emit_start;
+    reg  [83:0] entry;
+    reg  [83:0] queue_data [0:1];
+    reg  [1:0]  queue_valid;
+    wire        dropping = discard || (tx_reset && in_symbol);
+    wire        pop = queue_valid[0] && tx_ready;
+
+    assign tx_valid = queue_valid[0];
+    assign tx_data = queue_data[0];
+
+    // the entry is chosen from registers alone; the emit conditions only decide the push
+    always @*
+        if (word_ready || (at_end && !fill_empty))
+            entry = {FIFO_DATA, word, 2'b00};
+        else
+            case (head_kind)
+                CMD_HEAD:       entry = {FIFO_HEAD, head_data, 16'd0};
+                CMD_END:        entry = {FIFO_END, 80'd0};
+                CMD_SYMBOL_END: entry = {FIFO_SYMBOL_END, 47'd0, stamp_good, head_data[31:0]};
+                default:        entry = {FIFO_SYMBOL_START, 46'd0, stale, stamp_good, head_data[31:0]};
+            endcase
+
+    wire [1:0] queue_next;
+
+    assign queue_next[0] = !dropping && (pop ? queue_valid[1] || push : queue_valid[0] || push);
+    assign queue_next[1] = !dropping && (pop ? queue_valid[1] && push :
+                                               queue_valid[0] && (queue_valid[1] || push));
+
+    always @(posedge clk or posedge reset_local)
+        if (reset_local) begin
+            queue_valid <= 2'b00;
+            out_room <= 1'b1;
             discard <= 1'b0;
             in_symbol <= 1'b0;
         end else begin
@@ -234,27 +376,21 @@ module core_pack (
                 discard <= 1'b0;
             else if (tx_reset && in_symbol)
                 discard <= 1'b1;
-            if (emit_head)
+            if (emit_start)
                 in_symbol <= 1'b1;
             else if (emit_symbol)
                 in_symbol <= 1'b0;
-
-            if (discard || (tx_reset && in_symbol))
-                tx_valid <= 1'b0;
-            else if (emit_data || emit_end || emit_head || emit_symbol)
-                tx_valid <= 1'b1;
-            else if (tx_ready)
-                tx_valid <= 1'b0;
+            queue_valid <= queue_next;
+            out_room <= !queue_next[1];
         end
 
-    always @(posedge clk)
-        if (emit_data)
-            tx_data <= {FIFO_DATA, word, 2'b00};
-        else if (emit_head)
-            tx_data <= {FIFO_HEAD, head_data, 16'd0};
-        else if (emit_end)
-            tx_data <= {FIFO_END, 80'd0};
-        else if (emit_symbol)
-            tx_data <= {FIFO_SYMBOL_END, 47'd0, stamp_good, head_data[31:0]};
+    always @(posedge clk) begin
+        if (pop)
+            queue_data[0] <= (push && !queue_valid[1]) ? entry : queue_data[1];
+        else if (push && !queue_valid[0])
+            queue_data[0] <= entry;
+        if (push && (pop ? queue_valid[1] : queue_valid[0]))
+            queue_data[1] <= entry;
+    end
 
 endmodule

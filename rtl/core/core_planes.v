@@ -2,9 +2,10 @@ module core_planes (
     input            clk,
     input            rst,
 
+    output reg       free_ok,
+    output reg [3:0] free_slot,
     input            take,
-    output           take_ok,
-    output reg [3:0] take_slot,
+    input      [3:0] take_slot,
 
     input            close,
     input      [3:0] close_slot,
@@ -15,6 +16,14 @@ module core_planes (
 
     output     [9:0] busy
 );
+
+    reg reset_local;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            reset_local <= 1'b1;
+        else
+            reset_local <= 1'b0;
 
     // a slot is released once the front has read every job of its plane; releases and
     // closes name the slot, because the descriptor may already hold the next symbol
@@ -27,22 +36,30 @@ module core_planes (
 
     assign busy = held;
 
+    // the lowest free slot, registered. A layer start chooses it and takes it in the next
+    // clock, and layer starts are at least four clocks apart, so a slot is never offered
+    // twice.
+    reg [3:0] lowest_free;
+
     always @* begin
-        take_slot = 4'd0;
+        lowest_free = 4'd0;
         for (free_index = 9; free_index >= 0; free_index = free_index - 1)
             if (!held[free_index])
-                take_slot = free_index[3:0];
+                lowest_free = free_index[3:0];
     end
 
-    assign take_ok = held != 10'h3ff;
+    always @(posedge clk) begin
+        free_slot <= lowest_free;
+        free_ok <= held != 10'h3ff;
+    end
 
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge reset_local)
+        if (reset_local) begin
             held <= 10'd0;
             closed <= 10'd0;
         end else
             for (slot = 0; slot < 10; slot = slot + 1) begin
-                if (take && take_ok && take_slot == slot) begin
+                if (take && take_slot == slot) begin
                     held[slot] <= 1'b1;
                     closed[slot] <= 1'b0;
                     reads[slot] <= 5'd0;
@@ -60,9 +77,13 @@ module core_planes (
 
 `ifndef SYNTHESIS
     always @(posedge clk)
-        if (!rst) begin
+        if (!reset_local) begin
             if (read && !held[read_slot]) begin
                 $display("%m: read of store slot %0d that is not held at %0t", read_slot, $time);
+                $fatal(1);
+            end
+            if (take && held[take_slot]) begin
+                $display("%m: take of store slot %0d that is held at %0t", take_slot, $time);
                 $fatal(1);
             end
             if (close && (!held[close_slot] || closed[close_slot])) begin

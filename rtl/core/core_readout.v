@@ -3,26 +3,32 @@ module core_readout (
     input              rst,
 
     input      [7:0]   order,
-    input      [2:0]   order_count,
-    input      [3:0]   visible,
+    input      [2:0]   tail,
     input      [3:0]   window,
     input      [3:0]   normal,
     input      [7:0]   banks,
-    input      [511:0] present,
     input      [31:0]  slots,
     input      [15:0]  symbols,
+    input      [111:0] received,
+    input      [15:0]  dropped,
     input      [163:0] stamps,
-    output reg         symbol_done,
+    input      [31:0]  tx_generations,
+    input      [3:0]   opened_stale,
+    output reg         output_set,
+    output reg [1:0]   output_d,
 
-    output reg [1:0]   readout_op,
-    output reg [8:0]   readout_entry,
-    input              read_valid,
-    input      [8:0]   read_entry,
-    input      [1:0]   read_state,
-    input      [9:0]   read_progress,
+    input      [3:0]   last_valid,
+    input      [27:0]  last_job,
+    input              live_valid,
+    input      [8:0]   live_tag,
+    input      [9:0]   live_pairs,
 
+    output     [1:0]   union_address,
+    input      [23:0]  union_row,
+    output     [3:0]   row_address,
+    input      [23:0]  row,
     output     [8:0]   record_address,
-    input      [31:0]  record_data,
+    input      [31:0]  record,
 
     output reg         rq_valid,
     input              rq_ready,
@@ -40,102 +46,36 @@ module core_readout (
 );
 
 `include "core_header.vh"
-`include "core_pick.vh"
+`include "core_lowest.vh"
 
-    localparam [1:0] RECEIVING = 2'd0;
-    localparam [1:0] DROPPED   = 2'd2;
-    localparam [1:0] LANE_READ = 2'd1;
-    localparam [1:0] LANE_DONE = 2'd2;
+    localparam [2:0] CMD_HEAD         = 3'd0;
+    localparam [2:0] CMD_READ         = 3'd1;
+    localparam [2:0] CMD_ZERO         = 3'd2;
+    localparam [2:0] CMD_END          = 3'd3;
+    localparam [2:0] CMD_SYMBOL_END   = 3'd4;
+    localparam [2:0] CMD_SYMBOL_START = 3'd5;
 
-    localparam [2:0] CMD_HEAD       = 3'd0;
-    localparam [2:0] CMD_READ       = 3'd1;
-    localparam [2:0] CMD_ZERO       = 3'd2;
-    localparam [2:0] CMD_END        = 3'd3;
-    localparam [2:0] CMD_SYMBOL_END = 3'd4;
+    localparam [3:0] S_IDLE   = 4'd0;
+    localparam [3:0] S_START  = 4'd1;
+    localparam [3:0] S_NEXT   = 4'd2;
+    localparam [3:0] S_FETCH  = 4'd3;
+    localparam [3:0] S_STATE  = 4'd4;
+    localparam [3:0] S_HEAD   = 4'd5;
+    localparam [3:0] S_ALLOC  = 4'd6;
+    localparam [3:0] S_END    = 4'd7;
+    localparam [3:0] S_FINISH = 4'd8;
+    localparam [3:0] S_DRAIN  = 4'd9;
+    localparam [3:0] S_SETTLE = 4'd10;
 
-    localparam [2:0] S_IDLE   = 3'd0;
-    localparam [2:0] S_NEXT   = 3'd1;
-    localparam [2:0] S_USER   = 3'd2;
-    localparam [2:0] S_HEAD   = 3'd3;
-    localparam [2:0] S_ALLOC  = 3'd4;
-    localparam [2:0] S_END    = 3'd5;
-    localparam [2:0] S_FINISH = 3'd6;
-    localparam [2:0] S_DRAIN  = 3'd7;
+    reg reset_local;
 
-    reg  [2:0] phase;
-    wire [1:0] d = order[1:0];
-    wire [127:0] head_present = pick128(present, d);
-    wire       head_ready = order_count != 3'd0 && visible[d];
-    reg  [95:0] symbol_present;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            reset_local <= 1'b1;
+        else
+            reset_local <= 1'b0;
 
-    // users of the symbol, and the layers of one user
-    reg  [23:0] users;
-
-    always @*
-        users = symbol_present[23:0] | symbol_present[47:24] | symbol_present[71:48] |
-                symbol_present[95:72];
-
-    reg  [4:0]  next_user;
-    reg  [4:0]  found_user;
-    reg         found;
-    integer     search_index;
-
-    always @* begin
-        found = 1'b0;
-        found_user = 5'd0;
-        for (search_index = 23; search_index >= 0; search_index = search_index - 1)
-            if (users[search_index] && search_index >= next_user) begin
-                found = 1'b1;
-                found_user = search_index[4:0];
-            end
-    end
-
-    reg  [4:0] user;
-    wire [23:0] layer0_users = symbol_present[23:0];
-    wire [23:0] layer1_users = symbol_present[47:24];
-    wire [23:0] layer2_users = symbol_present[71:48];
-    wire [23:0] layer3_users = symbol_present[95:72];
-    wire [3:0]  layers = {layer3_users[user], layer2_users[user], layer1_users[user],
-                          layer0_users[user]};
-
-    // allocation records of the user, fetched one layer a clock
-    reg  [2:0]  fetch;
-    reg  [1:0]  fetched_layer;
-    reg         fetched_valid;
-    reg  [6:0]  first_rb [0:3];
-    reg  [9:0]  pairs [0:3];
-    reg  [1:0]  modulation;
-    reg         records_ready;
-
-    assign record_address = {pick2(banks, d), fetch[1:0], user};
-
-    // states seen through the readout lane
-    reg  [3:0]  final_layers;
-    reg  [3:0]  lost_layers;
-    reg  [1:0]  poll_layer;
-
-    // layer being handed over, and the requests still being read
-    reg  [1:0]  layer;
-    reg         cmd_sent;
-    reg         rq_sent;
-    reg  [8:0]  outstanding [0:3];
-    reg  [2:0]  outstanding_count;
-    reg  [8:0]  tracked;
-    reg  [9:0]  tracked_pairs;
-    reg         tracking;
-
-    // read-done writes waiting for the lane
-    reg  [8:0]  done_queue [0:3];
-    reg  [2:0]  done_count;
-
-    wire [8:0]  entry_of_layer = {d, layer, user};
-    wire [8:0]  poll_entry = {d, poll_layer, user};
-    wire        need_progress = tracking && rq_progress != tracked_pairs;
-    wire        need_states = phase == S_USER && (final_layers & layers) != layers;
-    wire        cmd_free = !cmd_valid || cmd_ready;
-    reg         poll_turn;
-
-    // next layer of the user at or above a layer
+    // next layer of a mask at or above a layer, 4 for none
     function [2:0] layer_from(input [3:0] mask, input [2:0] from);
         integer index;
         begin
@@ -146,184 +86,229 @@ module core_readout (
         end
     endfunction
 
-    wire [2:0] next_layer = layer_from(layers, {1'b0, layer} + 3'd1);
-    wire [2:0] poll_next = layer_from(layers & ~final_layers, {1'b0, poll_layer} + 3'd1);
-    wire [2:0] poll_wrap = layer_from(layers & ~final_layers, 3'd0);
+    reg  [3:0]  phase;
+    reg  [2:0]  pointer;
+    reg  [1:0]  d;
+    reg  [4:0]  user;
+    reg  [23:0] users_left;
+    reg  [1:0]  bank;
 
-    wire [11:0] block_pairs = (layers[0] ? {2'd0, pairs[0]} : 12'd0) +
-                              (layers[1] ? {2'd0, pairs[1]} : 12'd0) +
-                              (layers[2] ? {2'd0, pairs[2]} : 12'd0) +
-                              (layers[3] ? {2'd0, pairs[3]} : 12'd0);
+    // descriptor fields by descriptor
+    wire [27:0] received_of [0:3];
+    wire [40:0] stamp_of [0:3];
+    wire [6:0]  last_job_of [0:3];
 
+    genvar index;
+    generate
+        for (index = 0; index < 4; index = index + 1) begin : fields
+            assign received_of[index] = received[28*index +: 28];
+            assign stamp_of[index] = stamps[41*index +: 41];
+            assign last_job_of[index] = last_job[7*index +: 7];
+        end
+    endgenerate
+
+    // descriptor registers of the symbol, one clock old
+    reg  [27:0] view_received;
+    reg  [3:0]  view_dropped;
+    reg         view_window;
+    reg         view_last_valid;
+    reg  [6:0]  view_last_job;
+
+    always @(posedge clk) begin
+        view_received <= received_of[d];
+        view_dropped <= dropped[4*d +: 4];
+        view_window <= window[d];
+        view_last_valid <= last_valid[d];
+        view_last_job <= last_job_of[d];
+    end
+
+    // records and rows of the user's layers, one layer a clock. A record is registered as
+    // it leaves the table copy and its fields are formed in the clock after.
+    reg  [2:0]  fetch;
+    reg  [1:0]  fetched_layer;
+    reg         fetched_present;
+    reg         fetched;
+    reg  [31:0] record_q;
+    reg  [1:0]  record_layer;
+    reg         record_present;
+    reg         record_valid;
+    reg  [3:0]  present;
+    reg  [6:0]  end_rb [0:3];
+    reg  [6:0]  first_rb [0:3];
+    reg  [9:0]  pairs [0:3];
+    reg  [12:0] zero_llrs [0:3];
+    reg  [1:0]  zero_size [0:3];
+    reg         zero_single [0:3];
+    reg  [11:0] block_pairs;
+    reg  [1:0]  modulation;
+
+    assign union_address = bank;
+    assign row_address = {bank, fetch[1:0]};
+    assign record_address = {bank, fetch[1:0], user};
+
+    wire [6:0]  record_end = record_q[31:25];
+    wire [6:0]  record_rbs = record_q[24:18];
+    wire [1:0]  record_modulation = record_q[17:16];
+    wire [9:0]  record_pairs = {1'b0, record_rbs, 2'b00} + {2'd0, record_rbs, 1'b0};
+    // an allocation gives 24, 48 or 72 zero LLRs per RB, so a ZERO is never a single append
+    wire [12:0] record_pairs_24 = {1'b0, record_rbs, 5'd0} - {3'd0, record_rbs, 3'd0};
+    wire [12:0] record_zeros = (record_modulation == 2'd0) ? record_pairs_24 :
+                               (record_modulation == 2'd1) ? {record_pairs_24[11:0], 1'b0} :
+                               {record_pairs_24[11:0], 1'b0} + record_pairs_24;
+
+    // allocation states from the descriptor registers, registered
+    reg  [3:0] state_received;
+    reg  [3:0] state_dropped;
+    integer    layer;
+
+    always @(posedge clk)
+        for (layer = 0; layer < 4; layer = layer + 1) begin
+            state_received[layer] <= !view_dropped[layer] &&
+                                     end_rb[layer] <= view_received[7*layer +: 7];
+            state_dropped[layer] <= view_dropped[layer] ||
+                                    (end_rb[layer] > view_received[7*layer +: 7] && !view_window);
+        end
+
+    wire        all_final = ((state_received | state_dropped) & present) == present;
+    reg  [3:0]  lost_layers;
+    reg  [1:0]  alloc_layer;
+    reg         cmd_sent;
+    reg         rq_sent;
+    wire        cmd_free = !cmd_valid || cmd_ready;
+    wire [1:0]  pair_size = (modulation == 2'd2) ? 2'd3 : (modulation == 2'd1) ? 2'd2 : 2'd1;
     wire        rq_taken = rq_valid && rq_ready;
+    wire [2:0]  next_layer = layer_from(present, {1'b0, alloc_layer} + 3'd1);
+    wire [40:0] stamp = stamp_of[d];
+    wire        stamp_valid = normal[d] && stamp[32];
+
+    // requests outstanding, and the allocation whose writes rq_progress follows
+    reg  [2:0]  outstanding;
+    reg         tracking;
+    reg  [6:0]  tracked;
+    reg  [9:0]  tracked_pairs;
     wire        request_ends = rd_valid != 2'b00 && rd_last;
-    wire [40:0] stamp = pick41(stamps, d);
+    wire        covered = view_last_valid && tracked <= view_last_job;
+    wire        live_match = live_valid && live_tag == {d, tracked};
 
-    integer slot;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
+    always @(posedge clk or posedge reset_local)
+        if (reset_local) begin
             phase <= S_IDLE;
-            readout_op <= 2'd0;
+            pointer <= 3'd0;
+            fetch <= 3'd4;
+            fetched <= 1'b0;
+            fetched_present <= 1'b0;
+            record_valid <= 1'b0;
             rq_valid <= 1'b0;
             cmd_valid <= 1'b0;
-            symbol_done <= 1'b0;
-            outstanding_count <= 3'd0;
-            done_count <= 3'd0;
+            output_set <= 1'b0;
+            outstanding <= 3'd0;
             tracking <= 1'b0;
-            poll_turn <= 1'b0;
-            fetch <= 3'd4;
-            fetched_valid <= 1'b0;
-            records_ready <= 1'b0;
             rq_progress <= 10'd0;
         end else begin
-            symbol_done <= 1'b0;
+            output_set <= 1'b0;
             if (cmd_ready)
                 cmd_valid <= 1'b0;
             if (rq_taken)
                 rq_valid <= 1'b0;
 
             // records arrive one clock after their address
-            fetched_valid <= fetch != 3'd4;
+            fetched <= fetch != 3'd4;
+            fetched_present <= fetch != 3'd4 && row[user];
             fetched_layer <= fetch[1:0];
+            record_valid <= fetched;
             if (fetch != 3'd4)
                 fetch <= fetch + 3'd1;
-            if (fetched_valid) begin
-                first_rb[fetched_layer] <= record_data[31:25];
-                pairs[fetched_layer] <= {record_data[24:18], 2'b00} + {1'b0, record_data[24:18], 1'b0};
-                if (layers[fetched_layer])
-                    modulation <= record_data[17:16];
-                if (fetched_layer == 2'd3)
-                    records_ready <= 1'b1;
-            end
 
-            // read results
-            if (read_valid && read_entry == tracked && tracking && !rq_taken)
-                rq_progress <= read_progress;
-            if (read_valid && phase == S_USER && read_entry[8:7] == d && read_entry[4:0] == user &&
-                read_state != RECEIVING) begin
-                final_layers[read_entry[6:5]] <= 1'b1;
-                lost_layers[read_entry[6:5]] <= read_state == DROPPED;
-            end
-
-            // requests taken and requests read to their end
+            // progress of the request taken last
+            outstanding <= outstanding + {2'd0, rq_taken} - {2'd0, request_ends};
             if (rq_taken) begin
                 tracking <= 1'b1;
-                tracked <= entry_of_layer;
-                tracked_pairs <= pairs[layer];
+                tracked <= {alloc_layer, user};
+                tracked_pairs <= pairs[alloc_layer];
                 rq_progress <= 10'd0;
-            end
-            begin : requests
-                reg [2:0] count;
-                count = outstanding_count;
-                if (request_ends) begin
-                    for (slot = 0; slot < 3; slot = slot + 1)
-                        outstanding[slot] <= outstanding[slot + 1];
-                    count = count - 3'd1;
-                end
-                if (rq_taken) begin
-                    outstanding[count] <= entry_of_layer;
-                    count = count + 3'd1;
-                end
-                outstanding_count <= count;
-            end
-
-            // the lane: read-done first, then progress, then states
-            begin : lane
-                reg [2:0] count;
-                count = done_count;
-                readout_op <= 2'd0;
-                if (done_count != 3'd0) begin
-                    readout_op <= LANE_DONE;
-                    readout_entry <= done_queue[0];
-                    for (slot = 0; slot < 3; slot = slot + 1)
-                        done_queue[slot] <= done_queue[slot + 1];
-                    count = count - 3'd1;
-                end else if (need_progress && !rq_taken && !(need_states && poll_turn)) begin
-                    readout_op <= LANE_READ;
-                    readout_entry <= tracked;
-                    poll_turn <= 1'b1;
-                end else if (need_states) begin
-                    poll_turn <= 1'b0;
-                    readout_op <= LANE_READ;
-                    readout_entry <= poll_entry;
-                    poll_layer <= poll_next != 3'd4 ? poll_next[1:0] : poll_wrap[1:0];
-                end
-                if (request_ends) begin
-                    done_queue[count] <= outstanding[0];
-                    count = count + 3'd1;
-                end
-                if (phase == S_ALLOC && lost_layers[layer] && cmd_free) begin
-                    done_queue[count] <= entry_of_layer;
-                    count = count + 3'd1;
-                end
-                done_count <= count;
-            end
+            end else if (tracking)
+                rq_progress <= covered ? tracked_pairs : live_match ? live_pairs : 10'd0;
 
             case (phase)
-                // the order moves on in the clock after symbol_done
                 S_IDLE:
-                    if (head_ready && !symbol_done) begin
-                        symbol_present <= {head_present[119:96], head_present[87:64],
-                                           head_present[55:32], head_present[23:0]};
-                        next_user <= 5'd0;
+                    if (pointer != tail) begin
+                        d <= order[2*pointer[1:0] +: 2];
+                        bank <= banks[2*order[2*pointer[1:0] +: 2] +: 2];
+                        phase <= S_START;
+                    end
+
+                S_START:
+                    if (cmd_free) begin
+                        cmd_valid <= 1'b1;
+                        cmd_kind <= CMD_SYMBOL_START;
+                        cmd_data <= {14'd0, opened_stale[d], tx_generations[8*d +: 8],
+                                     stamp[40:33], stamp_valid, stamp[31:0]};
+                        users_left <= union_row;
                         phase <= S_NEXT;
                     end
 
                 S_NEXT:
-                    if (found) begin
-                        user <= found_user;
-                        next_user <= found_user + 5'd1;
-                        final_layers <= 4'd0;
-                        lost_layers <= 4'd0;
-                        poll_layer <= 2'd0;
+                    if (users_left != 24'd0) begin
+                        user <= lowest_user(users_left);
+                        users_left <= users_left & (users_left - 24'd1);
                         fetch <= 3'd0;
-                        records_ready <= 1'b0;
-                        phase <= S_USER;
+                        phase <= S_FETCH;
                     end else
                         phase <= S_FINISH;
 
-                // the user's block starts once every allocation of it is final
-                S_USER:
-                    if (!need_states && records_ready)
+                S_FETCH:
+                    if (record_valid && record_layer == 2'd3)
+                        phase <= S_SETTLE;
+
+                // the states are registered from the records written in the clock before
+                S_SETTLE:
+                    phase <= S_STATE;
+
+                // the block starts once every allocation of the user is final
+                S_STATE:
+                    if (all_final) begin
+                        lost_layers <= state_dropped & present;
                         phase <= S_HEAD;
+                    end
 
                 S_HEAD:
                     if (cmd_free) begin
                         cmd_valid <= 1'b1;
                         cmd_kind <= CMD_HEAD;
-                        cmd_data <= header_body(pick8(slots, d), pick4(symbols, d), user, modulation,
-                                                layers, lost_layers & layers, block_pairs);
-                        layer <= layer_from(layers, 3'd0);
+                        cmd_data <= header_body(slots[8*d +: 8], symbols[4*d +: 4], user, modulation,
+                                                present, lost_layers, block_pairs);
+                        alloc_layer <= layer_from(present, 3'd0);
                         cmd_sent <= 1'b0;
                         rq_sent <= 1'b0;
                         phase <= S_ALLOC;
                     end
 
                 // a dropped allocation gives zeros; a received one is read behind its writes
-                S_ALLOC: begin
-                    if (lost_layers[layer]) begin
+                S_ALLOC:
+                    if (lost_layers[alloc_layer]) begin
                         if (cmd_free) begin
                             cmd_valid <= 1'b1;
                             cmd_kind <= CMD_ZERO;
-                            cmd_data <= {52'd0, modulation, pairs[layer]};
+                            cmd_data <= {46'd0, zero_size[alloc_layer], zero_single[alloc_layer],
+                                         2'd0, zero_llrs[alloc_layer]};
                             if (next_layer == 3'd4)
                                 phase <= S_END;
                             else
-                                layer <= next_layer[1:0];
+                                alloc_layer <= next_layer[1:0];
                         end
                     end else begin
                         if (!cmd_sent && cmd_free) begin
                             cmd_valid <= 1'b1;
                             cmd_kind <= CMD_READ;
-                            cmd_data <= {52'd0, modulation, pairs[layer]};
+                            cmd_data <= {46'd0, pair_size, pairs[alloc_layer] == 10'd1, modulation,
+                                         3'd0, pairs[alloc_layer]};
                             cmd_sent <= 1'b1;
                         end
                         if (!rq_sent && !rq_valid) begin
                             rq_valid <= 1'b1;
-                            rq_slot <= {1'b0, d, layer};
-                            rq_first_rb <= first_rb[layer];
-                            rq_end_k <= pairs[layer] - 10'd1;
+                            rq_slot <= {1'b0, d, alloc_layer};
+                            rq_first_rb <= first_rb[alloc_layer];
+                            rq_end_k <= pairs[alloc_layer] - 10'd1;
                         end
                         if (rq_taken)
                             rq_sent <= 1'b1;
@@ -333,10 +318,9 @@ module core_readout (
                             if (next_layer == 3'd4)
                                 phase <= S_END;
                             else
-                                layer <= next_layer[1:0];
+                                alloc_layer <= next_layer[1:0];
                         end
                     end
-                end
 
                 S_END:
                     if (cmd_free) begin
@@ -348,21 +332,46 @@ module core_readout (
 
                 // the stamp is final once the window has closed
                 S_FINISH:
-                    if (cmd_free && !window[d]) begin
+                    if (cmd_free && !view_window) begin
                         cmd_valid <= 1'b1;
                         cmd_kind <= CMD_SYMBOL_END;
-                        cmd_data <= {23'd0, stamp[40:33], normal[d] && stamp[32], stamp[31:0]};
+                        cmd_data <= {23'd0, stamp[40:33], stamp_valid, stamp[31:0]};
                         phase <= S_DRAIN;
                     end
 
-                // every request of the symbol read and every read-done queued
+                // every request of the symbol read
                 default:
-                    if (outstanding_count == 3'd0 && !rq_valid) begin
-                        symbol_done <= 1'b1;
+                    if (outstanding == 3'd0 && !rq_valid) begin
+                        output_set <= 1'b1;
+                        output_d <= d;
                         tracking <= 1'b0;
+                        pointer <= pointer + 3'd1;
                         phase <= S_IDLE;
                     end
             endcase
         end
+
+    always @(posedge clk) begin
+        record_q <= record;
+        record_layer <= fetched_layer;
+        record_present <= fetched_present;
+        if (record_valid) begin
+            present[record_layer] <= record_present;
+            end_rb[record_layer] <= record_end;
+            first_rb[record_layer] <= record_end - record_rbs;
+            pairs[record_layer] <= record_pairs;
+            zero_llrs[record_layer] <= record_zeros;
+            zero_single[record_layer] <= record_rbs == 7'd0;
+            zero_size[record_layer] <= (record_rbs == 7'd0) ? 2'd0 : 2'd3;
+            if (record_present) begin
+                modulation <= record_modulation;
+                block_pairs <= block_pairs + {2'd0, record_pairs};
+            end
+        end
+        if (phase == S_NEXT) begin
+            present <= 4'd0;
+            block_pairs <= 12'd0;
+        end
+    end
 
 endmodule

@@ -1,10 +1,11 @@
 #!/bin/sh
 # usage: sim/unit/run_core.sh [--icarus] [case.json ...]
+# CORE_BUILD names the build folder (default build/core); the runs go to its unit/ folder.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/sim/unit/core
-out=$root/build/core/unit
+out=${CORE_BUILD:-$root/build/core}/unit
 status=0
 simulator=verilator
 if [ "${1:-}" = "--icarus" ]; then
@@ -26,18 +27,22 @@ rm -rf "$out"
 mkdir -p "$out"
 cd "$root" || exit 1
 
-core_rtl="rtl/cdc/cdc_sync.v rtl/demap/demap.v rtl/transpose/transpose_address.v
+engine_rtl="rtl/cdc/cdc_sync.v rtl/demap/demap.v rtl/transpose/transpose_address.v
     rtl/transpose/transpose_bank.v rtl/transpose/transpose_read.v rtl/transpose/transpose.v
-    $(ls rtl/engine/engine_*.v rtl/core/core_*.v)"
+    $(ls rtl/engine/engine_*.v)"
+core_rtl="$(ls rtl/core/core_*.v)"
 pack_rtl="rtl/core/core_pack.v rtl/core/core_fifo.v"
 includes="-Irtl/core -Irtl/engine -Irtl/engine/generated"
 
+build_core() {
+    verilator --binary --timing -j 1 -Wno-lint -Wno-style $includes --top-module tb_core \
+        -Mdir "$out/$1" -o tb_core "$here/tb_core.v" $engine_rtl $2 > "$out/$1.build" 2>&1
+}
+
 # builds
-verilator --binary --timing -j 1 -Wno-lint -Wno-style $includes --top-module tb_core \
-    -Mdir "$out/vl_core" -o tb_core "$here/tb_core.v" $core_rtl > "$out/vl_core.build" 2>&1 \
-    || fail "verilator build of tb_core, see $out/vl_core.build"
+build_core vl_core "$core_rtl" || fail "verilator build of tb_core, see $out/vl_core.build"
 iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -Wno-portbind $includes \
-    -o "$out/tb_core.vvp" "$here/tb_core.v" $core_rtl > "$out/icarus_core.build" 2>&1 \
+    -o "$out/tb_core.vvp" "$here/tb_core.v" $engine_rtl $core_rtl > "$out/icarus_core.build" 2>&1 \
     || fail "icarus build of tb_core, see $out/icarus_core.build"
 verilator --binary --timing -j 1 -Wno-lint -Wno-style --top-module tb_core_pack \
     -Mdir "$out/vl_pack" -o tb_core_pack "$here/tb_core_pack.v" $pack_rtl \
@@ -57,74 +62,66 @@ done
 # model cases
 run_case() {
     name=$1
-    shift
+    binary=$2
+    shift 2
     work=$out/$name
     python3 "$here/prepare.py" "$@" --out "$work" > "$work.prepare" 2>&1 \
-        || { fail "$name: prepare, see $work.prepare"; return; }
+        || { fail "$name: prepare, see $work.prepare"; return 1; }
     if [ $simulator = icarus ]; then
         vvp -n "$out/tb_core.vvp" +dir="$work" $(cat "$work/plusargs.txt") > "$work/run.out" 2>&1
     else
-        "$out/vl_core/tb_core" +dir="$work" $(cat "$work/plusargs.txt") > "$work/run.out" 2>&1
+        "$binary" +dir="$work" $(cat "$work/plusargs.txt") > "$work/run.out" 2>&1
     fi
-    [ $? -eq 0 ] || { fail "$name: simulation, see $work/run.out"; return; }
-    python3 "$here/check_core.py" "$work" || status=1
+    [ $? -eq 0 ] || { fail "$name: simulation, see $work/run.out"; return 1; }
+    python3 "$here/check_core.py" "$work" || { status=1; return 1; }
 }
 
+core=$out/vl_core/tb_core
 if [ $# -gt 0 ]; then
     for case in "$@"; do
-        run_case "$(basename "$case" .json)" "$case"
+        run_case "$(basename "$case" .json)" "$core" "$case"
     done
     exit $status
 fi
 
 for case in tests/cases/short_*.json tests/cases/bank_defeat.json; do
-    run_case "$(basename "$case" .json)" "$case"
+    run_case "$(basename "$case" .json)" "$core" "$case"
 done
-run_case latency tests/cases/slot_latency.json --set symbols=4
-run_case latency_cross tests/cases/slot_latency_cross.json --set symbols=4
-# protocol cases: messages on the core, pipeline on the tracker alone
-verilator --binary --timing -j 1 -Wno-lint -Wno-style --top-module tb_tracker \
-    -Mdir "$out/vl_tracker" -o tb_tracker "$here/tb_tracker.v" rtl/core/core_tracker.v \
-    > "$out/vl_tracker.build" 2>&1 || fail "verilator build of tb_tracker"
+run_case latency "$core" tests/cases/slot_latency.json --set symbols=4 \
+    && { python3 "$here/latency_steps.py" "$out/latency" || status=1; }
+run_case latency_cross "$core" tests/cases/slot_latency_cross.json --set symbols=4
+# every symbol of short_tx_reset opens within the IDLE run owed after the reset and is
+# dropped as stale, so three more symbols are sent to see traffic resume in time
+run_case tx_reset_long "$core" tests/cases/short_tx_reset.json --set symbols=7
+
+# protocol cases, each run once or, with an rx reset against a GOOD, once per offset
 protocol_cases=0
 for case in tests/cases/protocol/*.txt; do
     [ "$(basename "$case")" = README.txt ] && continue
     protocol_cases=$((protocol_cases + 1))
     name=protocol_$(basename "$case" .txt)
     work=$out/$name
-    model=$(python3 "$here/protocol.py" model "$case") || { fail "$name: $model"; continue; }
+    python3 "$here/protocol.py" model "$case" > /dev/null || { fail "$name: no model line"; continue; }
     python3 "$here/protocol.py" make "$case" --out "$work" > "$work.prepare" 2>&1 \
         || { fail "$name: prepare, see $work.prepare"; continue; }
-    if [ "$model" = messages ]; then
-        "$out/vl_core/tb_core" +dir="$work" $(cat "$work/plusargs.txt") > "$work/run.out" 2>&1
-    else
-        "$out/vl_tracker/tb_tracker" +dir="$work" $(cat "$work/plusargs.txt") > "$work/run.out" 2>&1
-    fi
-    [ $? -eq 0 ] || { fail "$name: simulation, see $work/run.out"; continue; }
-    python3 "$here/protocol.py" check "$case" --out "$work" || status=1
+    run=0
+    while read -r extra; do
+        run=$((run + 1))
+        folder=$work/run$run
+        mkdir -p "$folder"
+        cp "$work"/*.hex "$work/protocol.json" "$folder/"
+        "$core" +dir="$folder" $(cat "$work/plusargs.txt") $extra > "$folder/run.out" 2>&1 \
+            || { fail "$name $extra: simulation, see $folder/run.out"; continue; }
+        python3 "$here/protocol.py" check "$case" --out "$folder" > "$folder/check.out" \
+            || { cat "$folder/check.out"; fail "$name $extra"; }
+    done < "$work/runs.txt"
+    [ $run -gt 0 ] || fail "$name: no run"
+    [ -f "$work/run$run/check.out" ] && echo "$(tail -1 "$work/run$run/check.out") ($run run(s))"
 done
 [ $protocol_cases -gt 0 ] || fail "no protocol cases found"
 
-# the pipeline cases must catch a tracker without its stage 2 bypass, and the messages
-# check must catch a block that differs
-mkdir -p "$out/mutant"
-sed 's/if (marker2_op != 2.d0 \&\& marker2_entry == entry)/if (1'"'"'b0)/' rtl/core/core_tracker.v \
-    > "$out/mutant/core_tracker.v"
-if cmp -s rtl/core/core_tracker.v "$out/mutant/core_tracker.v"; then
-    fail "the tracker mutant was not made"
-else
-    verilator --binary --timing -j 1 -Wno-lint -Wno-style --top-module tb_tracker \
-        -Mdir "$out/vl_tracker_mutant" -o tb_tracker "$here/tb_tracker.v" "$out/mutant/core_tracker.v" \
-        > "$out/vl_tracker_mutant.build" 2>&1 || fail "verilator build of the tracker mutant"
-    case=tests/cases/protocol/pipeline_read_after_open.txt
-    work=$out/tracker_mutant
-    python3 "$here/protocol.py" make "$case" --out "$work" > /dev/null
-    "$out/vl_tracker_mutant/tb_tracker" +dir="$work" $(cat "$work/plusargs.txt") > "$work/run.out" 2>&1
-    python3 "$here/protocol.py" check "$case" --out "$work" > "$work/check.out" \
-        && fail "the pipeline case passed a tracker without the stage 2 bypass"
-    echo "tracker mutant: $(tail -1 "$work/check.out")"
-fi
-work=$out/protocol_transpose_reuse
+# the messages check must catch a block that differs
+work=$out/protocol_transpose_reuse/run1
 if [ -f "$work/protocol.json" ]; then
     planted=$out/planted_protocol
     rm -rf "$planted"
@@ -133,14 +130,16 @@ if [ -f "$work/protocol.json" ]; then
 import json, sys
 path = sys.argv[1] + '/protocol.json'
 checks = json.load(open(path))
-checks['blocks'][-1]['words'][1] ^= 1 << 40
+checks['blocks'][-1]['words'][0][1] ^= 1 << 40
 json.dump(checks, open(path, 'w'))" "$planted"
     python3 "$here/protocol.py" check tests/cases/protocol/transpose_reuse.txt --out "$planted" \
         > "$planted/check.out" && fail "the messages check passed a changed LLR"
     echo "messages check with a changed LLR: $(tail -1 "$planted/check.out")"
+else
+    fail "no run of protocol_transpose_reuse for the planted block"
 fi
 
-# each check must catch a planted fault
+# each check must catch a planted fault in a log
 work=$out/short_random
 if [ -f "$work/tb.log" ]; then
     planted=$out/planted
@@ -153,31 +152,71 @@ if [ -f "$work/tb.log" ]; then
         "$work/tb.log" > "$planted/tb.log"
     python3 "$here/check_core.py" "$planted" > "$planted/symbol_end.out" \
         && fail "a missing SYMBOL_END passed"
+    awk '$1 == "P" && substr($4, 1, 1) == "5" && !done { done = 1; next } { print }' \
+        "$work/tb.log" > "$planted/tb.log"
+    python3 "$here/check_core.py" "$planted" > "$planted/symbol_start.out" \
+        && fail "a missing SYMBOL_START passed"
     awk '$1 == "C" { $2 = $2 + 1 } { print }' "$work/tb.log" > "$planted/tb.log"
     python3 "$here/check_core.py" "$planted" > "$planted/counter.out" && fail "a wrong counter passed"
     python3 "$here/check_core.py" "$work" --limit 100 > "$planted/latency.out" \
         && fail "a latency above the limit passed"
-    echo "planted faults: $(cat "$planted"/*.out | grep -c '^FAIL') of 4 caught"
+    echo "planted faults: $(cat "$planted"/*.out | grep -c '^FAIL') of 5 caught"
 else
     fail "no log of short_random for the planted faults"
 fi
-
-mkdir -p "$out/mutant"
-sed 's/dibit\[index + 3\] = pair\[35 - 12\*index -: 12\];/dibit[index + 3] = pair[71 - 12*index -: 12];/' \
-    rtl/core/core_pack.v > "$out/mutant/core_pack.v"
-if cmp -s rtl/core/core_pack.v "$out/mutant/core_pack.v"; then
-    fail "the packing mutant was not made"
+work=$out/short_tx_reset
+if [ -f "$work/tb.log" ]; then
+    planted=$out/planted_stale
+    mkdir -p "$planted"
+    cp "$work/expect.json" "$work/expected.txt" "$planted/"
+    awk '$1 == "P" && substr($4, 1, 1) == "5" { $4 = substr($4, 1, 12) "0" substr($4, 14) } { print }' \
+        "$work/tb.log" > "$planted/tb.log"
+    python3 "$here/check_core.py" "$planted" > "$planted/stale.out" \
+        && fail "a SYMBOL_START that is never stale passed the tx reset case"
+    echo "stale bit cleared: $(tail -1 "$planted/stale.out")"
 else
+    fail "no log of short_tx_reset for the planted stale bit"
+fi
+
+# design mutants that the tests must catch
+mutate() {
+    name=$1
+    file=$2
+    expression=$3
+    mkdir -p "$out/mutant_$name"
+    sed "$expression" "$file" > "$out/mutant_$name/$(basename "$file")"
+    if cmp -s "$file" "$out/mutant_$name/$(basename "$file")"; then
+        fail "the $name mutant was not made"
+        return 1
+    fi
+}
+
+if mutate pack rtl/core/core_pack.v \
+    "s/{2'd2, 4'd3}: group_select = 6'b001000;/{2'd2, 4'd3}: group_select = 6'b000001;/"; then
     verilator --binary --timing -j 1 -Wno-lint -Wno-style --top-module tb_core_pack \
-        -Mdir "$out/vl_mutant" -o tb_core_pack "$here/tb_core_pack.v" "$out/mutant/core_pack.v" \
-        rtl/core/core_fifo.v > "$out/vl_mutant.build" 2>&1 || fail "verilator build of the mutant"
+        -Mdir "$out/vl_mutant_pack" -o tb_core_pack "$here/tb_core_pack.v" \
+        "$out/mutant_pack/core_pack.v" rtl/core/core_fifo.v > "$out/vl_mutant_pack.build" 2>&1 \
+        || fail "verilator build of the packing mutant"
     work=$out/pack_mutant
     mkdir -p "$work"
     python3 "$here/pack_case.py" make "$work" --seed 4 --blocks 20
-    "$out/vl_mutant/tb_core_pack" +dir="$work" $(cat "$work/counts.txt") > "$work/run.out" 2>&1
+    "$out/vl_mutant_pack/tb_core_pack" +dir="$work" $(cat "$work/counts.txt") > "$work/run.out" 2>&1
     python3 "$here/pack_case.py" check "$work" --seed 4 --blocks 20 > "$work/check.out" \
         && fail "the packing check passed a mutant that repeats the even sample"
     echo "packing mutant: $(head -1 "$work/check.out")"
+fi
+
+if mutate scan rtl/core/core_packer.v \
+    's/wire        is_received = !dropped4 \&\& fits4;/wire        is_received = !dropped4;/'; then
+    build_core vl_mutant_scan "$(ls rtl/core/core_*.v | grep -v core_packer.v) $out/mutant_scan/core_packer.v" \
+        || fail "verilator build of the scan mutant"
+    saved=$status
+    run_case mutant_scan "$out/vl_mutant_scan/tb_core" tests/cases/short_random.json \
+        > "$out/mutant_scan.check"
+    caught=$?
+    status=$saved
+    [ $caught -ne 0 ] || fail "short_random passed a packer that issues receiving allocations"
+    echo "scan mutant: $(tail -1 "$out/mutant_scan.check")"
 fi
 
 if [ $status -eq 0 ]; then

@@ -10,12 +10,14 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from meagre_model import core, files, link  # noqa: E402
 
-HEAD, DATA, END, SYMBOL_END = 1, 2, 3, 4
+HEAD, DATA, END, SYMBOL_END, SYMBOL_START = 1, 2, 3, 4, 5
 COUNTERS = core.CORE_COUNTERS
 CORE_PERIOD_NS = 1000 / 90
 # the receiver and the framer with its serializer take about 0.3 us of the 40 us
 LATENCY_LIMIT = 3573
 STAMP_MARGIN = 10
+# core clocks after the tx reset level falls during which a symbol opens stale
+IDLE_RUN_CLOCKS = 7000
 
 
 class Log:
@@ -30,6 +32,8 @@ class Log:
         self.dropped = 0
         self.overflows = 0
         self.idle = None
+        self.openings = []
+        self.jobs = []
         for number, line in enumerate(path.read_text().splitlines(), start=1):
             parts = line.split()
             try:
@@ -67,25 +71,47 @@ class Log:
             self.done = int(parts[1])
         elif tag == "I":
             self.idle = parts[1] == "1"
+        elif tag == "J":
+            self.jobs.append((int(parts[1]), parts[2], int(parts[3])))
+        elif tag == "O":
+            self.openings.append((int(parts[1]), int(parts[2]), int(parts[3])))
         else:
             raise ValueError(parts)
 
 
 def link_words(log, problems):
-    """Output link words as the framer would send them, and the popped entries in order."""
+    """Output link words as the framer would send them, and the popped entries in order.
+
+    A stale SYMBOL_START drops its symbol: its entries up to the SYMBOL_END are not sent."""
     words = []
     stream = []
     frame = None
     after_cut = True
+    dropping = False
     for kind, cycle, written, entry in log.events:
         if kind == "cut":
             if frame is not None:
                 words.append(link.IDLE_WORDS[0])
                 frame = None
             after_cut = True
+            dropping = False
+            stream.append(("cut", cycle, None, None))
             continue
         body = entry & ((1 << 80) - 1)
         etype = entry >> 80
+        if etype == SYMBOL_START:
+            if body >> 34:
+                problems.append(f"clock {cycle}: SYMBOL_START with nonzero bits 79:34")
+            if frame is not None:
+                problems.append(f"clock {cycle}: SYMBOL_START inside a frame")
+            dropping = bool(body >> 33 & 1)
+            stream.append(("symbol_start", cycle, written, body))
+            continue
+        if dropping:
+            if etype == SYMBOL_END:
+                dropping = False
+                stream.append(("symbol_drop", cycle, written, body))
+            continue
         if etype == HEAD:
             if body & 0xFFFF:
                 problems.append(f"clock {cycle}: HEAD with nonzero bits 15:0")
@@ -138,12 +164,37 @@ def stamp_expectation(log, good_cycle, write_cycle):
     return None if near else True
 
 
+def stale_expectation(log, opened, written):
+    """True when a tx reset rose after the symbol opened, or was on or had ended less than
+    IDLE_RUN_CLOCKS before its opening; False when none was near; None when either is right."""
+    if opened is None:
+        return None
+    stale = False
+    for cycle, what in log.resets:
+        if what not in ("tx on", "tx off"):
+            continue
+        edges = [cycle] + ([cycle + IDLE_RUN_CLOCKS] if what == "tx off" else [])
+        if any(min(abs(edge - opened), abs(edge - written)) <= STAMP_MARGIN for edge in edges):
+            return None
+        if what == "tx on" and opened < cycle < written:
+            return True
+        if what == "tx on" and cycle < opened:
+            stale = True
+        if what == "tx off" and cycle < opened:
+            stale = opened < cycle + IDLE_RUN_CLOCKS
+    return stale
+
+
 def check_symbols(log, expected, stream, problems):
     symbols = expected["symbols"]
     position = 0
     current = None
     latencies = []
     last_data = None
+    start = None
+    opened = {}
+    for cycle, slot, symbol in log.openings:
+        opened[(slot, symbol)] = cycle
 
     def skip_to(target, cycle):
         nonlocal position
@@ -162,6 +213,19 @@ def check_symbols(log, expected, stream, problems):
         if kind == "data":
             last_data = cycle
             continue
+        if kind == "symbol_start":
+            if start is not None:
+                problems.append(f"clock {cycle}: SYMBOL_START without a SYMBOL_END before it")
+            start = (cycle, written, value)
+            continue
+        if kind == "cut":
+            start = None
+            continue
+        if kind == "symbol_drop":
+            # the whole symbol was dropped by the framer for its stale SYMBOL_START; it
+            # must be one that the model allows to be missing
+            start = None
+            continue
         if kind == "head":
             if current is not None and (symbols[current]["slot"], symbols[current]["symbol"]) == value:
                 continue
@@ -175,6 +239,11 @@ def check_symbols(log, expected, stream, problems):
                 return latencies
             current = found
             last_data = None
+            if start is None:
+                problems.append(f"clock {cycle}: blocks of symbol {value[0]}/{value[1]} without "
+                                "a SYMBOL_START")
+            else:
+                check_start(log, symbols[current], start, opened, problems)
             continue
 
         k = position if current is None else current
@@ -185,6 +254,11 @@ def check_symbols(log, expected, stream, problems):
         name = f"{s['slot']}/{s['symbol']}"
         if current is None and s["blocks"] and not s["optional"]:
             problems.append(f"clock {cycle}: SYMBOL_END of symbol {name} without its blocks")
+        if start is None:
+            problems.append(f"clock {cycle}: SYMBOL_END of symbol {name} without a SYMBOL_START")
+        elif current is None:
+            check_start(log, s, start, opened, problems)
+        start = None
         valid = bool(value >> 32 & 1)
         stamp = value & 0xFFFFFFFF
         if s["stamp"] is None:
@@ -202,11 +276,8 @@ def check_symbols(log, expected, stream, problems):
                                     f"expected 1/{s['stamp']}")
                 if want is False and valid:
                     problems.append(f"clock {cycle}: symbol {name} stamp valid across a reset")
-                # a lost symbol before this one takes output link time that the budget does not
-                # count, so its latency is reported but not held against the limit
-                after_lost = k > 0 and symbols[k - 1]["lost"]
                 if last_data is not None:
-                    latencies.append((last_data - good, name, after_lost))
+                    latencies.append((last_data - good, name, k > 0 and symbols[k - 1]["lost"]))
         position = k + 1
         current = None
         last_data = None
@@ -215,6 +286,20 @@ def check_symbols(log, expected, stream, problems):
         problems.append(f"{len(left)} symbol(s) never ended, first {left[0]['slot']}/"
                         f"{left[0]['symbol']}")
     return latencies
+
+
+def check_start(log, s, start, opened, problems):
+    """SYMBOL_START: a valid stamp is the symbol's own, and the stale bit follows the tx resets."""
+    cycle, written, body = start
+    name = f"{s['slot']}/{s['symbol']}"
+    if body >> 32 & 1 and not s["optional"] and (s["stamp"] is None or body & 0xFFFFFFFF != s["stamp"]):
+        problems.append(f"clock {cycle}: SYMBOL_START of symbol {name} carries the valid stamp "
+                        f"{body & 0xFFFFFFFF}, expected {s['stamp']}")
+    want = stale_expectation(log, opened.get((s["slot"], s["symbol"])), written)
+    stale = bool(body >> 33 & 1)
+    if want is not None and stale != want:
+        problems.append(f"clock {cycle}: SYMBOL_START of symbol {name} has stale {stale:d}, "
+                        f"expected {want:d}")
 
 
 def main():
@@ -250,7 +335,7 @@ def main():
     if log.overflows != got["SLOT_OVERFLOWS"]:
         problems.append(f"{log.overflows} overflow events against SLOT_OVERFLOWS {got['SLOT_OVERFLOWS']}")
 
-    worst = max((item for item in latencies if not item[2]), default=(0, "none", False))
+    worst = max(latencies, default=(0, "none", False))
     if worst[0] > args.limit:
         problems.append(f"symbol {worst[1]}: {worst[0]} clocks from its last GOOD entry to its last "
                         f"word, above {args.limit}")
@@ -259,7 +344,7 @@ def main():
                f"symbol {worst[1]}), {log.done} clocks")
     for value, name, after_lost in latencies:
         if after_lost:
-            summary += f"; after a lost symbol {name} takes {value} clocks"
+            summary += f"; {name} after a lost symbol {value} clocks"
     for problem in problems[:20]:
         print(f"  {problem}")
     if problems:

@@ -4,9 +4,10 @@ import argparse
 import random
 import sys
 
-HEAD, READ, ZERO, END, SYMBOL_END = range(5)
+HEAD, READ, ZERO, END, SYMBOL_END, SYMBOL_START = range(6)
 LLRS_PER_PAIR = {0: 4, 1: 8, 2: 12}
 GENERATION = 0x5A
+TX_GENERATION = 0x3C
 
 
 def pair_llrs(even, odd, modulation):
@@ -34,12 +35,15 @@ def make(seed, blocks):
         modulation = rng.choice((0, 1, 2))
         llrs = []
         for _ in range(rng.randint(1, 4)):
-            count = 6 * rng.choice((1, 1, 2, 3, 5, 8, 20, 100))
+            count = rng.choice((1, 2, 6, 6, 12, 18, 30, 48, 120, 600))
             if rng.random() < 0.3:
-                commands.append((ZERO, modulation << 10 | count))
-                llrs += [0] * (count * LLRS_PER_PAIR[modulation])
+                zeros = count * LLRS_PER_PAIR[modulation]
+                size = zeros // 4 if zeros <= 12 else 3
+                commands.append((ZERO, size << 16 | int(zeros <= 12) << 15 | zeros))
+                llrs += [0] * zeros
             else:
-                commands.append((READ, modulation << 10 | count))
+                size = LLRS_PER_PAIR[modulation] // 4
+                commands.append((READ, size << 16 | int(count == 1) << 15 | modulation << 13 | count))
                 for _ in range(count):
                     even, odd = rng.getrandbits(36), rng.getrandbits(36)
                     pairs.append(even << 36 | odd)
@@ -55,6 +59,14 @@ def make(seed, blocks):
             generation = GENERATION if rng.random() < 0.8 else GENERATION ^ 1
             commands.append((SYMBOL_END, generation << 33 | valid << 32 | stamp))
             expected.append(4 << 80 | int(valid and generation == GENERATION) << 32 | stamp)
+            if block != blocks - 1:
+                opened_stale = rng.random() < 0.2
+                tx_generation = TX_GENERATION if rng.random() < 0.8 else TX_GENERATION ^ 2
+                stale = opened_stale or tx_generation != TX_GENERATION
+                commands.append((SYMBOL_START, opened_stale << 49 | tx_generation << 41
+                                 | generation << 33 | valid << 32 | stamp))
+                expected.append(5 << 80 | stale << 33
+                                | int(valid and generation == GENERATION) << 32 | stamp)
     return commands, pairs, expected
 
 

@@ -16,6 +16,10 @@ ENTRY_LATENCY_PS = 150000
 COMMIT_DELAY_WORDS = 500
 CLOCK_SETTLE_PS = 10000000
 ALIVE_WORDS = 64
+# a symbol opened before the output link has sent the 6,144 IDLE words that follow a tx
+# reset is stale and dropped; the core counts 7,000 core clocks (6,222 words) after the
+# release, and this bound adds the entry latency and the level synchronizer
+STALE_WORDS = 6400
 
 HEAD, DATA, GOOD, BAD, HEADER_BAD, LOST, ALIVE = range(7)
 OP_ENTRY, OP_RX_ON, OP_RX_OFF, OP_CORE_ON, OP_CORE_OFF, OP_TX_ON, OP_TX_OFF, OP_COMMIT = range(8)
@@ -187,7 +191,8 @@ def optional_symbols(result):
         close = s.closed_at + core.LATENCY_WORDS
         deadline = close if deadline is None else max(deadline, close)
         out.append(s.cleared or any(start < deadline and s.opened_at < end
-                                    for _, start, end in result.windows))
+                                    + (STALE_WORDS if kind == "tx" else 0)
+                                    for kind, start, end in result.windows))
     return out
 
 
@@ -207,9 +212,14 @@ def write(folder, description):
     with open(folder / "stimulus.hex", "w") as f:
         f.writelines(f"{time:010x}{op:02x}{data:018x}\n" for time, op, data in items)
 
+    optional = optional_symbols(result)
+    stale = {(s.slot, s.symbol) for s, maybe in zip(result.symbols, optional) if maybe}
+    for frame in result.frames:
+        if (frame["slot"], frame["symbol"]) in stale:
+            frame["optional"] = True
     files.write_expected(folder / "expected.txt", name, result.frames)
     symbols = []
-    for s, optional in zip(result.symbols, optional_symbols(result)):
+    for s, optional in zip(result.symbols, optional):
         if s.cleared:
             continue
         normal = getattr(s, "normal_close", False)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Stimulus and checks for the protocol cases of tests/cases/protocol."""
+"""Stimulus and checks for the protocol cases of tests/cases/protocol, which every case
+drives on the core whichever model found it."""
 import argparse
 import json
 import pathlib
@@ -18,8 +19,11 @@ WORD_PS = 12500
 HEAD, DATA, GOOD, BAD, HEADER_BAD, LOST = range(6)
 OP_ENTRY, OP_CORE_ON, OP_CORE_OFF, OP_TX_ON, OP_TX_OFF, OP_COMMIT = 0, 3, 4, 5, 6, 7
 OP_HOLD_ENGINE, OP_HOLD_LINK, OP_WAIT_HEADER, OP_WAIT_SYMBOL, OP_RUN, OP_QUIET = 8, 9, 10, 11, 12, 13
-OP_END = 15
-STATES = {"receiving": 0, "received": 1, "dropped": 2}
+OP_END, OP_ARMED_GOOD, OP_RX_OFF = 15, 16, 2
+# an "rx_reset good" event is run once for each offset of the rx reset level against the
+# GOOD entry, 0 to 7 core clocks after it as the core sees the level
+RX_OFFSETS = range(8)
+RX_RESET_PS = 2_000_000
 
 
 class CaseError(Exception):
@@ -41,8 +45,6 @@ def model_of(path):
     raise CaseError(f"{path}: empty case")
 
 
-# messages cases
-
 def frame_plan(index):
     layer, position = divmod(index, 10)
     first = 128 * position
@@ -55,6 +57,7 @@ def build_messages(path, folder):
     items = []
     commits = []
     expects = []
+    offsets = False
     sent = {}
     table_of_symbol = {}
     active = None
@@ -71,6 +74,28 @@ def build_messages(path, folder):
         commits.append(name)
         item(0, OP_COMMIT, len(commits) - 1)
         pending = name
+
+    def open_symbol(slot, symbol):
+        nonlocal active, pending, last_slot
+        if last_slot != slot and pending is not None:
+            active, pending = pending, None
+        last_slot = slot
+        table_of_symbol[(slot, symbol)] = active
+        sent[(slot, symbol)] = (rng.integers(-12000, 12000, (4, 1200)),
+                                rng.integers(-12000, 12000, (4, 1200)))
+
+    def frame(slot, symbol, layer, first, count, good, armed=False):
+        if layer == 0 and first == 0:
+            open_symbol(slot, symbol)
+        re, im = sent[(slot, symbol)]
+        payload = (slot << 60 | symbol << 56 | layer << 54 | first << 43 | count << 35)
+        item(2 * WORD_PS, OP_ENTRY, HEAD << 68 | payload)
+        for j in range(0, count, 2):
+            word = link.input_data_word(re[layer, first + j], im[layer, first + j],
+                                        re[layer, first + j + 1], im[layer, first + j + 1])
+            item(WORD_PS, OP_ENTRY, DATA << 68 | (word & ((1 << 64) - 1)))
+        end = (GOOD << 68 | 1 << 32 | layer << 11 | first) if good else BAD << 68
+        item(WORD_PS, OP_ARMED_GOOD if armed else OP_ENTRY, end)
 
     body = list(lines(path))[1:]
     for number, words in body:
@@ -89,27 +114,22 @@ def build_messages(path, folder):
                 commit(words[1])
             elif kind == "frames":
                 slot, symbol, start, stop = map(int, words[1:5])
-                end_good = words[5] == "good"
-                key = (slot, symbol)
-                if start == 0:
-                    if last_slot != slot and pending is not None:
-                        active, pending = pending, None
-                    last_slot = slot
-                    table_of_symbol[key] = active
-                    sent[key] = (rng.integers(-12000, 12000, (4, 1200)),
-                                 rng.integers(-12000, 12000, (4, 1200)))
-                re, im = sent[key]
+                if words[5] not in ("good", "bad"):
+                    raise ValueError(words[5])
                 for index in range(start, stop + 1):
-                    layer, first, count = frame_plan(index)
-                    header = link.InputHeader(slot, symbol, layer, first, count)
-                    payload = (slot << 60 | symbol << 56 | layer << 54 | first << 43 | count << 35)
-                    item(2 * WORD_PS, OP_ENTRY, HEAD << 68 | payload)
-                    for j in range(0, count, 2):
-                        word = link.input_data_word(re[layer, first + j], im[layer, first + j],
-                                                    re[layer, first + j + 1], im[layer, first + j + 1])
-                        item(WORD_PS, OP_ENTRY, DATA << 68 | (word & ((1 << 64) - 1)))
-                    good = index != stop or end_good
-                    item(WORD_PS, OP_ENTRY, (GOOD << 68 | 1 << 32 | index) if good else BAD << 68)
+                    frame(slot, symbol, *frame_plan(index), index != stop or words[5] == "good")
+            elif kind == "frame":
+                slot, symbol, layer, first, count = map(int, words[1:6])
+                if words[6] not in ("good", "bad") or count % 2 or not 2 <= count <= 128:
+                    raise ValueError(" ".join(words[5:7]))
+                frame(slot, symbol, layer, first, count, words[6] == "good")
+            elif kind == "rx_reset":
+                if words[1] != "good":
+                    raise ValueError(words[1])
+                slot, symbol, index = map(int, words[2:5])
+                frame(slot, symbol, *frame_plan(index), True, armed=True)
+                item(RX_RESET_PS, OP_RX_OFF)
+                offsets = True
             elif kind == "lost":
                 item(WORD_PS, OP_ENTRY, LOST << 68)
             elif kind == "quiet":
@@ -153,7 +173,9 @@ def build_messages(path, folder):
                 f.write(f"{word1 << 32 | word0:016x}\n")
     with open(folder / "stimulus.hex", "w") as f:
         f.writelines(f"{delay:010x}{op:02x}{data:018x}\n" for delay, op, data in items)
+    runs = [f"+rx_offset={k}" for k in RX_OFFSETS] if offsets else [""]
     (folder / "plusargs.txt").write_text(f"+items={len(items)} +relative +alive\n")
+    (folder / "runs.txt").write_text("".join(f"{run}\n" for run in runs))
 
     blocks = []
     for words in expects:
@@ -161,9 +183,16 @@ def build_messages(path, folder):
             slot, symbol, user = map(int, words[1:4])
             entry = {"slot": slot, "symbol": symbol, "user": user, "kind": words[0]}
             if words[0] == "block":
-                lost_layers = [] if words[4] == "ok" else [int(x) for x in words[5].split(",")]
-                entry["words"] = block_words(slot, symbol, user, tables[table_of_symbol[(slot, symbol)]],
-                                             sent[(slot, symbol)], lost_layers)
+                if words[4] not in ("ok", "lost", "either"):
+                    raise CaseError(f"{path}: unknown block outcome {words[4]}")
+                allocations = tables[table_of_symbol[(slot, symbol)]]
+                outcomes = []
+                if words[4] in ("ok", "either"):
+                    outcomes.append([])
+                if words[4] in ("lost", "either"):
+                    outcomes.append([int(x) for x in words[5].split(",")])
+                entry["words"] = [block_words(slot, symbol, user, allocations, sent[(slot, symbol)],
+                                              lost_layers) for lost_layers in outcomes]
             blocks.append(entry)
     checks = {"blocks": blocks,
               "none": [list(map(int, w[1:3])) for w in expects if w[0] == "none"],
@@ -216,11 +245,10 @@ def check_messages(folder):
                                     "arrived whole, expected cut")
                     position += 1
             continue
-        want = block["words"]
         if position >= len(got):
             problems.append(f"block {block['slot']}/{block['symbol']} user {block['user']} never arrived")
             continue
-        if got[position][1] != want:
+        if got[position][1] not in block["words"]:
             header = link.decode_output_header(got[position][1][0])
             problems.append(f"word {got[position][0]}: block {header.slot}/{header.symbol} user "
                             f"{header.user} where {block['slot']}/{block['symbol']} user "
@@ -244,86 +272,6 @@ def check_messages(folder):
     return problems
 
 
-# pipeline cases
-
-def build_pipeline(path, folder):
-    clocks = []
-    expects = []
-    progress = {}
-
-    def field(request, prefixes):
-        if request == "-":
-            return None, 0
-        name, _, entry = request.partition(":")
-        if name not in prefixes:
-            raise CaseError(f"{path}: unknown request {request}")
-        return name, int(entry)
-
-    for number, words in list(lines(path))[1:]:
-        if words[0] == "pairs":
-            continue
-        if words[0] == "clock":
-            marker, m_entry = field(words[1], ("open", "received", "drop"))
-            engine, e_entry = field(words[2], ("progress",))
-            readout, r_entry = field(words[3], ("read", "done"))
-            m_op = {"open": 1, "received": 2, "drop": 3, None: 0}[marker]
-            if marker == "open":
-                progress[m_entry] = 0
-            pairs = 0
-            if engine:
-                progress[e_entry] = progress.get(e_entry, 0) + 1
-                pairs = progress[e_entry]
-            r_op = {"read": 1, "done": 2, None: 0}[readout]
-            clocks.append((0, m_op, m_entry, int(engine is not None), e_entry, pairs, r_op, r_entry))
-        elif words[:2] == ["expect", "read"]:
-            entry, state, pairs = int(words[2]), STATES[words[3]], int(words[4])
-            expects.append(("read", len(clocks) - 1, entry, state, pairs))
-        elif words[:2] == ["expect", "entry"]:
-            entry, state, pairs, done = int(words[2]), STATES[words[3]], int(words[4]), int(words[5])
-            for _ in range(4):
-                clocks.append((entry, 0, 0, 0, 0, 0, 0, 0))
-            clocks.append((entry, 0, 0, 0, 0, 0, 1, entry))
-            expects.append(("read", len(clocks) - 1, entry, state, pairs))
-            expects.append(("done", len(clocks) - 1, entry, done))
-        else:
-            raise CaseError(f"{path}:{number}: unknown line '{' '.join(words)}'")
-    clocks += [(0, 0, 0, 0, 0, 0, 0, 0)] * 4
-
-    folder.mkdir(parents=True, exist_ok=True)
-    with open(folder / "clocks.hex", "w") as f:
-        for report, m_op, m_entry, e_valid, e_entry, pairs, r_op, r_entry in clocks:
-            value = (report << 42 | m_op << 40 | m_entry << 31 | e_valid << 30 | e_entry << 21
-                     | pairs << 11 | r_op << 9 | r_entry)
-            f.write(f"{value:016x}\n")
-    (folder / "plusargs.txt").write_text(f"+clocks={len(clocks)}\n")
-    (folder / "protocol.json").write_text(json.dumps(expects) + "\n")
-    return len(clocks)
-
-
-def check_pipeline(folder):
-    expects = json.loads((folder / "protocol.json").read_text())
-    reads, dones = {}, {}
-    for text in (folder / "tb.log").read_text().splitlines():
-        parts = text.split()
-        if parts[0] == "R":
-            reads[int(parts[1])] = tuple(map(int, parts[2:5]))
-        elif parts[0] == "D":
-            dones[int(parts[1])] = int(parts[2])
-    problems = []
-    for expect in expects:
-        if expect[0] == "read":
-            _, line, entry, state, pairs = expect
-            got = reads.get(line)
-            if got != (entry, state, pairs):
-                problems.append(f"clock line {line}: read {got}, expected {(entry, state, pairs)}")
-        else:
-            _, line, entry, done = expect
-            if dones.get(line) != done:
-                problems.append(f"clock line {line}: read-done of entry {entry} is "
-                                f"{dones.get(line)}, expected {done}")
-    return problems
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mode", choices=("model", "make", "check"))
@@ -337,10 +285,10 @@ def main():
             return 0
         folder = pathlib.Path(args.out)
         if args.mode == "make":
-            count = (build_messages if model == "messages" else build_pipeline)(args.case, folder)
+            count = build_messages(args.case, folder)
             print(f"{folder}: {count} items")
             return 0
-        problems = (check_messages if model == "messages" else check_pipeline)(folder)
+        problems = check_messages(folder)
     except (CaseError, OSError, ValueError) as error:
         print(f"FAIL {pathlib.Path(args.case).stem}: {error}")
         return 1

@@ -14,6 +14,7 @@ module tb_core;
 
     // case files
     integer      item_count;
+    integer      rx_offset;
     integer      drain_ns;
     integer      timeout;
     reg          relative;
@@ -37,6 +38,8 @@ module tb_core;
             timeout = 1000000;
         relative = $test$plusargs("relative");
         alive = $test$plusargs("alive");
+        if (!$value$plusargs("rx_offset=%d", rx_offset))
+            rx_offset = 0;
         $readmemh({folder, "/stimulus.hex"}, items, 0, item_count - 1);
         table_files = 0;
         for (table_index = 0; table_index < 64; table_index = table_index + 1)
@@ -98,13 +101,19 @@ module tb_core;
 
     // clock counts and time in picoseconds
     integer cycle = 0;
+    reg     job_valid_seen = 1'b0;
     reg [63:0] now_ps;
 
     always @(posedge core_clk)
         cycle <= cycle + 1;
 
-    // receive FIFO: entries wait for their time, and a reset on either side empties it
+    // receive FIFO: entries wait for their time, and a reset on either side empties it. An
+    // armed GOOD entry is held two clocks at the head, so that the rx reset level can rise
+    // as the core sees it rx_offset clocks after the core takes the entry, 0 included.
     reg [71:0] rx_queue [0:RX_DEPTH-1];
+    reg        rx_armed [0:RX_DEPTH-1];
+    integer    armed_present = -1;
+    integer    armed_level = -1;
     integer    rx_head = 0;
     integer    rx_tail = 0;
     integer    rx_quiet = 0;
@@ -186,8 +195,9 @@ module tb_core;
             op = items[next_item][79:72];
             reference_ps = now_ps;
             case (op)
-                8'd0: begin
+                8'd0, 8'd16: begin
                     rx_queue[rx_tail % RX_DEPTH] = items[next_item][71:0];
+                    rx_armed[rx_tail % RX_DEPTH] = op == 8'd16;
                     rx_tail = rx_tail + 1;
                     last_entry_ps = now_ps;
                 end
@@ -231,13 +241,12 @@ module tb_core;
                     $fdisplay(log, "X %0d commit %0d", cycle, commit_table);
                 end
                 8'd8: begin
-                    if (items[next_item][0]) begin
-                        force dut.job_valid = 1'b0;
+                    // job_valid comes from the packer's job register, which a force would
+                    // change, so only the ready is held
+                    if (items[next_item][0])
                         force dut.job_ready = 1'b0;
-                    end else begin
-                        release dut.job_valid;
+                    else
                         release dut.job_ready;
-                    end
                     $fdisplay(log, "X %0d engine %0s", cycle, items[next_item][0] ? "held" : "free");
                 end
                 8'd9: begin
@@ -262,6 +271,7 @@ module tb_core;
         // the receiver sends ALIVE while the link is idle
         if (alive && now_ps > last_entry_ps + 800000 && now_ps > quiet_until_ps) begin
             rx_queue[rx_tail % RX_DEPTH] = {4'd6, 68'd0};
+            rx_armed[rx_tail % RX_DEPTH] = 1'b0;
             rx_tail = rx_tail + 1;
             last_entry_ps = now_ps;
         end
@@ -330,23 +340,58 @@ module tb_core;
             $fatal(1);
         end
 
-        rx_valid <= rx_head != rx_tail && rx_quiet == 0 && !core_reset_item && core_quiet == 0;
+        if (rx_head != rx_tail && rx_armed[rx_head % RX_DEPTH] && armed_present < 0) begin
+            armed_present = cycle + 2;
+            armed_level = cycle + rx_offset;
+        end
+        if (cycle == armed_level) begin
+            rx_reset_level <= 1'b1;
+            armed_level = -1;
+            $fdisplay(log, "X %0d rx on", cycle);
+        end
+        if (cycle == armed_present) begin
+            rx_armed[rx_head % RX_DEPTH] = 1'b0;
+            armed_present = -1;
+        end
+        rx_valid <= rx_head != rx_tail && rx_quiet == 0 && !core_reset_item && core_quiet == 0 &&
+                    !rx_armed[rx_head % RX_DEPTH];
         rx_data <= rx_queue[rx_head % RX_DEPTH];
         table_commit <= commit_pending && commit_quiet == 0;
         tx_ready <= !core_reset_item && core_quiet == 0 && tx_quiet == 0 &&
                     tx_tail - tx_seen_head[TX_SLACK] < TX_DEPTH - 1;
 
+        // job steps for the latency figures: offered, taken, first pair out of the engines,
+        // first and last pair on the transpose write port
+        job_valid_seen <= dut.job_valid;
+        if (dut.job_valid && !job_valid_seen)
+            $fdisplay(log, "J %0d offer %0d", cycle, dut.job_tag[8:0]);
+        if (dut.job_valid && dut.job_ready)
+            $fdisplay(log, "J %0d take %0d", cycle, dut.job_tag[8:0]);
+        if (dut.engine_valid && dut.engine_k == 10'd0)
+            $fdisplay(log, "J %0d out %0d", cycle, dut.engine_tag[8:0]);
+        if (dut.written_valid && dut.written_k == 10'd0)
+            $fdisplay(log, "J %0d write %0d", cycle, dut.written_tag[8:0]);
+        if (dut.written_valid && dut.written_last)
+            $fdisplay(log, "J %0d written %0d", cycle, dut.written_tag[8:0]);
+        if (dut.control.lost_open)
+            $fdisplay(log, "O %0d %0d %0d", cycle, dut.control.lost_slot, dut.control.lost_symbol);
+        if (dut.control.real_open)
+            $fdisplay(log, "O %0d %0d %0d", cycle, dut.control.real_slot, dut.control.real_symbol);
         if (symbol_dropped)
             $fdisplay(log, "E %0d dropped", cycle);
         if (slot_overflow)
             $fdisplay(log, "E %0d overflow", cycle);
     end
 
-    // framer drain at one word per tx clock
-    localparam [3:0] HEAD_ENTRY = 4'd1;
-    localparam [3:0] END_ENTRY  = 4'd3;
+    // framer drain at one word per tx clock; a stale SYMBOL_START drops its symbol, whose
+    // entries up to its SYMBOL_END are then read and not sent
+    localparam [3:0] HEAD_ENTRY         = 4'd1;
+    localparam [3:0] END_ENTRY          = 4'd3;
+    localparam [3:0] SYMBOL_END_ENTRY   = 4'd4;
+    localparam [3:0] SYMBOL_START_ENTRY = 4'd5;
 
     reg     in_frame = 1'b0;
+    reg     dropping = 1'b0;
     reg [16:0] last_header = 17'd0;
     integer idle_owed = 64;
     integer last_pop_cycle = 0;
@@ -359,8 +404,18 @@ module tb_core;
 
         if (tx_quiet != 0 || rst) begin
             in_frame = 1'b0;
+            dropping = 1'b0;
             idle_owed = 64;
         end else if (link_held) begin
+        end else if (tx_head != tx_tail && (dropping || tx_queue[tx_head % TX_DEPTH][83:80] == SYMBOL_START_ENTRY)) begin
+            entry = tx_queue[tx_head % TX_DEPTH];
+            if (entry[83:80] == SYMBOL_START_ENTRY)
+                dropping = entry[33];
+            else if (entry[83:80] == SYMBOL_END_ENTRY)
+                dropping = 1'b0;
+            $fdisplay(log, "P %0d %0d %021x", cycle, tx_written[tx_head % TX_DEPTH], entry);
+            last_pop_cycle = cycle;
+            tx_head = tx_head + 1;
         end else if (tx_head != tx_tail) begin
             entry = tx_queue[tx_head % TX_DEPTH];
             if (in_frame || entry[83:80] != HEAD_ENTRY || idle_owed == 0) begin
@@ -393,7 +448,7 @@ module tb_core;
             $fdisplay(log, "C %0d %0d %0d %0d %0d %0d %0d", counters[31:0], counters[63:32],
                       counters[95:64], counters[127:96], counters[159:128], counters[191:160],
                       counters[223:192]);
-            $fdisplay(log, "I %0d", dut.ingest.idle);
+            $fdisplay(log, "I %0d", dut.control.idle);
             $fdisplay(log, "D %0d", cycle);
             $fclose(log);
             $display("tb_core: %0d clocks", cycle);

@@ -41,23 +41,24 @@ module tb_core_pack;
     wire [83:0] tx_data;
 
     core_pack dut (
-        .clk        (clk),
-        .rst        (rst),
-        .cmd_valid  (cmd_valid),
-        .cmd_ready  (cmd_ready),
-        .cmd_kind   (cmd_kind),
-        .cmd_data   (cmd_data),
-        .rd_valid   (rd_valid),
-        .rd_even0   (rd_even0),
-        .rd_odd0    (rd_odd0),
-        .rd_even1   (rd_even1),
-        .rd_odd1    (rd_odd1),
-        .rd_allow   (rd_allow),
-        .tx_reset   (1'b0),
-        .generation (8'h5A),
-        .tx_valid   (tx_valid),
-        .tx_data    (tx_data),
-        .tx_ready   (tx_ready)
+        .clk           (clk),
+        .rst           (rst),
+        .cmd_valid     (cmd_valid),
+        .cmd_ready     (cmd_ready),
+        .cmd_kind      (cmd_kind),
+        .cmd_data      (cmd_data),
+        .rd_valid      (rd_valid),
+        .rd_even0      (rd_even0),
+        .rd_odd0       (rd_odd0),
+        .rd_even1      (rd_even1),
+        .rd_odd1       (rd_odd1),
+        .rd_allow      (rd_allow),
+        .tx_reset      (1'b0),
+        .generation    (8'h5A),
+        .tx_generation (8'h3C),
+        .tx_valid      (tx_valid),
+        .tx_data       (tx_data),
+        .tx_ready      (tx_ready)
     );
 
     // the transpose grants up to two pairs a clock after an allow and shows them four
