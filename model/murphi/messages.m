@@ -7,8 +7,11 @@ const
   NSLOT: 2;
   PER_SLOT: 2;
   NSTORE: 3;
-  NXPOSE: 4;
   QMAX: 2;
+  NALLOC: 4;
+
+  -- switched off by run.sh, which requires the run to fail
+  PACKER_IN_RELEASE: true;
 
 type
   Desc: scalarset(NSYM);
@@ -27,34 +30,23 @@ type
   UserCount: 0..NUSER;
   LayerCount: 0..NLAYER;
   DescCount: 0..NSYM;
+  AllocCount: 0..NALLOC;
 
   AllocState: enum { ABSENT, RECEIVING, RECEIVED, DROPPED };
-  JobState: enum { J_WAIT, J_READY, J_ISSUED, J_DONE };
   PlaneState: enum { P_NONE, P_OPEN, P_FINAL };
   InputMode: enum { SKIP_RESET, IDLE, OPEN, SKIP_DROP };
   Ending: enum { GOOD, BAD };
-  ReadPhase: enum { R_IDLE, R_WAIT, R_STREAM };
+  ReadPhase: enum { R_IDLE, R_WAIT, R_STREAM, R_CLOSE };
   TxPhase: enum { TX_IDLE, TX_BLOCK };
 
-  MsgKind: enum { M_OPEN, M_RECEIVED, M_LAYER_DROP, M_CLOSE, M_PROGRESS,
-                  M_STORE_READ, M_STORE_CLOSE, M_XPOSE_DONE, M_DONE };
+  MsgKind: enum { M_STORE_READ, M_STORE_CLOSE };
 
   Msg: record
     kind: MsgKind;
     d: Desc;
-    u: User;
     l: Layer;
     n: UserCount;
     s: StoreSlot;
-    tab: Table;
-    lost: boolean;
-  end;
-
-  Job: record
-    valid: boolean;
-    d: Desc;
-    u: User;
-    l: Layer;
   end;
 
   Queue: record
@@ -67,7 +59,7 @@ var
   active: Table;
   commit_pending: boolean;
 
-  -- tracker input side
+  -- ingest
   in_mode: InputMode;
   in_desc: Desc;
   in_id: SymId;
@@ -80,23 +72,26 @@ var
   last_valid: boolean;
   last_slot: SlotNo;
 
-  -- tracker descriptors
+  -- descriptors; alloc is the state that every reader derives from the registers
   sym: array [Desc] of record
     used: boolean;
-    output_done: boolean;
-    tab: Table;
+    window: boolean;
     lost: boolean;
+    tab: Table;
     alloc: array [User] of array [Layer] of AllocState;
     plane: array [Layer] of PlaneState;
     store: array [Layer] of StoreSlot;
+    packed: boolean;
+    output: boolean;
   end;
 
+  -- opening order, shared by the packer and the readout
+  queue: array [0..NSYM-1] of Desc;
+  queue_count: DescCount;
+
   -- packer
-  pk_newest: Desc;
-  job: array [Desc] of record
-    used: boolean;
-    state: array [User] of array [Layer] of JobState;
-  end;
+  pk_pos: DescCount;
+  pk_next: AllocCount;
 
   -- engine pair
   eng: record
@@ -107,7 +102,7 @@ var
     done: Pairs;
   end;
 
-  -- slot managers
+  -- store planes
   store: array [StoreSlot] of record
     valid: boolean;
     d: Desc;
@@ -115,21 +110,10 @@ var
     reads: UserCount;
     expect: UserCount;
   end;
-  xpose: array [Desc] of array [Layer] of record
-    valid: boolean;
-    left: UserCount;
-  end;
+  q_store: Queue;
 
   -- readout
-  ro_order: array [0..NSYM-1] of Desc;
-  ro_count: DescCount;
-  ro: array [Desc] of record
-    used: boolean;
-    tab: Table;
-    lost: boolean;
-    alloc: array [User] of array [Layer] of AllocState;
-    progress: array [User] of array [Layer] of Pairs;
-  end;
+  ro_pos: DescCount;
   ro_phase: ReadPhase;
   ro_next: UserCount;
   ro_user: User;
@@ -137,13 +121,9 @@ var
   ro_pairs: Pairs;
   ro_discard: boolean;
 
-  -- message queues, one per receiving process
-  q_store: Queue;
-  q_xpose: Queue;
-  q_tracker: Queue;
-
-  -- checker state: pairs really written, opening order, output link
+  -- checker state: pairs written, jobs issued, opening order, output link
   written: array [Desc] of array [User] of array [Layer] of Pairs;
+  issued: array [Desc] of array [User] of array [Layer] of boolean;
   order: array [0..NSYM-1] of Desc;
   order_count: DescCount;
   tx_phase: TxPhase;
@@ -192,18 +172,6 @@ begin
   return exists u: User do present(t, u, l) end;
 end;
 
-function users_in_layer(t: Table; l: Layer): UserCount;
-var n: UserCount;
-begin
-  n := 0;
-  for u: User do
-    if present(t, u, l) then
-      n := n + 1;
-    end;
-  end;
-  return n;
-end;
-
 function next_user(t: Table; from: UserCount): UserCount;
 begin
   for u: User do
@@ -241,6 +209,17 @@ begin
   return next;
 end;
 
+-- allocations in the packer's order: layer first, then user
+function alloc_user(i: AllocCount): User;
+begin
+  return i % NUSER;
+end;
+
+function alloc_layer(i: AllocCount): Layer;
+begin
+  return i / NUSER;
+end;
+
 -- messages
 
 function message(kind: MsgKind; d: Desc): Msg;
@@ -270,232 +249,30 @@ begin
   q.count := q.count - 1;
 end;
 
+-- store planes
 
--- packer
-
-procedure packer_tidy(d: Desc);
+function store_owned(d: Desc; l: Layer): boolean;
+var s: StoreSlot;
 begin
-  if forall u: User do forall l: Layer do
-       isundefined(job[d].state[u][l]) | job[d].state[u][l] = J_ISSUED |
-       job[d].state[u][l] = J_DONE end end then
-    undefine job[d];
-    job[d].used := false;
-    undefine pk_newest;
+  if sym[d].plane[l] = P_NONE then
+    return false;
   end;
+  s := sym[d].store[l];
+  return store[s].valid & store[s].d = d & store[s].l = l;
 end;
 
-procedure packer_drop(d: Desc; layer_only: boolean; l: Layer);
+procedure store_take(d: Desc; l: Layer);
 begin
-  for u: User do
-    for k: Layer do
-      if (!layer_only | k = l) & !isundefined(job[d].state[u][k]) then
-        if job[d].state[u][k] = J_WAIT then
-          job[d].state[u][k] := J_DONE;
-        end;
-      end;
-    end;
-  end;
-end;
-
-function held(d: Desc; u: User; l: Layer): boolean;
-begin
-  return exists v: User do
-    v < u & !isundefined(job[d].state[v][l]) & job[d].state[v][l] = J_WAIT end;
-end;
-
-function issuable(d: Desc; u: User; l: Layer): boolean;
-begin
-  return job[d].used & !isundefined(job[d].state[u][l]) &
-         job[d].state[u][l] = J_READY & !held(d, u, l);
-end;
-
--- the lowest (symbol, user, layer) among ready jobs that are not held
-function next_job(): Job;
-var j: Job;
-begin
-  undefine j;
-  j.valid := false;
-  for pass := 0 to 1 do
-    for d: Desc do
-      if (pass = 0) = (isundefined(pk_newest) | pk_newest != d) then
-        for u: User do
-          for l: Layer do
-            if !j.valid & issuable(d, u, l) then
-              j.valid := true;
-              j.d := d;
-              j.u := u;
-              j.l := l;
-            end;
-          end;
-        end;
-      end;
+  for s: StoreSlot do
+    if sym[d].plane[l] = P_NONE & !store[s].valid then
+      store[s].valid := true;
+      store[s].d := d;
+      store[s].l := l;
+      store[s].reads := 0;
+      sym[d].plane[l] := P_OPEN;
+      sym[d].store[l] := s;
     end;
   end;
-  return j;
-end;
-
-function job_waiting(): boolean;
-var j: Job;
-begin
-  j := next_job();
-  return j.valid;
-end;
-
--- readout
-
-procedure readout_begin();
-var d: Desc;
-begin
-  if ro_count = 0 then
-    ro_phase := R_IDLE;
-    undefine ro_next;
-  else
-    d := ro_order[0];
-    ro_phase := R_WAIT;
-    ro_next := next_user(ro[d].tab, 0);
-  end;
-end;
-
-function user_final(d: Desc; u: User): boolean;
-begin
-  return forall l: Layer do ro[d].alloc[u][l] != RECEIVING end;
-end;
-
-function user_lost(d: Desc; u: User): boolean;
-begin
-  return exists l: Layer do ro[d].alloc[u][l] = DROPPED end;
-end;
-
-procedure xpose_done(d: Desc; l: Layer);
-var m: Msg;
-begin
-  if !ro[d].lost then
-    m := message(M_XPOSE_DONE, d);
-    m.l := l;
-    send(q_xpose, m);
-  end;
-end;
-
-procedure packer_receive(m: Msg);
-var d: Desc;
-begin
-  d := m.d;
-  switch m.kind
-  case M_OPEN:
-    assert "packer: open of a descriptor in use" !job[d].used;
-    job[d].used := true;
-    for u: User do
-      for l: Layer do
-        if present(m.tab, u, l) then
-          if m.lost then
-            job[d].state[u][l] := J_DONE;
-          else
-            job[d].state[u][l] := J_WAIT;
-          end;
-        end;
-      end;
-    end;
-    if exists e: Desc do e != d & job[e].used end then
-      pk_newest := d;
-    end;
-  case M_RECEIVED:
-    assert "packer: received for an unknown job"
-      job[d].used & !isundefined(job[d].state[m.u][m.l]);
-    assert "packer: received twice" job[d].state[m.u][m.l] = J_WAIT;
-    job[d].state[m.u][m.l] := J_READY;
-  case M_LAYER_DROP:
-    assert "packer: layer drop for a free descriptor" job[d].used;
-    packer_drop(d, true, m.l);
-  case M_CLOSE:
-    assert "packer: close for a free descriptor" job[d].used;
-    packer_drop(d, false, 0);
-  else
-    error "packer: unexpected message";
-  end;
-  packer_tidy(d);
-end;
-
-procedure readout_receive(m: Msg);
-var d: Desc;
-begin
-  d := m.d;
-  switch m.kind
-  case M_OPEN:
-    assert "readout: open of a descriptor in use" !ro[d].used;
-    ro[d].used := true;
-    ro[d].tab := m.tab;
-    ro[d].lost := m.lost;
-    for u: User do
-      for l: Layer do
-        if !present(m.tab, u, l) then
-          ro[d].alloc[u][l] := ABSENT;
-        elsif m.lost then
-          ro[d].alloc[u][l] := DROPPED;
-        else
-          ro[d].alloc[u][l] := RECEIVING;
-          ro[d].progress[u][l] := 0;
-        end;
-      end;
-    end;
-    ro_order[ro_count] := d;
-    ro_count := ro_count + 1;
-    if ro_count = 1 then
-      readout_begin();
-    end;
-  case M_RECEIVED:
-    assert "readout: received for a free descriptor" ro[d].used;
-    assert "readout: received twice" ro[d].alloc[m.u][m.l] = RECEIVING;
-    ro[d].alloc[m.u][m.l] := RECEIVED;
-  case M_LAYER_DROP:
-    assert "readout: layer drop for a free descriptor" ro[d].used;
-    for u: User do
-      if ro[d].alloc[u][m.l] = RECEIVING then
-        ro[d].alloc[u][m.l] := DROPPED;
-        undefine ro[d].progress[u][m.l];
-      end;
-    end;
-  case M_CLOSE:
-    assert "readout: close for a free descriptor" ro[d].used;
-    for u: User do
-      for l: Layer do
-        if ro[d].alloc[u][l] = RECEIVING then
-          ro[d].alloc[u][l] := DROPPED;
-          undefine ro[d].progress[u][l];
-        end;
-      end;
-    end;
-  case M_PROGRESS:
-    assert "readout: progress for a free descriptor" ro[d].used;
-    assert "readout: progress of an allocation not received"
-      ro[d].alloc[m.u][m.l] = RECEIVED;
-    assert "readout: progress past the end" ro[d].progress[m.u][m.l] < NPAIR;
-    ro[d].progress[m.u][m.l] := ro[d].progress[m.u][m.l] + 1;
-  else
-    error "readout: unexpected message";
-  end;
-end;
-
-procedure broadcast(m: Msg);
-begin
-  packer_receive(m);
-  readout_receive(m);
-end;
-
-procedure send_allocation(kind: MsgKind; d: Desc; u: User; l: Layer);
-var m: Msg;
-begin
-  m := message(kind, d);
-  m.u := u;
-  m.l := l;
-  broadcast(m);
-end;
-
-procedure send_layer(kind: MsgKind; d: Desc; l: Layer);
-var m: Msg;
-begin
-  m := message(kind, d);
-  m.l := l;
-  broadcast(m);
 end;
 
 procedure send_store_close(d: Desc; l: Layer);
@@ -516,59 +293,37 @@ begin
   sym[d].plane[l] := P_FINAL;
 end;
 
--- slot managers
+-- symbol start
 
-function store_owned(d: Desc; l: Layer): boolean;
-var s: StoreSlot;
+function ro_desc(): Desc;
 begin
-  if sym[d].plane[l] = P_NONE then
-    return false;
+  return queue[ro_pos];
+end;
+
+procedure tx_symbol_start(d: Desc);
+begin
+  assert "symbol out of order" order_count > 0 & order[0] = d;
+end;
+
+-- SYMBOL_START as soon as the readout is free and a symbol has opened
+procedure readout_poll();
+var d: Desc;
+begin
+  if ro_phase != R_IDLE | ro_pos >= queue_count then
+    return;
   end;
-  s := sym[d].store[l];
-  return store[s].valid & store[s].d = d & store[s].l = l;
-end;
-
-function xpose_owned(d: Desc; l: Layer): boolean;
-begin
-  return xpose[d][l].valid;
-end;
-
-procedure store_take(d: Desc; l: Layer);
-begin
-  for s: StoreSlot do
-    if sym[d].plane[l] = P_NONE & !store[s].valid then
-      store[s].valid := true;
-      store[s].d := d;
-      store[s].l := l;
-      store[s].reads := 0;
-      sym[d].plane[l] := P_OPEN;
-      sym[d].store[l] := s;
-    end;
+  d := ro_desc();
+  tx_symbol_start(d);
+  ro_next := next_user(sym[d].tab, 0);
+  if ro_next = NUSER then
+    ro_phase := R_CLOSE;
+    undefine ro_next;
+  else
+    ro_phase := R_WAIT;
   end;
 end;
 
-function xpose_free(): 0..NXPOSE;
-var n: 0..NXPOSE;
-begin
-  n := NXPOSE;
-  for d: Desc do
-    for l: Layer do
-      if xpose[d][l].valid then
-        n := n - 1;
-      end;
-    end;
-  end;
-  return n;
-end;
-
-procedure xpose_take(d: Desc; l: Layer; n: UserCount);
-begin
-  assert "transpose plane taken twice" !xpose[d][l].valid;
-  xpose[d][l].valid := true;
-  xpose[d][l].left := n;
-end;
-
--- tracker
+-- descriptors
 
 function desc_free(): DescCount;
 var n: DescCount;
@@ -606,13 +361,14 @@ begin
   expect_id := next_id(id);
 end;
 
-procedure describe(d: Desc; id: SymId; lost: boolean);
-var m: Msg;
+procedure describe(d: Desc; lost: boolean);
 begin
   sym[d].used := true;
-  sym[d].output_done := false;
-  sym[d].tab := active;
+  sym[d].window := !lost;
   sym[d].lost := lost;
+  sym[d].tab := active;
+  sym[d].packed := false;
+  sym[d].output := false;
   for u: User do
     for l: Layer do
       if !present(active, u, l) then
@@ -627,27 +383,27 @@ begin
   for l: Layer do
     sym[d].plane[l] := P_NONE;
   end;
+
   undefine written[d];
+  undefine issued[d];
   for u: User do
     for l: Layer do
       if sym[d].alloc[u][l] = RECEIVING then
         written[d][u][l] := 0;
+        issued[d][u][l] := false;
       end;
     end;
   end;
 
+  queue[queue_count] := d;
+  queue_count := queue_count + 1;
   order[order_count] := d;
   order_count := order_count + 1;
-
-  m := message(M_OPEN, d);
-  m.tab := active;
-  m.lost := lost;
-  broadcast(m);
+  readout_poll();
 end;
 
 procedure open_symbol(id: SymId);
 var d: Desc;
-    need: LayerCount;
 begin
   -- lost symbol, made only while a descriptor stays free for the arriving one
   if expect_valid & id != expect_id then
@@ -655,7 +411,7 @@ begin
       cover "lost symbol made" true;
       d := first_free_desc();
       slot_start(expect_id);
-      describe(d, expect_id, true);
+      describe(d, true);
     else
       cover "lost symbol counted only" true;
     end;
@@ -669,22 +425,8 @@ begin
     return;
   end;
 
-  need := 0;
-  for l: Layer do
-    if layer_used(active, l) then
-      need := need + 1;
-    end;
-  end;
-  assert "transpose slots run out" xpose_free() >= need;
-
   d := first_free_desc();
-  describe(d, id, false);
-  for l: Layer do
-    if layer_used(active, l) then
-      xpose_take(d, l, users_in_layer(active, l));
-    end;
-  end;
-
+  describe(d, false);
   in_mode := OPEN;
   in_desc := d;
   in_id := id;
@@ -694,21 +436,49 @@ begin
   undefine in_closed;
 end;
 
-procedure free_desc(d: Desc);
+-- a descriptor is freed once the readout has finished it, its window has closed and the
+-- packer has left it
+function releasable(d: Desc): boolean;
 begin
+  return sym[d].used & sym[d].output & !sym[d].window & (!PACKER_IN_RELEASE | sym[d].packed);
+end;
+
+procedure release(d: Desc);
+begin
+  assert "release out of opening order" queue_count > 0 & queue[0] = d;
+  assert "release while the engines hold the descriptor" !eng.valid | eng.d != d;
+  assert "release while the readout is in the descriptor" ro_pos > 0;
+  for u: User do
+    for l: Layer do
+      if sym[d].alloc[u][l] = RECEIVED then
+        assert "received allocation never issued" issued[d][u][l];
+      elsif !isundefined(issued[d][u][l]) then
+        assert "allocation issued but not received" !issued[d][u][l];
+      end;
+    end;
+  end;
+  for i := 0 to NSYM - 2 do
+    if i + 1 < queue_count then
+      queue[i] := queue[i + 1];
+    else
+      undefine queue[i];
+    end;
+  end;
+  undefine queue[NSYM - 1];
+  queue_count := queue_count - 1;
+  if pk_pos > 0 then
+    pk_pos := pk_pos - 1;
+  end;
+  ro_pos := ro_pos - 1;
   undefine sym[d];
   undefine written[d];
+  undefine issued[d];
   sym[d].used := false;
 end;
 
--- a symbol whose blocks have all gone out while its window was still open is freed
--- here, because later frames and markers still refer to its descriptor
 procedure close_window();
 begin
-  if sym[in_desc].output_done then
-    cover "symbol output before its window closed" true;
-    free_desc(in_desc);
-  end;
+  sym[in_desc].window := false;
   undefine in_desc;
   undefine in_id;
   undefine in_layer;
@@ -718,20 +488,14 @@ end;
 
 procedure close_with_drops();
 var d: Desc;
-    dropped: boolean;
 begin
   d := in_desc;
-  dropped := false;
   for u: User do
     for l: Layer do
       if sym[d].alloc[u][l] = RECEIVING then
         sym[d].alloc[u][l] := DROPPED;
-        dropped := true;
       end;
     end;
-  end;
-  if dropped then
-    broadcast(message(M_CLOSE, d));
   end;
   for l: Layer do
     if sym[d].plane[l] = P_OPEN then
@@ -756,16 +520,13 @@ begin
 
   -- layer's first frame takes a store plane
   if f = 0 & layer_used(t, l) then
-    if exists u: User do sym[d].alloc[u][l] = RECEIVING end then
-      store_take(d, l);
-      if sym[d].plane[l] = P_NONE then
-        cover "layer dropped for want of a store slot" true;
-        for u: User do
-          if sym[d].alloc[u][l] = RECEIVING then
-            sym[d].alloc[u][l] := DROPPED;
-          end;
+    store_take(d, l);
+    if sym[d].plane[l] = P_NONE then
+      cover "layer dropped for want of a store slot" true;
+      for u: User do
+        if sym[d].alloc[u][l] = RECEIVING then
+          sym[d].alloc[u][l] := DROPPED;
         end;
-        send_layer(M_LAYER_DROP, d, l);
       end;
     end;
   end;
@@ -793,7 +554,6 @@ begin
   for u: User do
     if touches(t, u, l, f) & last_frame(t, u, l) = f & sym[d].alloc[u][l] = RECEIVING then
       sym[d].alloc[u][l] := RECEIVED;
-      send_allocation(M_RECEIVED, d, u, l);
     end;
   end;
 
@@ -934,6 +694,7 @@ end;
 procedure tx_end_symbol(d: Desc);
 begin
   assert "symbol ended out of order" order_count > 0 & order[0] = d;
+  assert "SYMBOL_END before the window closed" !sym[d].window;
   if !tx_cut then
     assert "symbol ended with users missing"
       tx_phase = TX_IDLE & next_user(sym[d].tab, tx_next) = NUSER;
@@ -951,7 +712,7 @@ begin
   tx_cut := false;
 end;
 
-procedure tx_cut_block();
+procedure tx_cut_symbol();
 begin
   tx_phase := TX_IDLE;
   tx_cut := true;
@@ -960,23 +721,99 @@ begin
   undefine tx_pairs;
 end;
 
--- internal steps
+-- packer
 
-procedure tracker_step();
-var m: Msg;
+-- the next allocation that the scan stops at, or NALLOC when only dropped and absent
+-- allocations are left
+function packer_stop(d: Desc): AllocCount;
 begin
-  m := q_tracker.items[0];
-  pop(q_tracker);
-  switch m.kind
-  case M_DONE:
-    assert "done for a free descriptor" sym[m.d].used & !sym[m.d].output_done;
-    if in_mode = OPEN & in_desc = m.d then
-      sym[m.d].output_done := true;
-    else
-      free_desc(m.d);
+  for i := 0 to NALLOC - 1 do
+    if i >= pk_next then
+      if sym[d].alloc[alloc_user(i)][alloc_layer(i)] = RECEIVING |
+         sym[d].alloc[alloc_user(i)][alloc_layer(i)] = RECEIVED then
+        return i;
+      end;
     end;
-  else
-    error "tracker: unexpected message";
+  end;
+  return NALLOC;
+end;
+
+function packer_due(): boolean;
+var d: Desc;
+    i: AllocCount;
+begin
+  if pk_pos >= queue_count then
+    return false;
+  end;
+  d := queue[pk_pos];
+  i := packer_stop(d);
+  if i = NALLOC then
+    return true;
+  end;
+  return !eng.valid & sym[d].alloc[alloc_user(i)][alloc_layer(i)] = RECEIVED;
+end;
+
+-- the engine takes a job only when idle and reads its input at once
+procedure packer_step();
+var d: Desc;
+    i: AllocCount;
+    u: User;
+    l: Layer;
+    m: Msg;
+begin
+  d := queue[pk_pos];
+  i := packer_stop(d);
+  if i = NALLOC then
+    sym[d].packed := true;
+    pk_pos := pk_pos + 1;
+    pk_next := 0;
+    return;
+  end;
+
+  u := alloc_user(i);
+  l := alloc_layer(i);
+  if exists e: Desc do exists v: User do exists k: Layer do
+       sym[e].used & sym[e].alloc[v][k] = RECEIVED & !issued[e][v][k] &
+       (e != d | v != u | k != l) end end end then
+    cover "hold rule keeps a received allocation back" true;
+  end;
+  assert "job of a free descriptor" sym[d].used;
+  assert "engine read of a store plane not owned" store_owned(d, l);
+  assert "engine read of an allocation not received" sym[d].alloc[u][l] = RECEIVED;
+  assert "allocation issued twice" !issued[d][u][l];
+  issued[d][u][l] := true;
+  pk_next := i + 1;
+  if packer_stop(d) = NALLOC then
+    sym[d].packed := true;
+    pk_pos := pk_pos + 1;
+    pk_next := 0;
+  end;
+
+  m := message(M_STORE_READ, d);
+  m.l := l;
+  m.s := sym[d].store[l];
+  send(q_store, m);
+  eng.valid := true;
+  eng.d := d;
+  eng.u := u;
+  eng.l := l;
+  eng.done := 0;
+end;
+
+procedure engine_write();
+var d: Desc;
+    u: User;
+    l: Layer;
+begin
+  d := eng.d;
+  u := eng.u;
+  l := eng.l;
+  assert "engine write to a free descriptor" sym[d].used;
+  eng.done := eng.done + 1;
+  written[d][u][l] := eng.done;
+  if eng.done = NPAIR then
+    undefine eng;
+    eng.valid := false;
   end;
 end;
 
@@ -1007,126 +844,44 @@ begin
   end;
 end;
 
-procedure xpose_step();
-var m: Msg;
+-- readout
+
+function user_final(d: Desc; u: User): boolean;
 begin
-  m := q_xpose.items[0];
-  pop(q_xpose);
-  switch m.kind
-  case M_XPOSE_DONE:
-    assert "transpose: done for a plane without a slot" xpose[m.d][m.l].valid;
-    assert "transpose: more allocations done than held" xpose[m.d][m.l].left > 0;
-    xpose[m.d][m.l].left := xpose[m.d][m.l].left - 1;
-    if xpose[m.d][m.l].left = 0 then
-      undefine xpose[m.d][m.l];
-      xpose[m.d][m.l].valid := false;
-    end;
-  case M_DONE:
-    assert "transpose: symbol done with a plane still held"
-      !exists l: Layer do xpose[m.d][l].valid end;
-    send(q_tracker, m);
-  else
-    error "transpose: unexpected message";
-  end;
+  return forall l: Layer do sym[d].alloc[u][l] != RECEIVING end;
 end;
 
--- the engine takes a job only when idle and reads its input at once
-procedure packer_issue(d: Desc; u: User; l: Layer);
-var m: Msg;
+function user_lost(d: Desc; u: User): boolean;
 begin
-  if exists e: Desc do exists v: User do exists k: Layer do
-       job[e].used & !isundefined(job[e].state[v][k]) &
-       job[e].state[v][k] = J_READY & held(e, v, k) end end end then
-    cover "hold rule keeps a ready job back" true;
-  end;
-  job[d].state[u][l] := J_ISSUED;
-  packer_tidy(d);
-
-  assert "job of a free descriptor" sym[d].used;
-  assert "engine read of a store plane not owned" store_owned(d, l);
-  assert "engine read of an allocation not received" sym[d].alloc[u][l] = RECEIVED;
-  m := message(M_STORE_READ, d);
-  m.l := l;
-  m.s := sym[d].store[l];
-  send(q_store, m);
-  eng.valid := true;
-  eng.d := d;
-  eng.u := u;
-  eng.l := l;
-  eng.done := 0;
-end;
-
-
-procedure engine_write();
-var d: Desc;
-    u: User;
-    l: Layer;
-    m: Msg;
-begin
-  d := eng.d;
-  u := eng.u;
-  l := eng.l;
-  assert "engine write to a transpose plane not owned" xpose_owned(d, l);
-  eng.done := eng.done + 1;
-  written[d][u][l] := eng.done;
-  m := message(M_PROGRESS, d);
-  m.u := u;
-  m.l := l;
-  readout_receive(m);
-  if eng.done = NPAIR then
-    undefine eng;
-    eng.valid := false;
-  end;
+  return exists l: Layer do sym[d].alloc[u][l] = DROPPED end;
 end;
 
 function block_can_start(): boolean;
 begin
-  return ro_phase = R_WAIT & user_final(ro_order[0], ro_next);
+  return ro_phase = R_WAIT & user_final(ro_desc(), ro_next);
 end;
 
 procedure readout_start();
 var d: Desc;
     u: User;
 begin
-  d := ro_order[0];
+  d := ro_desc();
   u := ro_next;
   if !ro_discard then
     tx_header(d, u, user_lost(d, u));
   end;
   ro_phase := R_STREAM;
   ro_user := u;
-  ro_layer := next_layer(ro[d].tab, u, 0);
+  ro_layer := next_layer(sym[d].tab, u, 0);
   ro_pairs := 0;
   undefine ro_next;
-end;
-
-procedure readout_end_symbol(d: Desc);
-begin
-  tx_end_symbol(d);
-  -- the transpose manager passes this on to the tracker after the plane releases
-  -- ahead of it, so a descriptor is never reused while its planes are held
-  send(q_xpose, message(M_DONE, d));
-  undefine ro[d];
-  ro[d].used := false;
-  for i := 0 to NSYM - 2 do
-    if i + 1 < ro_count then
-      ro_order[i] := ro_order[i + 1];
-    else
-      undefine ro_order[i];
-    end;
-  end;
-  undefine ro_order[NSYM - 1];
-  ro_count := ro_count - 1;
-  ro_discard := false;
-  readout_begin();
 end;
 
 procedure readout_advance(d: Desc);
 var l: LayerCount;
     u: UserCount;
 begin
-  xpose_done(d, ro_layer);
-  l := next_layer(ro[d].tab, ro_user, ro_layer + 1);
+  l := next_layer(sym[d].tab, ro_user, ro_layer + 1);
   if l < NLAYER then
     ro_layer := l;
     ro_pairs := 0;
@@ -1136,7 +891,7 @@ begin
   if !ro_discard then
     tx_end_block(d, ro_user);
   end;
-  u := next_user(ro[d].tab, ro_user + 1);
+  u := next_user(sym[d].tab, ro_user + 1);
   undefine ro_user;
   undefine ro_layer;
   undefine ro_pairs;
@@ -1144,19 +899,19 @@ begin
     ro_phase := R_WAIT;
     ro_next := u;
   else
-    readout_end_symbol(d);
+    ro_phase := R_CLOSE;
   end;
 end;
 
 function zero_due(): boolean;
 begin
-  return ro_phase = R_STREAM & ro[ro_order[0]].alloc[ro_user][ro_layer] = DROPPED;
+  return ro_phase = R_STREAM & sym[ro_desc()].alloc[ro_user][ro_layer] = DROPPED;
 end;
 
 procedure readout_zero();
 var d: Desc;
 begin
-  d := ro_order[0];
+  d := ro_desc();
   if !ro_discard then
     tx_zero(d, ro_user, ro_layer);
   end;
@@ -1165,15 +920,15 @@ end;
 
 function pair_due(): boolean;
 begin
-  return ro_phase = R_STREAM & ro[ro_order[0]].alloc[ro_user][ro_layer] = RECEIVED &
-         ro[ro_order[0]].progress[ro_user][ro_layer] > ro_pairs;
+  return ro_phase = R_STREAM & sym[ro_desc()].alloc[ro_user][ro_layer] = RECEIVED &
+         written[ro_desc()][ro_user][ro_layer] > ro_pairs;
 end;
 
 procedure readout_pair();
 var d: Desc;
 begin
-  d := ro_order[0];
-  assert "readout of a transpose plane not owned" xpose_owned(d, ro_layer);
+  d := ro_desc();
+  assert "readout of a transpose plane not owned" sym[d].used;
   ro_pairs := ro_pairs + 1;
   if !ro_discard then
     tx_data(d, ro_user, ro_layer, ro_pairs);
@@ -1181,6 +936,24 @@ begin
   if ro_pairs = NPAIR then
     readout_advance(d);
   end;
+end;
+
+-- the readout waits for the window to close so that the stamp of SYMBOL_END is final
+function symbol_end_due(): boolean;
+begin
+  return ro_phase = R_CLOSE & !sym[ro_desc()].window;
+end;
+
+procedure readout_end_symbol();
+var d: Desc;
+begin
+  d := ro_desc();
+  tx_end_symbol(d);
+  sym[d].output := true;
+  ro_pos := ro_pos + 1;
+  ro_phase := R_IDLE;
+  ro_discard := false;
+  readout_poll();
 end;
 
 -- reset of the core domain
@@ -1200,31 +973,25 @@ begin
   last_valid := false;
 
   undefine sym;
-  undefine job;
-  undefine pk_newest;
-  undefine ro;
   for d: Desc do
     sym[d].used := false;
-    job[d].used := false;
-    ro[d].used := false;
   end;
+  undefine queue;
+  queue_count := 0;
+  pk_pos := 0;
+  pk_next := 0;
 
   undefine eng;
   eng.valid := false;
 
   undefine store;
-  undefine xpose;
   for s: StoreSlot do
     store[s].valid := false;
   end;
-  for d: Desc do
-    for l: Layer do
-      xpose[d][l].valid := false;
-    end;
-  end;
+  undefine q_store;
+  q_store.count := 0;
 
-  undefine ro_order;
-  ro_count := 0;
+  ro_pos := 0;
   ro_phase := R_IDLE;
   undefine ro_next;
   undefine ro_user;
@@ -1232,14 +999,8 @@ begin
   undefine ro_pairs;
   ro_discard := false;
 
-  undefine q_store;
-  undefine q_xpose;
-  undefine q_tracker;
-  q_store.count := 0;
-  q_xpose.count := 0;
-  q_tracker.count := 0;
-
   undefine written;
+  undefine issued;
   undefine order;
   order_count := 0;
   tx_phase := TX_IDLE;
@@ -1332,25 +1093,18 @@ begin
   core_reset();
 end;
 
+-- the rest of a symbol whose output has begun still waits for its data and is read in
+-- order, only without output, because engine writes may still be on their way
 rule "tx reset"
-  ro_phase = R_STREAM & !ro_discard
+  ro_phase != R_IDLE & !ro_discard
 ==>
 begin
-  cover "tx reset cuts a block" true;
-  -- the rest of the symbol still waits for its data and frees its planes in order,
-  -- only without output, because engine writes may still be on their way
-  tx_cut_block();
+  cover "tx reset cuts a block" tx_phase = TX_BLOCK;
+  tx_cut_symbol();
   ro_discard := true;
 end;
 
 -- core processes
-
-rule "tracker message"
-  q_tracker.count > 0
-==>
-begin
-  tracker_step();
-end;
 
 rule "store message"
   q_store.count > 0
@@ -1359,20 +1113,11 @@ begin
   store_step();
 end;
 
-rule "transpose message"
-  q_xpose.count > 0
+rule "packer step"
+  packer_due()
 ==>
 begin
-  xpose_step();
-end;
-
-rule "packer issue"
-  !eng.valid & job_waiting()
-==>
-var j: Job;
-begin
-  j := next_job();
-  packer_issue(j.d, j.u, j.l);
+  packer_step();
 end;
 
 rule "engine writes pair"
@@ -1403,22 +1148,33 @@ begin
   readout_pair();
 end;
 
+rule "readout ends symbol"
+  symbol_end_due()
+==>
+begin
+  readout_end_symbol();
+end;
+
+rule "descriptor released"
+  queue_count > 0 & releasable(queue[0])
+==>
+begin
+  release(queue[0]);
+end;
+
 -- input quiet from here on: the window times out and the core must run dry by itself,
 -- which shows that every symbol opened is output and freed
 rule "input stops, core drains"
   true
 ==>
 var busy: boolean;
-    job_next: Job;
 begin
   input_error();
   busy := true;
   while busy do
     busy := true;
-    if q_tracker.count > 0 then
-      tracker_step();
-    elsif q_xpose.count > 0 then
-      xpose_step();
+    if queue_count > 0 & releasable(queue[0]) then
+      release(queue[0]);
     elsif q_store.count > 0 then
       store_step();
     elsif block_can_start() then
@@ -1427,30 +1183,35 @@ begin
       readout_zero();
     elsif pair_due() then
       readout_pair();
+    elsif symbol_end_due() then
+      readout_end_symbol();
     elsif eng.valid then
       engine_write();
-    elsif job_waiting() then
-      job_next := next_job();
-      packer_issue(job_next.d, job_next.u, job_next.l);
+    elsif packer_due() then
+      packer_step();
     else
       busy := false;
     end;
   end;
 
-  assert "symbol left in flight" forall d: Desc do !sym[d].used & !job[d].used end;
+  assert "symbol left in flight" forall d: Desc do !sym[d].used end;
   assert "store slot left held" forall s: StoreSlot do !store[s].valid end;
-  assert "transpose plane left held"
-    forall d: Desc do forall l: Layer do !xpose[d][l].valid end end;
-  assert "readout left busy" ro_count = 0 & order_count = 0;
+  assert "readout left busy" queue_count = 0 & order_count = 0 & ro_phase = R_IDLE;
 end;
 
 cover "readout waits behind the engine"
-  ro_phase = R_STREAM & ro[ro_order[0]].alloc[ro_user][ro_layer] = RECEIVED &
-  ro[ro_order[0]].progress[ro_user][ro_layer] = ro_pairs;
+  ro_phase = R_STREAM & sym[ro_desc()].alloc[ro_user][ro_layer] = RECEIVED &
+  written[ro_desc()][ro_user][ro_layer] = ro_pairs;
 
 cover "block waits for the lost flag"
-  ro_phase = R_WAIT & !user_final(ro_order[0], ro_next) &
-  exists l: Layer do ro[ro_order[0]].alloc[ro_next][l] = RECEIVED end;
+  ro_phase = R_WAIT & !user_final(ro_desc(), ro_next) &
+  exists l: Layer do sym[ro_desc()].alloc[ro_next][l] = RECEIVED end;
+
+cover "symbol output before its window closed"
+  ro_phase = R_CLOSE & sym[ro_desc()].window;
+
+cover "readout done before the packer left"
+  exists d: Desc do sym[d].used & sym[d].output & !sym[d].packed end;
 
 cover "two symbols in flight with different tables"
-  ro_count = 2 & ro[ro_order[0]].tab != ro[ro_order[1]].tab;
+  queue_count = 2 & sym[queue[0]].tab != sym[queue[1]].tab;

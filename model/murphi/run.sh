@@ -1,12 +1,29 @@
 #!/bin/bash
-# usage: model/murphi/run.sh [model.m ...]   (default: every model in model/murphi)
+# usage: model/murphi/run.sh [model.m ...]   (default: every model in model/murphi and
+# the switched-off variants below)
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build=$root/build/murphi
+
+# output folder and verifier threads can be set from the environment
+build=${MURPHI_BUILD:-$root/build/murphi}
+threads=${MURPHI_THREADS:-4}
 limit=300
-threads=2
+
+# model, constant set to false, and whether the run must fail or must pass
+variants="
+messages PACKER_IN_RELEASE fail
+pipeline LIVE_CLEARED_AT_OPENING fail
+pipeline LAST_JOB_CLEARED_AT_OPENING fail
+pipeline CLOSE_IN_ENTRY_ORDER fail
+pipeline STATE_FROM_ONE_CLOCK fail
+pipeline SCAN_TO_END_AFTER_CLOSE fail
+pipeline PACKER_STALL fail
+pipeline PROGRESS_FOLLOWS_REQUEST fail
+pipeline JOB_REGISTER_IN_SCANNED pass
+pipeline PACKER_IN_RELEASE pass
+"
 
 for tool in rumur cc timeout stdbuf; do
   if ! command -v $tool > /dev/null; then
@@ -14,7 +31,7 @@ for tool in rumur cc timeout stdbuf; do
     exit 1
   fi
 done
-mkdir -p "$build"
+mkdir -p "$build" || exit 1
 
 if [ $# -gt 0 ]; then
   models=("$@")
@@ -24,15 +41,15 @@ fi
 
 # one model: build, run, print its summary line; returns 0 when no error was found
 check() {
-  local model=$1 name=$2
+  local model=$1 name=$2 threads=${3:-$threads}
   local log=$build/$name.log
 
   if ! rumur --threads $threads --output "$build/$name.c" "$model" > "$build/$name.gen" 2>&1; then
-    printf '%-28s %12s %14s %8s  %s\n' "$name" - - - "FAIL: rumur: $(grep -m1 error "$build/$name.gen")"
+    printf '%-44s %10s %12s %7s  %s\n' "$name" - - - "FAIL: rumur: $(grep -m1 error "$build/$name.gen")"
     return 1
   fi
   if ! cc -O2 -mcx16 -pthread -o "$build/$name" "$build/$name.c" > "$build/$name.cc" 2>&1; then
-    printf '%-28s %12s %14s %8s  %s\n' "$name" - - - "FAIL: cc, see $build/$name.cc"
+    printf '%-44s %10s %12s %7s  %s\n' "$name" - - - "FAIL: cc, see $build/$name.cc"
     return 1
   fi
 
@@ -60,11 +77,11 @@ check() {
     fi
     result="FAIL: ${why:-exit $rc}"
   fi
-  printf '%-28s %12s %14s %8s  %s\n' "$name" "${states:--}" "${rules:--}" "$seconds" "$result"
+  printf '%-44s %10s %12s %7s  %s\n' "$name" "${states:--}" "${rules:--}" "$seconds" "$result"
   [ "$result" = pass ]
 }
 
-printf '%-28s %12s %14s %8s  %s\n' model states rules seconds result
+printf '%-44s %10s %12s %7s  %s\n' model states rules seconds result
 failed=0
 for model in "${models[@]}"; do
   if [ ! -f "$model" ]; then
@@ -75,24 +92,40 @@ for model in "${models[@]}"; do
   check "$model" "$(basename "$model" .m)" || failed=1
 done
 
-# each bypass of the pipeline model taken out in turn must be caught
+# each safeguard switched off in turn; a run that must fail has to end on one of the
+# model's own checks, not on a tool error, a time-out or a read of an undefined value.
+# It runs on one thread, which makes its trace the shortest and the same every time.
 if [ $# -eq 0 ]; then
-  for bypass in BYPASS_STAGE2 BYPASS_STAGE3 BYPASS_OTHER_LANES; do
-    name=pipeline_without_$(echo $bypass | sed 's/BYPASS_//' | tr 'A-Z' 'a-z')
-    sed "s/^  $bypass: true;/  $bypass: false;/" "$here/pipeline.m" > "$build/$name.m"
-    if cmp -s "$here/pipeline.m" "$build/$name.m"; then
-      echo "murphi: $bypass not found in pipeline.m"
+  while read -r base constant expect; do
+    [ -n "$base" ] || continue
+    name=${base}_without_$(echo "$constant" | tr 'A-Z' 'a-z')
+    sed "s/^  $constant: true;/  $constant: false;/" "$here/$base.m" > "$build/$name.m"
+    if cmp -s "$here/$base.m" "$build/$name.m"; then
+      echo "murphi: $constant not found in $base.m"
       failed=1
-    elif check "$build/$name.m" "$name" > "$build/$name.summary"; then
-      sed 's/pass$/FAIL: passed without the bypass/' "$build/$name.summary"
-      failed=1
-    elif grep -qE 'FAIL: (time-out|rumur|cc|no state count)' "$build/$name.summary"; then
+      continue
+    fi
+    if [ $expect = fail ]; then
+      check "$build/$name.m" "$name" 1 > "$build/$name.summary"
+    else
+      check "$build/$name.m" "$name" > "$build/$name.summary"
+    fi
+    passed=$?
+    if grep -qE 'FAIL: (time-out|rumur|cc|no state count|read of undefined)' "$build/$name.summary"; then
       cat "$build/$name.summary"
       failed=1
-    else
+    elif [ $expect = fail ] && [ $passed -eq 0 ]; then
+      sed 's/pass$/FAIL: passed without the safeguard/' "$build/$name.summary"
+      failed=1
+    elif [ $expect = fail ]; then
       sed 's/FAIL: /caught: /' "$build/$name.summary"
+    elif [ $passed -eq 0 ]; then
+      sed 's/pass$/pass, safeguard not needed/' "$build/$name.summary"
+    else
+      sed 's/FAIL: /FAIL: needed after all: /' "$build/$name.summary"
+      failed=1
     fi
-  done
+  done <<< "$variants"
 fi
 
 exit $failed
