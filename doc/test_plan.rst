@@ -77,9 +77,88 @@ throughput. Case descriptions are in ``tests/cases/``, expanded by ``model/gen_c
      - Each of these domains reset alone in mid-traffic, by CONTROL over SPI, with a STATUS read right after each release
      - CI
      - 6, 13
+   * - ``short_rx_reset_idle``
+     - An rx reset between two symbols of the latency traffic; the receiver re-aligns on
+       400 IDLE words and the later symbols are measured at the pins and against the
+       latency monitor
+     - CI
+     -
+   * - ``short_rx_reset_word``
+     - An rx reset between symbols whose next frame starts at the release; that symbol is
+       ignored, output as lost, and the receiver aligns on the next 160-word run
+     - CI
+     -
+   * - ``short_core_reset_first``
+     - A core reset between symbols, the next first frame of layer 0 16 words after the
+       release; that symbol is received and output
+     - CI
+     -
+   * - ``short_ctrl_reset``
+     - 41 ctrl resets in mid-traffic, each followed by a probe read stepped 6 ns later
+       through the release; traffic stays bit-exact
+     - CI
+     -
+   * - ``slot_link_lost``
+     - A full slot at full load (one 1,200-point 64QAM user per layer) with a link loss
+       in symbol 5 and symbol 6 lost, every later symbol measured
+     - full
+     -
+   * - ``slot_tx_reset``
+     - A full slot at full load with a tx reset in symbol 6: the restart run, the late
+       rule and every later symbol measured
+     - full
+     -
 
-CI runs the short cases (three to six symbols each, ``sim/tb/run_ci.sh``). ``make full``
-runs the full-slot cases (14 symbols, 20 for the table change) at full load and reports
-throughput and the worst latency of each (``sim/tb/run_full.sh``). Not built yet: a ctrl
-reset in mid-traffic, a case with an rx reset between symbols whose latency is measured,
-and a slow-clock (Icarus four-state) run of the top level.
+CI runs the short cases (three to six symbols each, and 28 for the ctrl resets,
+``sim/tb/run_ci.sh``). ``make full`` runs the full-slot cases (14 symbols, 20 for the table
+change) and reports throughput and the worst latency of each (``sim/tb/run_full.sh``).
+Every delivered symbol of every case is checked against 40 us, near resets too. A symbol
+that is missing at the pins passes only as discarded by a core reset or as dropped by the
+transmitter's late rule, which the testbench derives from the pins and matches against
+SYMBOLS_LATE (``doc/spec/testbench.rst``).
+
+Resets at the top level
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each domain is reset alone in mid-traffic, and a transfer is offered at each port that the
+reset covers as soon after the release as the pins allow. The outcome checked is the one
+that the specification gives under resets.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Domain
+     - Cases
+     - Transfer after the release and outcome checked
+   * - rx
+     - ``short_rx_reset``, ``short_rx_reset_idle``, ``short_rx_reset_word``,
+       ``short_clock_stop``
+     - A frame at the release word is ignored and its symbol output as lost, the receiver
+       aligns on the next 160-word IDLE run, and later symbols are bit-exact and within
+       40 us. After a 400-word run the next symbol is received.
+   * - core
+     - ``short_core_reset``, ``short_core_reset_first``
+     - Symbols in flight are discarded without output; a first frame of layer 0 that
+       arrives 16 words after the release opens its symbol.
+   * - tx
+     - ``short_tx_reset``, ``slot_tx_reset``
+     - The output link repeats IDLE word 0 during the reset and sends at least 6,144 IDLE
+       words after it; symbols that cannot leave in time are dropped and counted in
+       SYMBOLS_LATE; those sent are bit-exact and within 40 us.
+   * - ctrl
+     - ``short_ctrl_reset``
+     - A probe read that starts 400 ns or more after the CONTROL write is served in full
+       with CONTROL and IRQ_ENABLE at their reset values; an earlier one is served or
+       dropped whole; traffic goes on bit-exact.
+   * - spi
+     - every case
+     - Every transaction starts 40 ns after ``spi_cs_n`` falls, following 100 ns with
+       ``spi_cs_n`` high, at the first ``spi_sck`` edge that the interface allows.
+
+The pins do not reach the first clock after a release exactly, so each transfer comes as
+close to it as the pins allow, which the testbench description gives for each domain. The
+crossings between domains are left to the unit tests of their units.
+
+Not built yet: a ``reset_n`` pulse in mid-traffic, and a slow-clock (Icarus four-state)
+run of the top level.

@@ -8,6 +8,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from meagre_model import core, files, traffic  # noqa: E402
 
+# words kept clear of a ctrl reset, for its mark write, its CONTROL write and its probe read
+CTRL_RESET_GUARD = traffic.CTRL_RESET_WORDS
+
 
 def load(path):
     description = json.loads(pathlib.Path(path).read_text())
@@ -22,7 +25,41 @@ def expand(description):
     if open_symbols:
         names = ", ".join(f"{s.slot}/{s.symbol}" for s in open_symbols)
         raise core.AmbiguousCase(f"symbols still open at the end of the input: {names}")
+    check_ctrl_resets(stream, result)
     return stream, sent, case, result
+
+
+def check_ctrl_resets(stream, result):
+    """The model leaves ctrl resets out, so refuse cases in which one would change the output
+    or a counter: a reset that cancels a commit, releases a held soft reset or clears a refusal.
+    Other host transactions must also keep clear, or they start late."""
+    if not stream.ctrl_resets:
+        return
+    if result.counters["TABLES_REFUSED"]:
+        raise core.AmbiguousCase("a ctrl reset in a case with a refused table")
+    opened = sorted(s.opened_at for s in result.symbols if not s.lost)
+    busy = []
+    for position, kind, _, _ in stream.spi:
+        busy.append((position, position))
+        if kind == "commit":
+            applied = next((at for at in opened if at > position), None)
+            busy.append((position, None if applied is None else applied + traffic.APPLY_MARGIN))
+    position = 0
+    for kind, value in stream.items:
+        if kind in ("rxreset", "corereset", "txreset"):
+            busy.append((position, position + value))
+        if kind == "word":
+            position += 1
+        elif kind == "gap":
+            position += value
+    for at, _ in stream.ctrl_resets:
+        busy.append((at, at))
+    for at, _ in stream.ctrl_resets:
+        for start, end in busy:
+            if (start, end) == (at, at):
+                continue
+            if start - CTRL_RESET_GUARD < at and (end is None or at <= end):
+                raise core.AmbiguousCase(f"ctrl reset at word {at} meets a commit or a held reset")
 
 
 def write_symbols(path, name, result):
@@ -42,7 +79,7 @@ def write_case(out, description):
     folder = pathlib.Path(out) / name
     folder.mkdir(parents=True, exist_ok=True)
     files.write_rx_words(folder / "rx_words.txt", name, stream.items)
-    files.write_spi(folder / "spi.txt", name, stream.spi)
+    files.write_spi(folder / "spi.txt", name, stream.spi, stream.ctrl_resets)
     files.write_expected(folder / "expected.txt", name, result.frames)
     files.write_counters(folder / "expected_counters.txt", name, result.counters)
     write_symbols(folder / "symbols.txt", name, result)

@@ -31,8 +31,8 @@ bench can only share a fault that is in that document.
      - Turns a case folder into the hex files that the bench reads
    * - ``check_run.py``, ``run_files.py``
      - Post-checker and the readers it shares with ``prepare_run.py``
-   * - ``run_case.sh``, ``run_ci.sh``, ``selftest.sh``
-     - One case, the short CI cases, the self-test of the bench
+   * - ``run_case.sh``, ``run_ci.sh``, ``run_full.sh``, ``selftest.sh``
+     - One case, the short CI cases, the full-slot cases, the self-test of the bench
 
 A run has these steps. ``reset_n`` is held low for 1 us. The host then reads ID and
 VERSION every 2 us until both are right, which shows that the ctrl domain has left reset,
@@ -41,7 +41,8 @@ position in ``rx_words.txt`` and ``spi.txt`` counts from it. When the stream fil
 driver goes on with IDLE words, because a stopped clock would reset the receiver. The host
 writes SNAPSHOT once 45 us have passed since the end of the stream file and no frame word
 has been captured for 10 us. It waits 2 us, reads registers ``0x0000`` to ``0x0007`` and
-``0x0010`` to ``0x0023``, and the run ends.
+``0x0010`` to ``0x0024``, and the run ends. The second range holds the counters, the latency
+monitor and SYMBOLS_LATE.
 
 Input link driver
 ^^^^^^^^^^^^^^^^^
@@ -90,6 +91,18 @@ once. A write of one word takes 55.5 clock periods plus 40 ns from the fall of
 CONTROL is 2,420 ns, or 194 words. A case that asks for a shorter hold fails its reset
 check, because the host cannot carry it out.
 
+A ``ctrlreset`` line of ``spi.txt`` becomes three transactions. The host writes
+``0x000000FF`` to IRQ_ENABLE as a mark, writes CONTROL with bit 3 set, and then reads the
+eight registers from ``0x0000``. The read's ``spi_cs_n`` falls the line's delay after the
+last rising edge of ``spi_sck`` of the CONTROL write, or when the 100 ns high time allows,
+which at 25 MHz is 160 ns after that edge. The read is logged as a probe with its words and
+its actual delay.
+
+Every transaction starts 40 ns after ``spi_cs_n`` falls and leaves ``spi_cs_n`` high for
+100 ns, the interface minimums. The shift logic of the SPI port is held in reset while
+``spi_cs_n`` is high, so every transaction offers its first bit at the first edge of
+``spi_sck`` that the interface allows after that reset ends.
+
 Output link capture
 ^^^^^^^^^^^^^^^^^^^
 
@@ -115,7 +128,9 @@ after a sampling point.
 
 Every word other than IDLE is written to ``tx_words.txt`` with its capture time, the time
 of the clock edge that completed it on the last lane. A run of IDLE words is written as
-one line.
+one line. A run of one IDLE word repeated with the same index, which a transmitter sends
+while its tx reset is asserted, is written as a further line with its length, the capture
+times of its first and last word and the index.
 
 Post-checker
 ^^^^^^^^^^^^
@@ -145,11 +160,24 @@ a run that ended by the watchdog.
      - Each counter read after SNAPSHOT meets ``expected_counters.txt``
    * - ID, VERSION
      - The final reads return ``0x4D444654`` and ``0x00010000``
+   * - tx reset restart run
+     - Every tx reset of the case shows at the TX pins as a repeated IDLE word of index 0
+       within 2 us of its position, and at least 6,144 IDLE words follow the last repeated
+       word before the next HDR. A repeated IDLE word with no tx reset fails.
+   * - Missing symbols, SYMBOLS_LATE
+     - Every symbol with expected frames of which no complete frame arrived is excused
+       (see the late rule below), and SYMBOLS_LATE equals the number of excused late
+       symbols
    * - Latency
-     - Every measured symbol's latency is positive and at most 40 us
+     - Every delivered symbol's latency is positive and at most 40 us
    * - LATENCY_LAST, LATENCY_MAX
      - The registers, in 12.5 ns units, are within 250 ns of the latencies measured at
        the pins (see below)
+   * - ctrl reset probes
+     - Each probe read is served in full (ID, VERSION, CONTROL zero and IRQ_ENABLE back
+       at zero) or, if it started less than 400 ns after its CONTROL write, dropped whole
+       (eight zero words). At least one probe is dropped and one served before 400 ns, so
+       the probes bracket the release.
    * - Host transactions
      - Every write of ``spi.txt`` was logged and started no more than 16 words after its
        position
@@ -161,23 +189,104 @@ a run that ended by the watchdog.
 Latency measurement
 ^^^^^^^^^^^^^^^^^^^
 
-A symbol's latency runs from the moment its last input sample has left the driver to the
-capture time of its last output DATA word. The last input sample is the last DATA word of
-the symbol's last frame of layer 3, which ends at subcarrier 1,199. ``prepare_run.py``
+A symbol's latency runs from the moment its last input sample (T0) has left the driver to
+the capture time of its last output DATA word. The last input sample is the last DATA word
+of the symbol's last frame of layer 3, which ends at subcarrier 1,199. ``prepare_run.py``
 finds that word in ``rx_words.txt`` and marks it, and the driver logs the end of its
 seventh bit. The last output DATA word is the last DATA word of the symbol's last complete
 frame, found by slot and symbol number in the captured words.
 
-Only symbols that ``symbols.txt`` lists as opened and closed without a dropped allocation
-are measured. Lost symbols have no input, and a symbol closed with drops has no defined
-last input sample.
+Every symbol that delivers at least one complete frame is measured, near resets too. A
+symbol closed with drops is measured from the moment its last input sample would have
+left the driver had the link carried on in real time: the send time of the word that
+closed its receive window, plus one word time for each word that the case sends of the
+symbol after it. The pauses that a case inserts after a link failure (hold, realignment
+and clock return words) are left out, because a real equalizer keeps its timeline. Other
+positions are turned into times from the driver's bit period and the positions it logs.
+Lost symbols have no input and are not measured, and neither are symbols cleared by a core
+reset.
 
 The latency monitor measures inside the chip, so its figure differs from the pins by the
 gearing and pipeline words on each side, and by the 1,000 ppm offset of the RX clock at
-most 40 ns over 40 us. The tolerance of 250 ns covers both. LATENCY_LAST is compared when
-the last output symbol was measured. LATENCY_MAX must match the largest measured latency
-when every opened symbol was measured, and must not be lower than it otherwise, because
-the monitor may also time symbols that closed with drops.
+most 40 ns over 40 us. The tolerance of 250 ns covers both. The registers are compared
+only with symbols closed normally. A ctrl reset clears them, so only symbols whose last
+word leaves more than 2 us after the last ctrl reset count, and an rx reset or a clock
+stop may cost the measurement of a symbol in flight. LATENCY_LAST is compared when the
+last output symbol is surely measured. LATENCY_MAX must match the largest latency at the
+pins when every symbol is surely measured and none closed with drops, and must not be
+lower than it otherwise, because the monitor may also time symbols that closed with drops.
+
+Late rule
+^^^^^^^^^
+
+The framer drops a symbol that cannot leave in time instead of sending it late, and counts
+it in SYMBOLS_LATE: a symbol whose SYMBOL_START entry is stale after a tx reset, or whose
+first HDR would leave more than the late limit (880 tx clocks) after T0. The bench keeps
+the limit and the register address (``0x0024``) as single constants in ``run_files.py``,
+equal to the framer's ``LATE_LIMIT`` and to the address of SYMBOLS_LATE in the register
+port.
+
+A symbol of the model's output with no complete frame at the pins is excused in one of
+these ways, and fails otherwise:
+
+- it was cleared by a core reset, or was in flight at one (opened before the release and
+  closed less than 3,200 words before the reset), and is not counted;
+- it is late after a tx reset: its T0 is less than 40 us before the reset shows at the
+  pins and it opened before the end of the 6,144-word IDLE run that follows;
+- it is late behind earlier output: the last complete frame of the symbols before it,
+  plus the 160 IDLE words owed after a symbol, ends later than T0 plus the late limit
+  less 250 ns.
+
+The expected frames of an excused symbol are optional for the output comparison. SYMBOLS_LATE
+must equal the number of late symbols. The tx counters clear at a tx reset, and the first
+late symbol opened before the last tx reset may have had its entries in the transmit FIFO
+when the reset emptied it, so that symbol widens the range by one. The expected tx counters
+lose what the late symbols would have added outside the model's own ranges. A delivered
+symbol is always measured against 40 us, so a symbol sent late fails the latency check.
+
+Resets at the pins
+^^^^^^^^^^^^^^^^^^
+
+The bench offers a transfer as early after each domain's reset as the pins allow.
+
+.. list-table:: First transfer after a reset
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Domain
+     - Transfer offered
+     - Limit at the pins
+   * - rx
+     - The first frame of a symbol starts at the word at which CONTROL releases the reset
+       (``short_rx_reset_word``)
+     - The release is aimed within 8 words; the word reaches the receiver's own clock
+       through the gearing
+   * - core
+     - The first frame of layer 0 of a symbol 16 words after the release
+       (``short_core_reset_first``)
+     - The release is aimed within 8 words, and the receiver's pipeline lies between the
+       pins and the receive FIFO; 16 words is the earliest the model accepts
+   * - tx
+     - Blocks are waiting at the release in every tx reset case, so the framer starts a
+       frame as soon as its 6,144 IDLE words allow, or drops a late symbol
+     - The restart run check sees the release as the end of the repeated IDLE word
+   * - ctrl
+     - Probe reads step through the release 6 ns apart (``short_ctrl_reset``)
+     - ``ctrl_clk`` is not visible, so the probe that falls in the first clock after the
+       release is not known
+   * - spi
+     - Every transaction, 40 ns after ``spi_cs_n`` falls
+     - None
+
+The ports inside the design, such as the FIFOs and handshakes between domains, cannot be
+reached at a given clock from the pins and are left to the unit tests of their units.
+
+The interface document gives 20 ``ctrl_clk`` periods (400 ns) from the last rising
+``spi_sck`` of the CONTROL write until the SPI port serves again, derived from the
+register port: 5 for the request to pass two flops and execute, 2 for the counter and
+the soft reset register, the 8-clock pulse, 2 for the release synchronizer and 3 for local
+copies of the reset. With the RTL of commit a52e933 the release fell between 272 and
+278 ns.
 
 Self-test with the loopback fixture
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -187,10 +296,15 @@ Self-test with the loopback fixture
 correct design would send: each symbol's frames start 200 words after the symbol closes,
 FILL words are placed at random inside frames, and one to three IDLE words separate the
 frames. Positions after an RX clock stop are moved on by the stop time, since the TX side
-keeps running. The fixture's own driver sends this stream on the TX pins, starting at the
-first forwarded RX clock edge, with whole-bit lane delays of up to six bits. Its SPI
-slave answers from a register image with the expected counters (the low end of a range)
-and the latency registers that the stream implies.
+keeps running. At a tx reset the stream cuts the frame in progress, drops the rest of that
+symbol, repeats IDLE word 0 for the hold and sends 6,144 IDLE words. It drops a symbol that
+opened before the reset, or whose first HDR would leave more than the late limit after its
+T0, and counts it in SYMBOLS_LATE. The fixture's own driver sends this stream on the TX
+pins, starting at the first forwarded RX clock edge, with whole-bit lane delays of up to
+six bits. Its SPI slave answers from a register image with the expected counters (the low
+end of a range), the tx counters and the latency registers that the stream implies. A
+write of CONTROL bit 3 resets CONTROL, IRQ_ENABLE and LATENCY_LIMIT, and a transaction
+whose ``spi_cs_n`` falls less than ``+ctrl_reset_ns`` (300) after it reads zero.
 
 ``selftest.sh`` runs the fixture with a clean stream and with one planted fault at a time,
 and checks that each fault fails on the check it should.
@@ -202,7 +316,7 @@ and checks that each fault fails on the check it should.
    * - Planted
      - Failing check
      - Result
-   * - nothing (two cases, one with tx reset regions)
+   * - nothing (three cases, one with a tx reset and one with ctrl resets)
      - none
      - passes
    * - frames dropped and cut inside an optional region
@@ -241,13 +355,31 @@ and checks that each fault fails on the check it should.
    * - watchdog at 150 us
      - run complete
      - detected
+   * - the first symbol dropped after a tx reset sent late instead, not counted
+     - latency
+     - detected
+   * - SYMBOLS_LATE read as zero after a tx reset
+     - SYMBOLS_LATE
+     - detected
+   * - one symbol missing and counted in SYMBOLS_LATE with the output link free
+     - missing symbol
+     - detected
+   * - a restart run of 6,000 IDLE words after a tx reset
+     - tx reset restart run
+     - detected
+   * - ctrl reset that lasts 600 ns, so later probes read zero
+     - ctrl reset probe
+     - detected
+   * - ctrl reset that lasts 50 ns, so no probe is dropped
+     - ctrl reset release bracketed
+     - detected
    * - capture file deleted, a result line removed, an unparsable event line, a counter
        read removed, the driver's send times removed
      - run files, counters, driver log
      - detected
 
 The tx reset case of the self-test runs its host at 100 MHz, which only the fixture
-accepts, so that its 100-word hold can be carried out.
+accepts. The run takes 2 min in Verilator, most of it in ``short_ctrl_reset``.
 
 Running
 ^^^^^^^
@@ -261,16 +393,21 @@ Running
    * - ``sim/tb/run_case.sh CASE_FOLDER [verilator|icarus] [+plusarg ...]``
      - Builds once into ``build/tb/``, runs one expanded case and checks it
    * - ``sim/tb/run_ci.sh [verilator|icarus]``
-     - Expands ``tests/cases/short_*.json`` into ``build/tb/cases/`` and runs them two at a
+     - Expands ``tests/cases/short_*.json`` into ``build/tb/cases/`` and runs them four at a
        time
+   * - ``sim/tb/run_full.sh [verilator|icarus]``
+     - The full-slot cases (``tests/cases/slot_*.json`` and ``bank_defeat``), four at a
+       time, with a summary of the worst latency and the LLR rate of each
    * - ``sim/tb/selftest.sh``
      - The self-test above
    * - ``TB_LOOPBACK=1`` before any of them
      - Runs against the fixture instead of ``meagre_top``
+   * - ``TB_BUILD=<folder>`` before any of them
+     - Builds and runs in that folder instead of ``build/tb/``
 
 ``run_ci.sh`` draws a seed from the clock unless ``TB_SEED`` is set, and prints it, so a
 failing run can be repeated. It runs ``short_full1200`` with the RX clock at 1,000 ppm,
-five cases at -150 ppm and the others at +150 ppm, and ``short_qpsk16`` reads its
+six cases at -150 ppm and the others at +150 ppm, and ``short_qpsk16`` reads its
 registers at 1 MHz.
 
 .. list-table:: Plusargs
@@ -319,6 +456,9 @@ registers at 1 MHz.
    * - ``+tx_clock_offset_ps``
      - 0
      - Moves the fixture's TX clock edges away from the bit centres
+   * - ``+ctrl_reset_ns``
+     - 300
+     - Length of a ctrl reset in the fixture
 
 Run times
 ^^^^^^^^^
@@ -359,27 +499,71 @@ the capture.
      - 637 us
      - 124 s
      - Icarus 13
+   * - ``short_tx_reset``, with the late rule
+     - 441 us
+     - 126 s
+     - Icarus 13
 
 The bench alone runs at about 300 us per second in Verilator and 4 to 5 us per second in
 Icarus. The short cases simulate 290 to 640 us rather than 200 us, because the first table
 is written over SPI before the first frame, and ``short_qpsk16`` runs longer because of
-its 1 MHz reads. Runs with ``meagre_top`` have not been made, because the top level does
-not exist yet.
+its 1 MHz reads.
+
+With ``meagre_top`` (RTL of commit a52e933, testbench of commit <to be filled>, Verilator
+5.046, seed 1) the bench runs at 24 to 38 us per second.
+
+.. list-table:: Runs with the design
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Run
+     - Simulated
+     - Wall time
+     - Result
+   * - ``run_ci.sh``, 20 short cases, four at a time, with the build
+     - 11,476 us
+     - 3 min 13 s
+     - 19 pass; ``short_tx_reset`` fails
+   * - ``short_ctrl_reset``
+     - 1,188 us
+     - 49 s
+     - passes, 13 probes dropped up to 272 ns, 28 served from 278 ns
+   * - ``run_full.sh``, 10 full-slot cases, four at a time
+     - 7,662 us
+     - 1 min 44 s
+     - 9 pass; ``slot_tx_reset`` fails
+   * - ``selftest.sh``, 28 runs against the fixture, with the build
+     -
+     - 1 min 59 s
+     - 28 behave as required
+
+``short_tx_reset`` (symbols 0/1 to 0/3 at 85.4, 76.0 and 69.5 us) and ``slot_tx_reset``
+(symbols 0/6 to 0/13 at 66.6 to 92.2 us) fail their latency checks because that RTL sends
+every symbol after a tx reset and has no late rule. Their restart runs pass, with exactly
+6,144 IDLE words before the next HDR in ``slot_tx_reset``. In ``slot_link_lost`` the lost
+symbol's four zero blocks leave at the link rate, 6.9 us each, and the worst latency of the
+slot is 26.8 us, on the symbol after it.
 
 Not checked
 ^^^^^^^^^^^
 
-- The bench has not run against ``meagre_top``, so no figure above includes the design.
+- The late rule has run only against the fixture, because the RTL of commit a52e933 has
+  no SYMBOL_START entry and no SYMBOLS_LATE register. The limit (880 tx clocks) and the
+  address (``0x0024``) are taken from the framer and register RTL in progress.
 - A reset shorter than 194 words cannot be applied through CONTROL at 25 MHz, and the
-  bench has no other way in. ``short_core_reset`` and ``short_tx_reset`` (100 words) fail
-  their release check for this reason alone.
-- ``reset_n`` is asserted only at the start, and the ctrl soft reset is never used.
-- The latency of a symbol closed with drops is not measured, and neither is the time a
-  lost symbol's blocks take.
+  bench has no other way in. The cases hold every reset for 250 words.
+- ``reset_n`` is asserted only at the start.
+- The probe read that starts in the first ``ctrl_clk`` period after a ctrl reset's release
+  cannot be picked out at the pins, and the 400 ns within which the release must fall is
+  derived by the bench, because the interface document does not give it.
+- A symbol dropped as late behind earlier output is excused from the pins alone, so a
+  core that is slow while the output link is busy with FILL words is not caught by it.
+- The time a lost symbol's blocks take is not measured, since the symbol has no input.
 - Symbols are matched by slot and symbol number, so a case longer than 256 slots would
   confuse the latency measurement.
-- The levels of ``irq_n`` and ``led`` are only checked for being known, and EVENTS,
-  STATUS and IRQ_ENABLE are read and logged but not judged.
+- The levels of ``irq_n`` and ``led`` are only checked for being known, and EVENTS and
+  STATUS are read and logged but not judged. IRQ_ENABLE is judged only by the ctrl reset
+  probes.
 - ``spi_miso`` is not checked for high impedance while ``spi_cs_n`` is high.
 - The RX lane skew stays below half a bit, so the receiver's deskew of whole bits is not
   exercised at the RX pins.

@@ -135,6 +135,9 @@ TRANSACTION_GAP = 8
 RULE_CHECK_WORDS = 800
 APPLY_MARGIN = 400
 
+# a ctrl reset with its mark write and its probe read of eight words takes about 17 us
+CTRL_RESET_WORDS = 1600
+
 
 def transaction_words(data_words):
     return WORDS_PER_SPI_BIT * (24 + 32 * data_words) + TRANSACTION_GAP
@@ -160,6 +163,7 @@ def table_writes(old, new):
 class Stream:
     items: list = field(default_factory=list)
     spi: list = field(default_factory=list)
+    ctrl_resets: list = field(default_factory=list)
     position: int = 0
     idle_index: int = 0
 
@@ -212,6 +216,7 @@ DEFAULTS = {
     "random_gap_max": 300,
     "events": [],
     "realign_words": 8000,
+    "start_idle_words": None,
     "clock_return_words": 4000,
     "symbol_idle_words": 160,
 }
@@ -254,7 +259,10 @@ def build_case(description):
     shadow = (None,) * 96
     ready = _schedule_table(stream, stream.position, shadow, tables[0][0])
     shadow = tables[0][0]
-    stream.pad_to(max(ready, stream.position + case["realign_words"]))
+    start_idle = case["start_idle_words"]
+    if start_idle is None:
+        start_idle = case["realign_words"]
+    stream.pad_to(max(ready, stream.position + start_idle))
 
     events = _by_place(case["events"])
     skipped = set()
@@ -335,12 +343,20 @@ def _send_symbol(stream, rng, case, index, symbol_id, re, im, events, random_gap
                 words[0] ^= 1 << e.get("bit", int(rng.integers(low, high + 1)))
             elif kind == "drop_frame":
                 words = []
+            elif kind == "rx_reset" and e.get("offset", 10) == 0:
+                stream.event("rxreset", e.get("words", 64))
+                stream.gap(e.get("words", 64) + e.get("idle_words", case["realign_words"]))
             elif kind in ("cut_frame", "link_lost", "clock_stop", "rx_reset"):
                 cut = e
             elif kind == "core_reset":
                 stream.gap(16)
                 stream.event("corereset", e.get("words", 64))
-                stream.gap(e.get("words", 64) + 64)
+                stream.gap(e.get("words", 64) + e.get("resume_words", 64))
+            elif kind == "ctrl_reset":
+                # host actions only, the input link goes on unchanged
+                for k in range(e.get("count", 1)):
+                    stream.ctrl_resets.append((stream.position + k * e.get("every", CTRL_RESET_WORDS),
+                                               e.get("probe_ns", 160) + k * e.get("probe_step_ns", 0)))
             elif kind == "tx_reset":
                 stream.event("txreset", e.get("words", 64))
             elif kind not in ("gap", "skip_symbols"):

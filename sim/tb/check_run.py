@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import pathlib
 import sys
 
@@ -11,6 +12,7 @@ from meagre_model import core, files  # noqa: E402
 
 LATENCY_LIMIT_NS = 40000.0
 MONITOR_TOLERANCE_NS = 250.0
+TX_RESET_REACH_NS = 1000.0
 HOST_LATE_WORDS = 16
 RESET_TOLERANCE_WORDS = 8
 ID = 0x4D444654
@@ -70,6 +72,10 @@ def read_capture(path):
             elif parts[0] == "i" and len(parts) == 3:
                 words.append(link.IDLE_WORDS[0])
                 times.append(float(parts[2]))
+            elif parts[0] == "h" and len(parts) == 5:
+                notes.append(("h", float(parts[3]), {"count": int(parts[1]), "first_ns": float(parts[2]),
+                                                     "last_ns": float(parts[3]), "index": int(parts[4]),
+                                                     "at": len(words)}))
             elif parts[0] in ("e", "j", "lock", "relock"):
                 notes.append((parts[0], float(parts[1]), " ".join(parts[2:])))
             else:
@@ -80,7 +86,8 @@ def read_capture(path):
 
 
 def read_events(path):
-    sent, host, reads, items = {}, [], {}, []
+    sent, host, reads, items, probes = {}, [], {}, [], []
+    word_ns = None
     for number, line in enumerate(path.read_text().splitlines(), start=1):
         parts = line.split()
         try:
@@ -97,18 +104,36 @@ def read_events(path):
                 reads.setdefault(int(parts[1], 16), []).append((int(parts[2], 16), float(parts[4])))
             elif parts[0] == "item" and len(parts) == 5:
                 items.append((parts[1], int(parts[2]), int(parts[3]), float(parts[4])))
-            elif parts[0] in ("lane", "driver"):
+            elif parts[0] == "probe" and len(parts) == 13:
+                probes.append({"target": int(parts[1]), "aimed_ns": float(parts[2]),
+                               "delay_ns": float(parts[3]), "position": int(parts[4]),
+                               "words": [int(w, 16) for w in parts[5:]]})
+            elif parts[0] == "driver" and len(parts) == 5 and parts[2] == "bit":
+                if parts[1].endswith("rx.hex"):
+                    word_ns = 7.0 * float(parts[3])
+            elif parts[0] == "lane":
                 pass
             else:
                 raise ValueError
         except (ValueError, IndexError):
             raise Unreadable(f"{path}:{number}: cannot parse '{line}'") from None
-    return sent, host, reads, items
+    if word_ns is None:
+        raise Unreadable(f"{path}: no driver line with the bit period")
+    references = [(position + 1, t) for position, t in sent.items()]
+    references += [(position, t) for _, position, _, t in items]
+    if not references:
+        raise Unreadable(f"{path}: the driver logged no send time")
+    return sent, host, reads, items, probes, run_files.InputClock(word_ns, references)
 
 
 LATENCY_WORDS = 3200
-TX_RESTART_WORDS = 6144
-SYMBOL_WORDS = 2857
+TX_WORD_NS = 12.5
+# a ctrl reset ends within 20 ctrl_clk periods of the last rising spi_sck of its CONTROL write
+CTRL_RELEASE_NS = 400.0
+# a tx reset shows at the TX pins within this time of its position on the input link
+TX_RESET_SEEN_NS = 2000.0
+# register reads are placed this far from a ctrl reset to be judged
+CTRL_GUARD_NS = 2000.0
 
 
 def last_read(reads, address):
@@ -129,60 +154,189 @@ def check_capture(checks, result, notes, tx_resets):
                   f"{result['capture_clock_ns']:.4f} ns")
 
 
-def symbol_output_times(words, times):
-    """Capture time of the last output DATA word of every symbol, by (slot, symbol)."""
+def captured_frames(words, times):
+    """Complete output frames with their slot and symbol, HDR time, last DATA time and end time."""
     frames, _, _ = files.output_frames(words)
-    out = {}
+    out = []
     for index, frame in frames:
         header = link.decode_output_header(frame[0])
+        first = index
+        while first > 0 and link.word_type(words[first]) != link.HDR:
+            first -= 1
         last = index - 1
-        while last >= 0 and link.word_type(words[last]) != link.DATA:
+        while last > first and link.word_type(words[last]) != link.DATA:
             last -= 1
-        out[(header.slot, header.symbol)] = times[last]
+        out.append({"key": (header.slot, header.symbol), "hdr_ns": times[first],
+                    "data_ns": times[last], "end_ns": times[index], "lost": header.lost})
     return out
 
 
-def check_latency(checks, symbols, measured, sent, out_times, reads):
-    latencies = {}
-    for s in measured:
-        name = f"latency of symbol {s['slot']}/{s['symbol']}"
-        if s["last_input"] not in sent:
-            checks.record(False, name, f"the driver logged no time for word {s['last_input']}")
+def tx_restarts(checks, tx_resets, holds, frames, clock, word_ns):
+    """Match every tx reset with the repeated IDLE word it shows at the pins and check the
+    IDLE run that must follow its release."""
+    matched = []
+    spare = list(holds)
+    for position, value in tx_resets:
+        at = clock.time(position)
+        near = [h for h in spare if abs(h["first_ns"] - at) <= TX_RESET_SEEN_NS]
+        name = f"tx reset at word {position}"
+        if not near:
+            checks.record(False, f"{name} at the pins", "no repeated IDLE word near it on the TX lanes")
             continue
-        key = (s["slot"], s["symbol"])
-        if key not in out_times:
-            checks.record(False, name, "no complete output frame of the symbol was captured")
-            continue
-        latency = out_times[key] - sent[s["last_input"]]
-        latencies[(s["slot"], s["symbol"], s["opened"])] = latency
-        checks.record(0 < latency <= LATENCY_LIMIT_NS, name,
-                      f"{latency / 1000:.3f} us against {LATENCY_LIMIT_NS / 1000:.0f} us")
-    skipped = len(symbols) - len(measured)
-    if skipped:
-        print(f"NOTE latency: {skipped} symbol(s) lost, cleared or closed with drops are not measured")
+        hold = near[0]
+        spare.remove(hold)
+        following = [f["hdr_ns"] for f in frames if f["hdr_ns"] > hold["last_ns"]]
+        detail = f"IDLE index {hold['index']} held for {hold['count']} words"
+        if following:
+            idles = round((following[0] - hold["last_ns"]) / word_ns) - 1
+            detail += f", then {idles} IDLE words before the next HDR"
+        else:
+            idles = None
+            detail += ", no HDR after it"
+        ok = hold["index"] == 0 and (idles is None or idles >= run_files.TX_RESTART_WORDS)
+        checks.record(ok, f"{name} restart run", detail + f", at least {run_files.TX_RESTART_WORDS} required")
+        matched.append({"position": position, "value": value, "hold_first_ns": hold["first_ns"],
+                        "restart_end_ns": hold["last_ns"] + run_files.TX_RESTART_WORDS * word_ns})
+    if spare:
+        checks.record(False, "repeated IDLE words", f"{len(spare)} run(s) with no tx reset, first at "
+                      f"{spare[0]['first_ns'] / 1000:.3f} us")
+    return matched
 
-    # monitor registers against the pins
+
+def symbol_times(symbols, measured, sent, clock, items):
+    """T0 of every symbol. A symbol closed normally has its logged last input sample. For a
+    symbol closed with drops it is the moment its last input sample would have been sent had
+    the link carried on in real time: the pauses that the case inserts after a link failure
+    are left out."""
+    by_key = {(m["slot"], m["symbol"], m["opened"]): m for m in measured}
+    positions, data = run_files.symbol_data(items)
+    starts = sorted(s["opened"] for s in symbols)
+    for s in symbols:
+        m = by_key.get((s["slot"], s["symbol"], s["opened"]))
+        s["normal"] = m is not None
+        s["opened_ns"] = clock.time(s["opened"])
+        if m is not None and m["last_input"] in sent:
+            s["t0_ns"] = sent[m["last_input"]]
+            continue
+        following = bisect.bisect_right(starts, s["opened"])
+        limit = starts[following] if following < len(starts) else None
+        mine = [p for p in data.get((s["slot"], s["symbol"]), [])
+                if p >= s["opened"] and (limit is None or p < limit)]
+        last = mine[-1] if mine else s["closed"]
+        if last <= s["closed"]:
+            s["t0_ns"] = clock.time(last) + TX_WORD_NS
+        else:
+            between = bisect.bisect_right(positions, last) - bisect.bisect_right(positions, s["closed"])
+            s["t0_ns"] = clock.time(s["closed"]) + (between + 1) * clock.word_ns
+
+
+def account_missing(checks, symbols, frames, restarts, core_resets, reads):
+    """Every expected symbol with no complete frame at the pins must be excused: discarded by
+    a core reset, or dropped by the late rule and counted in SYMBOLS_LATE."""
+    captured = {}
+    for f in frames:
+        captured.setdefault(f["key"], []).append(f)
+    late_low = late_high = 0
+    link_free_ns = None
+    for s in symbols:
+        key = (s["slot"], s["symbol"])
+        name = f"missing symbol {s['slot']}/{s['symbol']}"
+        s["missing"] = bool(s["frames"]) and key not in captured
+        s["excuse"] = None
+        if s["frames"] and not s["missing"]:
+            s["last_data_ns"] = captured[key][-1]["data_ns"]
+            link_free_ns = captured[key][-1]["end_ns"] + run_files.SYMBOL_IDLE_WORDS * TX_WORD_NS
+            continue
+        if not s["missing"]:
+            continue
+        if s["kind"] == "cleared" or any(s["opened"] < p + v and s["closed"] + LATENCY_WORDS > p
+                                         for p, v in core_resets):
+            s["excuse"] = "core"
+            print(f"NOTE {name}: discarded by a core reset")
+            continue
+        deadline_ns = s["t0_ns"] + run_files.LATE_LIMIT_CLOCKS * TX_WORD_NS - MONITOR_TOLERANCE_NS
+        by_reset = [r for r in restarts if s["t0_ns"] + LATENCY_LIMIT_NS > r["hold_first_ns"]
+                    and s["opened_ns"] < r["restart_end_ns"]]
+        busy = link_free_ns is not None and link_free_ns > deadline_ns
+        if not by_reset and not busy:
+            free = "never busy" if link_free_ns is None else f"free from {link_free_ns / 1000:.3f} us"
+            checks.record(False, name, f"not in a tx reset's IDLE run and the output link was {free}, "
+                          f"its late limit {deadline_ns / 1000:.3f} us")
+            continue
+        s["excuse"] = "late"
+        last = restarts[-1] if restarts else None
+        # of the symbols opened before the last tx reset, the first may have had its entries
+        # in the transmit FIFO when the reset emptied it, and then no count remains of it
+        earlier = any(r is not last and s["opened_ns"] < r["restart_end_ns"] for r in restarts)
+        if last is None or s["opened_ns"] > last["hold_first_ns"] or (last.get("in_flight") and not earlier):
+            late_low += 1
+            late_high += 1
+            sure = "counted"
+        else:
+            late_high += 1
+            last["in_flight"] = last.get("in_flight") or not earlier
+            sure = "may be counted"
+        why = "in a tx reset's IDLE run" if by_reset else f"output link busy to {link_free_ns / 1000:.3f} us"
+        print(f"NOTE {name}: dropped as late ({why}), {sure} in SYMBOLS_LATE")
+    got = last_read(reads, run_files.SYMBOLS_LATE_ADDRESS)
+    want = str(late_low) if late_low == late_high else f"{late_low} to {late_high}"
+    if got is None:
+        checks.record(False, "SYMBOLS_LATE", "not read")
+    else:
+        checks.record(late_low <= got <= late_high, "SYMBOLS_LATE",
+                      f"{got} at 0x{run_files.SYMBOLS_LATE_ADDRESS:04x}, expected {want} from the "
+                      f"symbols missing at the pins")
+
+
+def check_latency(checks, symbols, reads, uncertain, ctrl_ns):
+    """Every delivered symbol within the limit; the monitor registers against the pins."""
+    latencies = {}
+    for s in symbols:
+        if not s["frames"] or s["missing"] or s.get("last_data_ns") is None:
+            continue
+        name = f"latency of symbol {s['slot']}/{s['symbol']}"
+        if s["kind"] == "lost":
+            print(f"NOTE {name[11:]}: lost, it has no input, so its latency is not measured")
+            continue
+        if s["kind"] == "cleared":
+            print(f"NOTE {name[11:]}: cleared by a core reset, its latency is not measured")
+            continue
+        latency = s["last_data_ns"] - s["t0_ns"]
+        checks.record(0 < latency <= LATENCY_LIMIT_NS, name + ("" if s["normal"] else " (closed with drops)"),
+                      f"{latency / 1000:.3f} us against {LATENCY_LIMIT_NS / 1000:.0f} us")
+        if s["normal"]:
+            latencies[id(s)] = latency
+
+    # monitor registers against the pins; a ctrl reset clears them, an rx reset or a clock
+    # stop may cost the measurement of a symbol in flight
     last = last_read(reads, 0x20)
     largest = last_read(reads, 0x21)
     if last is None or largest is None:
         checks.record(False, "latency monitor", "LATENCY_LAST or LATENCY_MAX was not read")
         return
-    if not latencies:
-        print(f"NOTE latency monitor: no symbol measured at the pins, registers read {last} and {largest}")
+    after = ctrl_ns[-1] + CTRL_GUARD_NS if ctrl_ns else None
+    counted = [s for s in symbols if id(s) in latencies and (after is None or s["last_data_ns"] > after)]
+    sure = [s for s in counted if not any(s["t0_ns"] - 100.0 < t < s["last_data_ns"] + 100.0
+                                          for t in uncertain)]
+    if not sure:
+        print(f"NOTE latency monitor: no symbol surely measured at the pins, registers read {last} and {largest}")
         return
     tolerance = f"within {MONITOR_TOLERANCE_NS:.0f} ns"
-    final = symbols[-1]
-    final_key = (final["slot"], final["symbol"], final["opened"])
-    if final_key in latencies:
-        checks.record(abs(last * WORD_NS - latencies[final_key]) <= MONITOR_TOLERANCE_NS, "LATENCY_LAST",
+    final = [s for s in symbols if s.get("last_data_ns") is not None and s["kind"] != "cleared"]
+    if final and final[-1] in sure:
+        value = latencies[id(final[-1])]
+        checks.record(abs(last * WORD_NS - value) <= MONITOR_TOLERANCE_NS, "LATENCY_LAST",
                       f"{last} units ({last * WORD_NS / 1000:.3f} us) against "
-                      f"{latencies[final_key] / 1000:.3f} us at the pins, {tolerance}")
+                      f"{value / 1000:.3f} us at the pins, {tolerance}")
     else:
-        print("NOTE LATENCY_LAST not compared, the last output symbol was not measured at the pins")
+        print("NOTE LATENCY_LAST not compared, the last output symbol was not surely measured")
 
     # the monitor may also time symbols with drops, which only raise its maximum
-    high = max(latencies.values())
-    every = len(latencies) == sum(1 for s in symbols if s["kind"] == "opened")
+    high = max(latencies[id(s)] for s in sure)
+    in_window = [s for s in symbols if s["kind"] == "opened" and not s["missing"]
+                 and (after is None or s.get("last_data_ns", 0.0) > after - 2 * CTRL_GUARD_NS)]
+    every = len(sure) == len(counted) and all(s["normal"] for s in in_window) and not (
+        ctrl_ns and any(abs(s.get("last_data_ns", 0.0) - ctrl_ns[-1]) < CTRL_GUARD_NS for s in symbols))
     if every:
         ok = abs(largest * WORD_NS - high) <= MONITOR_TOLERANCE_NS
     else:
@@ -191,7 +345,36 @@ def check_latency(checks, symbols, measured, sent, out_times, reads):
                   f"{high / 1000:.3f} us at the pins, " + (tolerance if every else "no less"))
 
 
-def check_host(checks, host, scheduled, schedule_resets, khz):
+def check_probes(checks, probes, scheduled):
+    """Each ctrl reset is followed by a read of 0x0000 to 0x0007. One that starts after the
+    release must be served in full with the reset values; an earlier one may be dropped
+    whole, when it reads zero."""
+    checks.record(len(probes) == scheduled, "ctrl reset probes", f"{len(probes)} of {scheduled} logged")
+    if not probes:
+        return
+    served, dropped = [], []
+    for probe in probes:
+        w = probe["words"]
+        name = f"ctrl reset at word {probe['target']}, probe {probe['delay_ns']:.1f} ns after the write"
+        whole = w[0] == ID and w[1] == VERSION and w[2] == 0 and w[7] == 0
+        none = not any(w)
+        if whole:
+            served.append(probe["delay_ns"])
+        elif none:
+            dropped.append(probe["delay_ns"])
+        if not whole and probe["delay_ns"] >= CTRL_RELEASE_NS:
+            checks.record(False, name, "not served: " + " ".join(f"{x:08x}" for x in w))
+        elif not whole and not none:
+            checks.record(False, name, "neither served nor dropped whole: " + " ".join(f"{x:08x}" for x in w))
+        else:
+            checks.record(True, name, "served" if whole else "dropped, started before the release")
+    bracket = bool(served) and bool(dropped) and min(served) < CTRL_RELEASE_NS
+    checks.record(bracket, "ctrl reset release bracketed by probes",
+                  f"{len(dropped)} dropped up to {max(dropped) if dropped else 0:.1f} ns, {len(served)} served "
+                  f"from {min(served) if served else 0:.1f} ns after the CONTROL write")
+
+
+def check_host(checks, host, scheduled, schedule_resets, ctrl_resets, khz):
     if any(h["tag"] == -1 for h in host):
         checks.record(False, "host transactions", "ID never read back")
         return
@@ -203,6 +386,10 @@ def check_host(checks, host, scheduled, schedule_resets, khz):
     checks.record(not wrong and len(table) == scheduled, "host transactions on time", detail)
     shortest = run_files.shortest_hold_words(khz)
     resets = [h for h in host if 1 <= h["tag"] <= 6]
+    ctrl = [h for h in host if h["tag"] == run_files.CTRL_RESET_TAG]
+    if ctrl or ctrl_resets:
+        checks.record(len(ctrl) == ctrl_resets, "ctrl resets", f"{len(ctrl)} CONTROL writes logged, "
+                      f"{ctrl_resets} scheduled")
     if len(resets) != schedule_resets:
         checks.record(False, "soft resets", f"{len(resets)} CONTROL writes logged, {schedule_resets} scheduled")
     for h in resets:
@@ -215,15 +402,36 @@ def check_host(checks, host, scheduled, schedule_resets, khz):
         checks.record(abs(error) <= RESET_TOLERANCE_WORDS, name, detail)
 
 
-def check_registers(checks, reads, expected_counters):
+def tx_counter_changes(symbols, tx_resets):
+    """What the symbols dropped as late take from the model's tx counters. Symbols the model
+    already treats as optional are inside its ranges."""
+    last = tx_resets[-1][0] if tx_resets else None
+    change = dict.fromkeys(core.TX_COUNTERS, 0)
+    for s in symbols:
+        if s["excuse"] != "late" or any(optional for optional, _ in s["frames"]):
+            continue
+        if last is not None and s["opened"] < last:
+            continue
+        change["SYMBOLS_OUT"] -= 1
+        change["BLOCKS_OUT"] -= len(s["frames"])
+        change["BLOCKS_LOST"] -= sum(link.decode_output_header(w[0]).lost for _, w in s["frames"])
+    return change
+
+
+def check_registers(checks, reads, expected_counters, change):
     for address, value, name in ((0x0000, ID, "ID"), (0x0001, VERSION, "VERSION")):
         got = last_read(reads, address)
         checks.record(got == value, name, f"read {got:08x}" if got is not None else "not read")
     for name, address in sorted(core.COUNTER_ADDRESS.items(), key=lambda item: item[1]):
         expected = expected_counters[name]
+        if change.get(name) and expected is not None:
+            expected = (tuple(v + change[name] for v in expected) if isinstance(expected, tuple)
+                        else expected + change[name])
         got = last_read(reads, address)
         want = "any" if expected is None else (
             f"{expected[0]} to {expected[1]}" if isinstance(expected, tuple) else str(expected))
+        if change.get(name):
+            want += f", {change[name]} for symbols dropped as late"
         if got is None:
             checks.record(False, f"counter {name}", "not read")
         else:
@@ -255,23 +463,20 @@ def main():
     try:
         items = files.read_rx_words(case / "rx_words.txt")
         spi = files.read_spi(case / "spi.txt")
+        ctrl_resets = files.read_ctrl_resets(case / "spi.txt")
         expected = files.read_expected(case / "expected.txt")
         expected_counters = files.read_counters(case / "expected_counters.txt")
         symbols = run_files.read_symbols(case / "symbols.txt")
         result = read_result(run / "tb_result.txt")
         words, times, notes = read_capture(run / "tx_words.txt")
-        sent, host, reads, _ = read_events(run / "tb_events.txt")
+        sent, host, reads, _, probes, clock = read_events(run / "tb_events.txt")
         ends = run_files.symbol_ends(items)
         measured = run_files.measured_symbols(symbols, ends)
-        # a tx reset stops the output link and restarts it with 6,144 IDLE words, so the
-        # latency limit cannot hold for symbols in flight then, nor for the two symbol
-        # periods in which the backlog drains (a listed weakness of the design)
-        windows = [(p - LATENCY_WORDS, p + value + TX_RESTART_WORDS + 2 * SYMBOL_WORDS)
-                   for p, _, kind, value in run_files.walk(items) if kind == "txreset"]
-        exempt = [m for m in measured if any(a < m["closed"] < b for a, b in windows)]
-        if exempt:
-            print(f"NOTE latency: {len(exempt)} symbol(s) in flight at a tx reset are not measured")
-        measured = [m for m in measured if m not in exempt]
+        groups = run_files.output_groups(expected)
+        for s in symbols:
+            s["frames"] = groups.pop(0)[1] if groups and groups[0][0] == (s["slot"], s["symbol"]) else []
+        if groups:
+            raise ValueError(f"expected frames of {groups[0][0]} match no symbol of symbols.txt")
     except (OSError, ValueError, Unreadable) as error:
         checks.record(False, "run files", str(error))
         print(f"{checks.passed} passed, {checks.failed} failed")
@@ -284,22 +489,40 @@ def main():
                   f"{int(result['unknown_outputs'])} reference clock edges with an unknown output")
     checks.record(len(sent) == len(ends), "driver log", f"{len(sent)} of {len(ends)} symbol ends logged")
 
-    tx_resets = sum(1 for _, _, kind, _ in run_files.walk(items) if kind == "txreset")
-    check_capture(checks, result, notes, tx_resets)
+    events = [(p, kind, value) for p, _, kind, value in run_files.walk(items)]
+    tx_resets = [(p, value) for p, kind, value in events if kind == "txreset"]
+    core_resets = [(p, value) for p, kind, value in events if kind == "corereset"]
+    check_capture(checks, result, notes, len(tx_resets))
 
-    problems = files.check_output(expected, words)
+    # the output link against the model and the late rule
+    word_ns = 3.5 * result["capture_clock_ns"] if result["capture_clock_ns"] > 0 else TX_WORD_NS
+    frames = captured_frames(words, times)
+    holds = [n[2] for n in notes if n[0] == "h"]
+    restarts = tx_restarts(checks, tx_resets, holds, frames, clock, word_ns)
+    symbol_times(symbols, measured, sent, clock, items)
+    account_missing(checks, symbols, frames, restarts, core_resets, reads)
+    excused = {id(w) for s in symbols if s["excuse"] for _, w in s["frames"]}
+    judged = [(optional or id(w) in excused, w) for s in symbols for optional, w in s["frames"]]
+    problems = files.check_output(judged, words)
     for problem in problems[:20]:
         print(f"  {problem}")
     checks.record(not problems, "output frames against the model",
                   f"{len(expected)} expected, {len(problems)} problem(s)")
 
-    check_registers(checks, reads, expected_counters)
+    check_registers(checks, reads, expected_counters, tx_counter_changes(symbols, tx_resets))
 
-    out_times = symbol_output_times(words, times)
-    check_latency(checks, symbols, measured, sent, out_times, reads)
+    uncertain = [clock.time(p) for p, kind, _ in events if kind in ("rxreset", "clockstop")]
+    # a tx reset empties the transmit FIFO, which can still hold the SYMBOL_END of a symbol
+    # whose last DATA word has left, so it costs that measurement too: the reset counts
+    # from 1 us before it
+    uncertain += [clock.time(p) - TX_RESET_REACH_NS for p, kind, _ in events if kind == "txreset"]
+    ctrl_ns = sorted(h["end_ns"] + CTRL_RELEASE_NS for h in host if h["tag"] == run_files.CTRL_RESET_TAG)
+    check_latency(checks, symbols, reads, uncertain, ctrl_ns)
+    if ctrl_resets or probes:
+        check_probes(checks, probes, len(ctrl_resets))
 
-    resets = sum(2 for _, _, kind, _ in run_files.walk(items) if kind in run_files.RESET_BITS)
-    check_host(checks, host, len(spi), resets, int(result["spi_khz"]))
+    resets = sum(2 for _, kind, _ in events if kind in run_files.RESET_BITS)
+    check_host(checks, host, len(spi), resets, len(ctrl_resets), int(result["spi_khz"]))
     report_throughput(result)
 
     print(f"{checks.passed} passed, {checks.failed} failed")

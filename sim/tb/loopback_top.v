@@ -24,6 +24,7 @@ module loopback_top (
     integer tx_skew_ps = 250;
     integer tx_skew_bits = 6;
     integer tx_clock_offset_ps = 0;
+    integer ctrl_reset_ns = 300;
     integer seed = 1;
 
     reg [31:0] registers [0:63];
@@ -38,6 +39,7 @@ module loopback_top (
         if ($value$plusargs("tx_skew_ps=%d", tx_skew_ps)) ;
         if ($value$plusargs("tx_skew_bits=%d", tx_skew_bits)) ;
         if ($value$plusargs("tx_clock_offset_ps=%d", tx_clock_offset_ps)) ;
+        if ($value$plusargs("ctrl_reset_ns=%d", ctrl_reset_ns)) ;
         if ($value$plusargs("seed=%d", seed)) ;
         $sformat(tx_file, "%0s/tx.hex", run);
         $readmemh($sformatf("%0s/regs.hex", run), registers);
@@ -80,10 +82,18 @@ module loopback_top (
     reg [31:0] value;
     reg [31:0] word_address;
 
+    // a ctrl reset lasts ctrl_reset_ns from the write of CONTROL bit 3, and a transaction
+    // that starts within it is dropped whole
+    real       reset_end_ns = -1.0;
+    reg        dropped = 1'b0;
+
     always @(posedge spi_cs_n) begin
         rises = 0;
         command = 8'd0;
     end
+
+    always @(negedge spi_cs_n)
+        dropped = $realtime < reset_end_ns;
 
     always @(posedge spi_sck) begin
         if (!spi_cs_n) begin
@@ -93,8 +103,13 @@ module loopback_top (
                 command = shift[7:0];
             if (rises == 24)
                 address = shift[15:0];
-            if (command == 8'h02 && rises > 24 && (rises - 24) % 32 == 0) begin
-                if (address == 16'h0002 || address == 16'h0007 || address == 16'h0022)
+            if (command == 8'h02 && rises > 24 && (rises - 24) % 32 == 0 && !dropped) begin
+                if (address == 16'h0002 && shift[3]) begin
+                    reset_end_ns = $realtime + ctrl_reset_ns;
+                    registers[2] = 32'd0;
+                    registers[7] = 32'd0;
+                    registers[34] = 32'd3200;
+                end else if (address == 16'h0002 || address == 16'h0007 || address == 16'h0022)
                     registers[address[5:0]] = shift;
                 address = address + 16'd1;
             end
@@ -105,7 +120,7 @@ module loopback_top (
         if (!spi_cs_n) begin
             if (command == 8'h03 && rises >= 32) begin
                 word_address = {16'd0, address} + (rises - 32) / 32;
-                value = (word_address < 64) ? registers[word_address[5:0]] : 32'd0;
+                value = (word_address < 64 && !dropped) ? registers[word_address[5:0]] : 32'd0;
                 miso_bit = value[31 - (rises - 32) % 32];
             end else
                 miso_bit = 1'b0;

@@ -11,12 +11,16 @@ from run_files import link  # noqa: E402
 from meagre_model import core, files  # noqa: E402
 
 FAULTS = ("llr", "crc", "header_crc", "fill_outside", "missing_frame", "cut_frame", "latency",
-          "counter", "monitor", "drop_optional")
+          "counter", "monitor", "drop_optional", "late_sent", "late_uncounted", "missing_counted",
+          "restart_short")
 ID = 0x4D444654
 VERSION = 0x00010000
 LATENCY_LIMIT = 3200
 LOOPBACK_DELAY_WORDS = 200
 LATE_DELAY_WORDS = 3300
+RESTART_FAULT_WORDS = 6000
+# the monitor counts a symbol whose last word leaves this long after a ctrl reset
+CTRL_RESET_WORDS = 400
 
 
 def item_line(flags, kind, value):
@@ -43,13 +47,18 @@ def stream_hex(items, flagged=()):
     return "\n".join(lines) + "\n"
 
 
-def host_schedule(items, spi, khz):
+def host_schedule(items, spi, khz, ctrl_resets=()):
     """SPI transactions as (estimated start, kind, tag, position, address, words)."""
     out = []
     for position, kind, address, words in spi:
         if kind == "commit":
             address, words = run_files.COMMIT, [1]
         out.append((position, run_files.START_AT, 0, position, address, words))
+
+    # a ctrl reset carries the delay of its probe read, in ps, above its CONTROL word
+    for position, probe_ns in ctrl_resets:
+        word = int(probe_ns * 1000) << 32 | run_files.CTRL_RESET_BIT
+        out.append((position, run_files.START_AT, run_files.CTRL_RESET_TAG, position, run_files.CONTROL, [word]))
 
     # soft resets through CONTROL, each bit held from its reset line for its word count
     changes = []
@@ -95,6 +104,11 @@ def loopback(case, items, fault, rng):
     def tx_position(position):
         return position + sum(-(-ns // 12.5) for at, ns in stops if at <= position)
 
+    resets = [(tx_position(position), value) for position, _, kind, value in run_files.walk(items)
+              if kind == "txreset"]
+    ctrl = [tx_position(position) for position, _ in files.read_ctrl_resets(case / "spi.txt")]
+    restart = RESTART_FAULT_WORDS if fault == "restart_short" else run_files.TX_RESTART_WORDS
+
     # frames to damage
     definite = [(g, f) for g, (_, frames) in enumerate(groups)
                 for f, (optional, _) in enumerate(frames) if not optional]
@@ -109,11 +123,38 @@ def loopback(case, items, fault, rng):
     if fault in ("llr", "crc", "header_crc", "missing_frame", "cut_frame") and not definite:
         raise SystemExit("prepare_run: no frame outside an optional region to damage")
     target = definite[rng.randrange(len(definite))] if definite else None
+    if fault == "missing_frame" and resets:
+        # the late rule may drop any symbol near a tx reset, but never the last one
+        target = definite[-1]
 
+    state = {"cursor": 0, "applied": [], "late_sent": False}
     items_out = []
-    cursor = 0
+    tx = dict.fromkeys(core.TX_COUNTERS + ("SYMBOLS_LATE",), 0)
     latencies = []
+
+    def gap_to(position):
+        if position > state["cursor"]:
+            items_out.append(("gap", position - state["cursor"]))
+            state["cursor"] = position
+
+    def word(value):
+        items_out.append(("word", value))
+        state["cursor"] += 1
+
+    def reset_due():
+        return resets and state["cursor"] >= resets[0][0]
+
+    def apply_reset():
+        at, hold = resets.pop(0)
+        for _ in range(hold):
+            word(link.IDLE_WORDS[0])
+        gap_to(state["cursor"] + restart)
+        state["applied"].append(at)
+        for name in tx:
+            tx[name] = 0
+
     first_measured = True
+    missing_done = False
     damaged_gap = fault == "fill_outside"
     group_index = 0
     for s in symbols:
@@ -121,17 +162,40 @@ def loopback(case, items, fault, rng):
         if group_index < len(groups) and groups[group_index][0] == (s["slot"], s["symbol"]):
             frames = groups[group_index][1]
             group_index += 1
+        if not frames:
+            continue
         key = (s["slot"], s["symbol"], s["opened"])
         delay = LOOPBACK_DELAY_WORDS
+        sent_late = False
         if fault == "latency" and key in measured and first_measured:
             delay = LATE_DELAY_WORDS
+            sent_late = True
         if key in measured:
             first_measured = False
-        start = int(max(tx_position(s["closed"]) + delay, cursor + 1))
-        if start > cursor:
-            items_out.append(("gap", start - cursor))
-            cursor = start
+        start = int(max(tx_position(s["closed"]) + delay, state["cursor"] + 1))
+        while resets and resets[0][0] <= start:
+            gap_to(resets[0][0])
+            apply_reset()
+            start = max(start, state["cursor"] + 1)
+
+        # the late rule: stale after a tx reset, or a first HDR beyond the late limit
+        t0 = tx_position(measured[key]["last_input"] if key in measured else s["closed"])
+        stale = any(at >= tx_position(s["opened"]) for at in state["applied"])
+        late = start - t0 > run_files.LATE_LIMIT_CLOCKS
+        if (stale or late) and not sent_late:
+            if fault in ("late_sent", "restart_short") and not state["late_sent"]:
+                state["late_sent"] = True
+            else:
+                tx["SYMBOLS_LATE"] += 1
+                continue
+        if fault == "missing_counted" and key in measured and not first_measured and not missing_done:
+            missing_done = True
+            tx["SYMBOLS_LATE"] += 1
+            continue
+
+        gap_to(start)
         last_data = None
+        complete = True
         for frame_index, (_, words) in enumerate(frames):
             words = list(words)
             place = (group_index - 1, frame_index)
@@ -141,36 +205,47 @@ def loopback(case, items, fault, rng):
             if (damaged and fault == "cut_frame") or place == cut:
                 words = words[:-1]
             if damaged and fault == "llr":
-                word = 1 + rng.randrange(len(words) - 2)
+                index = 1 + rng.randrange(len(words) - 2)
                 llr = rng.randrange(13)
-                words[word] ^= 1 << (74 - 6 * llr + rng.randrange(6))
+                words[index] ^= 1 << (74 - 6 * llr + rng.randrange(6))
                 words[-1] = link.crc_word(words[:-1])
             if damaged and fault == "crc":
                 words[-1] ^= 1 << (48 + rng.randrange(32))
             if damaged and fault == "header_crc":
                 words[0] ^= 1 << 20
                 words[-1] = link.crc_word(words[:-1])
-            for position, word in enumerate(words):
+            for position, value in enumerate(words):
                 if 0 < position < len(words) and rng.random() < 0.04:
                     for _ in range(rng.randint(1, 3)):
-                        items_out.append(("word", link.FILL << 80))
-                        cursor += 1
-                if link.word_type(word) == link.DATA:
-                    last_data = cursor
-                items_out.append(("word", word))
-                cursor += 1
+                        if not reset_due():
+                            word(link.FILL << 80)
+                if reset_due():
+                    break
+                if link.word_type(value) == link.DATA:
+                    last_data = state["cursor"]
+                word(value)
+            if reset_due():
+                # the frame is cut and the readout drops the rest of the symbol
+                apply_reset()
+                complete = False
+                break
+            if link.word_type(words[-1]) == link.CRC:
+                tx["BLOCKS_OUT"] += 1
+                tx["BLOCKS_LOST"] += link.decode_output_header(words[0]).lost
             if damaged_gap:
-                items_out.append(("word", link.FILL << 80))
-                cursor += 1
+                word(link.FILL << 80)
                 damaged_gap = False
-            gap = rng.randint(1, 3)
-            items_out.append(("gap", gap))
-            cursor += gap
-        if key in measured and last_data is not None:
-            latencies.append(int(last_data - tx_position(measured[key]["last_input"])))
+            gap_to(state["cursor"] + rng.randint(1, 3))
+        if complete:
+            tx["SYMBOLS_OUT"] += 1
+            if key in measured and last_data is not None:
+                latencies.append((int(last_data - tx_position(measured[key]["last_input"])), last_data))
     if group_index < len(groups):
         raise SystemExit(f"prepare_run: expected frames of {groups[group_index][0]} match no symbol")
-    items_out.append(("gap", 64))
+    while resets:
+        gap_to(resets[0][0])
+        apply_reset()
+    gap_to(state["cursor"] + 64)
 
     # register image; a range takes its low end, a value the model does not predict reads 0
     image = [0] * 64
@@ -180,12 +255,23 @@ def loopback(case, items, fault, rng):
     for name, address in core.COUNTER_ADDRESS.items():
         value = counters[name]
         image[address] = value[0] if isinstance(value, tuple) else (value or 0)
+    for name in core.TX_COUNTERS:
+        image[core.COUNTER_ADDRESS[name]] = tx[name]
+    image[run_files.SYMBOLS_LATE_ADDRESS] = tx["SYMBOLS_LATE"]
+    if fault == "late_uncounted":
+        if not tx["SYMBOLS_LATE"]:
+            raise SystemExit("prepare_run: no symbol dropped as late to leave uncounted")
+        image[run_files.SYMBOLS_LATE_ADDRESS] = 0
     if fault == "counter":
         name, value = next((n, v) for n, v in counters.items() if isinstance(v, int))
         image[core.COUNTER_ADDRESS[name]] = value + 1
+
+    # a ctrl reset clears the monitor, so only later symbols count
+    if ctrl:
+        latencies = [(value, at) for value, at in latencies if at > max(ctrl) + CTRL_RESET_WORDS]
     if latencies:
-        image[0x20] = latencies[-1]
-        image[0x21] = max(latencies)
+        image[0x20] = latencies[-1][0]
+        image[0x21] = max(value for value, _ in latencies)
     if fault == "monitor":
         image[0x21] += 100
     return items_out, image
@@ -210,9 +296,10 @@ def main():
 
     items = files.read_rx_words(case / "rx_words.txt")
     spi = files.read_spi(case / "spi.txt")
+    ctrl_resets = files.read_ctrl_resets(case / "spi.txt")
     flagged = {index for _, index, _, _ in run_files.symbol_ends(items)}
     (run / "rx.hex").write_text(stream_hex(items, flagged))
-    (run / "spi.hex").write_text(schedule_hex(host_schedule(items, spi, args.spi_khz)))
+    (run / "spi.hex").write_text(schedule_hex(host_schedule(items, spi, args.spi_khz, ctrl_resets)))
 
     if args.loopback:
         rng = random.Random(args.seed)

@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: sim/tb/run_case.sh CASE_FOLDER|--build [verilator|icarus] [+plusarg ...]
 # TB_LOOPBACK=1 runs against the loopback fixture instead of meagre_top, TB_FAULT=<name>
-# damages the fixture's stream (see prepare_run.py), TB_RUN=<folder> sets the run folder.
+# damages the fixture's stream (see prepare_run.py), TB_RUN=<folder> sets the run folder and
+# TB_BUILD=<folder> the build folder (default build/tb).
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 target=${1:?usage: run_case.sh CASE_FOLDER|--build [verilator|icarus] [+plusarg ...]}
@@ -11,6 +12,7 @@ if [ "$target" != --build ]; then
     case_dir=$(cd "$target" && pwd)
 fi
 cd "$root"
+build=${TB_BUILD:-build/tb}
 
 mode=dut
 prepare_flags=
@@ -38,7 +40,7 @@ fi
 includes="-Irtl/engine -Irtl/engine/generated -Irtl/core"
 
 # build once, again only when a source is newer
-out=build/tb/${sim}_$mode
+out=$build/${sim}_$mode
 mkdir -p "$out"
 case $sim in
 verilator)
@@ -75,7 +77,7 @@ esac
 
 # run and check
 name=$(basename "$case_dir")
-run=${TB_RUN:-build/tb/runs/${sim}_$mode/$name}
+run=${TB_RUN:-$build/runs/${sim}_$mode/$name}
 rm -rf "$run"
 mkdir -p "$run"
 python3 sim/tb/prepare_run.py "$case_dir" "$run" $prepare_flags > "$run/prepare.log"

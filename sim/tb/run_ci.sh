@@ -1,14 +1,18 @@
 #!/bin/sh
-# usage: sim/tb/run_ci.sh [verilator|icarus]; TB_SEED=<n> repeats a run, TB_LOOPBACK=1 uses the fixture
+# usage: sim/tb/run_ci.sh [verilator|icarus]; TB_SEED=<n> repeats a run, TB_LOOPBACK=1 uses the
+# fixture, TB_BUILD=<folder> sets the build folder (default build/tb)
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 sim=${1:-verilator}
 seed=${TB_SEED:-1}
-out=build/tb/cases
+TB_BUILD=${TB_BUILD:-build/tb}
+export TB_BUILD
+out=$TB_BUILD/cases
+mkdir -p "$TB_BUILD"
 echo "seed $seed"
 
-python3 model/gen_cases.py --out "$out" tests/cases/short_*.json > build/tb/gen_cases.log
+python3 model/gen_cases.py --out "$out" tests/cases/short_*.json > "$TB_BUILD/gen_cases.log"
 sim/tb/run_case.sh --build "$sim"
 
 # RX clock offset per case: the latency monitor runs at 1,000 ppm, a few cases run slow, and
@@ -16,13 +20,13 @@ sim/tb/run_case.sh --build "$sim"
 options() {
     case $1 in
     short_full1200) echo "+rx_ppm=1000" ;;
-    short_all12|short_gaps|short_rx_reset|short_clock_stop|short_link_lost) echo "+rx_ppm=-150" ;;
+    short_all12|short_gaps|short_rx_reset|short_rx_reset_word|short_clock_stop|short_link_lost) echo "+rx_ppm=-150" ;;
     short_qpsk16) echo "+rx_ppm=150 +spi_read_khz=1000" ;;
     *) echo "+rx_ppm=150" ;;
     esac
 }
 
-logs=build/tb/ci
+logs=$TB_BUILD/ci
 rm -rf "$logs"
 mkdir -p "$logs"
 for folder in "$out"/short_*/; do
@@ -32,8 +36,8 @@ done
 
 xargs -P 4 -L 1 sh -c '
     name=$0
-    if sim/tb/run_case.sh "$@" > build/tb/ci/$name.log 2>&1; then echo "PASS case $name"; else echo "FAIL case $name"; fi
-    cat build/tb/ci/$name.log' < "$logs/cases.txt" | tee "$logs/results.txt"
+    if sim/tb/run_case.sh "$@" > "$TB_BUILD/ci/$name.log" 2>&1; then echo "PASS case $name"; else echo "FAIL case $name"; fi
+    cat "$TB_BUILD/ci/$name.log"' < "$logs/cases.txt" | tee "$logs/results.txt"
 
 passed=$(grep -c "^PASS case" "$logs/results.txt" || true)
 failed=$(grep -c "^FAIL case" "$logs/results.txt" || true)

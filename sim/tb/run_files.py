@@ -20,9 +20,21 @@ FINISH_AT = 0x2
 RESET_BITS = {"rxreset": 0, "corereset": 1, "txreset": 2}
 RESET_TAGS = {"rxreset": (1, 2), "corereset": (3, 4), "txreset": (5, 6)}
 TAG_NAMES = {0: "host", 1: "rx assert", 2: "rx release", 3: "core assert", 4: "core release",
-             5: "tx assert", 6: "tx release", 7: "snapshot"}
+             5: "tx assert", 6: "tx release", 7: "snapshot", 8: "ctrl reset", 9: "ctrl reset mark"}
+CTRL_RESET_TAG = 8
 CONTROL = 0x0002
 COMMIT = 0x0003
+CTRL_RESET_BIT = 0x8
+
+# output link rules of the transmitter
+TX_RESTART_WORDS = 6144
+SYMBOL_IDLE_WORDS = 160
+
+# The framer drops a symbol whose first HDR would leave more than this many tx clocks after
+# its last input sample. Figure and address to follow doc/spec/link_tx.rst and
+# doc/interface.rst.
+LATE_LIMIT_CLOCKS = 880
+SYMBOLS_LATE_ADDRESS = 0x0024
 
 # SPI host timing, as in tb_spi_host.v
 CS_SETUP_NS = 40.0
@@ -43,6 +55,24 @@ def shortest_hold_words(khz):
     """Fewest words between the CONTROL write that asserts a reset and the one that releases it."""
     period = 1.0e6 / khz
     return (0.5 * period + CS_HOLD_NS + CS_HIGH_NS + last_rise_ns(1, khz)) / WORD_NS
+
+
+class InputClock:
+    """Send time of any input word, from the driver's word period and the positions it logged."""
+
+    def __init__(self, word_ns, references):
+        self.word_ns = word_ns
+        self.references = sorted(references)
+
+    def time(self, position):
+        base = None
+        for reference in self.references:
+            if reference[0] > position:
+                break
+            base = reference
+        if base is None:
+            base = self.references[0]
+        return base[1] + (position - base[0]) * self.word_ns
 
 
 def walk(items):
@@ -85,6 +115,25 @@ def symbol_ends(items):
         else:
             frame = None
     return out
+
+
+def symbol_data(items):
+    """Positions of every word item, and of the DATA words of each (slot, symbol) in frames
+    with a good header."""
+    words, data = [], {}
+    header = None
+    for position, _, kind, value in walk(items):
+        if kind != "word":
+            continue
+        words.append(position)
+        wtype = link.word_type(value)
+        if wtype == link.HDR:
+            header = link.decode_input_header(value)
+        elif wtype == link.DATA and header is not None:
+            data.setdefault((header.slot, header.symbol), []).append(position)
+        elif wtype != link.DATA:
+            header = None
+    return words, data
 
 
 def read_symbols(path):

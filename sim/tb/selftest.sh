@@ -6,12 +6,14 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 sim=${1:-verilator}
-out=build/tb/selftest
+TB_BUILD=${TB_BUILD:-build/tb}
+export TB_BUILD
+out=$TB_BUILD/selftest
 rm -rf "$out"
 mkdir -p "$out/runs"
 
 python3 model/gen_cases.py --out "$out" tests/cases/short_full1200.json tests/cases/short_tx_reset.json \
-    > "$out/gen_cases.log"
+    tests/cases/short_ctrl_reset.json > "$out/gen_cases.log"
 TB_LOOPBACK=1 sim/tb/run_case.sh --build "$sim"
 
 total=0
@@ -64,6 +66,15 @@ attempt monitor monitor short_full1200 "LATENCY_MAX"
 attempt clock_at_data_edge "" short_full1200 "capture setup violations" +tx_clock_offset_ps=-550
 attempt clock_after_data_edge "" short_full1200 "capture hold violations" +tx_clock_offset_ps=550
 attempt time_out "" short_full1200 "run complete" +timeout_us=150
+
+# the late rule after a tx reset, and ctrl resets with their probe reads
+attempt late_sent late_sent short_tx_reset "latency of symbol" +spi_khz=100000
+attempt late_uncounted late_uncounted short_tx_reset "SYMBOLS_LATE" +spi_khz=100000
+attempt missing_counted missing_counted short_full1200 "missing symbol"
+attempt restart_short restart_short short_tx_reset "tx reset at word" +spi_khz=100000
+attempt clean_ctrl "" short_ctrl_reset pass
+attempt ctrl_release_late "" short_ctrl_reset "ctrl reset at word" +ctrl_reset_ns=600
+attempt ctrl_release_early "" short_ctrl_reset "ctrl reset release bracketed" +ctrl_reset_ns=50
 
 # planted in the files of the clean run
 clean=$out/runs/clean

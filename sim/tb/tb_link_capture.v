@@ -130,6 +130,10 @@ module tb_link_capture (
     reg [1:0]  last_idle;
     integer    idle_run = 0;
     real       idle_run_ns;
+    real       last_idle_ns;
+    integer    hold_run = 0;
+    real       hold_first_ns;
+    real       hold_last_ns;
 
     initial begin
         errors = 0;
@@ -198,9 +202,19 @@ module tb_link_capture (
     // deframing
     task flush_idles;
         begin
+            flush_hold;
             if (idle_run > 0)
                 $fwrite(word_file, "i %0d %0.3f\n", idle_run, idle_run_ns);
             idle_run = 0;
+        end
+    endtask
+
+    // a run of one repeated IDLE word, which a transmitter in reset sends
+    task flush_hold;
+        begin
+            if (hold_run > 0)
+                $fwrite(word_file, "h %0d %0.3f %0.3f %0d\n", hold_run, hold_first_ns, hold_last_ns, last_idle);
+            hold_run = 0;
         end
     endtask
 
@@ -228,6 +242,16 @@ module tb_link_capture (
                         flush_idles;
                         $fwrite(word_file, "j %0.3f %0d %0d\n", $realtime, last_idle, index[1:0]);
                     end
+                    if (have_idle && idle_run > 0 && index[1:0] == last_idle) begin
+                        if (hold_run == 0) begin
+                            hold_run = 1;
+                            hold_first_ns = last_idle_ns;
+                        end
+                        hold_run = hold_run + 1;
+                        hold_last_ns = $realtime;
+                    end else
+                        flush_hold;
+                    last_idle_ns = $realtime;
                     have_idle = 1'b1;
                     last_idle = index[1:0];
                     idle_words = idle_words + 1;

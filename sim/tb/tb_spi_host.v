@@ -22,6 +22,8 @@ module tb_spi_host #(
     localparam [31:0] ID = 32'h4D444654;
     localparam [31:0] VERSION = 32'h00010000;
     localparam [3:0] FINISH_AT = 4'h2;
+    localparam [3:0] CTRL_RESET = 4'd8;
+    localparam [3:0] MARK = 4'd9;
     localparam [3:0] COUNT = 4'hE;
     localparam [3:0] END = 4'hF;
 
@@ -146,6 +148,34 @@ module tb_spi_host #(
     integer    start_position;
     real       start_ns;
     reg [63:0] head;
+    real       probe_ns;
+    real       release_edge_ns;
+    real       probe_start_ns;
+    integer    probe_position;
+
+    // ctrl reset through CONTROL bit 3, with IRQ_ENABLE set first as a mark that the reset
+    // must clear. the probe read's spi_cs_n falls delay_ns after the last rising spi_sck of
+    // the CONTROL write, or as soon as the SPI timing allows.
+    task ctrl_reset(input integer aimed, input real delay_ns);
+        begin
+            write_one(MARK, 16'h0007, 32'h000000FF);
+            buffer[0] = 32'h00000008;
+            start_position = position;
+            start_ns = $realtime;
+            transfer(8'h02, 16'h0002, 1);
+            release_edge_ns = last_ns;
+            $fwrite(log_file, "spi %0d 1 %0d %0d %0d %0.3f %0.3f 0002 1\n", CTRL_RESET, aimed,
+                    start_position, last_position, start_ns, last_ns);
+            if ($realtime < release_edge_ns + delay_ns)
+                #(release_edge_ns + delay_ns - $realtime);
+            probe_start_ns = $realtime;
+            probe_position = position;
+            transfer(8'h03, 16'h0000, 8);
+            $fwrite(log_file, "probe %0d %0.3f %0.3f %0d %h %h %h %h %h %h %h %h\n", aimed, delay_ns,
+                    probe_start_ns - release_edge_ns, probe_position, buffer[0], buffer[1], buffer[2],
+                    buffer[3], buffer[4], buffer[5], buffer[6], buffer[7]);
+        end
+    endtask
 
     initial begin
         spi_sck = 1'b0;
@@ -185,21 +215,26 @@ module tb_spi_host #(
             end else
                 wait (position >= target);
             words = {16'd0, head[15:0]};
-            if (words > 256) begin
-                $display("tb: FAIL a host write of %0d words is longer than the buffer", words);
-                $fatal(1);
-            end
-            for (i = 0; i < words; i = i + 1)
-                buffer[i] = schedule[index + 1 + i][31:0];
-            start_position = position;
-            start_ns = $realtime;
-            transfer(8'h02, head[31:16], words);
-            $fwrite(log_file, "spi %0d %0d %0d %0d %0d %0.3f %0.3f %04h %0d\n", head[59:56], head[63:60],
-                    target, start_position, last_position, start_ns, last_ns, head[31:16], head[15:0]);
+            if (head[59:56] == CTRL_RESET) begin
+                probe_ns = schedule[index + 1][63:32] / 1000.0;
+                ctrl_reset(target, probe_ns);
+            end else begin
+                if (words > 256) begin
+                    $display("tb: FAIL a host write of %0d words is longer than the buffer", words);
+                    $fatal(1);
+                end
+                for (i = 0; i < words; i = i + 1)
+                    buffer[i] = schedule[index + 1 + i][31:0];
+                start_position = position;
+                start_ns = $realtime;
+                transfer(8'h02, head[31:16], words);
+                $fwrite(log_file, "spi %0d %0d %0d %0d %0d %0.3f %0.3f %04h %0d\n", head[59:56], head[63:60],
+                        target, start_position, last_position, start_ns, last_ns, head[31:16], head[15:0]);
 
-            // a register access right after a reset is released
-            if (head[59:56] == 4'd2 || head[59:56] == 4'd4 || head[59:56] == 4'd6)
-                read(16'h0004, 1);
+                // a register access right after a reset is released
+                if (head[59:56] == 4'd2 || head[59:56] == 4'd4 || head[59:56] == 4'd6)
+                    read(16'h0004, 1);
+            end
             index = index + 1 + words;
         end
 
@@ -209,7 +244,7 @@ module tb_spi_host #(
         write_one(4'd7, 16'h0008, 32'd1);
         #(2000.0);
         read(16'h0000, 8);
-        read(16'h0010, 20);
+        read(16'h0010, 21);
         finished = 1'b1;
     end
 endmodule
