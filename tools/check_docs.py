@@ -23,8 +23,28 @@ def build(path):
     return stream.getvalue().strip()
 
 
+def unincluded():
+    """Parts under doc/spec that no document includes, and so no build checks."""
+    included = set()
+    pending = [os.path.join(ROOT, path) for path in DOCS]
+    while pending:
+        path = pending.pop()
+        for line in open(path).read().splitlines():
+            if line.startswith(".. include::"):
+                target = os.path.normpath(os.path.join(os.path.dirname(path), line.split("::", 1)[1].strip()))
+                if target not in included and os.path.exists(target):
+                    included.add(target)
+                    pending.append(target)
+    spec = os.path.join(ROOT, "doc", "spec")
+    return sorted(f"spec/{name}" for name in os.listdir(spec)
+                  if name.endswith(".rst") and os.path.join(spec, name) not in included)
+
+
 def main():
     failed = 0
+    for part in unincluded():
+        failed += 1
+        print(f"FAIL doc/{part}: not included by any document, so never built")
     for path in DOCS:
         problem = build(path)
         if problem:

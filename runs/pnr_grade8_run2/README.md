@@ -29,9 +29,11 @@ Causes, from the critical path reports:
   open, store plane choice, `layer_defer`), about 15 LUT levels in one clock, 3.28 ns of
   logic and 16.28 ns of routing, ending at a reset synchronizer's reset input. It needs
   pipelining; the unit's own out-of-context run at 120 MHz had not been closed.
-- rx_clk: from `link_rx.u_frame.word_idle` into the release chain of the rx power-reset
-  synchronizer, 3.20 ns of logic and 10.01 ns of routing: a reset path with a large
-  fan-out on general routing.
+- rx_clk: from `link_rx.u_frame.word_idle` through the framer's word decisions, 3.20 ns
+  of logic and 10.01 ns of routing. This was first read as a reset release; the path in
+  fact ends at the LSR pin of `u_frame.entry_data`, where Yosys had turned the zeroed
+  payload of BAD, LOST and ALIVE entries into a synchronous clear. The entry register no
+  longer clears its payload (`runs/ooc_link_rx.md`).
 - The Gray decode of run 1 no longer appears.
 
 Cross-domain paths (the longest of each pair, all through synchronizers or FIFO pointer
