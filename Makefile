@@ -1,5 +1,5 @@
 PYTHON ?= python3
-SEED ?= 1
+SEED ?= $(shell cat flow/top/seed)
 SPEED ?= 8
 
 .PHONY: ci test unit model tables synth pack pnr full release clean
@@ -33,12 +33,34 @@ pnr: synth
 full:
 	bash sim/tb/run_full.sh
 
-# every seed is run and reported; the target fails if any of them fails
+# four seeds on grade 8 side by side, judged by the release rule, one grade-7 run for
+# information, then the release checks; every step runs and is reported, and the target
+# fails if any of them fails
 release: ci model full
 	status=0; \
-	for seed in 1 2 3 4; do SPEED=8 bash flow/top/pnr.sh $$seed || status=1; done; \
-	SPEED=7 bash flow/top/pnr.sh 1 || status=1; \
+	bash flow/top/release_pnr.sh || status=1; \
+	$(MAKE) crossings || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) gate || status=1; \
+	$(MAKE) coverage || status=1; \
 	exit $$status
 
 clean:
 	rm -rf build/*
+
+# release checks outside CI: routed crossings of every place-and-route folder, the four-state
+# run, the netlist smoke test and line coverage
+.PHONY: crossings xcheck gate coverage
+
+crossings:
+	$(PYTHON) flow/top/crossings.py --self-test
+	$(PYTHON) flow/top/crossings.py $(wildcard build/top/pnr_s*_seed*)
+
+xcheck:
+	sh sim/xcheck/run.sh
+
+gate:
+	sh sim/gate/run.sh
+
+coverage:
+	sh sim/coverage/run.sh all

@@ -60,6 +60,23 @@ a measured result showed a fault. Each change and its reason:
      - Jobs of any sizes then pass back to back without meeting in a stage; the
        worst-case latency is the same as with per-job delays, because the worst case is
        a 1,200-point job.
+   * - The batch packer issues in (symbol, layer, user) order, scanning one allocation a
+       clock, instead of picking the lowest ready (symbol, user) among all allocations.
+     - A pick over every allocation in flight took most of the core control unit's
+       logic and did not close at 90 MHz; the scan gives the same engine order for the
+       latency cases, because layers arrive in order (review row 1 and the third review).
+   * - The core keeps no table of per-allocation state. An allocation's state is formed
+       from its descriptor's receive position per layer, dropped layers and window, and
+       its write progress from the descriptor's last written job and the job being
+       written.
+     - Frames of a window are contiguous, so the received allocations are those below the
+       last good frame; the three tables of the plan, their update lanes and bypasses
+       made the unit 61 % larger than its estimate and slower than core_clk.
+   * - A symbol that can no longer leave within 40 us after a tx reset is dropped by the
+       framer and counted in SYMBOLS_LATE.
+     - The output link owes 6,144 IDLE words (76.8 us) after a tx reset, which the far
+       end's cold alignment needs, so symbols in flight then cannot meet the limit and
+       must not be sent late (third review, row 21).
    * - A user block is exactly one frame.
      - The plan allowed one or more; one frame per block is what its output link load
        assumed, and it keeps the far end simple.
@@ -292,11 +309,15 @@ Batch packer
 
 A job is one allocation. It is ready when its allocation is received. Ready jobs issue
 to the engine pair one at a time, back to back, with no idle clock at a change of size.
-Among ready jobs that are not held, the one with the lowest (symbol, user, layer) issues
-first. The hold rule: a ready job waits while an allocation of a lower-numbered user in
-the same symbol and the same layer is still receiving. Without it, a later user's
-1,152-point job can start just before user 0's 48 points arrive and hold the engines'
-output for 12.8 us (design-review finding 1). A dropped allocation never issues.
+Jobs issue in (symbol, layer, user) order: the packer takes the allocations of the
+oldest symbol layer by layer, and in each layer by ascending user, issues each received
+one, passes over each dropped one and waits at the first one still receiving. This
+contains the hold rule of the plan, under which a ready job waits while an allocation of
+a lower-numbered user in the same symbol and the same layer is still receiving. Without
+it, a later user's 1,152-point job can start just before user 0's 48 points arrive and
+hold the engines' output for 12.8 us (design-review finding 1). The wait also covers
+lower layers, which costs nothing because the layers of a symbol arrive one after the
+other. A dropped allocation never issues.
 
 A plane slot of the store is taken when the layer's first frame arrives and freed when
 every job of that plane has been read by the front or dropped.
@@ -314,14 +335,16 @@ every job of that plane has been read by the front or dropped.
 Completion tracker and readout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each symbol in flight the tracker holds the descriptor, a copy of the active table
-made when the symbol opened. Every later stage (packer, engines, demappers, readout and
-headers) takes size, modulation, scale and user from the copy, so a table that takes
-effect at the next slot never reaches a symbol already open (design-review finding 3).
+For each symbol in flight the tracker holds the descriptor, which names the table bank
+that was active when the symbol opened; a bank is not rewritten while a descriptor names
+it. Every later stage (packer, engines, demappers, readout and headers) takes size,
+modulation, scale and user from that bank, so a table that takes effect at the next slot
+never reaches a symbol already open (design-review finding 3).
 
-Each allocation in flight has a state (receiving, received or dropped), a write progress
-in pairs and a read-done flag. For each symbol the tracker has the user block list: the
-users of the descriptor in ascending order, each with its allocations in layer order.
+Each allocation in flight is receiving, received or dropped, and has a write progress in
+pairs. Both are formed from the descriptor's registers, as the core control section
+describes. For each symbol the user block list is the users of its table in ascending
+order, each with its allocations in layer order.
 
 The readout takes the symbols in the order they were opened and the users of a symbol in
 ascending order. A user's block starts only when every allocation of that user in that
@@ -329,10 +352,12 @@ symbol is received or dropped, so the lost flag in its header is final. It then 
 the user's allocations in layer order. A dropped allocation gives zero LLRs without
 reading the transpose array. A received allocation streams behind its write progress and
 never ahead. The readout packs the LLR groups of each pair (12, 8 or 4 LLRs per pair) into
-13-LLR DATA words, and a block's last word is padded with zero LLRs. A transpose plane is
-freed when every allocation of it has been read out or dropped.
+13-LLR DATA words, and a block's last word is padded with zero LLRs. Each descriptor owns
+four transpose planes, one per layer, which are free again when the descriptor is.
 
-The rules above were model-checked before this unit's RTL was written, as follows.
+The message rules below were model-checked before the first RTL of this unit was written.
+The pipeline of the rebuilt control unit was model-checked while its RTL was being
+written, after a design review of its plan; both models are described below.
 
 .. include:: spec/protocol.rst
 
@@ -352,10 +377,14 @@ Clocks, resets and crossings
 
 .. include:: spec/clocks.rst
 
+.. include:: spec/crossings.rst
+
 Pins and banks
 --------------
 
 .. include:: spec/pins.rst
+
+.. include:: spec/budgets.rst
 
 Error handling
 --------------
@@ -406,11 +435,9 @@ symbol lost entirely to a link failure that began between two symbols.
 
 The equalizer runs in real time, so a symbol lost on the link still takes its symbol
 period, and the next symbol's first frame arrives at least one period after the lost
-symbol's would have. If the lost symbol's blocks went out at the link rate, they would
-take at most the output link time of a real symbol and fit in that period. The readout
-RTL makes zero LLRs at about half the link rate, so at full load the next symbol can end
-about 63 us after its last input sample; this is a listed miss of the latency limit.
-(If the equalizer left the period out and sent the next symbol at once, the output link
+symbol's would have. The readout makes zero LLRs at 12 a core clock, faster than the
+output link drains them (11.6 a core clock), so the lost symbol's blocks take at most the
+output link time of a real symbol and fit in that period. (If the equalizer left the period out and sent the next symbol at once, the output link
 would have to carry two symbols in one period and the next symbol would miss the
 latency limit.)
 
@@ -441,7 +468,8 @@ Resets
 ------
 
 Each clock domain has its own reset, asserted asynchronously and released through a
-two-flop synchronizer in its own clock. Sources are the ``reset_n`` pin, the soft reset
+two-flop synchronizer in its own clock. Each unit takes registered local copies of it,
+which release one clock later, as the clocking section lists. Sources are the ``reset_n`` pin, the soft reset
 bits of CONTROL, the core PLL's lock (core and ctrl), the transmit PLLs' lock (tx) and
 the forwarded clock's presence (rx).
 
@@ -474,8 +502,12 @@ commit that was never made.
    * - tx
      - The output link sends IDLE words; a frame being sent is cut without its CRC word.
        The transmit FIFO is emptied on both sides. The readout drops the rest of the
-       symbol it was sending and goes on with the next symbol.
-     - The output link restarts with 6,144 IDLE words after release.
+       symbol it was sending and goes on with the next symbol. Symbols that opened before
+       the release or while its 6,144 IDLE words are owed cannot leave within 40 us; they
+       are marked stale, dropped by the framer without a word sent, and counted in
+       SYMBOLS_LATE.
+     - The output link restarts with 6,144 IDLE words after release, the run that the far
+       end's receiver needs to find its eyes from cold.
    * - ctrl
      - Registers return to their reset values; counters, which live in their own
        domains, keep counting. A commit that the core has not yet applied is cancelled.
@@ -490,5 +522,7 @@ drives the real top level at its pins and compares every output word with the mo
 plan of tests, and which of them run in CI, are in the test plan.
 
 .. include:: spec/model.rst
+
+.. include:: spec/testbench.rst
 
 .. include:: test_plan.rst

@@ -26,7 +26,7 @@ CHECKS = [
     ("tb-selftest", "bash sim/tb/selftest.sh"),
     ("top-cases", "sh sim/tb/run_ci.sh"),
     ("place-io", "bash flow/place_io/run.sh"),
-    ("flow-selftest", "bash flow/top/selftest.sh"),
+    ("flow-selftest", "bash flow/top/selftest.sh && python3 flow/top/crossings.py --self-test"),
     ("planted-faults", "python3 tools/mutate.py run"),
 ]
 

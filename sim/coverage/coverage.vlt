@@ -1,0 +1,4 @@
+`verilator_config
+
+// line coverage is counted on the RTL only
+coverage_off -file "sim/*"
