@@ -412,19 +412,9 @@ Routed delay bounds
 ^^^^^^^^^^^^^^^^^^^
 
 nextpnr ignores set_false_path, so the crossing paths are timed as if synchronous when the
-clocks are related and are reported as cross-domain paths otherwise. The bounds that must be
-read from the routed report are:
-
-* every Gray-coded bus (FIFO pointers, ``cdc_gray_count``): skew between its bits, from the
-  source register to the first synchronizer stage, below one source clock period;
-* ``cdc_handshake`` data: delay from the held source register to the destination copy below
-  two destination clock periods;
-* every other synchronizer input: below one destination clock period.
-
-In the last ``flow/place_io`` build (seed 1), the longest path between two of the rx, core,
-tx and ctrl domains was 4.5 ns (ctrl to tx, a gearing-ready reset assertion), inside all three
-bounds. That build is a test top, not the final design, and the skew of each Gray bus was not
-extracted.
+clocks are related and are reported as cross-domain paths otherwise. Every crossing, its
+synchronizer and the bound on its routed delay are in the crossing list, which
+``flow/top/crossings.py`` checks against each routed build.
 
 Verification
 ~~~~~~~~~~~~

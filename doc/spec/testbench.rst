@@ -172,7 +172,8 @@ a run that ended by the watchdog.
      - Every delivered symbol's latency is positive and at most 40 us
    * - LATENCY_LAST, LATENCY_MAX
      - The registers, in 12.5 ns units, are within 250 ns of the latencies measured at
-       the pins (see below)
+       the pins, or both read zero when no symbol has been delivered in full since they
+       were cleared (see below)
    * - ctrl reset probes
      - Each probe read is served in full (ID, VERSION, CONTROL zero and IRQ_ENABLE back
        at zero) or, if it started less than 400 ns after its CONTROL write, dropped whole
@@ -215,6 +216,27 @@ stop may cost the measurement of a symbol in flight. LATENCY_LAST is compared wh
 last output symbol is surely measured. LATENCY_MAX must match the largest latency at the
 pins when every symbol is surely measured and none closed with drops, and must not be
 lower than it otherwise, because the monitor may also time symbols that closed with drops.
+
+The monitor measures a symbol when the framer takes its SYMBOL_END entry, which the
+readout writes in the core clock after the END entry of the symbol's last block. A reset
+that cuts a symbol's output discards the rest of the symbol, its SYMBOL_END included, so
+a symbol with fewer complete frames at the pins than the model expects is never measured,
+however long before the reset its last complete frame left. In ``short_tx_reset`` the
+tx reset cuts the 13th of the 23 frames of symbol 0/0 about 2 us after the 12th has left.
+Such a symbol is still checked against 40 us at its last complete frame, and the last
+symbol delivered in full takes its place for LATENCY_LAST. When no symbol has been
+delivered in full since the registers were last cleared, both must read zero.
+
+A tx reset costs the measurement of a symbol delivered in full only if it rises before
+the latency handshake has toggled its request, which happens two tx clocks after the
+symbol's last CRC word is on ``tx_word``, or up to one ``ctrl_clk`` period later if the
+request is synchronized late. The reset's repeated IDLE word then reaches the pins no
+more than three words after that CRC word. Forcing the reset in ``short_random`` 1 ns
+before and 1 ns after the toggle (Verilator, commit <to be filled>) lost the
+measurement with the repeated IDLE word right after the CRC word and kept it with one
+word between them. The bench treats a symbol as not surely measured when a tx reset's
+repeated IDLE word reaches the pins less than 100 ns after its last CRC word, which also
+covers a run that the capture finds one word early.
 
 Late rule
 ^^^^^^^^^
@@ -556,6 +578,8 @@ Not checked
 - The probe read that starts in the first ``ctrl_clk`` period after a ctrl reset's release
   cannot be picked out at the pins, and the 400 ns within which the release must fall is
   derived by the bench, because the interface document does not give it.
+- No case puts a tx reset within 100 ns of the last CRC word of a symbol delivered in
+  full, so the bench's allowance for it is derived and has not run in a case.
 - A symbol dropped as late behind earlier output is excused from the pins alone, so a
   core that is slow while the output link is busy with FILL words is not caught by it.
 - The time a lost symbol's blocks take is not measured, since the symbol has no input.

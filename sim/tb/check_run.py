@@ -12,7 +12,6 @@ from meagre_model import core, files  # noqa: E402
 
 LATENCY_LIMIT_NS = 40000.0
 MONITOR_TOLERANCE_NS = 250.0
-TX_RESET_REACH_NS = 1000.0
 HOST_LATE_WORDS = 16
 RESET_TOLERANCE_WORDS = 8
 ID = 0x4D444654
@@ -134,6 +133,9 @@ CTRL_RELEASE_NS = 400.0
 TX_RESET_SEEN_NS = 2000.0
 # register reads are placed this far from a ctrl reset to be judged
 CTRL_GUARD_NS = 2000.0
+# a tx reset costs the measurement of a complete symbol only if its repeated IDLE word
+# reaches the pins within three words of the symbol's last CRC word
+TX_RESET_REACH_NS = 100.0
 
 
 def last_read(reads, address):
@@ -243,8 +245,13 @@ def account_missing(checks, symbols, frames, restarts, core_resets, reads):
         name = f"missing symbol {s['slot']}/{s['symbol']}"
         s["missing"] = bool(s["frames"]) and key not in captured
         s["excuse"] = None
+        s["cut"] = False
         if s["frames"] and not s["missing"]:
             s["last_data_ns"] = captured[key][-1]["data_ns"]
+            s["last_end_ns"] = captured[key][-1]["end_ns"]
+            # a symbol whose output a reset cut never reaches its SYMBOL_END
+            s["frames_captured"] = len(captured[key])
+            s["cut"] = s["frames_captured"] < len(s["frames"])
             link_free_ns = captured[key][-1]["end_ns"] + run_files.SYMBOL_IDLE_WORDS * TX_WORD_NS
             continue
         if not s["missing"]:
@@ -288,7 +295,7 @@ def account_missing(checks, symbols, frames, restarts, core_resets, reads):
                       f"symbols missing at the pins")
 
 
-def check_latency(checks, symbols, reads, uncertain, ctrl_ns):
+def check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns):
     """Every delivered symbol within the limit; the monitor registers against the pins."""
     latencies = {}
     for s in symbols:
@@ -304,11 +311,15 @@ def check_latency(checks, symbols, reads, uncertain, ctrl_ns):
         latency = s["last_data_ns"] - s["t0_ns"]
         checks.record(0 < latency <= LATENCY_LIMIT_NS, name + ("" if s["normal"] else " (closed with drops)"),
                       f"{latency / 1000:.3f} us against {LATENCY_LIMIT_NS / 1000:.0f} us")
-        if s["normal"]:
+        if s["cut"]:
+            print(f"NOTE {name[11:]}: output cut after {s['frames_captured']} of {len(s['frames'])} "
+                  f"frames, the monitor never measures it")
+        elif s["normal"]:
             latencies[id(s)] = latency
 
     # monitor registers against the pins; a ctrl reset clears them, an rx reset or a clock
-    # stop may cost the measurement of a symbol in flight
+    # stop may cost the measurement of a symbol in flight, and so may a tx reset right
+    # after a symbol's last CRC word
     last = last_read(reads, 0x20)
     largest = last_read(reads, 0x21)
     if last is None or largest is None:
@@ -317,12 +328,21 @@ def check_latency(checks, symbols, reads, uncertain, ctrl_ns):
     after = ctrl_ns[-1] + CTRL_GUARD_NS if ctrl_ns else None
     counted = [s for s in symbols if id(s) in latencies and (after is None or s["last_data_ns"] > after)]
     sure = [s for s in counted if not any(s["t0_ns"] - 100.0 < t < s["last_data_ns"] + 100.0
-                                          for t in uncertain)]
+                                          for t in uncertain)
+            and not any(0.0 < t - s["last_end_ns"] < TX_RESET_REACH_NS for t in tx_reset_ns)]
+    # with no symbol delivered in full since the registers were cleared, they must read zero
+    whole = [s for s in symbols if s.get("last_data_ns") is not None and not s["cut"] and s["kind"] != "cleared"]
+    since = [s for s in whole if not ctrl_ns or s["last_data_ns"] > ctrl_ns[-1] - CTRL_GUARD_NS]
+    if not since:
+        checks.record(last == 0 and largest == 0, "latency monitor at reset values",
+                      f"LATENCY_LAST {last}, LATENCY_MAX {largest}, no symbol delivered in full since "
+                      f"the registers were cleared")
+        return
     if not sure:
         print(f"NOTE latency monitor: no symbol surely measured at the pins, registers read {last} and {largest}")
         return
     tolerance = f"within {MONITOR_TOLERANCE_NS:.0f} ns"
-    final = [s for s in symbols if s.get("last_data_ns") is not None and s["kind"] != "cleared"]
+    final = whole
     if final and final[-1] in sure:
         value = latencies[id(final[-1])]
         checks.record(abs(last * WORD_NS - value) <= MONITOR_TOLERANCE_NS, "LATENCY_LAST",
@@ -333,7 +353,7 @@ def check_latency(checks, symbols, reads, uncertain, ctrl_ns):
 
     # the monitor may also time symbols with drops, which only raise its maximum
     high = max(latencies[id(s)] for s in sure)
-    in_window = [s for s in symbols if s["kind"] == "opened" and not s["missing"]
+    in_window = [s for s in symbols if s["kind"] == "opened" and not s["missing"] and not s["cut"]
                  and (after is None or s.get("last_data_ns", 0.0) > after - 2 * CTRL_GUARD_NS)]
     every = len(sure) == len(counted) and all(s["normal"] for s in in_window) and not (
         ctrl_ns and any(abs(s.get("last_data_ns", 0.0) - ctrl_ns[-1]) < CTRL_GUARD_NS for s in symbols))
@@ -512,12 +532,9 @@ def main():
     check_registers(checks, reads, expected_counters, tx_counter_changes(symbols, tx_resets))
 
     uncertain = [clock.time(p) for p, kind, _ in events if kind in ("rxreset", "clockstop")]
-    # a tx reset empties the transmit FIFO, which can still hold the SYMBOL_END of a symbol
-    # whose last DATA word has left, so it costs that measurement too: the reset counts
-    # from 1 us before it
-    uncertain += [clock.time(p) - TX_RESET_REACH_NS for p, kind, _ in events if kind == "txreset"]
+    tx_reset_ns = [r["hold_first_ns"] for r in restarts]
     ctrl_ns = sorted(h["end_ns"] + CTRL_RELEASE_NS for h in host if h["tag"] == run_files.CTRL_RESET_TAG)
-    check_latency(checks, symbols, reads, uncertain, ctrl_ns)
+    check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns)
     if ctrl_resets or probes:
         check_probes(checks, probes, len(ctrl_resets))
 
