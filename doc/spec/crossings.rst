@@ -229,7 +229,7 @@ reports it). The bounds follow these rules:
    * - table words
      - ctrl
      - core
-     - ``core.tables.*``
+     - ``core.control.tables.*``
      - ``regs.*``
      - held word
      - 0
@@ -240,7 +240,7 @@ reports it). The bounds follow these rules:
      - core
      - ctrl
      - ``regs.check.*``, ``src rtl/regs/table_check.v``
-     - ``core.tables.*``
+     - ``core.control.tables.*``
      - none, never sensitized
      - 0
      - 20.0 ns
