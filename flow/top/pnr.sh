@@ -8,9 +8,16 @@ out=build/top/pnr_s${speed}_seed${seed}
 mkdir -p "$out"
 test -f build/top/meagre_top.json || { echo "pnr: run flow/top/synth.sh first"; exit 1; }
 
-# no allow-fail or allow-unconstrained option, by rule
-nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --lpf constraints/meagre_top.lpf \
-    --json build/top/meagre_top.json --placer static --threads 1 --seed "$seed" \
+# no allow-fail or allow-unconstrained option, by rule; the floorplan is applied before
+# placement (FLOORPLAN=none runs without it)
+floorplan=${FLOORPLAN:-flow/top/floorplan.tsv}
+preplace=()
+if [ "$floorplan" != none ]; then
+    test -f "$floorplan" || { echo "pnr: floorplan $floorplan not found"; exit 1; }
+    preplace=(--pre-place flow/top/floorplan.py)
+fi
+FLOORPLAN=$floorplan nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --lpf constraints/meagre_top.lpf \
+    --json build/top/meagre_top.json --placer static --threads 1 --seed "$seed" "${preplace[@]}" \
     --write "$out/routed.json" --textcfg "$out/meagre_top.config" \
     --report "$out/report.json" --detailed-timing-report -l "$out/nextpnr.log" -q \
     && status=0 || status=$?

@@ -63,11 +63,13 @@ module xcheck_monitor;
     end
 
 `ifdef XCHECK_PLANT
-    // an interrupt enable register left without reset: it keeps x once ctrl_rst has released
+    // an interrupt enable register left without reset: it keeps x once the reset has
+    // released. The register block releases its local reset copies a few ctrl clocks after
+    // ctrl_rst, so the x is set 200 ns after it.
     initial begin
         wait (release_ns >= 0.0);
         @(negedge tb_top.dut.regs.ctrl_rst);
-        #1;
+        #200;
         tb_top.dut.regs.irq_enable = 8'hxx;
     end
 `endif
