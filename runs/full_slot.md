@@ -1,5 +1,36 @@
 # Full-slot top-level runs
 
+## Run 2: rebuilt core control, late rule, new cases
+
+Run: `make full` (`sim/tb/run_full.sh`, Verilator, seed 1, RX clock +150 ppm) on a clean
+worktree of commit bc770b4, 174 s of wall time for the ten cases, four side by side. The
+two new cases are a link loss with a lost symbol in the middle of a fully loaded 64QAM
+slot (`slot_link_lost`) and a tx reset in the middle of one (`slot_tx_reset`); every
+symbol delivered after either event is measured.
+
+| Case | Result | Worst latency (us) | LLR rate at the pins (Gb/s) | Symbols measured |
+|---|---|---|---|---|
+| bank_defeat | pass | 20.058 | 4.308 | 14 |
+| slot_all12 | pass | 15.100 | 0.981 | 14 |
+| slot_full1200 | pass | 28.108 | 5.136 | 14 |
+| slot_latency | pass | 36.036 | 5.135 | 14 |
+| slot_latency_cross | pass | 34.608 | 5.075 | 14 |
+| slot_link_lost | pass | 26.652 | 5.041 | 13 |
+| slot_qpsk16 | pass | 29.670 | 2.257 | 14 |
+| slot_random | pass | 28.571 | 3.287 | 14 |
+| slot_table_change | pass | 32.562 | 2.525 | 20 |
+| slot_tx_reset | pass | 22.061 | 4.020 | 11 |
+
+In `slot_link_lost` the symbol lost to the link is output as zero blocks at the link rate,
+and the symbol after it ends 26.65 us after its last input sample, so the earlier miss
+(about 63 us, from the half-rate zero blocks) is gone. In `slot_tx_reset` the symbols
+that opened before the release or while the 6,144 IDLE words were owed are dropped by the
+framer and counted in SYMBOLS_LATE; the eleven delivered symbols are all within 40 us.
+The worst latency, 36.04 us on the review's latency case, is 0.05 us better than with the
+earlier core.
+
+## Run 1: earlier core control
+
 Run: `make full` (`sim/tb/run_full.sh`, Verilator, seed 1, RX clock +150 ppm) on a clean
 checkout of commit 60cf0bd, 77 s of wall time for all eight cases, four side by side.
 Each case drives `meagre_top` at its pins with a full slot of 14 symbols (20 over three
