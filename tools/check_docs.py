@@ -8,7 +8,7 @@ import docutils.core
 import docutils.utils
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DOCS = ["doc/specification.rst", "doc/interface.rst", "doc/design_review.rst"]
+DOCS = ["doc/specification.rst", "doc/interface.rst", "doc/design_review.rst", "doc/handoff.rst"]
 
 
 def build(path):

@@ -173,9 +173,15 @@ def run(args):
             lines = f.read().split("\n")
         n = int(r["line"]) - 1
         if n >= len(lines) or lines[n].strip() != r["original"]:
-            print(f"{r['id']} FAIL: line {r['file']}:{r['line']} no longer reads as drawn")
-            failures += 1
-            continue
+            # edits above the line move it; the drawn line is still there if exactly one
+            # line of the file reads as drawn
+            same = [i for i, line in enumerate(lines) if line.strip() == r["original"]]
+            if len(same) != 1:
+                print(f"{r['id']} FAIL: line {r['file']}:{r['line']} no longer reads as drawn")
+                failures += 1
+                continue
+            print(f"{r['id']}: drawn line moved from {r['line']} to {same[0] + 1}")
+            n = same[0]
         indent = lines[n][: len(lines[n]) - len(lines[n].lstrip())]
         lines[n] = indent + r["mutated"]
         with open(target, "w") as f:

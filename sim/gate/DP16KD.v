@@ -1,6 +1,9 @@
 // behavioural DP16KD for the netlist run, in the two arrangements that Yosys maps: true
 // dual port at 18 bits with byte enables on AD[1:0], and 36-bit write on A with 36-bit
-// read on B. The contents are linear: 18-bit word n is bits [18n+17:18n].
+// read on B. The contents are linear: 18-bit word n is bits [18n+17:18n]. The output
+// register (REGMODE OUTREG) is modelled; in the 36-bit arrangement both halves of the read
+// pass through port B's register, enabled by OCEB. A synchronous reset is modelled only
+// as tied low, which is how the design uses it.
 module DP16KD (
     input DIA0, DIA1, DIA2, DIA3, DIA4, DIA5, DIA6, DIA7, DIA8, DIA9, DIA10, DIA11, DIA12, DIA13, DIA14, DIA15, DIA16, DIA17,
     input ADA0, ADA1, ADA2, ADA3, ADA4, ADA5, ADA6, ADA7, ADA8, ADA9, ADA10, ADA11, ADA12, ADA13,
@@ -101,7 +104,8 @@ module DP16KD (
     // settings outside the modelled arrangements stop the run instead of simulating wrongly
     initial begin
         if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)) ||
-            REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || RESETMODE != "ASYNC" || CSDECODE_A != "0b000" ||
+            !(REGMODE_A == "NOREG" || REGMODE_A == "OUTREG") || !(REGMODE_B == "NOREG" || REGMODE_B == "OUTREG") ||
+            !(RESETMODE == "ASYNC" || RESETMODE == "SYNC") || CSDECODE_A != "0b000" ||
             CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB") begin
             $display("DP16KD %m: FAIL setting outside the model");
             $fatal(1);
@@ -232,8 +236,32 @@ module DP16KD (
                 out_b <= words[word_b];
         end
 
+    // output registers
+    reg  [17:0] held_a = 18'd0;
+    reg  [17:0] held_b = 18'd0;
+    reg  [17:0] held_low = 18'd0;
+
+    always @(posedge CLKA)
+        if (OCEA)
+            held_a <= out_a;
+
+    always @(posedge CLKB)
+        if (OCEB) begin
+            held_b <= out_b;
+            held_low <= out_low;
+        end
+
+    always @(posedge CLKA or posedge CLKB)
+        if (RESETMODE == "SYNC" && (RSTA === 1'b1 || RSTB === 1'b1)) begin
+            $display("DP16KD %m: FAIL synchronous reset asserted, which the model does not cover");
+            $fatal(1);
+        end
+
+    wire outreg_a = REGMODE_A == "OUTREG";
+    wire outreg_b = REGMODE_B == "OUTREG";
+
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4,
-            DOA3, DOA2, DOA1, DOA0} = wide ? out_low : out_a;
+            DOA3, DOA2, DOA1, DOA0} = wide ? (outreg_b ? held_low : out_low) : (outreg_a ? held_a : out_a);
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4,
-            DOB3, DOB2, DOB1, DOB0} = out_b;
+            DOB3, DOB2, DOB1, DOB0} = outreg_b ? held_b : out_b;
 endmodule
