@@ -33,16 +33,19 @@ pnr: synth
 full:
 	bash sim/tb/run_full.sh
 
-# four seeds on grade 8 side by side, judged by the release rule, one grade-7 run for
-# information, then the release checks; every step runs and is reported, and the target
-# fails if any of them fails
+# four seeds on grade 8 side by side, judged by the release rule, and one grade-7 run for
+# information, while the four-state run, the netlist test and coverage run beside them;
+# then the routed crossings. Every step runs and is reported, and the target fails if any
+# of them fails. make -j3 release runs CI, the models and the full runs side by side.
 release: ci model full
 	status=0; \
-	bash flow/top/release_pnr.sh || status=1; \
-	$(MAKE) crossings || status=1; \
+	bash flow/top/release_pnr.sh > build/release_pnr.log 2>&1 & pnr=$$!; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) gate || status=1; \
 	$(MAKE) coverage || status=1; \
+	wait $$pnr || status=1; \
+	cat build/release_pnr.log; \
+	$(MAKE) crossings || status=1; \
 	exit $$status
 
 clean:

@@ -106,8 +106,9 @@ First review
      - Candidate next addresses and conflict bits are computed a clock early; the grant
        selects among registered candidates.
      - Out-of-context timing of the transpose unit at 120 MHz (``runs/ooc_transpose.md``):
-       148 MHz on grade 8, 129 MHz on grade 7; whole-design place and route on grade 8:
-       core_clk not met (fails, listed); grade 7 not run
+       140.0 and 146.0 MHz on grade 8 (seeds 1 and 2) passes; on grade 7 two of five seeds
+       pass, the others reach 112.8 to 120.0 MHz on the read select (fails, listed); whole
+       device on grade 8 (``runs/pnr_grade8_run4``): the grant loop does not limit
 
 Second review
 -------------

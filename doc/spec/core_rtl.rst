@@ -605,7 +605,7 @@ hierarchical (``flow/ooc/core/synth.sh``), with LUT4 counted as nextpnr counts t
 LUTs, two per carry cell and six per LUT RAM cell (four RAM and two write LUTs). The
 hierarchy keeps some logic that the flattened netlist shares, so the modules add up to
 6,827 LUT4 against 6,390 for the flattened unit. The estimates are the plan's. The
-figures are those of commit <to be filled>.
+figures are those of commit 546f5e9.
 
 .. list-table:: ``core_control`` by module
    :header-rows: 1
@@ -677,7 +677,7 @@ replaces.
 
 Placed and routed out of context with every port registered in a wrapper
 (``flow/ooc/core``, 120 MHz, static placer), ``core_control`` meets 120 MHz on both grades
-and both seeds run, in the runs of commit <to be filled> recorded in the run records:
+and both seeds run, in the runs of commit 546f5e9 recorded in the run records:
 
 .. list-table:: Out-of-context Fmax of ``core_control``
    :header-rows: 1
@@ -736,7 +736,7 @@ rx reset against a GOOD runs eight times, with the level rising 0 to 7 clocks af
 GOOD as the core sees it. ``latency_steps.py`` prints the steps of the latency table from
 the latency case.
 
-Results of ``sim/unit/run_core.sh`` on commit <to be filled>, in Verilator. Every case
+Results of ``sim/unit/run_core.sh`` on commit 546f5e9, in Verilator. Every case
 passes; the latency is the worst of the case, from a symbol's last GOOD entry to its last
 DATA word sent, against the limit of 3,573 clocks.
 

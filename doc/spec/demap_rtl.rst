@@ -134,7 +134,7 @@ core_clk), placed and routed on three seeds:
      -
 
 With the local reset copy the unit has one register more, and seed 1 reached 174.1 MHz
-(commit <to be filled>); the other seeds were not run again. The critical path is the
+(commit 540d78b); the other seeds were not run again. The critical path is the
 multiplier, from the scale register through a MULT18X18D without its internal registers
 into the product register (5.6 ns). The other stages have
 more than 2.7 ns of slack at 120 MHz.

@@ -390,7 +390,7 @@ Resources and timing
      - 1,393, of which 449 are reset, 211 of them by the framer's copy
    * - EBR
      - 0 (the 512 x 72 receive FIFO adds 2 EBR and about 80 LUT4s)
-   * - Fmax, grade 8 seeds 1 and 2, grade 7 seed 1 (run F, commit <to be filled>)
+   * - Fmax, grade 8 seeds 1 and 2, grade 7 seed 1 (run F, commit 540d78b)
      - 141.3, 138.3 and 120.0 MHz against 107 MHz
 
 The critical path runs from the window tracker's lane counter through its LUT RAM and run

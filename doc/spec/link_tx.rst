@@ -331,7 +331,7 @@ Resources and timing
 
 Out of context on the LFE5U-85F at a target of 107 MHz (a third above tx_clk), with
 registers standing in for the FIFO output and the time count crossing
-(``flow/ooc/link_tx``, run 6 of ``runs/ooc_link_tx.md``, commit <to be filled>):
+(``flow/ooc/link_tx``, run 6 of ``runs/ooc_link_tx.md``, commit 540d78b, without the comparison that takes a negative latency difference as no measurement, added in the same commit):
 
 .. list-table:: link_tx framer
    :header-rows: 1

@@ -181,7 +181,7 @@ script exits with an error on any error, deadlock, assertion, cover not reached,
 or missing tool, and on any variant whose outcome differs from the table.
 
 The results below come from one run of ``model/murphi/run.sh`` on the shared build
-machine at commit <to be filled>, which took 8 min 26 s in all. The models ran on four
+machine at commit 1f47094, which took 8 min 26 s in all. The models ran on four
 threads and the failing variants on one.
 
 .. list-table:: Results

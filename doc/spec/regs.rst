@@ -372,7 +372,7 @@ follows the loss of the clock restarts the crossing and releases later reads.
 Resources
 ^^^^^^^^^
 
-.. list-table:: Resources on grade 8, out of context (seed 1, commit <to be filled>)
+.. list-table:: Resources on grade 8, out of context (seed 1, commit 540d78b)
    :header-rows: 1
    :widths: 50 25 25
 

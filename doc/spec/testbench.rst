@@ -232,7 +232,7 @@ the latency handshake has toggled its request, which happens two tx clocks after
 symbol's last CRC word is on ``tx_word``, or up to one ``ctrl_clk`` period later if the
 request is synchronized late. The reset's repeated IDLE word then reaches the pins no
 more than three words after that CRC word. Forcing the reset in ``short_random`` 1 ns
-before and 1 ns after the toggle (Verilator, commit <to be filled>) lost the
+before and 1 ns after the toggle (Verilator, commit 63d7f1c) lost the
 measurement with the repeated IDLE word right after the CRC word and kept it with one
 word between them. The bench treats a symbol as not surely measured when a tx reset's
 repeated IDLE word reaches the pins less than 100 ns after its last CRC word, which also
@@ -531,7 +531,7 @@ Icarus. The short cases simulate 290 to 640 us rather than 200 us, because the f
 is written over SPI before the first frame, and ``short_qpsk16`` runs longer because of
 its 1 MHz reads.
 
-With ``meagre_top`` (RTL of commit a52e933, testbench of commit <to be filled>, Verilator
+With ``meagre_top`` (RTL of commit a52e933, testbench of commit b2b6f2a, Verilator
 5.046, seed 1) the bench runs at 24 to 38 us per second.
 
 .. list-table:: Runs with the design

@@ -205,11 +205,19 @@ grant, so no path runs from the grant into the 40 EBR address pins.
 Requests
 ^^^^^^^^
 
-The unit holds a current request and at most one waiting request, whose address is
-computed in the two clocks after it is taken. A request taken in clock ``c`` is granted
-from clock ``c + 4`` on. It follows the current request without a lost clock when the
-current request's last grant comes in clock ``c + 3`` or later. Requests are taken at most
-once every five clocks.
+The unit holds a current request and at most one waiting request. A request taken in
+clock ``c`` is granted from clock ``c + 4`` on. It follows the current request without a
+lost clock when the current request's last grant comes in clock ``c + 3`` or later.
+Requests are taken at most once every five clocks.
+
+The request fields go straight into registers in the clock in which the request is taken,
+so the route from the core's readout across the device and the address arithmetic fall in
+different clocks. The address is formed from these registers in the next two clocks. The
+slot and resource block terms are added and folded mod 20 in clock ``c + 1``, and the
+``k`` terms are added in clock ``c + 2``. The request becomes the waiting request in clock
+``c + 3``, together with its address. Its limit is formed one clock earlier, in ``c + 2``,
+from the ``rq_progress`` of clock ``c + 1``, which is the first value that belongs to the
+new allocation.
 
 ``rq_ready`` is high only when no request is waiting and the current request, if any, has
 been fully written, that is its limit has reached ``rq_end_k + 1``. The progress input
@@ -382,7 +390,8 @@ breaks the bound.
 Resources
 ^^^^^^^^^
 
-Out of context on grade 8 the unit takes about 2,300 LUT4 (338 of them in carry chains),
-2,025 flip-flops and 40 EBR, and it meets 120 MHz on grade 8 and grade 7. 1,440 of the
-flip-flops register the EBR outputs, because the EBR's clock-to-output and the read select
-do not fit one clock at that speed.
+Out of context on grade 8 the unit takes about 2,350 LUT4 (338 of them in carry chains),
+2,042 flip-flops and 40 EBR. 1,440 of the flip-flops register the EBR outputs, because the
+EBR's clock-to-output and the read select do not fit one clock at 120 MHz. The unit meets
+120 MHz on grade 8 and reaches 112.8 to 129.3 MHz on grade 7, depending on the placement
+seed, limited mostly by the routing of the read select (``runs/ooc_transpose.md``).

@@ -26,29 +26,43 @@ module transpose_read #(
     output reg        issue_last
 );
 
-    // request address
+    // request register. the requester sits across the device, so its route and the address
+    // arithmetic are kept in separate clocks.
     wire       accept = request_valid && request_ready;
-    wire       address_valid;
+    reg  [1:0] request_stage;
+    reg  [4:0] request_slot_held;
+    reg  [6:0] request_first_rb_held;
+    reg  [9:0] waiting_k;
+    reg  [9:0] waiting_end;
+
+    always @(posedge clk)
+        if (accept) begin
+            request_slot_held     <= request_slot;
+            request_first_rb_held <= request_first_rb;
+            waiting_k             <= request_start_k;
+            waiting_end           <= request_end_k;
+        end
+
+    // request address, ready in the third clock after the take
     wire [4:0] address_bank;
     wire [8:0] address_row;
 
     transpose_address #(.SLOT_PITCH(SLOT_PITCH)) request_address (
         .clk         (clk),
         .rst         (rst),
-        .in_valid    (accept),
-        .in_slot     (request_slot),
-        .in_first_rb (request_first_rb),
-        .in_k        (request_start_k),
-        .out_valid   (address_valid),
+        .in_valid    (request_stage[0]),
+        .in_slot     (request_slot_held),
+        .in_first_rb (request_first_rb_held),
+        .in_k        (waiting_k),
+        .out_valid   (),
         .out_bank    (address_bank),
         .out_row     (address_row)
     );
 
-    // waiting request
+    // waiting request. it becomes valid together with its address, and its limit is first
+    // formed a clock earlier, from the progress of the clock after the take.
     reg        request_busy;
     reg        waiting_valid;
-    reg  [9:0] waiting_k;
-    reg  [9:0] waiting_end;
     reg  [9:0] waiting_limit;
     reg  [9:0] progress;
     reg        allow;
@@ -128,8 +142,9 @@ module transpose_read #(
     always @(posedge clk or posedge rst)
         if (rst) begin
             request_ready <= 1'b0;
+            request_stage <= 2'b00;
             request_busy  <= 1'b0;
-            waiting_valid    <= 1'b0;
+            waiting_valid <= 1'b0;
             allow         <= 1'b0;
             current_valid    <= 1'b0;
             current_ok       <= 2'b00;
@@ -137,8 +152,9 @@ module transpose_read #(
             issue_second  <= 1'b0;
         end else begin
             request_ready <= !accept && !request_busy && !waiting_valid && (!current_valid || current_full);
-            request_busy  <= accept || (request_busy && !address_valid);
-            waiting_valid    <= address_valid || (waiting_valid && !promote);
+            request_stage <= {request_stage[0], accept};
+            request_busy  <= accept || request_stage[0];
+            waiting_valid <= request_stage[1] || (waiting_valid && !promote);
             allow         <= read_allow;
             issue_first   <= grant_first;
             issue_second  <= grant_second;
@@ -156,11 +172,7 @@ module transpose_read #(
     always @(posedge clk) begin
         progress <= request_progress;
 
-        if (accept) begin
-            waiting_k   <= request_start_k;
-            waiting_end <= request_end_k;
-        end
-        if (address_valid || waiting_valid)
+        if (request_stage[1] || waiting_valid)
             waiting_limit <= waiting_limit_update;
 
         case (choice)

@@ -11,7 +11,7 @@ names the build folder. A run takes about 12 minutes with four side by side.
 
 ## Results
 
-Every run of the final version (commit <to be filled>) meets 120 MHz on grade 8 and
+Every run of the final version (commit 546f5e9) meets 120 MHz on grade 8 and
 grade 7, seeds 1 and 2. The unit takes 6,390 LUT4 as nextpnr counts them (4,964 logic,
 838 carry, 392 RAM and 196 RAMW LUTs), 3,683 flip-flops of which 857 are the wrapper's
 port registers, 27 EBR and no multiplier.

@@ -28,6 +28,6 @@ ERROR: Max frequency for clock 'clk': 177.40 MHz (FAIL at 250.00 MHz)
 
 ## Local reset copy
 
-The demapper now runs on a registered copy of the core reset, set with it and released a clock later, and `out_llr` lost its reset, since `out_valid` qualifies it. Run again on grade 8 seed 1 (commit <to be filled>): 868 TRELLIS_COMB as before, 368 registers (one more, the copy), and 174.1 MHz against 120 MHz, 3.3 MHz below the run above, with the multiplier path still limiting. `sim/unit/run_demap.sh` passed before the run. Seeds 2 and 3 were not run again.
+The demapper now runs on a registered copy of the core reset, set with it and released a clock later, and `out_llr` lost its reset, since `out_valid` qualifies it. Run again on grade 8 seed 1 (commit 540d78b): 868 TRELLIS_COMB as before, 368 registers (one more, the copy), and 174.1 MHz against 120 MHz, 3.3 MHz below the run above, with the multiplier path still limiting. `sim/unit/run_demap.sh` passed before the run. Seeds 2 and 3 were not run again.
 
 Not checked here: the clock is not promoted to a global network in this mode, so clock skew is not part of the figures. The placement next to the engines' 72 multipliers, which compete for the middle of the device, is only seen in the full design. Grade 7 was not run.

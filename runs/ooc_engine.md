@@ -238,6 +238,6 @@ The pair now takes nine registered copies of the core reset, one each for the fr
 start line, the six stage positions and the output, each set with the reset and released
 a clock later, so a job offered from the first clock after the reset is taken in the
 second. The logic behind each copy is unchanged. `sim/unit/run_engine.sh` passes with the
-reset case checking the new release clock (commit <to be filled>). The pair was not placed
+reset case checking the new release clock (commit 540d78b). The pair was not placed
 and routed again; run O above is the latest figure, and the effect of the copies on its
 timing and size is not measured.

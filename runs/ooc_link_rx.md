@@ -94,7 +94,7 @@ went straight from its synchronizer to 514 flip-flops, and the power reset to 85
 was rerun on seed 2 and grade 7 before the change, and its grade 7 path is the same LSR
 path as in the whole device.
 
-For run F (commit <to be filled>) the receiver takes six registered copies of the rx reset, one for each group
+For run F (commit 540d78b) the receiver takes six registered copies of the rx reset, one for each group
 of four lanes and one each for the eye tracker, the controller and the framer. Each copy
 is set asynchronously by the rx reset and falls one clock after it. Registers that are
 loaded before they are read lost their reset: the lane centres, eye-scan flags and deskew

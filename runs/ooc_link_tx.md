@@ -34,7 +34,7 @@ Info: Max frequency for clock 'clk': 166.72 MHz (PASS at 107.00 MHz)
 
 Before these runs the framer had the IDLE runs after a reset and after each symbol end (13-bit owed count), and `rst` came straight from the synchronizer to 331 of its flip-flops. Run 5 is that design, commit a52e933, run again with `flow/ooc/link_tx/run.sh <seed> <grade>`, which now takes the grade and writes its reports per seed and grade.
 
-For run 6 (commit <to be filled>) the framer runs on one registered copy of the tx reset, set with it and released a clock later. The copy takes over the `running` flag that held `fifo_ready` low in the first clock after the reset, so entries are taken from the same clock as before. The CRC register, the latency value and the last send time lost their reset. The same run carries the late rule: the SYMBOL_START entry, the 32-bit judgement `(time_count + owed - stamp) mod 2^32 > 880`, the flag of the count restart, the drop state and the SYMBOLS_LATE counter. `flow/ooc/link_rx/reset_nets.py` on the two netlists:
+For run 6 (commit 540d78b, without its negative-latency comparison) the framer runs on one registered copy of the tx reset, set with it and released a clock later. The copy takes over the `running` flag that held `fifo_ready` low in the first clock after the reset, so entries are taken from the same clock as before. The CRC register, the latency value and the last send time lost their reset. The same run carries the late rule: the SYMBOL_START entry, the 32-bit judgement `(time_count + owed - stamp) mod 2^32 > 880`, the flag of the count restart, the drop state and the SYMBOLS_LATE counter. `flow/ooc/link_rx/reset_nets.py` on the two netlists:
 
 ```
 run 5:  flip-flops 450, on a set or reset net 332, nets 2

@@ -164,7 +164,7 @@ caught. The checks now include SYMBOLS_LATE in every snapshot, and a write and a
 first rising edge comes 40 ns after `spi_cs_n` falls, after the shortest 100 ns high.
 
 Frequencies are in MHz, against 67, 33, 120, 107 and 107 MHz. "Before" is commit a52e933
-run again with the same script, and "after" is commit <to be filled>; its seed 1 repeats the figures above. Every clock met its
+run again with the same script, and "after" is commit 540d78b; its seed 1 repeats the figures above. Every clock met its
 target and every crossing stayed below 10 ns on all six runs. The worst crossing is
 core_clk to ctrl_clk in every run, `table_entry_q` to the checker's size decode, which is
 the wrapper's core-side table reader meeting the shared read port and not a path the unit

@@ -70,18 +70,74 @@ is written.
 The unit now runs on three registered copies of the core reset (write side, arbiter, read
 data), each set with it and released a clock later, and each bank names its pair, side and
 rows in its simulation assertion. Run again on grade 8 seed 1 with
-`flow/ooc/transpose/run.sh 8 1` (commit <to be filled>): 146.01 MHz against 120 MHz, 1.8
+`flow/ooc/transpose/run.sh 8 1` (commit 540d78b): 146.01 MHz against 120 MHz, 1.8
 MHz below the run above, 2,554 TRELLIS_COMB, 2,028 flip-flops (three more) and 40 DP16KD.
 The limit is still the read select, `select_even_index` to `rd_even1`, 0.90 ns of logic
 and 5.55 ns of routing. 43 flip-flops sit on a set or reset net, the largest being the
 write side's copy with 23. `sim/unit/run_transpose.sh` passed before the run. Seed 2 and
 grade 7 were not run again.
 
+## Request register
+
+In the whole-device place and route of commit fdd2382 (grade 8, seed 2) core_clk met
+90 MHz by 0.56 MHz. Its critical path, 11 ns, started at the readout's `rq_first_rb`
+register (`core.control.readout`), crossed the device and ran through about ten LUT levels
+and a carry chain of the request address (slot base plus six times the first resource
+block, split into bank pair and row) into `core.transposer.read`. Out of context the path
+does not show, because paths from the ports are not timed.
+
+`transpose_read` now registers the slot, first resource block, start and end of a request
+in the clock in which it is taken, and the request address starts from these registers a
+clock later. The waiting request becomes valid together with its address, in the third
+clock after the take, and its limit is still formed from the `rq_progress` of the clock
+after the take. The request timing at the ports is therefore unchanged: a request taken in
+clock `c` is first granted in `c + 4`, `rq_ready` follows the same rule and `rq_progress`
+is used from the same clock. `sim/unit/run_transpose.sh` writes the same logs as before
+(take, first and last grant of every request in all 23 traffic cases, and the planted
+runs), and `sim/unit/run_core.sh` gives the same results and latencies. The change costs
+14 flip-flops.
+
+In the Yosys netlist the ports `rq_slot`, `rq_first_rb`, `rq_start_k` and `rq_end_k` now
+drive only flip-flop data inputs, where before up to ten LUT4 and carry cells lay between
+`rq_slot` or `rq_first_rb` and the first flip-flop. `rq_valid` reaches the clock enables
+and `rq_ready` through three LUT4, one more than before.
+
+Runs of `flow/ooc/transpose/run.sh <grade> <seed>` before (commit fdd2382) and after
+(the commit that adds this section):
+
+| Grade | Seed | Before | Limiting path before | After | Limiting path after |
+|---|---|---|---|---|---|
+| 8 | 1 | 146.01 MHz | read select | 140.00 MHz | read select |
+| 8 | 2 | 132.33 MHz | read select | 145.99 MHz | candidate precompute (`current_k`) |
+| 7 | 1 | 125.94 MHz | candidate precompute (`current_k`) | 112.79 MHz | read select |
+| 7 | 2 | 126.50 MHz | `issue_bank` to an EBR clock enable | 125.09 MHz | read select |
+| 7 | 3 | 124.94 MHz | `issue_row` to an EBR address | 119.99 MHz | read select |
+| 7 | 4 | 117.21 MHz | read select | 129.33 MHz | `issue_bank` to an EBR clock enable |
+| 7 | 5 | 128.24 MHz | candidate precompute (`current_limit`) | 119.95 MHz | candidate precompute (`current_limit`) |
+
+The request address never limits. On grade 8 both versions meet 120 MHz. On grade 7
+neither meets it on every seed: before, one seed of five misses, after, three of five,
+and the median falls from 125.94 to 119.99 MHz. The worst runs after the change are
+limited by the read select (`select_*_index` through the 10-way select into `rd_*`),
+whose logic did not change. It loses its margin in routing, 7.37 ns of 8.87 ns on grade 7
+seed 1:
+
+```
+Info:   clk-to-q  0.46  0.46 Source select_odd_index_TRELLIS_FF_Q_3.Q
+Info:    routing  2.83  4.28 Net rd_even0_TRELLIS_FF_Q_DI_LUT4_Z_9_D_LUT4_Z_D[1] (51,47) -> (74,47)
+Info: 1.50 ns logic, 7.37 ns routing
+ERROR: Max frequency for clock 'clk': 112.79 MHz (FAIL at 120.00 MHz)
+```
+
+Resources after the change, grade 8 seed 1: 2,345 LUT4 (338 in carry chains), 2,042
+flip-flops, 2,527 TRELLIS_COMB and 40 DP16KD.
+
 ## Not checked
 
-Only two seeds on grade 8 and one on grade 7 were run, and the spread between the two
-grade 8 seeds is 20 MHz. Paths from and to the unit's ports are not timed out of context,
-so the look-ahead address inputs, which feed the first address stage directly, must come
-from registers in the full design. Hold was not examined separately. The placement in the
-full device, where the engines' multipliers compete for the middle of the device, is not
-known yet.
+Only two seeds on grade 8 and five on grade 7 were run, and the spread between seeds is up
+to 17 MHz. Paths from and to the unit's ports are not timed out of context, so the
+look-ahead address inputs, which still feed the first address stage of the write side
+directly, must come from registers in the full design. The whole-device place and route
+has not been run with the request register, so its effect on core_clk is not measured.
+Hold was not examined separately. The placement in the full device, where the engines'
+multipliers compete for the middle of the device, is not known yet.

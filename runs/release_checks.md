@@ -1,7 +1,7 @@
 # Release checks: crossings, four-state run, netlist smoke test, coverage
 
 All runs below are of commit a52e933 (an export of that commit with the check scripts of
-commit <to be filled> added), on this machine, with nextpnr-0.11.1, Yosys 0.69, Icarus
+commit d44c1d8 added), on this machine, with nextpnr-0.11.1, Yosys 0.69, Icarus
 Verilog 13.0 and Verilator 5.046. The place-and-route folders are the three builds of
 a52e933 made with `flow/top/pnr.sh` (grade 8 seeds 1 and 2, grade 7 seed 1). The check
 only reads their `routed.json` and `report.json`.
