@@ -15,6 +15,8 @@ last input sample. A host loads allocation tables and reads counters over SPI.
 - `doc/interface.rst`: everything seen at the pins and registers.
 - `doc/design_review.rst`: faults found in the plan, their fixes and covering tests.
 - `doc/test_plan.rst`: the top-level test cases.
+- `doc/handoff.rst`: the hand-off: pin and bank plan, clock and reset plan, floorplan and
+  resources per unit.
 
 ## Layout
 
@@ -34,8 +36,9 @@ last input sample. A host loads allocation tables and reads counters over SPI.
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It
 runs, side by side, the model tests, every unit test, the top-level testbench on the short
 cases, the testbench self-test, the document build, whole-design synthesis and
-`nextpnr-ecp5 --pack-only`, the I/O placement check and the planted faults, and closes
-with one "N passed, N failed" line. It needs yosys, nextpnr-ecp5, ecppack, Verilator 5,
+`nextpnr-ecp5 --pack-only`, the I/O placement check, the self-tests of the place-and-route
+report and crossing scripts and the planted faults, and closes with one "N passed, N
+failed" line. It needs yosys, nextpnr-ecp5, ecppack, Verilator 5,
 Icarus Verilog, Python 3 with NumPy, and pytest.
 
 Outside CI:
@@ -44,8 +47,12 @@ Outside CI:
 |---|---|
 | `make model` | Murphi protocol models (Debian package rumur) |
 | `make full` | Full-slot top-level runs of every named traffic and the latency cases |
-| `make pnr SEED=n SPEED=8` | Whole-design place and route, report excerpt and placement picture |
-| `make release` | CI, model, full runs, four seeds on grade 8 and one on grade 7 |
+| `make pnr SEED=n SPEED=8` | Whole-design place and route with the floorplan, report excerpt, hold check and placement picture |
+| `make crossings` | Every routed cross-domain path against the crossing list |
+| `make xcheck` | Four-state run in Icarus: no unknown output after reset |
+| `make gate` | Smoke test of one short case on the synthesized netlist |
+| `make coverage` | Verilator line coverage over the CI and full-slot cases |
+| `make release` | CI, model, full runs, four seeds on grade 8 judged by the release rule, one grade-7 run, then the four checks above |
 
 Build products go to `build/`.
 
@@ -55,62 +62,68 @@ Figures come from the runs named here, at the commit given with each.
 
 Met:
 
-- CI (`make ci`) passes on a clean checkout of commit 5c10561 with an empty HOME: 17
-  checks, 0 failed, in 10 min 43 s on this machine.
-- Engine pair out of context (`runs/ooc_engine.md`, run O, commit 5c10561): 18,328 LUT4s
-  against about 19,000, 36 EBR, 72 MULT18X18D, 127.4 and 141.2 MHz on grade 8 (seeds 1
-  and 2) and 123.9 and 120.5 MHz on grade 7 (seeds 1 and 2) against 120 MHz; bit-exact
-  with D_engine 676. The place-and-route and full-slot records above predate this
-  engine.
+- CI (`make ci`): 18 checks. On a clean checkout of commit fdd2382 with an empty HOME, 17
+  passed in 563 s and the planted-fault check failed because a drawn line had moved,
+  which the runner now follows (commit ad6e332); the release run below repeats CI.
+- Whole device, grade 8 (`runs/pnr_grade8_run4`, the design of commit fdd2382 less one
+  comparison in link_tx): seed 2 meets every clock (core_clk 90.6, rx_clk 102.0, tx_clk
+  111.8, ctrl_clk 96.5, spi_sck 197.4 MHz) with no hold violation; seed 1 reaches
+  core_clk 88.1 MHz against 90 and meets the others. 36,187 LUT4s against the 45,000
+  estimate, 108 EBR, 76 multipliers.
+- Core control unit rebuilt (`runs/ooc_core.md`, commit 546f5e9): 6,390 LUT4s (was
+  12,850), 27 EBR, and 141.6 and 143.7 MHz on grade 8 and 124.7 and 130.7 MHz on grade 7
+  out of context with registered ports, against 120 MHz. Its plan was reviewed before the
+  RTL (`doc/design_review.rst` rows 18 to 27) and its pipeline model-checked.
+- Protocol models (`make model`, `doc/spec/protocol.rst`): both Murphi models pass on the
+  rebuilt pipeline (1,978,896 and 1,950,564 states), and every safeguard that the
+  modelled timing needs fails when switched off.
 - Bit-exact model: SQNR at least 77.0 dB at every one of the 34 sizes against 55 dB
   (`doc/spec/model.rst`, commit 5d95be0).
-- Protocol model check: both Murphi models pass, 2.1 million and 4,583 states, and the
-  pipeline model's bypass-off variants fail as they must (`doc/spec/protocol.rst`,
-  commit 5e29854).
-- Every unit exists at full size and passes its unit tests, bit-exact against the model
-  where the model defines its output.
-- Top level at the pins: the 16 short CI cases (random, all 12-point, one 1,200 per
-  layer, QPSK/16QAM, gaps, corrupt header and data, first frame corrupt, missing and cut
-  frames, lost symbols across a slot boundary, link loss, forwarded clock stop, and rx,
-  core and tx resets) pass bit for bit in CI at commit 60cf0bd. The eight full-slot runs
-  pass at the same commit, worst latency 36.09 us against 40 us, up to 142.6 Msample/s
-  at 64QAM (`runs/full_slot.md`).
-- I/O: all 12 receive and 13 transmit gearing lanes and the three PLLs place at their
-  pins with every PLL setting inside the data sheet ranges (`runs/place_io.md`).
-- Out-of-context timing on grade 8 at a third above each clock: engine pair, transpose,
-  demapper, link_rx, link_tx and regs meet it (`runs/ooc_*.md`).
-- Planted faults: three drawn faults (demapper, arbiter, LPF) are caught in CI; one drawn
-  fault was shown equivalent and stays listed (`tests/mutants.tsv`).
+- Top level at the pins: the 20 short CI cases pass bit for bit, among them a ctrl reset
+  in mid-traffic with SPI reads through its release, an rx reset between symbols with the
+  next symbols' latency compared with the monitor, and rx, core and tx resets with a
+  transfer right after the release. Every delivered symbol is held to 40 us; after a tx
+  reset the symbols that cannot leave in time are dropped and counted in SYMBOLS_LATE.
+- Full-slot runs (`runs/full_slot.md`, commit bc770b4): all ten cases pass, worst
+  latency 36.04 us, up to 142.6 Msample/s at 64QAM; the symbol after a lost symbol in a
+  fully loaded slot ends 26.65 us after its last input sample.
+- Release checks (`runs/release_checks.md`): line coverage 96.6 % over the CI and
+  full-slot cases with nothing excluded (commit d44c1d8); the four-state Icarus run shows
+  no unknown output from 20 us after reset and catches its planted fault (commit
+  a97570f); the crossing check names every crossing of run 4 and passes with the
+  floorplan (`runs/floorplan.md`); the smoke test on the synthesized netlist passes, 43
+  checks bit-exact (commit d44c1d8 with the DP16KD model of ad6e332).
+- Out-of-context timing at a third above each clock: engine pair, transpose, demapper,
+  link_rx, link_tx, regs and the core control unit (`runs/ooc_*.md`).
+- I/O: every gearing lane and the three PLLs place at their pins (`runs/place_io.md`).
 
 Open: see the known issues.
 
 ## Known issues
 
-1. Timing is not closed on the whole device. The second place and route on grade 8, from
-   commit 60cf0bd (`runs/pnr_grade8_run2`), routed and packs, but core_clk reached
-   51.1 MHz against 90 (the ingest decision logic, about 15 LUT levels in one clock) and
-   rx_clk 75.7 MHz against 80 (a reset path on general routing); tx_clk (90.1), ctrl_clk
-   (69.4) and spi_sck meet. The core control unit has no closed out-of-context run yet.
-   Grade 7 has not been placed and routed, and only seed 1 was run.
-2. The whole design uses 50,100 LUT4-equivalents against the 45,000 estimate (run 2, with
-   the earlier engine). The engine pair alone now meets its budget (below); the excess is
-   in the core control unit (issue 9) and the register block.
-3. The register block uses about 3,040 LUTs against about 2,500 (`runs/ooc_regs.md`).
-4. After a tx reset the output link restarts with 6,144 IDLE words, so symbols in flight
-   then and in the next two symbol periods can exceed the 40 us latency limit; the
-   testbench leaves them out of its latency check.
-5. The release items are not done: four seeds on grade 8 and one on grade 7, 90 % line
-   coverage, the smoke test on the synthesized netlist, the four-state Icarus run, and the
-   timing budgets of the external interfaces.
-6. The ECP5 primitive models are written from the vendor's documentation and have not
-   been compared with silicon; the DELAYF step (25 ps) is an assumed figure.
-7. The readout makes the zero-LLR blocks of dropped allocations at about half the link
-   rate, so at full load the symbol after a lost symbol can end about 63 us after its
-   last input sample, a miss of the 40 us limit (core unit test figure).
-9. The core control unit (store, packer, tracker, readout) uses about 12,850 LUT4s
-   against 8,000 estimated for those units, and its out-of-context timing has not reached
-   90 MHz, let alone 120 MHz; the per-allocation state held in flip-flops is the cause,
-   and RAM-based tables with a scanning packer are the likely fix.
-8. Top-level cases not built yet: a ctrl reset in mid-traffic, and an rx reset between
-   symbols whose latency is then measured. The planted-fault table holds three faults
-   and one shown equivalent; it covers three units only.
+1. Timing is met on one seed of two. core_clk misses 90 MHz on seed 1 of run 4 (88.1)
+   and with the floorplan on both seeds (88.2 and 86.5); the limit in every run is the readout's
+   request register through the transpose array's request address arithmetic, about ten
+   LUT levels. Commit 2e9677e registers the request before that arithmetic; its whole-
+   device effect is measured by the release run. The release rule (the committed seed and
+   one of three others) has not yet been met on a single commit.
+2. The spi_mosi pin path meets its 5.0 ns routed bound only through the floorplan (4.03
+   and 4.25 ns with it, 5.06 and 5.09 ns without, `runs/floorplan.md`); the pin is not
+   registered in its I/O cell.
+3. Grade 7 has not been closed: the whole device was placed on it only before the core
+   was rebuilt (run 3, core_clk 44.7 MHz). Out of context on grade 7 the core control unit
+   meets 120 MHz on both seeds, but the transpose array on two of five seeds (112.8 to
+   120.0 MHz on the others, limited by the read select, `runs/ooc_transpose.md`).
+4. Over the estimates: the completion tracker line takes 3,303 LUT4s against 3,000, most
+   of it the LLR packing (`core_pack`), and the register block 2,992 against 2,500.
+5. The ECP5 primitive models (and the DP16KD and MULT18X18D models of the netlist test)
+   are written from documentation and have not been compared with silicon or with the
+   vendor's models; the DELAYF step (25 ps) and the ODDR71B skews are assumed figures.
+6. Two safeguards of the rebuilt pipeline (the job register counted in the packer's
+   "left" flag, and the packer in the descriptor release) are not needed at the modelled
+   timing, so switching them off does not fail the pipeline model; they are kept.
+7. No case puts a tx reset within 100 ns of the last CRC word of a complete symbol; that
+   allowance of the monitor check was shown only with forced resets.
+8. Hold on the crossings, the spi_mosi hold time and the PLL lock paths are not checked
+   in the routed report.
+9. The planted-fault table holds four rows (three units and the constraints).

@@ -103,7 +103,7 @@ drive only flip-flop data inputs, where before up to ten LUT4 and carry cells la
 and `rq_ready` through three LUT4, one more than before.
 
 Runs of `flow/ooc/transpose/run.sh <grade> <seed>` before (commit fdd2382) and after
-(the commit that adds this section):
+(commit 2e9677e):
 
 | Grade | Seed | Before | Limiting path before | After | Limiting path after |
 |---|---|---|---|---|---|
