@@ -35,7 +35,7 @@ allocation starts on an even bank pair, because ``6r`` is even, and every job ha
 multiple of 6 pairs. That parity is what bounds the readout's losses below. With a pitch
 of 601 a writer can land on the readout's bank pair at every job start. In the unit test
 a writer that aims every 12-point job at the readout then stretches the reading of a
-1,200-point block to 706 clocks, against 591 with the pitch of 602.
+1,200-point block to 712 clocks, against 595 with the pitch of 602.
 
 Ports
 ^^^^^
@@ -55,7 +55,7 @@ released on a clock edge. The unit runs on local copies of it, released one cloc
    * - ``wr_ahead_valid``
      - in
      - 1
-     - A pair will be written two clocks later
+     - A pair will be written three clocks later
    * - ``wr_ahead_slot``, ``wr_ahead_first_rb``, ``wr_ahead_k``
      - in
      - 5, 7, 10
@@ -67,17 +67,19 @@ released on a clock edge. The unit runs on local copies of it, released one cloc
    * - ``wr_slot``, ``wr_first_rb``, ``wr_k``
      - in
      - 5, 7, 10
-     - The same fields again, equal to the look-ahead fields of two clocks before
+     - The same fields again, equal to the look-ahead fields of three clocks before
    * - ``wr_even``, ``wr_odd``
      - in
      - 36, 36
      - LLR groups of ``X[2k]`` and ``X[2k+1]``
 
-The look-ahead fields come two clocks before the data, which the demapper's fixed latency
-allows. The unit takes the address from them alone. A pair is stored only when both
-``wr_ahead_valid`` two clocks before and ``wr_valid`` are high, and the on-time address
-fields are only compared with the look-ahead fields in simulation, where a difference
-stops the run.
+The look-ahead fields come three clocks before the data, which the demapper's fixed
+latency allows. The unit takes the address from them alone. They go straight into
+registers, so the route from ``core_results`` and the address arithmetic fall in different
+clocks, and the address is formed from these registers in the next two clocks, as for a
+request. A pair is stored only when both ``wr_ahead_valid`` three clocks before and
+``wr_valid`` are high, and the on-time address fields are only compared with the look-ahead
+fields in simulation, where a difference stops the run.
 
 .. list-table:: Request side
    :header-rows: 1
@@ -151,7 +153,7 @@ Timing
    * - Event
      - Clock
    * - Look-ahead fields of a pair
-     - ``t - 2``
+     - ``t - 3``
    * - Data of the pair on the write port
      - ``t``
    * - The pair is written into its bank (at the end of the clock)
@@ -391,7 +393,7 @@ Resources
 ^^^^^^^^^
 
 Out of context on grade 8 the unit takes about 2,350 LUT4 (338 of them in carry chains),
-2,042 flip-flops and 40 EBR. 1,440 of the flip-flops register the EBR outputs, because the
+2,065 flip-flops and 40 EBR. 1,440 of the flip-flops register the EBR outputs, because the
 EBR's clock-to-output and the read select do not fit one clock at 120 MHz. The unit meets
 120 MHz on grade 8 and reaches 112.8 to 129.3 MHz on grade 7, depending on the placement
 seed, limited mostly by the routing of the read select (``runs/ooc_transpose.md``).

@@ -28,7 +28,7 @@ module core_results (
 `include "core_tag.vh"
 
     localparam DEMAP_LATENCY = 5;
-    localparam AHEAD = DEMAP_LATENCY - 2;
+    localparam AHEAD = DEMAP_LATENCY - 3;
 
     reg reset_local;
 

@@ -50,12 +50,16 @@ module transpose #(
     wire read_reset = reset[1];
     wire data_reset = reset[2];
 
-    // write address from the look-ahead fields
+    // write address from the look-ahead fields. they come three clocks ahead of the data and
+    // are registered before the arithmetic, because they arrive from across the device.
     wire       ahead_valid;
     wire [4:0] ahead_bank;
     wire [8:0] ahead_row;
 
-    transpose_address #(.SLOT_PITCH(SLOT_PITCH)) write_address (
+    transpose_address #(
+        .SLOT_PITCH     (SLOT_PITCH),
+        .INPUT_REGISTER (1)
+    ) write_address (
         .clk         (clk),
         .rst         (write_reset),
         .in_valid    (wr_ahead_valid),
@@ -216,19 +220,20 @@ module transpose #(
     end
 
 `ifndef SYNTHESIS
-    // the on-time fields must repeat the look-ahead fields of two clocks before
-    reg [22:0] ahead_fields [0:1];
-    reg [1:0]  ahead_known;
+    // the on-time fields must repeat the look-ahead fields of three clocks before
+    reg [22:0] ahead_fields [0:2];
+    reg [2:0]  ahead_known;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            ahead_known <= 2'b00;
+            ahead_known <= 3'b000;
         end else begin
-            ahead_known     <= {ahead_known[0], 1'b1};
+            ahead_known     <= {ahead_known[1:0], 1'b1};
             ahead_fields[0] <= {wr_ahead_valid, wr_ahead_slot, wr_ahead_first_rb, wr_ahead_k};
             ahead_fields[1] <= ahead_fields[0];
-            if (ahead_known[1] && (wr_valid || ahead_fields[1][22])
-                    && ahead_fields[1] != {wr_valid, wr_slot, wr_first_rb, wr_k}) begin
+            ahead_fields[2] <= ahead_fields[1];
+            if (ahead_known[2] && (wr_valid || ahead_fields[2][22])
+                    && ahead_fields[2] != {wr_valid, wr_slot, wr_first_rb, wr_k}) begin
                 $display("%m: write fields differ from their look-ahead at %0t", $time);
                 $fatal(1);
             end

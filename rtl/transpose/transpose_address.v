@@ -1,5 +1,6 @@
 module transpose_address #(
-    parameter SLOT_PITCH = 602
+    parameter SLOT_PITCH     = 602,
+    parameter INPUT_REGISTER = 0
 ) (
     input             clk,
     input             rst,
@@ -13,6 +14,43 @@ module transpose_address #(
     output reg [4:0]  out_bank,
     output reg [8:0]  out_row
 );
+
+    // optional input register
+    wire       valid0;
+    wire [4:0] slot0;
+    wire [6:0] first_rb0;
+    wire [9:0] k0;
+
+    generate
+        if (INPUT_REGISTER != 0) begin : input_register
+            reg       valid_held;
+            reg [4:0] slot_held;
+            reg [6:0] first_rb_held;
+            reg [9:0] k_held;
+
+            always @(posedge clk or posedge rst)
+                if (rst)
+                    valid_held <= 1'b0;
+                else
+                    valid_held <= in_valid;
+
+            always @(posedge clk) begin
+                slot_held     <= in_slot;
+                first_rb_held <= in_first_rb;
+                k_held        <= in_k;
+            end
+
+            assign valid0    = valid_held;
+            assign slot0     = slot_held;
+            assign first_rb0 = first_rb_held;
+            assign k0        = k_held;
+        end else begin : direct
+            assign valid0    = in_valid;
+            assign slot0     = in_slot;
+            assign first_rb0 = in_first_rb;
+            assign k0        = in_k;
+        end
+    endgenerate
 
     // slot and resource block tables
     wire [4:0] slot_bank [0:31];
@@ -39,12 +77,12 @@ module transpose_address #(
     // stage 1. no divider is built: each term of p is split into p div 20 and p mod 20 on
     // its own and the remainders are folded. with k = 64a + 4b + c, k div 20 is
     // 3a + (a+b) div 5 and k mod 20 is 4((a+b) mod 5) + c, because 16 is 1 mod 5.
-    wire [5:0] base_sum   = {1'b0, slot_bank[in_slot]} + {1'b0, rb_bank[in_first_rb]};
+    wire [5:0] base_sum   = {1'b0, slot_bank[slot0]} + {1'b0, rb_bank[first_rb0]};
     wire       base_carry = (base_sum >= 6'd20);
     wire [4:0] base_fold  = base_carry ? base_sum[4:0] - 5'd20 : base_sum[4:0];
-    wire [8:0] base_row   = slot_row[in_slot] + {4'd0, rb_row[in_first_rb]} + {8'd0, base_carry};
+    wire [8:0] base_row   = slot_row[slot0] + {4'd0, rb_row[first_rb0]} + {8'd0, base_carry};
 
-    wire [4:0] k_sum = {1'b0, in_k[9:6]} + {1'b0, in_k[5:2]};
+    wire [4:0] k_sum = {1'b0, k0[9:6]} + {1'b0, k0[5:2]};
     reg  [2:0] sum_div5;
 
     always @(*)
@@ -70,14 +108,14 @@ module transpose_address #(
         if (rst)
             valid1 <= 1'b0;
         else
-            valid1 <= in_valid;
+            valid1 <= valid0;
 
     always @(posedge clk)
-        if (in_valid) begin
+        if (valid0) begin
             bank1   <= base_fold;
             row1    <= base_row;
-            k_bank1 <= {sum_mod5, in_k[1:0]};
-            k_row1  <= {1'b0, in_k[9:6]} + {in_k[9:6], 1'b0} + {2'b00, sum_div5};
+            k_bank1 <= {sum_mod5, k0[1:0]};
+            k_row1  <= {1'b0, k0[9:6]} + {k0[9:6], 1'b0} + {2'b00, sum_div5};
         end
 
     // stage 2: add the k terms

@@ -165,7 +165,7 @@ module tb_transpose;
     integer job_index, job_k, gap_left, read_index, tracked, progress_value;
     integer occupancy, credit, underruns, link_started, grant_cycle, corrupt, progress_lead;
     reg     ahead_valid_now;
-    reg     [57:0] pipe0, pipe1, now_write;
+    reg     [57:0] pipe0, pipe1, pipe2, now_write;
 
     initial begin
         cycle = 0;
@@ -185,6 +185,7 @@ module tb_transpose;
         link_started = 0;
         pipe0 = 58'd0;
         pipe1 = 58'd0;
+        pipe2 = 58'd0;
         for (i = 0; i < MAX_IDS; i = i + 1) begin
             written[i] = 0;
             presented[i] = 0;
@@ -275,6 +276,7 @@ module tb_transpose;
             tracked = -1;
             pipe0 = 58'd0;
             pipe1 = 58'd0;
+            pipe2 = 58'd0;
             pairs_read = 0;
             pairs_written = 0;
             rq_progress <= 10'd0;
@@ -323,8 +325,9 @@ module tb_transpose;
             read_index = read_index + 1;
         end
 
-        // on-time write for this clock, announced two clocks ago
-        now_write = pipe1;
+        // on-time write for this clock, announced three clocks ago
+        now_write = pipe2;
+        pipe2 = pipe1;
         pipe1 = pipe0;
         if (now_write[57]) begin
             id = now_write[56:42];
@@ -339,7 +342,7 @@ module tb_transpose;
         {wr_even, wr_odd} <= now_write[57] ? pair_data(now_write[56:42], now_write[14:5])
                              ^ {71'd0, pairs_written == corrupt + 1} : 72'd0;
 
-        // look-ahead write, two clocks before its data
+        // look-ahead write, three clocks before its data
         ahead_valid_now = 1'b0;
         if (!rst && job_index < jobs) begin
             if (gap_left < 0)
@@ -405,13 +408,12 @@ module tb_transpose;
     end
 
     // adversary: start the job on the bank pair that the readout will request when the
-    // job's first write is arbitrated, four clocks after the head seen here, assuming the
-    // readout keeps its last rate
-    integer target, slot, rb, step, rate;
+    // job's first write is arbitrated, five clocks after the head seen here. the readout is
+    // assumed to move one bank pair per clock, its rate when locked behind the writer.
+    integer target, slot, rb, step;
     task aim(input integer index);
         begin
-            rate = (dut.read.issue_second) ? 2 : 1;
-            target = dut.read.current_valid ? (dut.read.current_bank + 4 * rate) % 20 : next_random(0) % 20;
+            target = dut.read.current_valid ? (dut.read.current_bank + 5) % 20 : next_random(0) % 20;
             job_slot[index] = -1;
             for (step = 0; step < 2 && job_slot[index] < 0; step = step + 1)
                 for (slot = 4; slot < 16; slot = slot + 1)

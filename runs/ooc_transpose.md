@@ -132,12 +132,83 @@ ERROR: Max frequency for clock 'clk': 112.79 MHz (FAIL at 120.00 MHz)
 Resources after the change, grade 8 seed 1: 2,345 LUT4 (338 in carry chains), 2,042
 flip-flops, 2,527 TRELLIS_COMB and 40 DP16KD.
 
+## Look-ahead register
+
+In the release place and route (commit da66a5f, grade 8, seed 2) core_clk reached
+87.9 MHz against 90 MHz. The critical path, 11.4 ns with 3.84 ns of logic and 7.54 ns of
+routing, started at `core.results.tag[3]`, the stage of the tag chain beside the demappers
+that drives the look-ahead fields, and ran through `core.transposer.write_address` (slot
+base plus six times the first resource block, folded mod 20) into its `row1` register. It
+is the write-side twin of the request path above, and out of context it does not show for
+the same reason.
+
+`transpose_address` has a parameter `INPUT_REGISTER`. When it is set, `in_valid`,
+`in_slot`, `in_first_rb` and `in_k` are registered before the first stage, the valid bit
+on the write-side reset copy and the fields without reset or enable. Only the write
+instance sets it, and the request instance is unchanged. `core_results` now taps the
+look-ahead fields from stage 2 of the chain (`AHEAD = DEMAP_LATENCY - 3`, stages 1 to 5
+exist), so they come three clocks before the data instead of two. The computed write
+address, `ahead_valid`, `ahead_bank` and `ahead_row`, reaches the write pipeline and the
+arbiter's writer check in the same clock relative to the data as before. The simulation
+check that the on-time fields repeat the look-ahead fields now compares against those of
+three clocks before. The reset behaviour at the ports is unchanged: look-ahead fields in the
+first clock after `rst` falls are dropped and those in the second are stored (a directed
+run in Icarus, outside the scripts).
+
+In the Yosys netlist (grade 8 seed 1 run below) `wr_ahead_valid`, `wr_ahead_slot`,
+`wr_ahead_first_rb` and `wr_ahead_k` drive only the data inputs of 23 flip-flops, and no
+LUT or carry cell lies between them and the first register. The change costs those 23
+flip-flops.
+
+The unit testbench presents the look-ahead three clocks before the data. Its adversary,
+which picks each 6-pair job's slot and first resource block to land on the bank pair the
+readout will ask for, now decides one clock further ahead of the write. Its old rule, the
+readout's bank pair plus four clocks at the readout's last rate, no longer defeated the
+pitch of 601 (600 pairs in 478 clocks), and neither did five clocks at that rate (422
+clocks), so the planted odd-pitch run met the bound and the script failed. The rule is now
+the readout's bank pair plus five, at one bank pair per clock, the rate of a readout
+locked behind the writer. The figures
+below compare the same Icarus runs of the unit test before (commit da66a5f) and after
+(commit <to be filled>):
+
+| Case | Before | After |
+|---|---|---|
+| adversary, pitch 602 | 600 pairs in 591 clocks | 600 pairs in 595 clocks |
+| adversary_link | 600 pairs in 603 clocks | 600 pairs in 598 clocks |
+| adversary, pitch 601 (must break the bound) | 600 pairs in 706 clocks | 600 pairs in 712 clocks |
+| collide_0 to collide_13, worst | 576 pairs in 671 clocks | 576 pairs in 671 clocks |
+| chain, each symbol | 1,968 pairs in 1,959 clocks | 1,968 pairs in 1,959 clocks |
+| random_1, whole run | 21,340 cycles | 21,342 cycles |
+
+The whole runs end one to three cycles later because every write lands one clock later
+after its look-ahead. `sim/unit/run_transpose.sh` passes, with the bank assertion caught
+without the conflict check (`bank 36 (even bank of pair 18) read at row 119 and written
+at row 0 in one clock`). `sim/unit/run_core.sh` passes, with a block latency of 736
+clocks from GOOD to the last word in the transmit FIFO as before, and `sim/tb/run_ci.sh`
+passes all 20 short cases.
+
+Run of `flow/ooc/transpose/run.sh 8 1` after the change:
+
+| Grade | Seed | Fmax | Limiting path | Flip-flops | TRELLIS_COMB |
+|---|---|---|---|---|---|
+| 8 | 1 | 147.41 MHz | read select, `select_odd_index` to `rd_even1` | 2,065 | 2,523 |
+
+```
+Info:   clk-to-q  0.40  0.40 Source select_odd_index_TRELLIS_FF_Q_3.Q
+Info: 1.29 ns logic, 5.49 ns routing
+Info: Max frequency for clock 'clk': 147.41 MHz (PASS at 120.00 MHz)
+```
+
+The whole-device place and route has not been run with the look-ahead register, so its
+effect on core_clk is not measured.
+
 ## Not checked
 
 Only two seeds on grade 8 and five on grade 7 were run, and the spread between seeds is up
-to 17 MHz. Paths from and to the unit's ports are not timed out of context, so the
-look-ahead address inputs, which still feed the first address stage of the write side
-directly, must come from registers in the full design. The whole-device place and route
+to 17 MHz. Paths from and to the unit's ports are not timed out of context. In the
+netlist of the look-ahead run every input goes straight into flip-flops except `wr_valid`
+and `rq_valid`, which pass one LUT4 first and must come from registers in the full design.
+The whole-device place and route
 has not been run with the request register, so its effect on core_clk is not measured.
 Hold was not examined separately. The placement in the full device, where the engines'
 multipliers compete for the middle of the device, is not known yet.
