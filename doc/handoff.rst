@@ -104,7 +104,7 @@ without a gain in core_clk; the attempts and the before-and-after table are in
 Resources per unit
 ------------------
 
-Measured on the routed design of the place and route named in the README (grade 8), by
+Measured on the routed design of the release run (grade 8), by
 the budget lines of the requirements. LUT4 counts logic, carry and LUT RAM cells as
 nextpnr does. The grade-7 release allows each unit to grow by a tenth of these figures in
 LUTs or registers, and nothing to be added.
@@ -120,23 +120,23 @@ LUTs or registers, and nothing to be added.
      - MULT
      - Grade 7 LUT4 limit
    * - Input link receiver, deskew, framing
-     - 2,241
+     - 2,267
      - 1,544
      - 2
      - 0
-     - 2,465
+     - 2,493
    * - Symbol store and batch packer
-     - 2,324
-     - 1,214
+     - 2,319
+     - 1,211
      - 24
      - 0
-     - 2,556
+     - 2,550
    * - Mixed-radix transform engine (2)
-     - 17,927
+     - 17,908
      - 14,406
      - 36
      - 72
-     - 19,719
+     - 19,698
    * - Soft demapper and scaler (2)
      - 1,336
      - 834
@@ -144,46 +144,46 @@ LUTs or registers, and nothing to be added.
      - 4
      - 1,469
    * - Transpose banks and arbiter
-     - 2,410
-     - 1,966
+     - 2,416
+     - 1,978
      - 40
      - 0
-     - 2,651
+     - 2,657
    * - Completion tracker, per-user buffers
-     - 3,303
-     - 1,542
+     - 3,302
+     - 1,545
      - 3
      - 0
-     - 3,633
+     - 3,632
    * - Output link framer
-     - 1,206
-     - 600
+     - 1,303
+     - 585
      - 3
      - 0
-     - 1,326
+     - 1,433
    * - Register port, counters, monitors
-     - 2,992
-     - 1,738
+     - 3,059
+     - 1,752
      - 0
      - 0
-     - 3,291
+     - 3,364
    * - Clocking, resets and the time counter
-     - 565
-     - 267
+     - 434
+     - 268
      - 0
      - 0
-     - 621
+     - 477
    * - Carry and constant cells not attributed to a unit
-     - 1,883
-     - 160
+     - 1,865
+     - 159
      - 0
      - 0
      -
    * - Total
-     - 36,187
-     - 24,271
+     - 36,209
+     - 24,282
      - 108
      - 76
      -
 
-The figures are those of ``runs/pnr_grade8_run4`` (seed 2).
+The figures are those of the release run (``runs/release_1.0``, commit da66a5f, seed 4).

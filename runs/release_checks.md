@@ -1,5 +1,22 @@
 # Release checks: crossings, four-state run, netlist smoke test, coverage
 
+## In the release run (commit da66a5f)
+
+`make -j3 release` on a clean clone of commit da66a5f (`runs/release_1.0`) ran every check
+below on the rebuilt core:
+
+| Check | Result |
+|---|---|
+| `make crossings`, four grade-8 seeds and grade 7 | 5 builds pass: 1,564 launch and capture pairs each, every one listed and within its bound; `spi_mosi` 4.18 ns against 5.0 with the floorplan |
+| `make xcheck` | passes: no unknown output from 20 us after reset to the end; the planted unreset register (set 200 ns after `ctrl_rst`, since the register block releases its local reset copies a few clocks later) is caught |
+| `make gate` | passes: 43 checks on the synthesized netlist, every LLR bit-exact. The DP16KD model now covers the output register mode of the store's block RAMs; without it the first run on the rebuilt core stopped at the store |
+| `make coverage` | 96.6 % (3,287 of 3,401 lines) over the CI and full-slot cases, nothing excluded |
+
+The sections below record the first runs of these checks, on the design before the core
+was rebuilt.
+
+## First runs (commit a52e933)
+
 All runs below are of commit a52e933 (an export of that commit with the check scripts of
 commit d44c1d8 added), on this machine, with nextpnr-0.11.1, Yosys 0.69, Icarus
 Verilog 13.0 and Verilator 5.046. The place-and-route folders are the three builds of
