@@ -108,7 +108,7 @@ First review
      - Out-of-context timing of the transpose unit at 120 MHz (``runs/ooc_transpose.md``):
        140.0 and 146.0 MHz on grade 8 (seeds 1 and 2) passes; on grade 7 two of five seeds
        pass, the others reach 112.8 to 120.0 MHz on the read select (fails, listed); whole
-       device on grade 8 (``runs/pnr_grade8_run4``): the grant loop does not limit
+       device on grade 8 and grade 7 (``runs/release_1.0``): the grant loop does not limit
 
 Second review
 -------------

@@ -60,21 +60,29 @@ Build products go to `build/`.
 
 Figures come from the runs named here, at the commit given with each.
 
+Release 1.0 was run with `make -j3 release` from a clean clone of commit da66a5f
+(`runs/release_1.0`): CI, the Murphi models, the ten full-slot runs, the four-state run,
+the netlist smoke test, coverage and the routed crossing check of every build passed, but
+not the timing rule, because the committed seed missed core_clk by 0.14 ns on the
+transpose write look-ahead path. Commit 645893b registers that path; its release place
+and route (`runs/pnr_grade8_run5`, `flow/top/release_pnr.sh` on a clean clone) meets every
+clock with no hold violation on all four grade-8 seeds, so the timing rule is met there.
+
 Met:
 
-- CI (`make ci`): 18 checks. On a clean checkout of commit fdd2382 with an empty HOME, 17
-  passed in 563 s and the planted-fault check failed because a drawn line had moved,
-  which the runner now follows (commit ad6e332); the release run below repeats CI.
-- Whole device, grade 8 (`runs/pnr_grade8_run4`, the design of commit fdd2382 less one
-  comparison in link_tx): seed 2 meets every clock (core_clk 90.6, rx_clk 102.0, tx_clk
-  111.8, ctrl_clk 96.5, spi_sck 197.4 MHz) with no hold violation; seed 1 reaches
-  core_clk 88.1 MHz against 90 and meets the others. 36,187 LUT4s against the 45,000
-  estimate, 108 EBR, 76 multipliers.
+- CI (`make ci`): 18 checks, 0 failed, on a clean clone of commit da66a5f with an empty
+  HOME, inside the release run; and 18 passed, 0 failed in 590 s on a clean clone of
+  commit 645893b, the last change to the RTL, with an empty HOME.
+- Whole device, grade 8 (`runs/pnr_grade8_run5`, commit 645893b, floorplan on): all four
+  seeds meet every clock with no hold violation (core_clk 91.1, 104.2, 104.5 and 90.9 MHz;
+  rx_clk 112.7 to 121.5, tx_clk 99.9 to 128.5, ctrl_clk 100.0 to 114.7, spi_sck 193.2 to
+  209.8 MHz), and every crossing of every build is listed and within its bound. 36,167
+  LUT4s against the 45,000 estimate, 108 EBR, 76 multipliers.
 - Core control unit rebuilt (`runs/ooc_core.md`, commit 546f5e9): 6,390 LUT4s (was
   12,850), 27 EBR, and 141.6 and 143.7 MHz on grade 8 and 124.7 and 130.7 MHz on grade 7
   out of context with registered ports, against 120 MHz. Its plan was reviewed before the
   RTL (`doc/design_review.rst` rows 18 to 27) and its pipeline model-checked.
-- Protocol models (`make model`, `doc/spec/protocol.rst`): both Murphi models pass on the
+- Protocol models (`make model` in the release run): both Murphi models pass on the
   rebuilt pipeline (1,978,896 and 1,950,564 states), and every safeguard that the
   modelled timing needs fails when switched off.
 - Bit-exact model: SQNR at least 77.0 dB at every one of the 34 sizes against 55 dB
@@ -84,15 +92,18 @@ Met:
   next symbols' latency compared with the monitor, and rx, core and tx resets with a
   transfer right after the release. Every delivered symbol is held to 40 us; after a tx
   reset the symbols that cannot leave in time are dropped and counted in SYMBOLS_LATE.
-- Full-slot runs (`runs/full_slot.md`, commit bc770b4): all ten cases pass, worst
-  latency 36.04 us, up to 142.6 Msample/s at 64QAM; the symbol after a lost symbol in a
-  fully loaded slot ends 26.65 us after its last input sample.
-- Release checks (`runs/release_checks.md`): line coverage 96.6 % over the CI and
-  full-slot cases with nothing excluded (commit d44c1d8); the four-state Icarus run shows
-  no unknown output from 20 us after reset and catches its planted fault (commit
-  a97570f); the crossing check names every crossing of run 4 and passes with the
-  floorplan (`runs/floorplan.md`); the smoke test on the synthesized netlist passes, 43
-  checks bit-exact (commit d44c1d8 with the DP16KD model of ad6e332).
+- Full-slot runs (`runs/full_slot.md`, commit bc770b4, and again in the release run):
+  all ten cases pass, worst latency 36.04 us, up to 142.6 Msample/s at 64QAM; the symbol
+  after a lost symbol in a fully loaded slot ends 26.65 us after its last input sample.
+- Release checks in the release run (`runs/release_checks.md`): line coverage 96.6 %
+  with nothing excluded; no unknown output after reset in the four-state run, whose
+  planted fault is caught; the smoke test on the synthesized netlist passes bit-exact;
+  every crossing of every build is listed and within its bound.
+- Floorplan (`runs/floorplan.md`): the pin-tied units by their pins bring the spi_mosi
+  path within its bound and the link clocks up by 20 MHz or more; regions around the
+  engines and transpose array were tried and dropped.
+- Hand-off (`doc/handoff.rst`): pin and bank plan, clock and reset plan, floorplan and
+  resources per unit.
 - Out-of-context timing at a third above each clock: engine pair, transpose, demapper,
   link_rx, link_tx, regs and the core control unit (`runs/ooc_*.md`).
 - I/O: every gearing lane and the three PLLs place at their pins (`runs/place_io.md`).
@@ -101,21 +112,21 @@ Open: see the known issues.
 
 ## Known issues
 
-1. Timing is met on one seed of two. core_clk misses 90 MHz on seed 1 of run 4 (88.1)
-   and with the floorplan on both seeds (88.2 and 86.5); the limit in every run is the readout's
-   request register through the transpose array's request address arithmetic, about ten
-   LUT levels. Commit 2e9677e registers the request before that arithmetic; its whole-
-   device effect is measured by the release run. The release rule (the committed seed and
-   one of three others) has not yet been met on a single commit.
-2. The spi_mosi pin path meets its 5.0 ns routed bound only through the floorplan (4.03
-   and 4.25 ns with it, 5.06 and 5.09 ns without, `runs/floorplan.md`); the pin is not
+1. The timing rule was not met in the release run of da66a5f (committed seed 1 at core_clk
+   89.0 MHz, seeds 2 and 3 at 87.9 and 87.6, seed 4 met); it is met by the place and route
+   of commit 645893b (`runs/pnr_grade8_run5`). The attempts on core_clk are recorded: the
+   core control rebuild (run 4), the floorplan, the request register (release run) and the
+   write look-ahead register (run 5). The margin on seeds 1 and 4 is about 1 %.
+2. Grade 7 is not closed (it is the next release): core_clk reaches 75.6 MHz on grade 7
+   seed 1 of run 5, limited by the core's crossing flag through the ingest's dropped-symbol
+   decision. Out of context on grade 7 the core control unit meets 120 MHz on
+   both seeds, the transpose array on two of five seeds (112.8 to 120.0 MHz on the
+   others, limited by the read select, `runs/ooc_transpose.md`).
+3. The spi_mosi pin path meets its 5.0 ns routed bound only through the floorplan (4.03
+   to 4.25 ns with it, 5.06 and 5.09 ns without, `runs/floorplan.md`); the pin is not
    registered in its I/O cell.
-3. Grade 7 has not been closed: the whole device was placed on it only before the core
-   was rebuilt (run 3, core_clk 44.7 MHz). Out of context on grade 7 the core control unit
-   meets 120 MHz on both seeds, but the transpose array on two of five seeds (112.8 to
-   120.0 MHz on the others, limited by the read select, `runs/ooc_transpose.md`).
-4. Over the estimates: the completion tracker line takes 3,303 LUT4s against 3,000, most
-   of it the LLR packing (`core_pack`), and the register block 2,992 against 2,500.
+4. Over the estimates: the completion tracker line takes 3,302 LUT4s against 3,000, most
+   of it the LLR packing (`core_pack`), and the register block 3,059 against 2,500.
 5. The ECP5 primitive models (and the DP16KD and MULT18X18D models of the netlist test)
    are written from documentation and have not been compared with silicon or with the
    vendor's models; the DELAYF step (25 ps) and the ODDR71B skews are assumed figures.
