@@ -561,7 +561,9 @@ With ``meagre_top`` (RTL of commit a52e933, testbench of commit b2b6f2a, Verilat
 
 ``short_tx_reset`` (symbols 0/1 to 0/3 at 85.4, 76.0 and 69.5 us) and ``slot_tx_reset``
 (symbols 0/6 to 0/13 at 66.6 to 92.2 us) fail their latency checks because that RTL sends
-every symbol after a tx reset and has no late rule. Their restart runs pass, with exactly
+every symbol after a tx reset and has no late rule. With the late rule (commit 540d78b and
+later) both pass: in CI on a clean clone of commit 645893b all 20 short cases pass, and
+in the release run of commit da66a5f all ten full-slot cases pass. Their restart runs pass, with exactly
 6,144 IDLE words before the next HDR in ``slot_tx_reset``. In ``slot_link_lost`` the lost
 symbol's four zero blocks leave at the link rate, 6.9 us each, and the worst latency of the
 slot is 26.8 us, on the symbol after it.
