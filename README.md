@@ -60,20 +60,23 @@ Build products go to `build/`.
 
 Figures come from the runs named here, at the commit given with each.
 
-Release 1.0 was run with `make -j3 release` from a clean clone of commit da66a5f
-(`runs/release_1.0`): CI, the Murphi models, the ten full-slot runs, the four-state run,
-the netlist smoke test, coverage and the routed crossing check of every build passed, but
-not the timing rule, because the committed seed missed core_clk by 0.14 ns on the
-transpose write look-ahead path. Commit 645893b registers that path; its release place
-and route (`runs/pnr_grade8_run5`, `flow/top/release_pnr.sh` on a clean clone) meets every
-clock with no hold violation on all four grade-8 seeds, so the timing rule is met there.
+Release 1.0: `make -j3 release` passes (exit 0 after 1,998 s) on a clean clone of commit
+16b874d with an empty HOME (`runs/release_1.0`): CI 18 of 18, both Murphi models, the ten
+full-slot runs, the four-state run, the netlist smoke test, 96.7 % line coverage, the
+routed crossings of every build, and the timing rule on grade 8, where all four seeds
+meet every clock with no hold violation. An earlier release run, of commit da66a5f,
+passed every step but the timing rule, which the transpose write look-ahead path failed
+on three seeds; commit 645893b registered it. Grade 7 is the next release and is not
+closed (information run in the same record). Later commits change only documents and
+run records.
 
 Met:
 
 - CI (`make ci`): 18 checks, 0 failed, on a clean clone of commit da66a5f with an empty
   HOME, inside the release run; and 18 passed, 0 failed in 590 s on a clean clone of
   commit 645893b, the last change to the RTL, with an empty HOME.
-- Whole device, grade 8 (`runs/pnr_grade8_run5`, commit 645893b, floorplan on): all four
+- Whole device, grade 8 (`runs/pnr_grade8_run5`, commit 645893b, and the release run of
+  16b874d with identical figures; floorplan on): all four
   seeds meet every clock with no hold violation (core_clk 91.1, 104.2, 104.5 and 90.9 MHz;
   rx_clk 112.7 to 121.5, tx_clk 99.9 to 128.5, ctrl_clk 100.0 to 114.7, spi_sck 193.2 to
   209.8 MHz), and every crossing of every build is listed and within its bound. 36,167
@@ -112,11 +115,11 @@ Open: see the known issues.
 
 ## Known issues
 
-1. The timing rule was not met in the release run of da66a5f (committed seed 1 at core_clk
-   89.0 MHz, seeds 2 and 3 at 87.9 and 87.6, seed 4 met); it is met by the place and route
-   of commit 645893b (`runs/pnr_grade8_run5`). The attempts on core_clk are recorded: the
-   core control rebuild (run 4), the floorplan, the request register (release run) and the
-   write look-ahead register (run 5). The margin on seeds 1 and 4 is about 1 %.
+1. The grade-8 timing margin is thin: core_clk is 91.1 and 90.9 MHz on seeds 1 and 4
+   (about 1 %), 104.2 and 104.5 MHz on seeds 2 and 3. The first release run (da66a5f)
+   missed the rule on the committed seed by 0.14 ns; the attempts on core_clk are
+   recorded (core control rebuild, floorplan, request register, write look-ahead
+   register).
 2. Grade 7 is not closed (it is the next release): core_clk reaches 75.6 MHz on grade 7
    seed 1 of run 5, limited by the core's crossing flag through the ingest's dropped-symbol
    decision. Out of context on grade 7 the core control unit meets 120 MHz on

@@ -1,4 +1,37 @@
-# Release 1.0 run
+# Release 1.0 runs
+
+## Second run: commit 16b874d, passes
+
+`make -j3 release` on a clean clone of commit 16b874d with an empty HOME: exit 0 after
+1,998 s (33 minutes).
+
+| Step | Result |
+|---|---|
+| CI (`make ci`) | 18 passed, 0 failed |
+| `make model` | messages 1,978,896 states, pipeline 1,950,564 states, both pass; every variant as required |
+| `make full` | 10 of 10 full-slot cases pass |
+| Four-state run | passes; planted fault caught |
+| Netlist smoke test | 43 passed, 0 failed |
+| Line coverage | 96.7 % (3,296 of 3,410 lines), nothing excluded |
+| Routed crossings | 5 builds pass |
+| Release timing rule | met: committed seed 1 and all three others |
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | Grade 7, seed 1 |
+|---|---|---|---|---|---|---|
+| core_clk | 90.0 | 91.1 | 104.2 | 104.5 | 90.9 | 75.6 |
+| rx_clk | 80.0 | 119.5 | 112.7 | 117.6 | 121.5 | 106.1 |
+| tx_clk | 80.0 | 99.9 | 118.5 | 128.5 | 114.8 | 95.2 |
+| ctrl_clk | 50.0 | 102.8 | 114.7 | 103.1 | 100.0 | 86.9 |
+| spi_sck | 25.0 | 193.2 | 208.4 | 209.8 | 197.3 | 163.2 |
+| Hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
+
+    release: timing rule met (committed seed 1 and 3 of the other three)
+
+The place-and-route figures are identical to `runs/pnr_grade8_run5` (same RTL, same
+tools). Grade 7 is information only: core_clk misses, as that record describes. The
+utilization is in that record; `placement.png` here is seed 4 of the first run.
+
+## First run: commit da66a5f, timing rule not met
 
 Run: `make -j3 release` on a clean clone of commit da66a5f, with an empty HOME, on this
 machine (nextpnr-0.11.1, Yosys 0.69, Verilator 5.046, Icarus 13, rumur). The target ran
