@@ -72,12 +72,10 @@ run records.
 
 Met:
 
-- CI (`make ci`): 18 checks, 0 failed, on a clean clone of commit da66a5f with an empty
-  HOME, inside the release run; and 18 passed, 0 failed in 590 s on a clean clone of
-  commit 645893b, the last change to the RTL, with an empty HOME.
+- CI (`make ci`): 18 passed, 0 failed on a clean clone of commit 16b874d with an empty
+  HOME, inside the release run; also on 645893b (590 s) and da66a5f.
 - Whole device, grade 8 (`runs/pnr_grade8_run5`, commit 645893b, and the release run of
-  16b874d with identical figures; floorplan on): all four
-  seeds meet every clock with no hold violation (core_clk 91.1, 104.2, 104.5 and 90.9 MHz;
+  16b874d with identical figures; floorplan on): all four seeds meet every clock with no hold violation (core_clk 91.1, 104.2, 104.5 and 90.9 MHz;
   rx_clk 112.7 to 121.5, tx_clk 99.9 to 128.5, ctrl_clk 100.0 to 114.7, spi_sck 193.2 to
   209.8 MHz), and every crossing of every build is listed and within its bound. 36,167
   LUT4s against the 45,000 estimate, 108 EBR, 76 multipliers.
