@@ -67,3 +67,11 @@ gate:
 
 coverage:
 	sh sim/coverage/run.sh all
+
+# growth of each budget line over release 1.0, from a synthesis that keeps the hierarchy;
+# outside CI, which runs only its self-test
+.PHONY: growth
+
+growth:
+	bash flow/top/growth_synth.sh
+	$(PYTHON) flow/top/growth.py $${GROWTH_BUILD:-build/top/growth}/meagre_top.json

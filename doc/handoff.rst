@@ -104,86 +104,107 @@ without a gain in core_clk; the attempts and the before-and-after table are in
 Resources per unit
 ------------------
 
-Measured on the routed design of the release run (grade 8), by
-the budget lines of the requirements. LUT4 counts logic, carry and LUT RAM cells as
-nextpnr does. The grade-7 release allows each unit to grow by a tenth of these figures in
-LUTs or registers, and nothing to be added.
+The figures come from a synthesis of commit 16b874d that keeps the hierarchy
+(``flow/top/growth_synth.sh``), so every cell is counted under the instance that holds it
+and every instance belongs to one budget line of the requirements. The LUT figure is the
+number of LUT sites that the cells take: one per LUT4, two per CCU2C and six per
+TRELLIS_DPR16X4, which holds its data in four LUTs and blocks the two LUTs of the slice
+that carries its write port. The FF figure counts flip-flops. The grade-7 release allows
+each line to grow by a tenth in LUTs and in registers, which gives the limits, and nothing
+to be added. Two lines have no budget of their own: the clocks, reset synchronizers and
+time counter, and the three LUTs placed directly in ``meagre_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 12 12 12 12
+   :widths: 40 10 10 8 8 12 12
 
    * - Unit
-     - LUT4
+     - LUT
      - FF
      - EBR
      - MULT
-     - Grade 7 LUT4 limit
+     - LUT limit
+     - FF limit
    * - Input link receiver, deskew, framing
-     - 2,267
-     - 1,544
+     - 3,034
+     - 1,576
      - 2
      - 0
-     - 2,493
+     - 3,337
+     - 1,733
    * - Symbol store and batch packer
-     - 2,319
-     - 1,211
+     - 2,837
+     - 1,262
      - 24
      - 0
-     - 2,550
+     - 3,120
+     - 1,388
    * - Mixed-radix transform engine (2)
-     - 17,908
-     - 14,406
-     - 36
+     - 17,741
+     - 15,769
+     - 37
      - 72
-     - 19,698
+     - 19,515
+     - 17,345
    * - Soft demapper and scaler (2)
-     - 1,336
-     - 834
+     - 1,556
+     - 1,037
      - 0
      - 4
-     - 1,469
+     - 1,711
+     - 1,140
    * - Transpose banks and arbiter
-     - 2,416
-     - 1,978
+     - 2,623
+     - 2,067
      - 40
      - 0
-     - 2,657
+     - 2,885
+     - 2,273
    * - Completion tracker, per-user buffers
-     - 3,302
-     - 1,545
+     - 3,992
+     - 1,750
      - 3
      - 0
-     - 3,632
+     - 4,391
+     - 1,925
    * - Output link framer
-     - 1,303
-     - 585
+     - 1,504
+     - 635
      - 3
      - 0
-     - 1,433
+     - 1,654
+     - 698
    * - Register port, counters, monitors
-     - 3,059
-     - 1,752
+     - 3,160
+     - 1,747
      - 0
      - 0
-     - 3,364
+     - 3,476
+     - 1,921
    * - Clocking, resets and the time counter
-     - 434
-     - 268
+     - 266
+     - 251
      - 0
      - 0
-     - 477
-   * - Carry and constant cells not attributed to a unit
-     - 1,865
-     - 159
+     - 292
+     - 276
+   * - Top-level glue
+     - 3
      - 0
      - 0
-     -
+     - 0
+     - 3
+     - 0
    * - Total
-     - 36,209
-     - 24,282
-     - 108
+     - 36,716
+     - 26,094
+     - 109
      - 76
      -
+     -
 
-The figures are those of the release run (``runs/release_1.0``, commit da66a5f, seed 4).
+``flow/top/growth_baseline.tsv`` holds these figures, and ``make growth`` checks the
+current design against them. Because flattening lets Yosys optimize across the unit
+boundaries, the flat synthesis of the same commit is smaller, with 33,924 LUT sites and
+24,283 flip-flops by the same count against 36,716 and 26,094 here. The check therefore
+compares hierarchical figures only.

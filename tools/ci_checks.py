@@ -27,6 +27,7 @@ CHECKS = [
     ("top-cases", "sh sim/tb/run_ci.sh"),
     ("place-io", "bash flow/place_io/run.sh"),
     ("flow-selftest", "bash flow/top/selftest.sh && python3 flow/top/crossings.py --self-test"),
+    ("growth-selftest", "python3 flow/top/growth.py --self-test"),
     ("planted-faults", "python3 tools/mutate.py run"),
 ]
 

@@ -7,6 +7,13 @@ import sys
 
 ESTIMATE = {"TRELLIS_COMB": 45000, "DP16KD": 112, "MULT18X18D": 80}
 
+# the design's clocks at their specified frequencies, in MHz
+CLOCKS = {"core_clk": 90.0, "rx_clk": 80.0, "tx_clk": 80.0, "ctrl_clk": 50.0, "spi_sck": 25.0}
+
+# nextpnr derives a generated clock's target through its dividers, with rounding
+# (80.01 MHz for rx_clk and tx_clk)
+TOLERANCE_MHZ = 0.1
+
 
 def main():
     ap = argparse.ArgumentParser()
@@ -26,12 +33,16 @@ def main():
     for kind, use in sorted(report["utilization"].items()):
         if use["used"]:
             lines.append(f"| {kind} | {use['used']} | {use['available']} | {ESTIMATE.get(kind, '')} |")
-    lines += ["", "| Clock | Achieved MHz | Target MHz | Met |", "|---|---|---|---|"]
-    failed = 0
+    problems = clock_problems(report["fmax"])
+    lines += ["", "| Clock | Achieved MHz | Target MHz | Specified MHz | Met |", "|---|---|---|---|---|"]
+    failed = []
     for clock, f in sorted(report["fmax"].items()):
         met = f["achieved"] >= f["constraint"]
-        failed += not met
-        lines.append(f"| {clock} | {f['achieved']:.1f} | {f['constraint']:.1f} | {'yes' if met else 'no'} |")
+        if not met:
+            failed.append(f"{clock} at {f['achieved']:.2f} MHz, target {f['constraint']:.2f} MHz")
+        specified = CLOCKS.get(base_name(clock), "")
+        lines.append(f"| {clock} | {f['achieved']:.1f} | {f['constraint']:.1f} | {specified} | "
+                     f"{'yes' if met else 'no'} |")
     lines += ["", "| From | To | Delay ns |", "|---|---|---|"]
     crossings = 0
     for path in report.get("critical_paths", []):
@@ -44,10 +55,41 @@ def main():
     lines += ["", f"Hold: {hold} violations after routing"]
     open(args.out, "w").write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    print(f"summary: {len(report['fmax'])} clocks, {failed} below target, {hold} hold violations, "
-          f"{crossings} cross-domain paths")
-    if failed or hold:
+    for problem in problems:
+        print(f"summary: clock check failed: {problem}")
+    for slow in failed:
+        print(f"summary: timing failed: {slow}")
+    print(f"summary: {len(report['fmax'])} clocks, "
+          f"{'as specified' if not problems else f'{len(problems)} differing from the specification'}, "
+          f"{len(failed)} below target, {hold} hold violations, {crossings} cross-domain paths")
+    if problems or failed or hold:
         sys.exit(1)
+
+
+def base_name(clock):
+    """Net name of a clock without nextpnr's global-buffer and I/O decorations."""
+    name = clock[len("$glbnet$"):] if clock.startswith("$glbnet$") else clock
+    return name.split("$")[0]
+
+
+def clock_problems(fmax):
+    problems = []
+    seen = {}
+    for clock, f in sorted(fmax.items()):
+        name = base_name(clock)
+        if name not in CLOCKS:
+            problems.append(f"{clock} is not a clock of the design")
+            continue
+        if name in seen:
+            problems.append(f"{clock} and {seen[name]} are both reported as {name}")
+            continue
+        seen[name] = clock
+        if abs(f["constraint"] - CLOCKS[name]) > TOLERANCE_MHZ:
+            problems.append(f"{clock} has a target of {f['constraint']:.2f} MHz, specified "
+                            f"{CLOCKS[name]:.2f} MHz within {TOLERANCE_MHZ} MHz")
+    for name in sorted(set(CLOCKS) - set(seen)):
+        problems.append(f"{name} is missing from the report")
+    return problems
 
 
 def hold_result(path):
