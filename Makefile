@@ -33,13 +33,15 @@ pnr: synth
 full:
 	bash sim/tb/run_full.sh
 
-# four seeds on grade 8 side by side, judged by the release rule, and one grade-7 run for
-# information, while the four-state run, the netlist test and coverage run beside them;
-# then the routed crossings. Every step runs and is reported, and the target fails if any
-# of them fails. make -j3 release runs CI, the models and the full runs side by side.
+# release 2.0: four seeds on each of grades 7 and 8 side by side, each grade judged by the
+# release rule, while the growth check, the four-state run, the netlist test and coverage
+# run beside them; then the routed crossings. Every step runs and is reported, and the
+# target fails if any of them fails. make -j3 release runs CI, the models and the full runs
+# side by side.
 release: ci model full
 	status=0; \
 	bash flow/top/release_pnr.sh > build/release_pnr.log 2>&1 & pnr=$$!; \
+	$(MAKE) growth || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) gate || status=1; \
 	$(MAKE) coverage || status=1; \
