@@ -77,6 +77,12 @@ throughput. Case descriptions are in ``tests/cases/``, expanded by ``model/gen_c
      - Each of these domains reset alone in mid-traffic, by CONTROL over SPI, with a STATUS read right after each release
      - CI
      - 6, 13
+   * - ``short_tx_reset_crc_lost``, ``short_tx_reset_crc_kept``
+     - A tx reset aimed by the bench at the output word right after a complete symbol's last
+       CRC word (measurement lost) and at four to seven words after it (measurement kept);
+       the symbol is delivered and checked in full
+     - CI
+     - 6, 13
    * - ``short_rx_reset_idle``
      - An rx reset between two symbols of the latency traffic; the receiver re-aligns on
        400 IDLE words and the later symbols are measured at the pins and against the
@@ -142,7 +148,8 @@ that the specification gives under resets.
      - Symbols in flight are discarded without output; a first frame of layer 0 that
        arrives 16 words after the release opens its symbol.
    * - tx
-     - ``short_tx_reset``, ``slot_tx_reset``
+     - ``short_tx_reset``, ``slot_tx_reset``, ``short_tx_reset_crc_lost``,
+       ``short_tx_reset_crc_kept``
      - The output link repeats IDLE word 0 during the reset and sends at least 6,144 IDLE
        words after it; symbols that cannot leave in time are dropped and counted in
        SYMBOLS_LATE; those sent are bit-exact and within 40 us.

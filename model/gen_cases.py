@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from meagre_model import core, files, traffic  # noqa: E402
+from meagre_model import core, files, link, traffic  # noqa: E402
 
 # words kept clear of a ctrl reset, for its mark write, its CONTROL write and its probe read
 CTRL_RESET_GUARD = traffic.CTRL_RESET_WORDS
@@ -73,11 +73,47 @@ def write_symbols(path, name, result):
     path.write_text("\n".join(lines) + "\n")
 
 
+PLACEMENTS = ("before_toggle", "after_toggle")
+
+
+def aim_of(description):
+    """The aimed tx reset of a case, with its candidate symbols by slot and symbol number."""
+    events = [e for e in description.get("events", []) if traffic.aimed(e)]
+    if not events:
+        return None
+    # the bench judges the latency monitor at the release, so nothing else may clear it or
+    # cost it a measurement
+    others = {e["kind"] for e in description["events"] if not traffic.aimed(e)}
+    if len(events) > 1 or others & {"tx_reset", "core_reset", "rx_reset", "ctrl_reset", "clock_stop"}:
+        raise ValueError("an aimed tx reset must be the only reset and clock stop of its case")
+    event = events[0]
+    case = dict(traffic.DEFAULTS)
+    case.update(description)
+    indices = event["after_last_crc_of"]
+    indices = [indices] if isinstance(indices, int) else list(indices)
+    if not indices or any(not 0 <= i < case["symbols"] for i in indices):
+        raise ValueError(f"after_last_crc_of names no symbol of the case: {event}")
+    if event.get("placement") not in PLACEMENTS:
+        raise ValueError(f"placement must be one of {', '.join(PLACEMENTS)}: {event}")
+    first = case["start_slot"] * link.SYMBOLS_PER_SLOT + case["start_symbol"]
+    candidates = []
+    for index in indices:
+        slot, symbol = divmod((first + index) % traffic.SYMBOL_IDS, link.SYMBOLS_PER_SLOT)
+        candidates.append({"index": index, "slot": slot, "symbol": symbol})
+    return {"description": description, "candidates": candidates, "placement": event["placement"],
+            "words": event.get("words", 64), "position": event.get("position")}
+
+
 def write_case(out, description):
     name = description["name"]
+    aim = aim_of(description)
     stream, _, _, result = expand(description)
     folder = pathlib.Path(out) / name
     folder.mkdir(parents=True, exist_ok=True)
+    if aim is not None:
+        (folder / "aim.json").write_text(json.dumps(aim, indent=1) + "\n")
+    elif (folder / "aim.json").exists():
+        (folder / "aim.json").unlink()
     files.write_rx_words(folder / "rx_words.txt", name, stream.items)
     files.write_spi(folder / "spi.txt", name, stream.spi, stream.ctrl_resets)
     files.write_expected(folder / "expected.txt", name, result.frames)

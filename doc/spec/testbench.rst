@@ -31,6 +31,8 @@ bench can only share a fault that is in that document.
      - Turns a case folder into the hex files that the bench reads
    * - ``check_run.py``, ``run_files.py``
      - Post-checker and the readers it shares with ``prepare_run.py``
+   * - ``aim_reset.py``
+     - Finds the input position of an aimed tx reset from runs of the case (see below)
    * - ``run_case.sh``, ``run_ci.sh``, ``run_full.sh``, ``selftest.sh``
      - One case, the short CI cases, the full-slot cases, the self-test of the bench
 
@@ -42,7 +44,8 @@ driver goes on with IDLE words, because a stopped clock would reset the receiver
 writes SNAPSHOT once 45 us have passed since the end of the stream file and no frame word
 has been captured for 10 us. It waits 2 us, reads registers ``0x0000`` to ``0x0007`` and
 ``0x0010`` to ``0x0024``, and the run ends. The second range holds the counters, the latency
-monitor and SYMBOLS_LATE.
+monitor and SYMBOLS_LATE. With ``+stop_word`` the run ends instead when the driver reaches
+that input word, without the final reads.
 
 Input link driver
 ^^^^^^^^^^^^^^^^^
@@ -85,8 +88,9 @@ A reset line (``rxreset``, ``corereset`` or ``txreset``) becomes two writes of C
 The first sets the domain's bit and is started early, so that the last rising edge of its
 data word falls at the reset line's position. The second clears the bit and is aimed at
 the position plus the hold in words. A register read of STATUS follows every release at
-once. A write of one word takes 55.5 clock periods plus 40 ns from the fall of
-``spi_cs_n`` to its last rising edge. After the first write the host needs half a period,
+once, and a tx release is also followed by a read of LATENCY_LAST and LATENCY_MAX. A write
+of one word takes 55.5 clock periods plus 40 ns from the fall of ``spi_cs_n`` to its last
+rising edge. After the first write the host needs half a period,
 40 ns and 100 ns more before the second can start, so at 25 MHz the shortest hold through
 CONTROL is 2,420 ns, or 194 words. A case that asks for a shorter hold fails its reset
 check, because the host cannot carry it out.
@@ -128,9 +132,9 @@ after a sampling point.
 
 Every word other than IDLE is written to ``tx_words.txt`` with its capture time, the time
 of the clock edge that completed it on the last lane. A run of IDLE words is written as
-one line. A run of one IDLE word repeated with the same index, which a transmitter sends
-while its tx reset is asserted, is written as a further line with its length, the capture
-times of its first and last word and the index.
+one line with the index of its first word. A run of one IDLE word repeated with the same
+index, which a transmitter sends while its tx reset is asserted, is written as a further
+line with its length, the capture times of its first and last word and the index.
 
 Post-checker
 ^^^^^^^^^^^^
@@ -174,6 +178,11 @@ a run that ended by the watchdog.
      - The registers, in 12.5 ns units, are within 250 ns of the latencies measured at
        the pins, or both read zero when no symbol has been delivered in full since they
        were cleared (see below)
+   * - Aimed tx reset
+     - The symbol is delivered in full, its last CRC word leaves when it left in the
+       locating pass, the repeated IDLE word begins in the slots of the placement and less
+       than 100 ns after the CRC word, and the read after the release shows the symbol
+       measured or not measured as the placement requires (see below)
    * - ctrl reset probes
      - Each probe read is served in full (ID, VERSION, CONTROL zero and IRQ_ENABLE back
        at zero) or, if it started less than 400 ns after its CONTROL write, dropped whole
@@ -236,7 +245,107 @@ before and 1 ns after the toggle (Verilator, commit 63d7f1c) lost the
 measurement with the repeated IDLE word right after the CRC word and kept it with one
 word between them. The bench treats a symbol as not surely measured when a tx reset's
 repeated IDLE word reaches the pins less than 100 ns after its last CRC word, which also
-covers a run that the capture finds one word early.
+covers a run that the capture finds one word early. After an aimed tx reset the read that
+follows the release settles it instead.
+
+Aimed tx reset
+^^^^^^^^^^^^^^
+
+A case can aim its tx reset at the output link rather than at an input frame:
+``{"kind": "tx_reset", "after_last_crc_of": [0, 1], "placement": "before_toggle",
+"words": 250}`` puts it right after the last CRC word of the first listed symbol for which
+the placement can be reached. The output timing is known only from a run, so
+``model/gen_cases.py`` expands such a case without the reset and writes ``aim.json``, and
+``run_case.sh`` hands the case to ``aim_reset.py`` before the run proper.
+
+Slot ``n`` below is the ``n``-th output word after the CRC word. A tx reset that rises in
+the clock after the CRC word has gone from ``tx_word`` into the PHY register puts IDLE 0 in
+slot 1, and the latency handshake, which toggles its request at the end of that clock,
+never starts. A reset that rises a clock earlier cuts the CRC word. From slot 4 on the
+reset rises two tx clocks or more after the toggle, later than a request synchronized a
+``ctrl_clk`` period late, so the measurement is kept. Slots 2 and 3 may go either way and
+are not aimed at.
+
+.. list-table:: Placements
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Placement
+     - Slots
+     - Read after the release
+   * - ``before_toggle``
+     - 1
+     - The symbol is not measured: LATENCY_LAST still holds the symbol before it (or
+       zero), and LATENCY_MAX reads zero
+   * - ``after_toggle``
+     - 4 to 7
+     - The symbol is measured: both registers hold its latency at the pins within 250 ns
+
+The run is the same for every pass up to the reset, because the seed fixes the driver and
+no host transaction before the reset reaches the tx domain. ``aim_reset.py`` first runs the
+case without the reset to the close of the last listed symbol plus 4,000 words and takes
+from the capture the time of each symbol's last CRC word and the index of the IDLE word
+after it. It then aims the CONTROL write, estimating 110 ns from its last rising ``spi_sck``
+to the repeated IDLE word at the pins, and runs the case with ``+stop_word`` to 200 words
+after the release. The slot found moves the next attempt by whole input words, and the
+slot can only rise with the position, so two neighbouring positions on either side of the
+wanted slots prove it unreachable for that symbol. The reset takes effect at a
+``ctrl_clk`` edge. Both clocks come from the 25 MHz reference, and the five ``ctrl_clk``
+edges of every 100 ns fall in only five of its eight tx clocks, so slot 1 is out of reach
+for about three symbols in eight. At most six attempts
+are made per symbol. The resolved case goes to ``RUN/resolved/`` with the record
+``aimed.json``, and a case that no listed symbol can take fails.
+
+An IDLE word of index 0 that is owed just before the repeated run looks like its first
+word, so the capture may find the run a slot early. The index from the first pass tells
+the post-checker when that can have happened, and a ``before_toggle`` symbol whose next
+IDLE word has index 0 is skipped, because slots 1 and 2 would look alike.
+
+Before an aimed reset the host writes 1 to LATENCY_CLEAR, 400 words before the CONTROL
+write starts, so that LATENCY_MAX tells the two outcomes apart even when the symbol before
+has the same latency. The post-checker leaves symbols measured before that write out of
+LATENCY_MAX. Once the read after the release has shown the outcome, the symbol counts as
+surely measured, or as never measured, for the final LATENCY_LAST and LATENCY_MAX.
+
+.. list-table:: Aimed tx reset cases (Verilator, seed 1, ``+rx_ppm=150``, RTL of commit 964d859)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - ``short_tx_reset_crc_lost``
+     - ``short_tx_reset_crc_kept``
+   * - Listed symbols
+     - 0/0 to 0/3
+     - 0/0
+   * - Attempts
+     - 0/0 at words 20357 and 20356 (slot 2, then the CRC word cut), 0/1 at 23037 and
+       23038 (cut, then slot 2), 0/2 at 25717 (slot 1)
+     - 0/0 at word 20361 (slot 5)
+   * - Repeated IDLE word
+     - 12.5 ns after the CRC word of 0/2
+     - 62.5 ns after the CRC word of 0/0
+   * - Read after the release
+     - LATENCY_LAST 2,703 (0/1), LATENCY_MAX 0: not measured
+     - LATENCY_LAST and LATENCY_MAX 2,703 (33.788 us, 33.879 us at the pins): measured
+   * - After the reset
+     - 0/3 to 0/6 dropped, SYMBOLS_LATE 3 (3 or 4 allowed), 10,467 IDLE words before
+       0/7. 0/7 and 0/8 are delivered, and the final registers match 0/8 at the pins.
+     - 0/1 to 0/4 dropped, SYMBOLS_LATE 3 (3 or 4 allowed), 10,463 IDLE words before
+       0/5. 0/5 to 0/7 are delivered, and the final registers match the pins.
+   * - Passes, before the run proper
+     - 6, 1,872 us simulated in 84 s
+     - 2, 553 us in 26 s
+   * - Result
+     - 52 checks pass
+     - 51 checks pass
+
+Each check of the aimed reset was seen to fail. With the reset of
+``short_tx_reset_crc_lost`` moved to word 20357 after 0/0, the repeated IDLE word began in
+slot 2 or 3 and both the placement and the read after the release (0/0 measured) failed.
+At word 20356 the last frame of 0/0 was cut and the delivery in full failed. A record with
+the CRC time moved by a word, one with the index after the CRC word set to 0, a read after
+the release changed or removed, and a resolved case without ``aimed.json`` each failed
+its check.
 
 Late rule
 ^^^^^^^^^
@@ -413,17 +522,20 @@ Running
    * - Command
      - Result
    * - ``sim/tb/run_case.sh CASE_FOLDER [verilator|icarus] [+plusarg ...]``
-     - Builds once into ``build/tb/``, runs one expanded case and checks it
+     - Builds once into ``build/tb/``, runs one expanded case and checks it, after placing
+       an aimed tx reset
    * - ``sim/tb/run_ci.sh [verilator|icarus]``
      - Expands ``tests/cases/short_*.json`` into ``build/tb/cases/`` and runs them four at a
-       time
+       time (``TB_JOBS``)
    * - ``sim/tb/run_full.sh [verilator|icarus]``
      - The full-slot cases (``tests/cases/slot_*.json`` and ``bank_defeat``), four at a
        time, with a summary of the worst latency and the LLR rate of each
    * - ``sim/tb/selftest.sh``
      - The self-test above
    * - ``TB_LOOPBACK=1`` before any of them
-     - Runs against the fixture instead of ``meagre_top``
+     - Runs against the fixture instead of ``meagre_top``. ``run_ci.sh`` then skips the
+       aimed tx reset cases and says so, because the fixture has no output timing of its
+       own.
    * - ``TB_BUILD=<folder>`` before any of them
      - Builds and runs in that folder instead of ``build/tb/``
 
@@ -469,6 +581,9 @@ registers at 1 MHz.
    * - ``+timeout_us``
      - stream + 1,000 us
      - Watchdog, with room added for slow final reads
+   * - ``+stop_word``
+     -
+     - Input word at which a locating pass ends
    * - ``+tx_ppm``, ``+tx_jitter_ps``
      - 0, 20
      - TX driver of the fixture
@@ -558,6 +673,15 @@ With ``meagre_top`` (RTL of commit a52e933, testbench of commit b2b6f2a, Verilat
      -
      - 1 min 59 s
      - 28 behave as required
+   * - ``run_ci.sh``, 22 short cases, three at a time, with the build (RTL of commit
+       964d859)
+     - 12,589 us, and 2,424 us in aiming passes
+     - 5 min 16 s
+     - 22 pass
+   * - ``slot_tx_reset`` (RTL of commit 964d859)
+     - 671 us
+     - 30 s
+     - passes
 
 ``short_tx_reset`` (symbols 0/1 to 0/3 at 85.4, 76.0 and 69.5 us) and ``slot_tx_reset``
 (symbols 0/6 to 0/13 at 66.6 to 92.2 us) fail their latency checks because that RTL sends
@@ -580,8 +704,10 @@ Not checked
 - The probe read that starts in the first ``ctrl_clk`` period after a ctrl reset's release
   cannot be picked out at the pins, and the 400 ns within which the release must fall is
   derived by the bench, because the interface document does not give it.
-- No case puts a tx reset within 100 ns of the last CRC word of a symbol delivered in
-  full, so the bench's allowance for it is derived and has not run in a case.
+- The aimed tx reset cases run only against the design, and only in Verilator. Slots 2
+  and 3 after the CRC word are not aimed at. With another seed or RX clock offset,
+  ``short_tx_reset_crc_lost`` fails if slot 1 is out of reach or hidden for all four of
+  its symbols.
 - A symbol dropped as late behind earlier output is excused from the pins alone, so a
   core that is slow while the output link is busy with FILL words is not caught by it.
 - The time a lost symbol's blocks take is not measured, since the symbol has no input.

@@ -225,8 +225,32 @@ DEFAULTS = {
 def _by_place(events):
     out = {}
     for e in events:
-        out.setdefault((e["symbol"], e.get("frame", 0)), []).append(e)
+        if not aimed(e):
+            out.setdefault((e["symbol"], e.get("frame", 0)), []).append(e)
     return out
+
+
+def aimed(event):
+    """A tx reset aimed at the output link: the testbench finds its input position."""
+    return event["kind"] == "tx_reset" and "after_last_crc_of" in event
+
+
+def _insert_event(stream, position, name, value):
+    """Places an event line at an input word position, splitting a gap if needed."""
+    at = 0
+    for index, (kind, count) in enumerate(stream.items):
+        size = 1 if kind == "word" else (count if kind == "gap" else 0)
+        if at == position:
+            stream.items.insert(index, (name, value))
+            return
+        if kind == "gap" and at < position < at + count:
+            stream.items[index:index + 1] = [("gap", position - at), (name, value),
+                                             ("gap", at + count - position)]
+            return
+        at += size
+    if at != position:
+        raise ValueError(f"position {position} lies beyond the input stream")
+    stream.items.append((name, value))
 
 
 def build_case(description):
@@ -304,6 +328,11 @@ def build_case(description):
                 shadow = tables[following][0]
             scheduled.add(following)
     stream.idle(64)
+
+    # an aimed tx reset has no input position until the testbench has resolved it
+    for e in case["events"]:
+        if aimed(e) and e.get("position") is not None:
+            _insert_event(stream, e["position"], "txreset", e.get("words", 64))
     return stream, sent, case
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import json
 import pathlib
 import sys
 
@@ -68,7 +69,8 @@ def read_capture(path):
             if parts[0] == "w" and len(parts) == 3 and len(parts[1]) == 21:
                 words.append(int(parts[1], 16))
                 times.append(float(parts[2]))
-            elif parts[0] == "i" and len(parts) == 3:
+            elif parts[0] == "i" and len(parts) == 4:
+                notes.append(("i", float(parts[2]), {"count": int(parts[1]), "index": int(parts[3])}))
                 words.append(link.IDLE_WORDS[0])
                 times.append(float(parts[2]))
             elif parts[0] == "h" and len(parts) == 5:
@@ -136,6 +138,20 @@ CTRL_GUARD_NS = 2000.0
 # a tx reset costs the measurement of a complete symbol only if its repeated IDLE word
 # reaches the pins within three words of the symbol's last CRC word
 TX_RESET_REACH_NS = 100.0
+
+
+def read_aim(case):
+    """Where the bench placed a case's aimed tx reset, or None for a case without one."""
+    if not (case / "aim.json").exists():
+        return None
+    aim = json.loads((case / "aim.json").read_text())
+    placed = case / "aimed.json"
+    if aim.get("position") is None or not placed.exists():
+        raise Unreadable(f"{case}: the aimed tx reset has no input position, sim/tb/run_case.sh resolves it")
+    record = json.loads(placed.read_text())
+    if record.get("position") != aim["position"]:
+        raise Unreadable(f"{placed}: position {record.get('position')} differs from aim.json")
+    return record
 
 
 def last_read(reads, address):
@@ -295,8 +311,82 @@ def account_missing(checks, symbols, frames, restarts, core_resets, reads):
                       f"symbols missing at the pins")
 
 
-def check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns):
-    """Every delivered symbol within the limit; the monitor registers against the pins."""
+def check_aimed(checks, aim, symbols, restarts, reads, host, clear_ns):
+    """A tx reset placed right after the last CRC word of a symbol delivered in full. Its
+    repeated IDLE word must begin in the slots of its placement, and the monitor read after
+    the release must show the symbol measured when the reset rose after the latency handshake
+    had toggled, and not measured when it rose before. Returns that outcome by symbol."""
+    key = (aim["slot"], aim["symbol"])
+    name = f"tx reset after the last CRC word of {key[0]}/{key[1]}"
+    target = next((s for s in symbols if (s["slot"], s["symbol"]) == key and s["frames"]), None)
+    if target is None:
+        checks.record(False, name, "the model has no output for the symbol")
+        return {}
+    full = not target["missing"] and not target["cut"]
+    checks.record(full, f"{name}, symbol delivered in full",
+                  f"{target.get('frames_captured', 0)} of {len(target['frames'])} frames complete")
+    if not full:
+        return {}
+    checks.record(abs(target["last_end_ns"] - aim["crc_ns"]) <= 0.01, f"{name}, same run up to the reset",
+                  f"last CRC word at {target['last_end_ns']:.3f} ns, {aim['crc_ns']:.3f} ns in the "
+                  f"locating pass")
+
+    reset = next((r for r in restarts if r["position"] == aim["position"]), None)
+    if reset is None:
+        checks.record(False, f"{name}, placement", "the reset shows no repeated IDLE word")
+        return {}
+    gap = reset["hold_first_ns"] - target["last_end_ns"]
+    slot = round(gap / TX_WORD_NS)
+    possible = sorted(run_files.repeat_slots(slot, aim["first_index"]))
+    low, high = aim["slots"]
+    checks.record(0 < gap < TX_RESET_REACH_NS and low <= possible[0] and possible[-1] <= high,
+                  f"{name}, placement",
+                  f"repeated IDLE word {gap:.1f} ns after the CRC word, begun in output slot "
+                  f"{' or '.join(str(n) for n in possible)}, {aim['placement'].replace('_', ' ')} "
+                  f"needs slots {low} to {high} and less than {TX_RESET_REACH_NS:.0f} ns")
+
+    # the monitor as the reset left it: read after the release, before SNAPSHOT
+    snapshot = min((h["start_ns"] for h in host if h.get("tag") == 7), default=float("inf"))
+    taken = {address: [v for v, t in reads.get(address, []) if reset["hold_first_ns"] < t < snapshot]
+             for address in (0x20, 0x21)}
+    if not taken[0x20] or not taken[0x21]:
+        checks.record(False, f"{name}, monitor after the release", "LATENCY_LAST and LATENCY_MAX not read")
+        return {}
+    last, largest = taken[0x20][0], taken[0x21][0]
+    earlier = [s for s in symbols[:symbols.index(target)] if s["frames"] and not s["missing"]]
+    if any(not s["normal"] or s["cut"] for s in earlier):
+        checks.record(False, f"{name}, monitor after the release",
+                      "a symbol before it closed with drops or was cut, so the monitor's state is not known")
+        return {}
+    before = [s["last_data_ns"] - s["t0_ns"] for s in earlier]
+    cleared = max((t for t in clear_ns if t < reset["hold_first_ns"]), default=None)
+    kept = [s["last_data_ns"] - s["t0_ns"] for s in earlier if cleared is None or s["last_end_ns"] > cleared]
+    latency = target["last_data_ns"] - target["t0_ns"]
+
+    def near(units, ns):
+        return units == 0 if ns is None else abs(units * WORD_NS - ns) <= MONITOR_TOLERANCE_NS
+
+    measured = near(last, latency) and near(largest, max(kept + [latency]))
+    skipped = near(last, before[-1] if before else None) and near(largest, max(kept) if kept else None)
+    want = aim["placement"] == "after_toggle"
+    detail = (f"LATENCY_LAST {last}, LATENCY_MAX {largest} units; measured would give "
+              f"{latency / 1000:.3f} us, not measured "
+              f"{before[-1] / 1000 if before else 0:.3f} us")
+    if measured == skipped:
+        checks.record(False, f"{name}, monitor after the release",
+                      detail + (", cannot tell the two apart" if measured else ", matches neither"))
+        return {}
+    checks.record(measured == want, f"{name}, monitor after the release",
+                  detail + f": {'measured' if measured else 'not measured'}, "
+                  f"{'measured' if want else 'not measured'} required")
+    return {id(target): measured}
+
+
+def check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns, resolved=None, clear_ns=()):
+    """Every delivered symbol within the limit; the monitor registers against the pins. A
+    symbol in resolved is known, from the read after a tx release, to be measured or not.
+    clear_ns are the writes of LATENCY_CLEAR, after which LATENCY_MAX starts again."""
+    resolved = resolved or {}
     latencies = {}
     for s in symbols:
         if not s["frames"] or s["missing"] or s.get("last_data_ns") is None:
@@ -314,8 +404,10 @@ def check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns):
         if s["cut"]:
             print(f"NOTE {name[11:]}: output cut after {s['frames_captured']} of {len(s['frames'])} "
                   f"frames, the monitor never measures it")
-        elif s["normal"]:
+        elif s["normal"] and resolved.get(id(s), True):
             latencies[id(s)] = latency
+        elif s["normal"]:
+            print(f"NOTE {name[11:]}: the read after the tx release shows that the monitor never measured it")
 
     # monitor registers against the pins; a ctrl reset clears them, an rx reset or a clock
     # stop may cost the measurement of a symbol in flight, and so may a tx reset right
@@ -327,9 +419,9 @@ def check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns):
         return
     after = ctrl_ns[-1] + CTRL_GUARD_NS if ctrl_ns else None
     counted = [s for s in symbols if id(s) in latencies and (after is None or s["last_data_ns"] > after)]
-    sure = [s for s in counted if not any(s["t0_ns"] - 100.0 < t < s["last_data_ns"] + 100.0
-                                          for t in uncertain)
-            and not any(0.0 < t - s["last_end_ns"] < TX_RESET_REACH_NS for t in tx_reset_ns)]
+    sure = [s for s in counted if id(s) in resolved or (
+            not any(s["t0_ns"] - 100.0 < t < s["last_data_ns"] + 100.0 for t in uncertain)
+            and not any(0.0 < t - s["last_end_ns"] < TX_RESET_REACH_NS for t in tx_reset_ns))]
     # with no symbol delivered in full since the registers were cleared, they must read zero
     whole = [s for s in symbols if s.get("last_data_ns") is not None and not s["cut"] and s["kind"] != "cleared"]
     since = [s for s in whole if not ctrl_ns or s["last_data_ns"] > ctrl_ns[-1] - CTRL_GUARD_NS]
@@ -351,12 +443,16 @@ def check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns):
     else:
         print("NOTE LATENCY_LAST not compared, the last output symbol was not surely measured")
 
-    # the monitor may also time symbols with drops, which only raise its maximum
-    high = max(latencies[id(s)] for s in sure)
+    # the monitor may also time symbols with drops, which only raise its maximum. a write of
+    # LATENCY_CLEAR leaves only the later symbols in it.
+    cleared = max(clear_ns) if clear_ns else None
+    pool = [s for s in sure if cleared is None or s["last_end_ns"] > cleared]
+    high = max((latencies[id(s)] for s in pool), default=0.0)
     in_window = [s for s in symbols if s["kind"] == "opened" and not s["missing"] and not s["cut"]
                  and (after is None or s.get("last_data_ns", 0.0) > after - 2 * CTRL_GUARD_NS)]
     every = len(sure) == len(counted) and all(s["normal"] for s in in_window) and not (
-        ctrl_ns and any(abs(s.get("last_data_ns", 0.0) - ctrl_ns[-1]) < CTRL_GUARD_NS for s in symbols))
+        ctrl_ns and any(abs(s.get("last_data_ns", 0.0) - ctrl_ns[-1]) < CTRL_GUARD_NS for s in symbols)) and not (
+        cleared is not None and any(abs(s.get("last_end_ns", -1.0e18) - cleared) < CTRL_GUARD_NS for s in symbols))
     if every:
         ok = abs(largest * WORD_NS - high) <= MONITOR_TOLERANCE_NS
     else:
@@ -487,6 +583,7 @@ def main():
         expected = files.read_expected(case / "expected.txt")
         expected_counters = files.read_counters(case / "expected_counters.txt")
         symbols = run_files.read_symbols(case / "symbols.txt")
+        aim = read_aim(case)
         result = read_result(run / "tb_result.txt")
         words, times, notes = read_capture(run / "tx_words.txt")
         sent, host, reads, _, probes, clock = read_events(run / "tb_events.txt")
@@ -497,7 +594,7 @@ def main():
             s["frames"] = groups.pop(0)[1] if groups and groups[0][0] == (s["slot"], s["symbol"]) else []
         if groups:
             raise ValueError(f"expected frames of {groups[0][0]} match no symbol of symbols.txt")
-    except (OSError, ValueError, Unreadable) as error:
+    except (OSError, ValueError, KeyError, Unreadable) as error:
         checks.record(False, "run files", str(error))
         print(f"{checks.passed} passed, {checks.failed} failed")
         return 1
@@ -534,7 +631,9 @@ def main():
     uncertain = [clock.time(p) for p, kind, _ in events if kind in ("rxreset", "clockstop")]
     tx_reset_ns = [r["hold_first_ns"] for r in restarts]
     ctrl_ns = sorted(h["end_ns"] + CTRL_RELEASE_NS for h in host if h["tag"] == run_files.CTRL_RESET_TAG)
-    check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns)
+    clear_ns = [h["end_ns"] for h in host if h.get("tag") == run_files.LATENCY_CLEAR_TAG]
+    resolved = check_aimed(checks, aim, symbols, restarts, reads, host, clear_ns) if aim else {}
+    check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns, resolved, clear_ns)
     if ctrl_resets or probes:
         check_probes(checks, probes, len(ctrl_resets))
 

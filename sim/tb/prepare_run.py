@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import pathlib
 import random
 import sys
@@ -21,6 +22,8 @@ LATE_DELAY_WORDS = 3300
 RESTART_FAULT_WORDS = 6000
 # the monitor counts a symbol whose last word leaves this long after a ctrl reset
 CTRL_RESET_WORDS = 400
+# LATENCY_CLEAR is written this long before the CONTROL write of an aimed tx reset starts
+CLEAR_WORDS = 400
 
 
 def item_line(flags, kind, value):
@@ -47,9 +50,12 @@ def stream_hex(items, flagged=()):
     return "\n".join(lines) + "\n"
 
 
-def host_schedule(items, spi, khz, ctrl_resets=()):
+def host_schedule(items, spi, khz, ctrl_resets=(), clears=()):
     """SPI transactions as (estimated start, kind, tag, position, address, words)."""
     out = []
+    for position in clears:
+        out.append((position, run_files.START_AT, run_files.LATENCY_CLEAR_TAG, position,
+                    run_files.LATENCY_CLEAR, [1]))
     for position, kind, address, words in spi:
         if kind == "commit":
             address, words = run_files.COMMIT, [1]
@@ -299,7 +305,15 @@ def main():
     ctrl_resets = files.read_ctrl_resets(case / "spi.txt")
     flagged = {index for _, index, _, _ in run_files.symbol_ends(items)}
     (run / "rx.hex").write_text(stream_hex(items, flagged))
-    (run / "spi.hex").write_text(schedule_hex(host_schedule(items, spi, args.spi_khz, ctrl_resets)))
+
+    # an aimed tx reset starts LATENCY_MAX again just before it, so the read after its
+    # release shows whether the monitor took the symbol it follows
+    clears = []
+    if (case / "aim.json").exists():
+        position = json.loads((case / "aim.json").read_text())["position"]
+        if position is not None:
+            clears.append(position - run_files.lead_words(1, args.spi_khz) - CLEAR_WORDS)
+    (run / "spi.hex").write_text(schedule_hex(host_schedule(items, spi, args.spi_khz, ctrl_resets, clears)))
 
     if args.loopback:
         rng = random.Random(args.seed)

@@ -80,6 +80,20 @@ name=$(basename "$case_dir")
 run=${TB_RUN:-$build/runs/${sim}_$mode/$name}
 rm -rf "$run"
 mkdir -p "$run"
+
+# an aimed tx reset gets its input position from passes that locate its target on the output
+if [ -f "$case_dir/aim.json" ] && grep -q '"position": null' "$case_dir/aim.json"; then
+    if [ $mode = loopback ]; then
+        echo "FAIL run_case: $name aims a tx reset at the design's output, which the fixture does not model"
+        exit 1
+    fi
+    runner=$binary
+    [ $sim = icarus ] && runner="vvp -n $binary"
+    python3 sim/tb/aim_reset.py "$case_dir" "$run" -- $runner "$@" > "$run/aim.log" 2>&1 \
+        || { cat "$run/aim.log"; echo "FAIL run_case: $name, the aimed tx reset was not placed"; exit 1; }
+    grep "^resolved\|^aim:" "$run/aim.log"
+    case_dir=$run/resolved/$name
+fi
 python3 sim/tb/prepare_run.py "$case_dir" "$run" $prepare_flags > "$run/prepare.log"
 
 start=$(date +%s.%N)

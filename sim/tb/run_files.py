@@ -20,9 +20,12 @@ FINISH_AT = 0x2
 RESET_BITS = {"rxreset": 0, "corereset": 1, "txreset": 2}
 RESET_TAGS = {"rxreset": (1, 2), "corereset": (3, 4), "txreset": (5, 6)}
 TAG_NAMES = {0: "host", 1: "rx assert", 2: "rx release", 3: "core assert", 4: "core release",
-             5: "tx assert", 6: "tx release", 7: "snapshot", 8: "ctrl reset", 9: "ctrl reset mark"}
+             5: "tx assert", 6: "tx release", 7: "snapshot", 8: "ctrl reset", 9: "ctrl reset mark",
+             10: "latency clear"}
 CTRL_RESET_TAG = 8
+LATENCY_CLEAR_TAG = 10
 CONTROL = 0x0002
+LATENCY_CLEAR = 0x0023
 COMMIT = 0x0003
 CTRL_RESET_BIT = 0x8
 
@@ -55,6 +58,15 @@ def shortest_hold_words(khz):
     """Fewest words between the CONTROL write that asserts a reset and the one that releases it."""
     period = 1.0e6 / khz
     return (0.5 * period + CS_HOLD_NS + CS_HIGH_NS + last_rise_ns(1, khz)) / WORD_NS
+
+
+def repeat_slots(slot, first_index):
+    """Output word slots after a CRC word (1 is the next word) at which a repeated IDLE word
+    may have begun, given the slot at which the capture found its run and the index of the
+    IDLE word that follows the CRC word without a reset. An IDLE word of index 0 owed just
+    before the run looks like its first word."""
+    natural = (first_index + slot - 1) % 4
+    return {slot, slot + 1} if slot >= 1 and natural == 0 else {slot}
 
 
 class InputClock:

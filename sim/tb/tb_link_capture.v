@@ -130,6 +130,7 @@ module tb_link_capture (
     reg [1:0]  last_idle;
     integer    idle_run = 0;
     real       idle_run_ns;
+    reg [1:0]  idle_run_index;
     real       last_idle_ns;
     integer    hold_run = 0;
     real       hold_first_ns;
@@ -204,7 +205,7 @@ module tb_link_capture (
         begin
             flush_hold;
             if (idle_run > 0)
-                $fwrite(word_file, "i %0d %0.3f\n", idle_run, idle_run_ns);
+                $fwrite(word_file, "i %0d %0.3f %0d\n", idle_run, idle_run_ns, idle_run_index);
             idle_run = 0;
         end
     endtask
@@ -255,8 +256,10 @@ module tb_link_capture (
                     have_idle = 1'b1;
                     last_idle = index[1:0];
                     idle_words = idle_words + 1;
-                    if (idle_run == 0)
+                    if (idle_run == 0) begin
                         idle_run_ns = $realtime;
+                        idle_run_index = index[1:0];
+                    end
                     idle_run = idle_run + 1;
                     if (in_frame) begin
                         frames_cut = frames_cut + 1;

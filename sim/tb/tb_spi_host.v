@@ -231,9 +231,12 @@ module tb_spi_host #(
                 $fwrite(log_file, "spi %0d %0d %0d %0d %0d %0.3f %0.3f %04h %0d\n", head[59:56], head[63:60],
                         target, start_position, last_position, start_ns, last_ns, head[31:16], head[15:0]);
 
-                // a register access right after a reset is released
+                // a register access right after a reset is released, and the latency
+                // monitor as the tx reset left it
                 if (head[59:56] == 4'd2 || head[59:56] == 4'd4 || head[59:56] == 4'd6)
                     read(16'h0004, 1);
+                if (head[59:56] == 4'd6)
+                    read(16'h0020, 2);
             end
             index = index + 1 + words;
         end

@@ -51,6 +51,7 @@ module tb_top;
     integer drain_us = 45;
     integer quiet_us = 10;
     integer timeout_us = 0;
+    integer stop_word = 0;
     integer event_file;
     integer word_file;
     integer result_file;
@@ -70,6 +71,7 @@ module tb_top;
         if ($value$plusargs("drain_us=%d", drain_us)) ;
         if ($value$plusargs("quiet_us=%d", quiet_us)) ;
         if ($value$plusargs("timeout_us=%d", timeout_us)) ;
+        if ($value$plusargs("stop_word=%d", stop_word)) ;
         $sformat(rx_file, "%0s/rx.hex", run);
         $sformat(spi_file, "%0s/spi.hex", run);
         event_file = $fopen($sformatf("%0s/tb_events.txt", run), "w");
@@ -205,6 +207,17 @@ module tb_top;
         finish_run(1'b1);
         $display("tb: run complete at %0.3f us, %0d capture errors", $realtime / 1000.0, capture_errors);
         $finish;
+    end
+
+    // a pass that only locates output words ends early, without the final reads
+    initial begin
+        wait (rx_loaded);
+        if (stop_word > 0) begin
+            wait (rx_position >= stop_word);
+            finish_run(1'b0);
+            $display("tb: stopped at input word %0d, %0.3f us", stop_word, $realtime / 1000.0);
+            $finish;
+        end
     end
 
     // watchdog
