@@ -161,6 +161,9 @@ Butterflies
 Every output is made on its own, in the clock in which its digit is read. The lane data
 and a per-digit decode, made once for both engines, reach a butterfly in the same clock,
 and the multiplier constants are registered once more next to each engine's multipliers.
+Each engine's first registers of the decode and its constant registers carry the ``keep``
+attribute. Without it Yosys merges the equal registers of the two engines, so that one
+register drives the logic and the multipliers of both engines across the die.
 Each output is the exact sum of its terms in units of 2\ :sup:`-16`, with the rounding
 constant included, and it is scaled and saturated once. The saturation looks only at the
 bits above the result, so it uses no carry chain.
@@ -345,9 +348,9 @@ counter's fields from a delay line instead of counting again. The same line carr
 flags of the job's first and last samples and its size, which start the next position's
 counter and end it, and the front starts position 1 in the same way. The output counter,
 which drives ``out_k``, ``out_first``, ``out_last`` and ``out_size``, starts from the line
-of position 6, and ``out_tag`` comes from a queue of 512 tags in two EBR, written when the
-front takes a job. The front's digits load the offered job's plan in every clock in which a
-job can be taken, so that the take itself reaches only a few registers.
+of position 6, and ``out_tag`` comes from a queue of 512 tags in two EBR, written in the
+clock after the front takes a job. The front's digits load the offered job's plan in every
+clock in which a job can be taken, so that the take itself reaches only a few registers.
 
 .. list-table:: Delay lines
    :header-rows: 1
@@ -384,10 +387,13 @@ job can be taken, so that the take itself reaches only a few registers.
 
 The delay is in core clocks from the counter to the read side, and the width in bits. The
 last two clocks of every line are registers, and the next position's start is taken
-before them, delayed by 4, 4, 1, 1, 6 and 13 clocks for positions 1 to 6, the last being
-the output counter. A block RAM line is read two clocks ahead, because its output is
-registered once more in the fabric. Position 6 is always radix 2, so its line carries one
-bit of digit and the twiddle index of the read side.
+before them, delayed by 3, 3, 0, 0, 5 and 12 clocks for positions 1 to 6, the last being
+the output counter. Every counter, the output counter included, registers its start, last
+flag and size once more, and a position counter registers the plan that it looks up for
+the size with them, so that the lookup has a clock of its own. A block RAM line is read
+two clocks ahead, because its output is registered once more in the fabric. Position 6 is
+always radix 2, so its line carries one bit of digit and the twiddle index of the read
+side.
 
 The engine delay is ``D_engine = 610 + P`` with ``P = 66``, the sum of the pipeline column
 above, so the first output pair of a job leaves 684 clocks after its first store read and
@@ -443,13 +449,13 @@ Resources
      - Used
      - Budget
    * - LUT4 (TRELLIS_COMB)
-     - 18,328
+     - 18,563
      - about 19,000
    * - LUT RAM cells (TRELLIS_RAMW)
      - 567
      -
    * - FF
-     - 14,492
+     - 15,170
      -
    * - EBR (DP16KD)
      - 36

@@ -26,6 +26,14 @@ module engine_butterfly2 (
   reg subtract_1, subtract_2, subtract_3, subtract_4;
   reg shift_1, shift_2, shift_3, shift_4;
 
+  // each engine keeps its own control, which Yosys would otherwise share with the other
+  // engine across the die
+  (* keep *)
+  always @(posedge clk) begin
+    subtract_1 <= digit != 3'd0;
+    shift_1 <= shift;
+  end
+
   always @(posedge clk) begin
     u0_re_1 <= u0_re;
     u0_im_1 <= u0_im;
@@ -35,11 +43,9 @@ module engine_butterfly2 (
     u0_im_3 <= u0_im_2;
     u0_re_4 <= u0_re_3 + $signed({1'b0, shift_3});
     u0_im_4 <= u0_im_3 + $signed({1'b0, shift_3});
-    subtract_1 <= digit != 3'd0;
     subtract_2 <= subtract_1;
     subtract_3 <= subtract_2;
     subtract_4 <= subtract_3;
-    shift_1 <= shift;
     shift_2 <= shift_1;
     shift_3 <= shift_2;
     shift_4 <= shift_3;

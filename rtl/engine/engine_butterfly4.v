@@ -42,6 +42,12 @@ module engine_butterfly4 #(
     b1_im_1 <= t1_im - t3_im;
     e_re_1 <= t0_re + (negate_t2 ? ~t2_re : t2_re) + $signed({1'b0, negate_t2});
     e_im_1 <= t0_im + (negate_t2 ? ~t2_im : t2_im) + $signed({1'b0, negate_t2});
+  end
+
+  // each engine keeps its own constants and control, which Yosys would otherwise share
+  // with the other engine across the die
+  (* keep *)
+  always @(posedge clk) begin
     c_re_1 <= c_re;
     c_im_1 <= c_im;
     half_term_1 <= half_term;

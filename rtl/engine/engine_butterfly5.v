@@ -65,22 +65,24 @@ module engine_butterfly5 #(
     s_im_1 <= a1_im + a2_im;
     t0_re_1 <= t0_re + $signed({1'b0, shift});
     t0_im_1 <= t0_im + $signed({1'b0, shift});
-    term_1 <= term; same_0_1 <= same_0; same_2_1 <= same_2; keep_1 <= keep;
-    use_kept_1 <= use_kept; negate_kept_1 <= negate_kept; shift_1 <= shift; slot_1 <= slot;
   end
 
-  // the constants come one clock early from the stage and are registered here, next to
-  // the multipliers of this engine
+  // each engine keeps its own control and its own copy of the constants, which come one
+  // clock early from the stage, because Yosys would otherwise share them with the other
+  // engine across the die
   reg signed [17:0] c0_re_2, c0_im_2, c2_re_2, c2_im_2;
 
+  (* keep *)
   always @(posedge clk) begin
+    term_1 <= term; same_0_1 <= same_0; same_2_1 <= same_2; keep_1 <= keep;
+    use_kept_1 <= use_kept; negate_kept_1 <= negate_kept; shift_1 <= shift; slot_1 <= slot;
     c0_re_2 <= c0_re;
     c0_im_2 <= c0_im;
     c2_re_2 <= c2_re;
     c2_im_2 <= c2_im;
   end
 
-  // stage 2: K, and the multiplier operands, A across or B in the same part
+  // stage 2: K, and the multiplier operands, A in the same part or B across
   function signed [QUARTER_WIDTH-1:0] term_value;
     input [1:0] kind;
     input signed [SUM_WIDTH-1:0] s;

@@ -27,7 +27,18 @@ module engine_counter #(
 
   localparam [2:0] POSITION_CODE = POSITION;
 
-  wire [26:0] plan = plan_stage({POSITION_CODE, size});
+  // the start, the size and the last flag come a clock early, so that the plan lookup has
+  // a clock of its own
+  reg start_1, last_1;
+  reg [5:0] size_1;
+  reg [26:0] plan;
+
+  always @(posedge clk) begin
+    start_1 <= !rst && start;
+    last_1 <= !rst && last_in;
+    size_1 <= size;
+    plan <= plan_stage({POSITION_CODE, size});
+  end
 
   reg [8:0] last_offset_value;
   reg [2:0] last_digit_value;
@@ -45,8 +56,8 @@ module engine_counter #(
   wire [ADDR_WIDTH-1:0] next_address = address == DEPTH - 1 ? 0 : address + 1'b1;
 
   always @(posedge clk) begin
-    first <= !rst && start;
-    last <= !rst && last_in;
+    first <= !rst && start_1;
+    last <= !rst && last_1;
 
     if (rst) begin
       valid <= 1'b0;
@@ -56,9 +67,9 @@ module engine_counter #(
       if (block_done)
         base <= next_base;
 
-      if (start) begin
+      if (start_1) begin
         valid <= 1'b1;
-        job_size <= size;
+        job_size <= size_1;
         radix <= plan[2:0];
         last_digit_value <= plan[2:0] - 3'd1;
         last_offset_value <= plan[11:3];
@@ -96,7 +107,7 @@ module engine_counter #(
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && start && valid && !last) begin
+    if (!rst && start_1 && valid && !last) begin
       $display("engine_counter %0d: job starts before the last sample", POSITION);
       $fatal;
     end

@@ -83,13 +83,16 @@ module engine_pair #(
       reset <= 9'h000;
 
   // each position starts a job one clock before its first sample and is told one clock
-  // before its last
+  // before its last. Every counter, and the output counter, takes these a clock earlier
+  // still and registers them.
   wire loaded, loaded_last;
   wire [5:0] loaded_size;
   wire [6:0] start, start_last;
   wire [5:0] start_size [0:6];
+  wire output_start, output_last;
+  wire [5:0] output_size;
 
-  engine_pipe #(.WIDTH(8), .STAGES(ARRIVAL_1)) first_start (
+  engine_pipe #(.WIDTH(8), .STAGES(ARRIVAL_1 - 1)) first_start (
     .clk(clk), .rst(reset[1]), .in({loaded, loaded_last, loaded_size}),
     .out({start[0], start_last[0], start_size[0]}));
 
@@ -177,8 +180,8 @@ module engine_pair #(
                  .GAP(EMISSION_6 - ARRIVAL_6), .NEXT_GAP(OUTPUT - ARRIVAL_6),
                  .LINE_STYLE(line_style(EMISSION_6 - ARRIVAL_6))) stage_6 (
     .clk(clk), .rst(reset[7]), .arrival_start(start[5]), .arrival_last(start_last[5]),
-    .arrival_size(start_size[5]), .next_start(start[6]), .next_last(start_last[6]),
-    .next_size(start_size[6]), .in_a(stream_a[5]),
+    .arrival_size(start_size[5]), .next_start(output_start), .next_last(output_last),
+    .next_size(output_size), .in_a(stream_a[5]),
     .in_b(stream_b[5]), .twiddle_index(index[6]), .twiddle_class(class_index[6]),
     .twiddle_re(w_re[6]), .twiddle_im(w_im[6]), .out_a(stream_a[6]), .out_b(stream_b[6]));
 
@@ -200,18 +203,27 @@ module engine_pair #(
   assign w_re[1] = 18'd0;
   assign w_im[1] = 18'd0;
 
-  // job tags wait in order for their outputs
+  // output counter start
+  engine_pipe #(.WIDTH(8), .STAGES(1)) output_line (
+    .clk(clk), .rst(reset[8]), .in({output_start, output_last, output_size}),
+    .out({start[6], start_last[6], start_size[6]}));
+
+  // job tags wait in order for their outputs. The tag is written a clock after the take,
+  // because the take comes from job_ready through logic and reaches the byte enables of
+  // both block RAMs.
   (* ram_style = "block", no_rw_check *) reg [53:0] tags [0:511];
   reg [8:0] tag_write, tag_read;
-  reg [53:0] tag_head;
-  reg out_active;
+  reg [53:0] tag_taken, tag_head;
+  reg tag_valid, out_active;
 
   // no output is shown while the reset is asserted
   assign out_valid = out_active && !reset[8];
 
   always @(posedge clk) begin
-    if (job_valid && job_ready)
-      tags[tag_write] <= {job_size, job_tag};
+    tag_valid <= job_valid && job_ready;
+    tag_taken <= {job_size, job_tag};
+    if (tag_valid)
+      tags[tag_write] <= tag_taken;
     if (start[6])
       tag_head <= tags[tag_read];
   end
@@ -224,7 +236,7 @@ module engine_pair #(
       out_first <= 1'b0;
       out_last <= 1'b0;
     end else begin
-      if (job_valid && job_ready)
+      if (tag_valid)
         tag_write <= tag_write + 9'd1;
       out_last <= start_last[6];
       if (start[6]) begin

@@ -157,8 +157,9 @@ module engine_stage #(
     end
   endgenerate
 
-  // the next position starts a fixed time after this one
-  engine_pipe #(.WIDTH(8), .STAGES(NEXT_GAP - GAP + 1)) next_line (
+  // the next position starts a fixed time after this one, its counter taking the start a
+  // clock early
+  engine_pipe #(.WIDTH(8), .STAGES(NEXT_GAP - GAP)) next_line (
     .clk(clk), .rst(rst), .in({ahead_first, ahead_last, ahead_job}),
     .out({next_start, next_last, next_size}));
 

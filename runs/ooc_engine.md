@@ -241,3 +241,126 @@ second. The logic behind each copy is unchanged. `sim/unit/run_engine.sh` passes
 reset case checking the new release clock (commit 540d78b). The pair was not placed
 and routed again; run O above is the latest figure, and the effect of the copies on its
 timing and size is not measured.
+
+## Runs P to T: grade 7
+
+Release 2.0 keeps core_clk at 90 MHz and must close on grade 7, so the pair is placed and
+routed at 120 MHz on grade 7 as well as on grade 8, seeds 1 and 2 side by side, with the
+flow above. At 16b874d grade 7 missed on seed 1 (109.61 MHz) on a constant register of one
+engine feeding a multiplier of the other, whose unregistered input has 3.06 ns of setup:
+
+```
+clk-to-q  0.46  0.46 Source stage_3.genblk5.radix4.engine_a.c_im_1_TRELLIS_FF_Q_2.Q
+ routing  5.60  6.06 Net stage_3.genblk5.radix4.engine_a.c_im_1[10] (39,71) -> (105,34)
+   setup  3.06  9.12 Source stage_3.genblk5.radix4.engine_b.multiply_im.split.multiply.multiplier.B10
+```
+
+Each stage makes the digit decode and the multiplier constants once, and each butterfly
+registers them again for its own engine. The two copies have the same input, so Yosys
+(`opt_merge`) kept one register of each pair, which then drives both engines across the
+die. A search of the synthesized netlist for registers of one position whose fan-out,
+through LUTs and carry chains, reaches registers, multipliers or LUT RAM of both engines
+finds 126 such bits at 16b874d: every butterfly constant (`c_re_1`, `c_im_1`, `c0_re_2` to
+`c2_im_2`) and the first control registers (`term_1`, `same_2_1`, `shift_1`,
+`half_term_1`, `subtract_1` and the pipelines behind them). The flattened whole-device
+netlist of the release (`flow/top/synth.sh`, `-nowidelut`) has the same 126. Grade 8 at
+16b874d is limited by the same merge on both seeds: a constant of `engine_a` into a
+multiplier of `engine_b` in position 2 (135.24 MHz), and a merged `shift_3` into the other
+engine's output sum in position 5 (143.78 MHz).
+
+Run P moved the butterflies' operand and constant registers into the MULT18X18D input
+registers, as the rotation does, with a copy of the constant kept in the fabric for the
+low part of each split product. It met 120 MHz on all four runs, but the control registers
+were still shared. Run Q added `keep` to them, and grade 7 seed 2 then failed at
+112.46 MHz on `B1` of a radix-4 butterfly, whose subtraction now shares one clock with the
+whole route from the lane register to the multiplier column:
+
+```
+clk-to-q  0.46  0.46 Source stage_5.lanes_TRELLIS_FF_Q_3.Q
+ ...
+   logic  0.38  2.47 Source stage_5.genblk5.radix4.engine_b.b1_im_CCU2C_S1_5$CCU2_COMB0.F
+ routing  6.36  8.83 Net stage_5.genblk5.radix4.engine_b.b1_im[10] (44,85) -> (105,34)
+   setup  0.06  8.89 Source stage_5.genblk5.radix4.engine_b.multiply_re.split.multiply.multiplier.A8
+```
+
+The grade-8 seed-2 limit of Q was the take (`front.last` through `job_ready`) reaching the
+byte enables of the tag queue's EBR, 7.62 ns, so the tag is now written a clock after the
+take. Run R went back to the operand registers of 16b874d (one clock for the subtraction
+and one for the route) and registered only the constants inside the multiplier. nextpnr
+times input B of a MULT18X18D as unregistered (3.06 ns setup) unless input A is registered
+as well, which a single multiplier with `REG_INPUTB_CLK = "CLK0"` and `REG_INPUTA_CLK =
+"NONE"` shows, so the constant from the stage became the limit (124.95 MHz, 4.48 ns of
+route).
+
+Run S keeps the structure of 16b874d and puts `(* keep *)` on the always blocks of each
+butterfly's constant registers and first control registers, with the delayed tag write of
+R. The search finds no shared register in the out-of-context netlist or in a flattened
+whole-device synthesis of the same RTL. It met both targets on seeds 1 and 2, and seeds 3
+and 4 on grade 7 (130.96 and 123.08 MHz) were limited by the plan lookup of a position
+counter, the start and size from the previous line through six LUT levels into the
+counter's registers. Run T gives the lookup a clock of its own. Each counter takes its
+start, last flag and size a clock earlier, registers them together with the plan, and
+each line to the next counter is one register shorter. The output counter takes its start
+through one register in `engine_pair`. No latency and no output changes.
+
+| Run | Change | Grade | Seed | LUT4 | FF | EBR | MULT | Fmax (MHz) | Limit |
+|---|---|---|---|---|---|---|---|---|---|
+| 16b874d | release 1.0 | 7 | 1 | 18,338 | 14,501 | 36 | 72 | 109.61 | merged constant, position 3 |
+| 16b874d | same | 7 | 2 | 18,338 | 14,501 | 36 | 72 | 135.08 | radix-5 output sum, position 1 |
+| 16b874d | same | 8 | 1 | 18,338 | 14,501 | 36 | 72 | 135.24 | merged constant, position 2 |
+| 16b874d | same | 8 | 2 | 18,338 | 14,501 | 36 | 72 | 143.78 | merged shift, position 5 |
+| P | operands and constants in the multipliers | 7 | 1 | 18,575 | 14,420 | 36 | 72 | 129.37 | stage table EBR to fold |
+| P | same | 7 | 2 | 18,575 | 14,420 | 36 | 72 | 126.10 | front table EBR to fold |
+| P | same | 8 | 1 | 18,575 | 14,420 | 36 | 72 | 151.86 | merged shift, position 3 |
+| P | same | 8 | 2 | 18,575 | 14,420 | 36 | 72 | 142.27 | counter plan lookup, position 5 |
+| Q | P, control kept per engine | 7 | 1 | 18,582 | 14,511 | 36 | 72 | 124.02 | counter plan lookup, position 2 |
+| Q | same | 7 | 2 | 18,582 | 14,511 | 36 | 72 | 112.46 | `B1` to multiplier, position 5 |
+| Q | same | 8 | 1 | 18,582 | 14,511 | 36 | 72 | 157.88 | radix-5 output sum, position 1 |
+| Q | same | 8 | 2 | 18,582 | 14,511 | 36 | 72 | 131.15 | take to tag queue |
+| R | fabric operands, constants in the multipliers, tag write delayed | 7 | 1 | 18,593 | 15,070 | 36 | 72 | 124.95 | stage constant to multiplier, position 4 |
+| R | same | 7 | 2 | 18,593 | 15,070 | 36 | 72 | 126.90 | front table EBR to fold |
+| R | same | 8 | 1 | 18,593 | 15,070 | 36 | 72 | 131.82 | stage constant to multiplier, position 5 |
+| R | same | 8 | 2 | 18,593 | 15,070 | 36 | 72 | 145.50 | lane EBR to lane register, position 5 |
+| S | 16b874d with constants and control kept, tag write delayed | 7 | 1 | 18,590 | 15,070 | 36 | 72 | 130.09 | front table EBR to fold |
+| S | same | 7 | 2 | 18,590 | 15,070 | 36 | 72 | 141.04 | front table EBR to fold |
+| S | same | 8 | 1 | 18,590 | 15,070 | 36 | 72 | 148.52 | front table EBR to fold |
+| S | same | 8 | 2 | 18,590 | 15,070 | 36 | 72 | 160.28 | counter plan lookup, position 2 |
+| S | same | 7 | 3 | 18,590 | 15,070 | 36 | 72 | 130.96 | counter plan lookup, position 3 |
+| S | same | 7 | 4 | 18,590 | 15,070 | 36 | 72 | 123.08 | counter plan lookup, position 4 |
+| T | S, counter plan registered | 7 | 1 | 18,563 | 15,170 | 36 | 72 | 127.73 | front table EBR to fold |
+| T | same | 7 | 2 | 18,563 | 15,170 | 36 | 72 | 138.97 | radix-5 output sum, position 2 |
+| T | same | 8 | 1 | 18,563 | 15,170 | 36 | 72 | 153.63 | radix-4 output sum, position 4 |
+| T | same | 8 | 2 | 18,563 | 15,170 | 36 | 72 | 145.99 | counter last offset, position 5 |
+| T | same | 7 | 3 | 18,563 | 15,170 | 36 | 72 | 130.04 | front table EBR to fold |
+| T | same | 7 | 4 | 18,563 | 15,170 | 36 | 72 | 134.57 | counter last offset, position 5 |
+
+LUT4 is nextpnr's TRELLIS_COMB and FF its TRELLIS_FF. The flattened netlist has 669 more
+registers in T than at 16b874d: 514 because the kept copies are no longer merged and the
+constant bits of a kept register stay, 55 for the delayed tag write and 100 in the
+counters. The growth rule counts the hierarchical synthesis (`flow/top/growth_synth.sh`),
+in which the copies were always separate:
+
+| Netlist | LUT | FF |
+|---|---|---|
+| 16b874d (baseline) | 17,741 | 15,769 |
+| T | 17,754 (+0.1 %) | 15,940 (+1.1 %) |
+| limit | 19,515 | 17,345 |
+
+T is the design in `rtl/engine`. Its limit on grade 7 is now the front twiddle table, the
+EBR clock to output (5.05 ns) and the bank multiplexer of the 1,167-row table before the
+fold's first register, 7.69 to 7.83 ns. `sim/unit/run_engine.sh` passed on the RTL of P, R,
+S and T, with `D_engine` 676 and every output bit and tag compared with the model. Commands,
+with `OUT` and `BUILD` set to a scratch folder:
+
+```
+OUT=<folder> bash flow/ooc/engine/synth.sh
+OUT=<folder> bash flow/ooc/engine/pnr.sh 7 1    # and 7 2, 8 1, 8 2 side by side
+GROWTH_BUILD=<folder> bash flow/top/growth_synth.sh
+python3 flow/top/growth.py <folder>/meagre_top.json
+BUILD=<folder> bash sim/unit/run_engine.sh
+```
+
+Not checked: hold slack, grade 8 on seeds 3 and 4, any place and route of the whole device
+with T, and the unit test on the RTL of Q. The search for shared registers was a script
+run on the netlists and is not part of the flow, so a later merge would show only in the
+timing reports.
