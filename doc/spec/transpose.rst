@@ -74,8 +74,9 @@ released on a clock edge. The unit runs on local copies of it, released one cloc
      - LLR groups of ``X[2k]`` and ``X[2k+1]``
 
 The look-ahead fields come three clocks before the data, which the demapper's fixed
-latency allows. The unit takes the address from them alone. They go straight into
-registers, so the route from ``core_results`` and the address arithmetic fall in different
+latency allows. The unit takes the address from them alone. They are registered on
+arrival, the slot and the first resource block through their table lookups and nothing
+else, so the route from ``core_results`` and the address arithmetic fall in different
 clocks, and the address is formed from these registers in the next two clocks, as for a
 request. A pair is stored only when both ``wr_ahead_valid`` three clocks before and
 ``wr_valid`` are high, and the on-time address fields are only compared with the look-ahead
@@ -177,6 +178,14 @@ is registered and used two clocks later, so a pair is granted at the earliest th
 after the clock in which the progress first counted it. A read therefore reaches its bank
 at least two clocks after the pair was written, whatever the bank check below does.
 
+The read data pass two registers after the bank, the EBR's own output latch in clock
+``a + 1`` and a register behind each EBR in ``a + 2``, and are selected into ``rd_*`` in
+``a + 3``. The EBR's read port is enabled in every clock, and its output latch is reset in
+every clock in which the bank pair is not granted, so a bank that is not read gives zeros.
+The two pairs of one clock lie on one even-numbered and one odd-numbered bank pair, so
+each output is an OR over ten bank pairs followed by a swap that puts pair ``q`` first.
+The data outputs of a pair that ``rd_valid`` does not mark carry no meaning.
+
 Arbitration
 ^^^^^^^^^^^
 
@@ -194,15 +203,25 @@ and it moves on by the number granted. The limit of a request is the smaller of
 ``rq_end_k + 1`` and ``rq_progress``.
 
 The grant feeds the next request address. Run through the bank compares and the limit
-checks, that loop would be the timing limit of the unit, so the unit computes in each clock, from registers only, the three
-candidate addresses of the next clock (advance 0, 1 or 2), the first pair of the waiting
-request, and for each of them the two bits that say whether its pairs ``q`` and ``q + 1``
-may be granted in the next clock. These bits combine the bank check against the writer's
-bank pair of the next clock, which the look-ahead fields give one clock early, with the
-limit. In the next clock the grant is a function of three registered bits (``q`` free,
-``q + 1`` free, ``rd_allow``), and it only selects among registered candidates. The bank
-enables and row addresses are decoded one clock after the grant from the registered
-grant, so no path runs from the grant into the 40 EBR address pins.
+checks, that loop would be the timing limit of the unit, so the unit computes in each
+clock, from registers only, the three candidate addresses of the next clock (advance 0, 1
+or 2), the first pair of the waiting request, and for each of them the two bits that say
+whether its pairs ``q`` and ``q + 1`` may be granted in the next clock. These bits combine
+the bank check against the writer's bank pair of the next clock, which the look-ahead
+fields give one clock early, with the limit. In the next clock the grant is a function of
+three registered bits (``q`` free, ``q + 1`` free, ``rd_allow``), and it only selects among
+registered candidates.
+
+The current request keeps ``k + 1`` to ``k + 3`` and their bank pairs in registers beside
+``k`` and its bank pair, and its row beside the row after it. Each candidate bit is then
+one compare of the limit with a registered ``k + s`` and one compare of a registered bank
+pair with the writer's, and the next address is a selection without an adder. The waiting
+request keeps ``k + 1`` and the bank pair after its first one in the same way.
+
+The bank pair enables, the row of pair ``q`` and the row for bank pair 0 are decoded from
+the grant into registers in the clock of the grant, so the 40 EBR read ports are driven
+from registers alone. Bank pair 0 needs its own row register because it is the only bank
+pair that can be read a row further on, as the pair after bank pair 19.
 
 Requests
 ^^^^^^^^
@@ -212,14 +231,16 @@ clock ``c`` is granted from clock ``c + 4`` on. It follows the current request w
 lost clock when the current request's last grant comes in clock ``c + 3`` or later.
 Requests are taken at most once every five clocks.
 
-The request fields go straight into registers in the clock in which the request is taken,
-so the route from the core's readout across the device and the address arithmetic fall in
-different clocks. The address is formed from these registers in the next two clocks. The
-slot and resource block terms are added and folded mod 20 in clock ``c + 1``, and the
-``k`` terms are added in clock ``c + 2``. The request becomes the waiting request in clock
-``c + 3``, together with its address. Its limit is formed one clock earlier, in ``c + 2``,
-from the ``rq_progress`` of clock ``c + 1``, which is the first value that belongs to the
-new allocation.
+The request fields are registered in the clock in which the request is taken, the slot and
+the first resource block through their table lookups and nothing else, so the route from
+the core's readout across the device and the address arithmetic fall in different clocks.
+The address is formed from these registers in the next two clocks. In clock ``c + 1`` the
+bank terms of the slot and the resource block are added and folded mod 20, their row terms
+are added, and the terms of ``k div 20`` and ``k mod 20`` are formed. In clock ``c + 2``
+the ``k`` terms are added, and the carries of both folds go into the row. The request
+becomes the waiting request in clock ``c + 3``, together with its address. Its limit is
+formed one clock earlier, in ``c + 2``, from the ``rq_progress`` of clock ``c + 1``, which
+is the first value that belongs to the new allocation.
 
 ``rq_ready`` is high only when no request is waiting and the current request, if any, has
 been fully written, that is its limit has reached ``rq_end_k + 1``. The progress input
@@ -343,15 +364,16 @@ Verification
 
 ``sim/unit/run_transpose.sh`` runs every case in Icarus and Verilator and requires both to
 give the same cycle-by-cycle log. The banks' memories carry ``no_rw_check``, which lets
-Yosys leave out the bypass that a read of the address being written would need. That
-rests on the arbiter never reading a bank in the clock in which it is written. Each bank
-therefore holds a simulation assertion (left out when ``SYNTHESIS`` is defined) that stops
-the run with ``$fatal`` when its read and write enables are both high, naming the bank,
-the read and write rows and the time, and adding "one address" when the rows are equal.
-It runs in the unit test and in every top-level simulation. The testbench checks every pair read against the pair
-written, its order, ``rd_k`` and ``rd_last``, that it was granted after the progress
-counted it and after it was written, and that nothing appears during reset. The address
-arithmetic is checked exhaustively for every slot, resource block and ``k``.
+Yosys leave out the bypass that a read of the address being written would need. That rests
+on the arbiter never granting a bank in the clock in which it is written. A read that is
+not granted is discarded by the output reset. Each bank therefore holds a simulation
+assertion (left out when ``SYNTHESIS`` is defined) that stops the run with ``$fatal`` when
+its read and write enables are both high, naming the bank, the read and write rows and the
+time, and adding "one address" when the rows are equal. It runs in the unit test and in
+every top-level simulation. The testbench checks every pair read against the pair written,
+its order, ``rd_k`` and ``rd_last``, that it was granted after the progress counted it and
+after it was written, and that nothing appears during reset. The address arithmetic is
+checked exhaustively for every slot, resource block and ``k``.
 
 .. list-table:: Unit test cases
    :header-rows: 1
@@ -392,8 +414,9 @@ breaks the bound.
 Resources
 ^^^^^^^^^
 
-Out of context on grade 8 the unit takes about 2,350 LUT4 (338 of them in carry chains),
-2,065 flip-flops and 40 EBR. 1,440 of the flip-flops register the EBR outputs, because the
-EBR's clock-to-output and the read select do not fit one clock at 120 MHz. The unit meets
-120 MHz on grade 8 and reaches 112.8 to 129.3 MHz on grade 7, depending on the placement
-seed, limited mostly by the routing of the read select (``runs/ooc_transpose.md``).
+Out of context on grade 8 the unit takes about 1,800 LUT4 (258 of them in carry chains),
+2,190 flip-flops and 40 EBR. 1,440 of the flip-flops register the EBR outputs, because the
+EBR's clock-to-output and the read select do not fit one clock at 120 MHz. The unit
+reaches 129 to 153 MHz on grade 7 and 174 MHz on grade 8, depending on the placement seed,
+limited mostly by the EBR's clock-to-output into the register behind it
+(``runs/ooc_transpose.md``).

@@ -56,19 +56,17 @@ module transpose #(
     wire [4:0] ahead_bank;
     wire [8:0] ahead_row;
 
-    transpose_address #(
-        .SLOT_PITCH     (SLOT_PITCH),
-        .INPUT_REGISTER (1)
-    ) write_address (
-        .clk         (clk),
-        .rst         (write_reset),
-        .in_valid    (wr_ahead_valid),
-        .in_slot     (wr_ahead_slot),
-        .in_first_rb (wr_ahead_first_rb),
-        .in_k        (wr_ahead_k),
-        .out_valid   (ahead_valid),
-        .out_bank    (ahead_bank),
-        .out_row     (ahead_row)
+    transpose_address #(.SLOT_PITCH(SLOT_PITCH)) write_address (
+        .clk           (clk),
+        .rst           (write_reset),
+        .in_valid      (wr_ahead_valid),
+        .in_slot       (wr_ahead_slot),
+        .in_first_rb   (wr_ahead_first_rb),
+        .in_k          (wr_ahead_k),
+        .out_valid     (ahead_valid),
+        .out_bank      (ahead_bank),
+        .out_bank_next (),
+        .out_row       (ahead_row)
     );
 
     // write data, two stages. a bank is written only when the look-ahead announced it, so
@@ -100,10 +98,10 @@ module transpose #(
     end
 
     // arbiter
-    wire       issue_first, issue_second, issue_last;
-    wire [4:0] issue_bank;
-    wire [8:0] issue_row;
-    wire [9:0] issue_k;
+    wire        issue_first, issue_second, issue_odd, issue_last;
+    wire [19:0] issue_enable;
+    wire [8:0]  issue_row, issue_row_zero;
+    wire [9:0]  issue_k;
 
     transpose_read #(
         .SLOT_PITCH     (SLOT_PITCH),
@@ -123,26 +121,23 @@ module transpose #(
         .writer_bank      (ahead_bank),
         .issue_first      (issue_first),
         .issue_second     (issue_second),
-        .issue_bank       (issue_bank),
+        .issue_enable     (issue_enable),
+        .issue_odd        (issue_odd),
         .issue_row        (issue_row),
+        .issue_row_zero   (issue_row_zero),
         .issue_k          (issue_k),
         .issue_last       (issue_last)
     );
 
-    // banks
-    wire [4:0]  second_bank = (issue_bank == 5'd19) ? 5'd0 : issue_bank + 5'd1;
-    wire [8:0]  next_row    = issue_row + 9'd1;
+    // banks. pair 0 is the only one read a row further on, as the second pair after pair 19.
     wire [71:0] bank_data [0:19];
 
     genvar pair;
     generate
         for (pair = 0; pair < 20; pair = pair + 1) begin : bank_pair
-            localparam [4:0] NUMBER = pair;
-            wire       read_enable = (issue_first && issue_bank == NUMBER)
-                                     || (issue_second && second_bank == NUMBER);
-            wire [8:0] read_row    = (NUMBER < issue_bank) ? next_row : issue_row;
+            wire [8:0] read_row = (pair == 0) ? issue_row_zero : issue_row;
 
-            assign write1_select[pair] = (write1_bank == NUMBER);
+            assign write1_select[pair] = (write1_bank == pair);
 
             transpose_bank #(
                 .PAIR (pair),
@@ -152,7 +147,7 @@ module transpose #(
                 .write_enable  (write2_enable[pair]),
                 .write_address (write2_row),
                 .write_data    (write2_data[71:36]),
-                .read_enable   (read_enable),
+                .read_enable   (issue_enable[pair]),
                 .read_address  (read_row),
                 .read_data     (bank_data[pair][71:36])
             );
@@ -165,18 +160,17 @@ module transpose #(
                 .write_enable  (write2_enable[pair]),
                 .write_address (write2_row),
                 .write_data    (write2_data[35:0]),
-                .read_enable   (read_enable),
+                .read_enable   (issue_enable[pair]),
                 .read_address  (read_row),
                 .read_data     (bank_data[pair][35:0])
             );
         end
     endgenerate
 
-    // read data select. the two pairs of one clock lie on one even- and one odd-numbered
-    // bank pair, so each output is a 10-way select followed by a swap.
+    // read data. a bank that was not read gives zeros, so the pairs of one clock are an OR
+    // over the even-numbered and over the odd-numbered bank pairs, followed by a swap.
     reg [1:0] fetch_valid, select_valid;
     reg       fetch_odd_first, select_odd_first;
-    reg [3:0] fetch_even_index, fetch_odd_index, select_even_index, select_odd_index;
     reg [9:0] fetch_k, select_k;
     reg       fetch_last, select_last;
 
@@ -190,21 +184,25 @@ module transpose #(
         end
 
     always @(posedge clk) begin
-        fetch_odd_first   <= issue_bank[0];
-        fetch_odd_index   <= issue_bank[4:1];
-        fetch_even_index  <= !issue_bank[0] ? issue_bank[4:1] :
-                             (issue_bank[4:1] == 4'd9) ? 4'd0 : issue_bank[4:1] + 4'd1;
-        fetch_k           <= issue_k;
-        fetch_last        <= issue_last;
-        select_odd_first  <= fetch_odd_first;
-        select_odd_index  <= fetch_odd_index;
-        select_even_index <= fetch_even_index;
-        select_k          <= fetch_k;
-        select_last       <= fetch_last;
+        fetch_odd_first  <= issue_odd;
+        fetch_k          <= issue_k;
+        fetch_last       <= issue_last;
+        select_odd_first <= fetch_odd_first;
+        select_k         <= fetch_k;
+        select_last      <= fetch_last;
     end
 
-    wire [71:0] even_pair = bank_data[{select_even_index, 1'b0}];
-    wire [71:0] odd_pair  = bank_data[{select_odd_index, 1'b1}];
+    reg [71:0] even_pair, odd_pair;
+    integer    index;
+
+    always @(*) begin
+        even_pair = 72'd0;
+        odd_pair  = 72'd0;
+        for (index = 0; index < 20; index = index + 2) begin
+            even_pair = even_pair | bank_data[index];
+            odd_pair  = odd_pair | bank_data[index + 1];
+        end
+    end
 
     always @(posedge clk or posedge data_reset)
         if (data_reset)

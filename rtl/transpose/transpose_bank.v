@@ -13,16 +13,21 @@ module transpose_bank #(
     output reg [35:0] read_data
 );
 
-    // the arbiter never reads a bank in the clock it is written
+    // the arbiter never grants a bank in the clock it is written, and a read that is not
+    // granted gives zeros below
     (* no_rw_check *)
     reg [35:0] memory [0:511];
     reg [35:0] fetched;
 
+    // a bank that is not read gives zeros, which the read select relies on. yosys maps this
+    // to the block's output reset and leaves the read port enabled in every clock.
     always @(posedge clk) begin
         if (write_enable)
             memory[write_address] <= write_data;
         if (read_enable)
             fetched <= memory[read_address];
+        else
+            fetched <= 36'd0;
     end
 
     // the block's own clock-to-output is too slow to feed the read select directly

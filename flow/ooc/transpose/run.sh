@@ -20,6 +20,6 @@ yosys -q -l "$out/synth.log" -p "
 
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" --out-of-context --freq 120 \
     --json "$out/netlist.json" --seed "$seed" --placer static --threads 1 -q \
-    --report "$out/report.json" --log "$out/nextpnr.log"
+    --report "$out/report.json" --detailed-timing-report --log "$out/nextpnr.log"
 
 grep "Max frequency for clock" "$out/nextpnr.log" | tail -1
