@@ -559,7 +559,7 @@ of one domain alone does to traffic in flight, and when each port accepts transf
 again, is given in the specification (resets).
 
 After the ctrl soft reset (CONTROL bit 3), the SPI port serves every transaction whose
-``spi_cs_n`` falls at least 400 ns (20 ``ctrl_clk`` periods) after the last rising
+``spi_cs_n`` falls at least 400 ns (20 ``ctrl_clk`` periods) after the last falling
 ``spi_sck`` edge of the CONTROL write, and every register then reads its reset value. A
 transaction that starts earlier may be ignored whole: its writes are lost and its reads
 return zeros.

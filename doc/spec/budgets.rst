@@ -130,8 +130,11 @@ SPI port
 ^^^^^^^^
 
 The host runs SPI mode 0 at up to 25 MHz. ``spi_sck`` enters on a primary clock pin and
-clocks the shift logic directly, ``spi_mosi`` is sampled at the rising edge, and
-``spi_miso`` is launched at the falling edge by a flop of the shift logic.
+clocks the shift logic directly. ``spi_mosi`` is sampled at the rising edge by the input
+register of its I/O cell, and ``spi_miso`` is launched at the falling edge by the output
+register of its I/O cell. Both flip-flops carry ``syn_useioff``, so nextpnr places them in
+the I/O cells or stops with an error, and neither pin path has fabric routing or depends
+on placement.
 
 .. list-table:: SPI port at 25 MHz
    :header-rows: 1
@@ -152,9 +155,10 @@ clocks the shift logic directly, ``spi_mosi`` is sampled at the rising edge, and
    * - LVCMOS33 output buffer (A)
      - 3.0 ns
      - not in nextpnr's report
-   * - Routed ``spi_miso`` flop to pin, largest allowed
+   * - ``spi_miso`` output register to the output buffer, largest allowed (A)
      - 7.0 ns
-     - 15 ns less 5.0 ns and 3.0 ns
+     - 15 ns less 5.0 ns and 3.0 ns. A fixed path of the I/O cell, not in nextpnr's
+       report
    * - Board delay of ``spi_sck`` and of ``spi_miso``, each (A)
      - 0.5 ns
      - short traces to the host
@@ -167,9 +171,11 @@ clocks the shift logic directly, ``spi_mosi`` is sampled at the rising edge, and
    * - ``spi_mosi`` setup and hold at the pins (A)
      - 5 ns each
      - interface document, host figure
-   * - Routed ``spi_mosi`` pin to flop, largest allowed
+   * - ``spi_mosi`` input buffer to the input register, with its setup, largest
+       allowed (A)
      - 5.0 ns
-     - the setup at the pins, with no credit for clock insertion delay
+     - the setup at the pins, with no credit for clock insertion delay. A fixed path of
+       the I/O cell, not in nextpnr's report
    * - ``spi_cs_n`` low before the first rising ``spi_sck``
      - 40 ns
      - interface document
@@ -180,10 +186,60 @@ clocks the shift logic directly, ``spi_mosi`` is sampled at the rising edge, and
 ``spi_miso`` is the tight path. With the host and board figures above, the 15 ns of the
 interface leave no margin when the host drives the shortest allowed low time, and 2 ns at
 an even duty cycle. A host with a larger setup time must run ``spi_sck`` slower or sample
-later in the cycle. The internal ``spi_mosi`` figure takes no credit for the clock
-insertion delay, because nextpnr does not report it, so it is stricter than the pins need
-by that delay. Hold of ``spi_mosi`` (5 ns at the pins against a clock insertion of at most
-5.0 ns) is not checked in the routed report.
+later in the cycle. The output register leaves no route between the flop and the pin, so
+the 7.0 ns after the clock and the buffer hold only the register's own clock-to-output
+delay, the same in every build. The internal ``spi_mosi`` figure takes no credit for the
+clock insertion delay, because nextpnr does not report it, so it is stricter than the pins
+need by that delay.
+
+Hold is the side of ``spi_mosi`` to watch. The pin reaches its register over the shortest
+path of the device, while the clock comes through the primary clock network, so the 5 ns
+hold of the host must cover the clock insertion delay (A, up to 5.0 ns) and the register's
+hold, less the input path. None of these is in nextpnr's report, and the hold of
+``spi_mosi`` at the pins is not checked. An input delay in the I/O cell would add hold
+margin, but nextpnr packs the register only when the input buffer drives it directly.
+
+``spi_cs_n`` is not sampled by ``spi_sck``. It resets the shift logic asynchronously and
+reaches ``ctrl_clk`` through three flops, so it keeps the routed bound above and has no I/O
+register.
+
+The routed builds below are of commit 964d859 with the I/O registers of the shift logic,
+seed 1. In each, nextpnr reports both flip-flops packed (``IOLOGIC component
+regs.spi.mosi_sample_TRELLIS_FF_Q connected to PIO Bel X58/Y0/PIOA`` and
+``regs.spi.spi_miso_TRELLIS_FF_Q`` at ``X56/Y0/PIOB``) and meets every clock with no hold
+violation. ``flow/top/crossings.py`` passes on each and finds the two pin paths inside the
+I/O cells and no other register on either pin. The paths that leave the ``spi_mosi``
+register end on falling-edge flops, which nextpnr times against half a period. The figure
+below is the largest arrival at those register inputs from any launch. nextpnr takes the
+clock of an I/O-cell register as the rising edge, so it times the path into the
+``spi_miso`` register against a whole period, although that register takes it at the
+falling edge, half a period after launch. Both arrivals are far inside the 18 ns of the
+shortest half period.
+
+.. list-table:: SPI paths in the routed builds, worst arrival
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Build
+     - ``spi_mosi`` register into the shift logic
+     - Shift logic into the ``spi_miso`` register
+     - ``spi_sck`` maximum frequency
+   * - Grade 8, floorplan
+     - 4.06 ns
+     - 2.49 ns
+     - 88.3 MHz
+   * - Grade 8, no floorplan
+     - 6.49 ns
+     - 5.40 ns
+     - 77.1 MHz
+   * - Grade 7, floorplan
+     - 4.55 ns
+     - 2.90 ns
+     - 85.3 MHz
+   * - Grade 7, no floorplan
+     - 7.44 ns
+     - 6.27 ns
+     - 67.2 MHz
 
 Reference clock
 ^^^^^^^^^^^^^^^

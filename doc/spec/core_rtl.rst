@@ -108,7 +108,8 @@ asserted asynchronously and released on a clock edge.
    * - ``symbol_dropped``, ``slot_overflow``
      - out
      - 1
-     - One-clock events with the counters of the same name
+     - One-clock events with the counters of the same name, in the clock in which the
+       counter moves
 
 ``core_control`` has these ports as well and, towards the rest of ``core_ctrl``, the job
 port and the store read port of the engine pair, the write port (``written_valid``, tag,
@@ -137,11 +138,17 @@ register while it reads that layer's 24 entries, writes it when the layer's last
 read, and writes the union row after layer 3. Beside the rows, each bank keeps the number
 of its allocations (0 to 96) and which of its layers are not empty, in registers.
 
-The staging reads the 96 shadow entries through the table port as soon as
-``table_commit`` rises, one entry per clock, and keeps the copy only while
-``table_commit`` stays high. At a slot start the staged bank becomes the active bank in
-the same clock, ``table_done`` is pulsed in that clock, and the descriptor of the symbol
-opened then names it.
+``table_commit`` is made in ``regs`` beside the register block, and ``core_table`` takes
+it through a register of its own, so that no path runs from the register block into the
+table and ingest logic. Every use in the core therefore sees a commit, and its
+withdrawal, one clock after ``table_commit`` changes. The staging reads the 96 shadow
+entries through the table port from the clock after the register rises, one entry per
+clock, and keeps the copy only while the register stays high. At a slot start the staged
+bank becomes the active bank in the same clock, ``table_done`` is pulsed in that clock,
+and the descriptor of the symbol opened then names it. The register stays high for one
+clock after the acknowledge, in which the staging cannot start again, because the apply
+sets the clearing of the start records (below). The handshake with this register is
+derived in the register port section (table commit).
 
 A third EBR holds the start records of the active and of the staged table, one per
 (layer, first RB) with a valid bit and the number of DATA entries in each half of the
@@ -161,7 +168,9 @@ clock the decision is taken from those compare bits and the sequencer mode alone
 continue the window, close it with drops, open a symbol (with a lost symbol before it),
 or skip the frame. The third clock of a layer's first HEAD starts the walk and chooses a
 store plane, which is taken in the clock after. Every action of a decision (descriptor
-writes, counters, table apply) is made from registers in the clock after it.
+writes, counter steps, table apply) is made from registers in the clock after it. The
+counters and the two events take the registered steps one clock later still, so every
+counter's adder sees only registers.
 
 The frame format allows this rate. A frame of ``c`` samples (``c`` even, 2 to 128) gives
 ``c/2 + 2`` entries (HEAD, DATA entries and GOOD or BAD) and occupies at least
@@ -507,7 +516,9 @@ not reset.
        stamp held so far invalid and every symbol open so far stale, and every symbol
        opened while the level is high or within 7,000 clocks of its fall opens stale.
    * - ctrl
-     - ``table_commit`` falls, and a staged copy is dropped.
+     - ``table_commit`` falls, and a staged copy is dropped in the clock after. A copy
+       applied in that clock, or in the clocks before ``table_commit`` falls, stays
+       applied without an acknowledge.
 
 Protocol rules as implemented
 """""""""""""""""""""""""""""
@@ -596,6 +607,13 @@ the changes below, each with its reason.
    * - Start records hold the DATA entries of each half (3 per RB) instead of the user and
        size; records hold the end RB instead of the first.
      - The walk and the readers then need no adder behind the memory's output.
+   * - ``core_table`` takes ``table_commit`` through a register, and the ingest counters
+       and events take their increments from registered steps, so both move one clock
+       later than before.
+     - On grade 7 the whole design reached 75.6 and 87.1 MHz (seeds 1 and 3) on one
+       path: the core end of the ctrl to core link, placed with the register block,
+       through ``table_commit`` and the ingest decision across the device, and back to
+       SYMBOLS_DROPPED, which was placed near the counter snapshot in ``regs``.
 
 Resources
 """""""""

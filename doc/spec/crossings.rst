@@ -39,7 +39,8 @@ reports it). The bounds follow these rules:
   before its request toggle and the destination copies it no earlier than two of its
   edges after the toggle;
 * a gearing control: below 160 ns, one ``gear_start`` step of 8 ``ctrl_clk`` cycles;
-* a pin path: the figure of the interface budget named in the reason.
+* a pin path: the figure of the interface budget named in the reason, or none where the
+  first or last register is in the pin's own I/O cell and the path has no routing.
 
 .. list-table:: Crossing list
    :header-rows: 1
@@ -143,7 +144,9 @@ reports it). The bounds follow these rules:
      - toggle
      - 2
      - 11.1 ns
-     - one ``core_clk`` period (table commit, snapshot request, event acknowledges)
+     - one ``core_clk`` period (table commit, snapshot request, event acknowledges). The
+       core takes ``table_commit`` through one more register in ``core_table``, so it sees
+       a commit and its withdrawal one ``core_clk`` cycle after ``table_commit`` changes
    * - requests and acknowledges into rx
      - ctrl
      - rx
@@ -272,9 +275,10 @@ reports it). The bounds follow these rules:
      - ``src rtl/regs/regs.v``
      - held word
      - 0
-     - 80.0 ns
-     - two ``spi_sck`` periods at 25 MHz: the read word changes with the acknowledge,
-       which passes two ``spi_sck`` flops before the shift register loads
+     - 58.0 ns
+     - one ``spi_sck`` period and the least low time (18 ns) at 25 MHz: the read word
+       changes with the acknowledge, which passes two falling-edge flops before the shift
+       register loads on the next rising edge
    * - core reset synchronizer
      - pin, lock, ctrl
      - core
@@ -379,21 +383,25 @@ reports it). The bounds follow these rules:
    * - SPI data in
      - pin
      - spi
-     - any
+     - ``spi_mosi$*``
      - ``spi_mosi``
-     - input register
+     - input register of the I/O cell
      - 0
-     - 5.0 ns
-     - SPI budget: setup of ``spi_mosi`` at the pins
+     - not timed
+     - SPI budget: the register takes the pin over the dedicated path of the I/O cell,
+       which nextpnr does not time. A path from the pin to any other register is not
+       listed and fails.
    * - SPI data out
      - spi
      - pin
      - ``spi_miso``
-     - any
-     - output
+     - ``spi_miso$*``
+     - output register of the I/O cell
      - 0
-     - 7.0 ns
-     - SPI budget: ``spi_miso`` valid after the falling ``spi_sck``
+     - not timed
+     - SPI budget: the register drives the pin over the dedicated path of the I/O cell,
+       which nextpnr does not time. The pin driven from any other register is not listed
+       and fails.
    * - SPI output enable
      - pin
      - pin
@@ -428,7 +436,10 @@ pattern is a shell-style pattern on the cell name in the routed netlist, or, aft
 after the nets they drive, so the source file is the stable name for logic outside the
 synchronizers, whose ``meta`` flops keep their names. A path must match a row in both
 patterns and in its domains. "From" ``pin`` is an input pin, ``lock`` a PLL LOCK output,
-and "To" ``gearing`` an ECLKSYNCB or CLKDIVF control input.
+and "To" ``gearing`` an ECLKSYNCB or CLKDIVF control input. An I/O cell (``IOLOGIC`` or
+``SIOLOGIC``, named after its pin) that holds a plain input register ends the path from
+its pin, and one that holds a plain output register starts the path to its pin. The
+gearing modes of the cell are left out.
 
 Two transfers between clocks have no fabric path and are not in the list. The FIFO words
 cross inside their DP16KD, written on one port and read on the other, and the pointers
@@ -468,6 +479,6 @@ synchronizer, and one with a FIFO pointer skew and a request level above their b
 passes only if the first is clean and the others fail for their own reasons.
 
 The check does not cover hold, does not see clock insertion delay (nextpnr does not add it
-to unrelated or pin paths), and cannot tell whether a level is glitch-free. Each
-synchronizer input above is a flop output or a single inverter of one, which was read from
-the RTL and not from the netlist.
+to unrelated or pin paths), does not time the paths inside an I/O cell, and cannot tell
+whether a level is glitch-free. Each synchronizer input above is a flop output or a single
+inverter of one, which was read from the RTL and not from the netlist.

@@ -138,23 +138,34 @@ measurement per symbol.
 SPI timing
 ^^^^^^^^^^
 
-The shift logic samples ``spi_mosi`` and counts bits on the rising edge of ``spi_sck`` and
-changes ``spi_miso`` on the falling edge. Its state, its bit count and ``spi_miso`` reset
-while ``spi_cs_n`` is high. The shift registers, the command and the address have no
-reset, because each is loaded before it is used, so the first rising edge after
-``spi_cs_n`` falls already counts bit 0. The
-request word has no reset, because the last word of a write is still crossing when
-``spi_cs_n`` rises. A new request is issued only once the acknowledge of the one before it
-has been seen on ``spi_sck``. If it has not, the shift logic ignores the rest of the
-transaction and drives zero. This happens only while ``ctrl_clk`` is in reset or after it,
-as described under resets.
+``spi_mosi`` is sampled on the rising edge of ``spi_sck`` by the input register of its
+I/O cell, so the pin reaches no fabric logic. The shift logic counts bits, decodes the
+command and the address and issues requests on the falling edge that follows, from the
+sampled bit. A word whose last bit is sampled on rising edge ``n`` is therefore complete
+on falling edge ``n``, before ``spi_cs_n`` can rise. The output shift register loads and
+shifts on the rising edge, and ``spi_miso`` changes on the falling edge in the output
+register of its I/O cell. A rising edge sees the state that the falling edge before it
+left, so the output side acts on the same decisions as the falling edge that follows it,
+and it keeps its own copy of the READ state for ``spi_miso``.
 
-The read address is complete on rising edge 24 of a transaction. The first data bit leaves
-on falling edge 32, and the shift register is loaded on rising edge 32. At 25 MHz the eight
-turnaround clocks give 320 ns, or 16 clocks of ``ctrl_clk``, between the two edges. The
+The state, the bit count, the copy of the READ state and ``spi_miso`` reset while
+``spi_cs_n`` is high. The shift registers, the command and the address have no reset,
+because each is loaded before it is used, so the first rising edge after ``spi_cs_n``
+falls already samples bit 0. The request word has no reset, because the last word of a
+write is still crossing when ``spi_cs_n`` rises. A new request is issued only once the
+acknowledge of the one before it has been seen on ``spi_sck``. If it has not, the shift
+logic ignores the rest of the transaction and drives zero. This happens only while
+``ctrl_clk`` is in reset or after it, as described under resets.
+
+The last address bit of a read is sampled on rising edge 24 of a transaction, and the
+request leaves on falling edge 24. The acknowledge is taken by the first synchronizer flop
+on a falling edge and passes the second one a period later. To be used, it must be taken
+on falling edge 30 at the latest: the second flop passes it on falling edge 31, the shift
+register loads on rising edge 32, and the first data bit leaves on falling edge 32. Both
+ends of the fetch are falling edges, so the duty cycle of ``spi_sck`` does not enter. The
 budget below counts one extra clock for a first synchronizer flop that resolves late.
 
-.. list-table:: First word of a read at 25 MHz, from rising edge 24
+.. list-table:: First word of a read at 25 MHz, from falling edge 24
    :header-rows: 1
    :widths: 60 20 20
 
@@ -168,31 +179,29 @@ budget below counts one extra clock for a first synchronizer flop that resolves 
        toggled
      - 2
      - 100 ns
-   * - Acknowledge seen through two flops on ``spi_sck`` (rising edge 29 at the latest)
+   * - Acknowledge taken by the first ``spi_sck`` flop (falling edge 30 at the latest)
      -
-     - 200 ns
-   * - Shift register loaded (rising edge 32)
-     -
-     - 320 ns
+     - 240 ns
    * - Margin
-     - 6
-     - 120 ns
+     - 7
+     - 140 ns
 
-The fetch therefore takes at most 5 of the 16 clocks, and the acknowledge may arrive as
-late as 240 ns (12 clocks) and still be seen by edge 32. The next word of a read is
-requested on the edge that loads the current one and has 32 ``spi_sck`` periods (64 clocks
-of ``ctrl_clk``). A write word has the same time. A counter read that waits for a copy uses
-part of the margin. A copy takes about 100 ns, and a counter read that meets one still fits
-in the first word.
+The fetch therefore takes at most 5 of the 12 clocks. The next word of a read is requested
+on the falling edge after the rising edge that loads the current one and has 32
+``spi_sck`` periods (64 clocks of ``ctrl_clk``). A write word has the same time. A counter
+read that waits for a copy uses part of the margin. A copy takes about 100 ns, and a
+counter read that meets one still fits in the first word.
 
 The holding register is written in the clock that toggles the acknowledge. The
-acknowledge reaches the shift logic through two flops, and the register has then been
-stable for one ``spi_sck`` period or more when it is loaded. It changes again only two or
-more ``ctrl_clk`` periods after the next request. The request word is written on the edge
-that toggles the request and is stable for two or more ``ctrl_clk`` periods before it is
-copied. Both paths are bounded in the routed design (crossings below). The pin timing of
-the interface document (``spi_miso`` valid within 15 ns of the falling edge) depends on pin
-placement and is checked at the top level.
+acknowledge reaches the shift logic through two falling-edge flops, and the register has
+then been stable for one ``spi_sck`` period and one low time or more when it is loaded on
+the next rising edge. It changes again only two or more ``ctrl_clk`` periods after the
+next request. The request word is written on the edge that toggles the request and is
+stable for two or more ``ctrl_clk`` periods before it is copied. Both paths are bounded in
+the routed design (crossings below). The pin timing of the interface document
+(``spi_miso`` valid within 15 ns of the falling edge, ``spi_mosi`` setup and hold) does not
+depend on placement, because both pins are registered in their I/O cells. It is budgeted
+at the top level.
 
 The unit test cuts a write inside a data word, holds ``spi_cs_n`` high for the shortest
 100 ns, and then starts a write whose first rising edge comes 40 ns after ``spi_cs_n``
@@ -229,16 +238,52 @@ check stops after the first layer that holds a broken entry.
      - 290
      - 5.80 us
 
-The request reaches ``ctrl_clk`` at most 5 clocks after the last bit of the COMMIT word.
-Every commit is therefore checked within 5.9 us of that bit. The testbench measures the
-length of every check.
+The request leaves on the falling edge after the last bit of the COMMIT word and reaches
+``ctrl_clk`` at most 5 clocks later. Every commit is therefore checked within 5.9 us of
+that edge. The testbench measures the length of every check.
 
 A refused table clears pending and sets STATUS bit 1, EVENTS bit 3, REFUSE_REASON and
-TABLES_REFUSED. An accepted table is passed to the core by a request toggle. The core
-sees ``table_commit``, reads the 96 entries at its next slot start and pulses
-``table_done``, which returns as an acknowledge toggle. ``ctrl_clk`` then clears pending
-and STATUS bit 1 and sets EVENTS bit 4. Shadow writes and COMMIT writes while pending, the
-check included, are ignored and set EVENTS bit 5.
+TABLES_REFUSED. An accepted table is passed to the core by a request toggle, which
+``core_clk`` takes through two flops. ``table_commit`` is high while the core end of the
+crossing is active and the request differs from the acknowledge toggle
+(``commit_seen``). The core reads the 96 entries into a free table bank, applies the
+copy at its next slot start and pulses ``table_done`` in the clock after. The register
+block then sets ``commit_seen`` to the request if ``table_commit`` is still high, and the
+toggle returns through two ``ctrl_clk`` flops. ``ctrl_clk`` then clears pending and STATUS
+bit 1 and sets EVENTS bit 4. Shadow writes and COMMIT writes while pending, the check
+included, are ignored and set EVENTS bit 5.
+
+The core takes ``table_commit`` through a register of its own in ``core_table``, because
+the signal is made beside the register block and its users are placed across the device.
+Every use in the core sees the commit one ``core_clk`` cycle late, while the acknowledge
+is still qualified by ``table_commit`` itself. This adds one ``core_clk`` cycle to the
+start of the staging and to the withdrawal of a commit, and the handshake holds as
+follows.
+
+* After the acknowledge the core's register stays high for one clock after
+  ``table_commit`` has fallen. The apply has already dropped the staged copy and started
+  the clearing of the start records, which blocks a new staging for 512 clocks, so no
+  second copy starts on the same request.
+* A withdrawal reaches the core one clock late. A ctrl reset takes the core end inactive
+  and ``table_commit`` low. In the next clock the core can still apply a complete copy
+  and pulse ``table_done``, but ``table_commit`` is low, so ``commit_seen`` stays as it is.
+  The reset has cleared pending already, and the table is applied without EVENTS bit 4,
+  as for an apply in the clocks before ``table_commit`` falls. A core reset clears the
+  register and the copy at once.
+* ``commit_seen`` is never set for a table that the core did not apply, because it needs
+  ``table_done``, which the core pulses only in the clock after an apply, with
+  ``table_commit`` high in that clock. A staged copy belongs to the request that is
+  current, because a low ``table_commit`` lasts at least one clock, the register samples
+  it and the core then drops its copy, and the request changes only after an
+  acknowledge or across a restart of the crossing.
+* The lag never carries a request across a restart. An end of ``cdc_link`` zeroes its
+  toggles only after it has seen the other end inactive. The core's register falls one
+  ``core_clk`` cycle (11.1 ns) after the core end goes inactive, while the ctrl end sees
+  that through two ``ctrl_clk`` flops and zeroes the request at least two ``ctrl_clk``
+  cycles (40 ns) later, and the zeroed request then passes two ``core_clk`` flops.
+  ``table_commit`` stays low until both ends are active again, which takes several
+  cycles of both clocks, and a ``table_done`` pulse from before the restart has ended
+  by then. The ctrl end therefore never sees a stale ``commit_seen`` after a restart.
 
 Core table port
 ^^^^^^^^^^^^^^^
@@ -248,21 +293,24 @@ Core table port
 ``table_data`` in a ``core_clk`` register, and the path is timed in ``core_clk``. The core
 must follow these rules:
 
-1. it reads the table only while ``table_commit`` is high;
+1. it reads the table only while ``table_commit`` is high, or in the clock after it
+   falls;
 2. it pulses ``table_done`` after its last read;
-3. it uses the copy only if ``table_commit`` is still high in the clock of ``table_done``,
-   and discards it otherwise.
+3. it uses the copy only if ``table_commit`` has stayed high from the clock before its
+   first read to the clock before the apply, and discards it otherwise.
 
 The RAM cells are written by ``ctrl_clk``, and the path from them to the core's capture
 register is taken as quasi-static, which is the timing exception of this unit. It holds
 for these reasons. Shadow writes are refused from the clock that sets pending. The request
-toggle is sent only after the 290 clocks of the check, and ``table_commit`` rises two
-``core_clk`` clocks after it. The cells have then been still for at least 5.8 us. Pending
-clears only after the acknowledge has come back through two ``ctrl_clk`` flops, and the
-core has finished reading before it sent the acknowledge. The read port's address select
+toggle is sent only after the 290 clocks of the check, ``table_commit`` rises two
+``core_clk`` clocks after it, and the core's register of it one clock later. The cells
+have then been still for at least 5.8 us. Pending clears only after the acknowledge has
+come back through two ``ctrl_clk`` flops, and the core has finished reading before it
+sent the acknowledge. The read port's address select
 (``check_select``) is changed only during the check and resets to the core side. A ctrl
 reset can end pending while the core is still reading, but it takes ``table_commit`` low
-first, and that copy is discarded by rule 3.
+within a few ``core_clk`` cycles, long before an SPI write can reach the shadow table,
+and that copy is discarded by rule 3.
 
 Crossings
 ^^^^^^^^^
@@ -278,11 +326,12 @@ appears at the other side as a request or an acknowledge.
 For the commit this gives the following. A ctrl reset clears pending at once and leaves
 the request toggle as it is. The core end goes inactive when it sees the ctrl end
 inactive, and ``table_commit`` falls. Both toggles are zeroed after that, and the commit is
-cancelled. A core that pulses ``table_done`` in the few clocks before ``table_commit``
-falls has applied the table, although pending was cleared without EVENTS bit 4. A core reset leaves pending set, and the ctrl end returns to sending.
-Once both ends are active again, with both toggles zero, the request is toggled again and
-the core applies the table at its first symbol after the reset. If the core had already
-applied it and only the acknowledge was lost, it applies the same table a second time.
+cancelled. A core that applies the table in the few clocks before ``table_commit`` falls,
+or in the clock after, has applied it, although pending was cleared without EVENTS bit 4.
+A core reset leaves pending set, and the ctrl end returns to sending. Once both ends are
+active again, with both toggles zero, the request is toggled again and the core applies
+the table at its first symbol after the reset. If the core had already applied it and
+only the acknowledge was lost, it applies the same table a second time.
 
 .. list-table:: Crossings of the register port
    :header-rows: 1
@@ -296,7 +345,7 @@ applied it and only the acknowledge was lost, it applies the same table a second
      - Toggle through two flops. The word is held until the acknowledge returns.
    * - SPI acknowledge toggle
      - ctrl to spi
-     - Two flops on ``spi_sck``
+     - Two flops on the falling edge of ``spi_sck``
    * - Read holding register
      - ctrl to spi
      - Loaded only after the acknowledge has been seen, and unchanged until the next

@@ -185,9 +185,9 @@ a run that ended by the watchdog.
        measured or not measured as the placement requires (see below)
    * - ctrl reset probes
      - Each probe read is served in full (ID, VERSION, CONTROL zero and IRQ_ENABLE back
-       at zero) or, if it started less than 400 ns after its CONTROL write, dropped whole
-       (eight zero words). At least one probe is dropped and one served before 400 ns, so
-       the probes bracket the release.
+       at zero) or, if it started less than 400 ns after the last falling ``spi_sck`` of
+       its CONTROL write, dropped whole (eight zero words). At least one probe is dropped
+       and one served before that time, so the probes bracket the release.
    * - Host transactions
      - Every write of ``spi.txt`` was logged and started no more than 16 words after its
        position
@@ -412,12 +412,15 @@ The bench offers a transfer as early after each domain's reset as the pins allow
 The ports inside the design, such as the FIFOs and handshakes between domains, cannot be
 reached at a given clock from the pins and are left to the unit tests of their units.
 
-The interface document gives 20 ``ctrl_clk`` periods (400 ns) from the last rising
+The interface document gives 20 ``ctrl_clk`` periods (400 ns) from the last falling
 ``spi_sck`` of the CONTROL write until the SPI port serves again, derived from the
 register port: 5 for the request to pass two flops and execute, 2 for the counter and
 the soft reset register, the 8-clock pulse, 2 for the release synchronizer and 3 for local
-copies of the reset. With the RTL of commit a52e933 the release fell between 272 and
-278 ns.
+copies of the reset. The host logs the last rising edge, so the bench adds half an
+``spi_sck`` period. With the RTL of commit a52e933, whose shift logic issued the request
+on the rising edge, the release fell between 272 and 278 ns after the last rising edge.
+With the request on the falling edge it fell between 314 and 320 ns in the short cases at
+25 MHz.
 
 Self-test with the loopback fixture
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

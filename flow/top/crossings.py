@@ -177,10 +177,17 @@ class Netlist:
             pad = {"PADDI", "DI", "INDD", "IOLDO", "IOLTO", "IOLDOI", "IOLDOD"}
             starts = {p: domain for p in outputs if p not in pad}
             ends = {p: domain for p in inputs if p not in pad | {"CLK", "ECLK"}}
+
+            # a plain input or output register of the cell ends or starts its pin path
+            parameters = cell["parameters"]
+            if parameters.get("FF.INREGMODE") == "FF" and "PADDI" in inputs:
+                ends["PADDI"] = domain
+            if parameters.get("OUTREG.OUTREGMODE") == "FF" and "IOLDO" in outputs:
+                starts["IOLDO"] = domain
         elif kind == "TRELLIS_IO":
             pin = name.split("$")[0]
             starts = {p: "pin " + pin for p in outputs}
-            ends = {p: "pin " + pin for p in inputs if p in ("I", "T")}
+            ends = {p: "pin " + pin for p in inputs if p in ("I", "T", "IOLDO")}
         elif kind == "EHXPLLL":
             starts = {"LOCK": "lock " + name} if "LOCK" in outputs else {}
             ends = {p: "lock " + name for p in inputs if p not in ("CLKI", "CLKFB")}

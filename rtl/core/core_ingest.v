@@ -360,6 +360,38 @@ module core_ingest (
     wire close_drops = act_close && (symbol_has_drop || symbol_received != open_count);
     wire lost_counts = lost_open && lost_count != 7'd0;
 
+    // counter steps, registered so that each counter's adder sees only registers
+    reg               step_in;
+    reg               step_close_drop;
+    reg               step_lost_drop;
+    reg               step_lost;
+    reg        [13:0] step_missing;
+    reg               step_skip;
+    reg               step_overflow;
+    reg               step_applied;
+
+    always @(posedge clk or posedge reset_local)
+        if (reset_local) begin
+            step_in <= 1'b0;
+            step_close_drop <= 1'b0;
+            step_lost_drop <= 1'b0;
+            step_lost <= 1'b0;
+            step_missing <= 14'd0;
+            step_skip <= 1'b0;
+            step_overflow <= 1'b0;
+            step_applied <= 1'b0;
+        end else begin
+            step_in <= real_open;
+            step_close_drop <= close_drops;
+            step_lost_drop <= lost_counts;
+            step_lost <= lost_open;
+            step_missing <= (act_gap ? {2'd0, act_gap_count} - {13'd0, lost_open} : 14'd0) +
+                            {13'd0, act_refused};
+            step_skip <= act_skip;
+            step_overflow <= overflow;
+            step_applied <= applied;
+        end
+
     // counters
     reg [31:0] symbols_in;
     reg [31:0] symbols_dropped;
@@ -384,22 +416,20 @@ module core_ingest (
             slot_overflows <= 32'd0;
             tables_applied <= 32'd0;
         end else begin
-            symbol_dropped <= close_drops || lost_counts;
-            slot_overflow <= overflow;
-            if (real_open)
+            symbol_dropped <= step_close_drop || step_lost_drop;
+            slot_overflow <= step_overflow;
+            if (step_in)
                 symbols_in <= symbols_in + 32'd1;
-            if (close_drops || lost_counts)
-                symbols_dropped <= symbols_dropped + {31'd0, close_drops} + {31'd0, lost_counts};
-            if (lost_open)
+            if (step_close_drop || step_lost_drop)
+                symbols_dropped <= symbols_dropped + {31'd0, step_close_drop} + {31'd0, step_lost_drop};
+            if (step_lost)
                 symbols_lost <= symbols_lost + 32'd1;
-            if (act_gap || act_refused)
-                symbols_missing <= symbols_missing + (act_gap ? {20'd0, act_gap_count} - lost_open : 32'd0) +
-                                   {31'd0, act_refused};
-            if (act_skip)
+            symbols_missing <= symbols_missing + {{18{step_missing[13]}}, step_missing};
+            if (step_skip)
                 frames_skipped <= frames_skipped + 32'd1;
-            if (overflow)
+            if (step_overflow)
                 slot_overflows <= slot_overflows + 32'd1;
-            if (applied)
+            if (step_applied)
                 tables_applied <= tables_applied + 32'd1;
         end
 

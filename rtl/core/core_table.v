@@ -60,8 +60,19 @@ module core_table (
     assign bank_counts = {counts[3], counts[2], counts[1], counts[0]};
     assign bank_layers = {layers[3], layers[2], layers[1], layers[0]};
 
-    // a copy is used only if the commit is still requested in the clock of table_done
-    assign staged = staged_valid && table_commit;
+    // table_commit comes from regs across the device, so it is taken through a local
+    // register and every use sees it one clock late. regs acknowledges only while
+    // table_commit itself is high, so an apply in that late clock is never acknowledged.
+    reg commit;
+
+    always @(posedge clk or posedge reset_local)
+        if (reset_local)
+            commit <= 1'b0;
+        else
+            commit <= table_commit;
+
+    // a copy is used only while the commit is still requested
+    assign staged = staged_valid && commit;
 
     // free bank for the next table
     reg       bank_free;
@@ -88,7 +99,7 @@ module core_table (
     reg [63:0] entry;
     reg        dirty;
 
-    wire start_load = !loading && !capture && !staged_valid && bank_free && table_commit && !dirty;
+    wire start_load = !loading && !capture && !staged_valid && bank_free && commit && !dirty;
     wire applying = apply && staged;
 
     always @(posedge clk or posedge reset_local)
@@ -100,8 +111,8 @@ module core_table (
             table_entry <= 7'd0;
         end else begin
             table_done <= 1'b0;
-            capture <= loading && table_commit;
-            if (!table_commit) begin
+            capture <= loading && commit;
+            if (!commit) begin
                 loading <= 1'b0;
                 staged_valid <= 1'b0;
             end else if (apply && staged_valid) begin
@@ -120,7 +131,7 @@ module core_table (
                 if (table_entry == 7'd95)
                     loading <= 1'b0;
             end
-            if (capture && capture_entry == 7'd95 && table_commit)
+            if (capture && capture_entry == 7'd95 && commit)
                 staged_valid <= 1'b1;
         end
 
@@ -143,7 +154,7 @@ module core_table (
     wire [15:0] entry_scale = entry[47:32];
     wire [6:0]  entry_end   = entry_first + entry_rbs;
     wire [8:0]  entry_entries = {1'b0, entry_rbs, 1'b0} + {2'd0, entry_rbs};
-    wire        entry_write = capture && entry_valid && table_commit;
+    wire        entry_write = capture && entry_valid && commit;
     wire [8:0]  entry_address = {staged_bank, capture_layer, entry_user};
     wire [31:0] entry_record  = {entry_end, entry_rbs, entry_mod, entry_scale};
     wire        layer_done = capture && capture_index == 5'd23;

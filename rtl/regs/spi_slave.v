@@ -2,6 +2,7 @@ module spi_slave (
     input             spi_sck,
     input             spi_cs_n,
     input             spi_mosi,
+    (* syn_useioff = 1 *)
     output reg        spi_miso,
     output            spi_miso_oe,
 
@@ -25,6 +26,15 @@ module spi_slave (
     reg        is_write;
     reg [15:0] address;
     reg [31:0] out_shift;
+    reg        reading;
+
+    // spi_mosi is sampled on the rising edge in its I/O cell, so the pin path has no fabric
+    // routing. the logic that uses the bit runs on the falling edge half a period later,
+    // which still completes every word before spi_cs_n can rise.
+    (* syn_useioff = 1 *) reg mosi_sample;
+
+    always @(posedge spi_sck)
+        mosi_sample <= spi_mosi;
 
     // acknowledge from ctrl_clk
     (* async_reg = "true" *) reg acknowledge_meta;
@@ -35,13 +45,13 @@ module spi_slave (
         acknowledge_seen = 1'b0;
     end
 
-    always @(posedge spi_sck) begin
+    always @(negedge spi_sck) begin
         acknowledge_meta <= acknowledge;
         acknowledge_seen <= acknowledge_meta;
     end
 
     wire        answered = acknowledge_seen == request;
-    wire [31:0] word = {shift, spi_mosi};
+    wire [31:0] word = {shift, mosi_sample};
 
     wire header_done = state == ADDRESS && count == 5'd15;
     wire turn_done = state == TURNAROUND && count == 5'd7;
@@ -53,7 +63,7 @@ module spi_slave (
 
     // transaction state. only the state and the bit count are reset by spi_cs_n: the shift
     // registers, the command and the address are loaded before they are used.
-    always @(posedge spi_sck or posedge spi_cs_n) begin
+    always @(negedge spi_sck or posedge spi_cs_n) begin
         if (spi_cs_n) begin
             state <= COMMAND;
             count <= 5'd0;
@@ -97,9 +107,8 @@ module spi_slave (
         end
     end
 
-    always @(posedge spi_sck) begin
+    always @(negedge spi_sck) begin
         shift <= word[30:0];
-        out_shift <= {out_shift[30:0], 1'b0};
 
         if (state == COMMAND && count == 5'd7)
             is_write <= word[7:0] == 8'h02;
@@ -108,7 +117,19 @@ module spi_slave (
             address <= is_write ? word[15:0] : word[15:0] + 1'b1;
         else if ((turn_done || read_done || write_done) && answered)
             address <= address + 1'b1;
+    end
 
+    // read data, on the rising edge. it sees the state that the last falling edge left,
+    // which the next falling edge decides on too, so both halves take the same decisions.
+    always @(posedge spi_sck or posedge spi_cs_n) begin
+        if (spi_cs_n)
+            reading <= 1'b0;
+        else if (turn_done || read_done)
+            reading <= answered;
+    end
+
+    always @(posedge spi_sck) begin
+        out_shift <= {out_shift[30:0], 1'b0};
         if ((turn_done || read_done) && answered)
             out_shift <= read_data;
     end
@@ -122,7 +143,7 @@ module spi_slave (
         request_data = 32'd0;
     end
 
-    always @(posedge spi_sck) begin
+    always @(negedge spi_sck) begin
         if (issue) begin
             request <= ~request;
             request_write <= write_done;
@@ -131,12 +152,12 @@ module spi_slave (
         end
     end
 
-    // miso changes on the falling edge
+    // miso changes on the falling edge, from the output register of its I/O cell
     always @(negedge spi_sck or posedge spi_cs_n) begin
         if (spi_cs_n)
             spi_miso <= 1'b0;
         else
-            spi_miso <= state == READ && out_shift[31];
+            spi_miso <= reading && out_shift[31];
     end
 
     assign spi_miso_oe = !spi_cs_n;

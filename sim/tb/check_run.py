@@ -129,7 +129,8 @@ def read_events(path):
 
 LATENCY_WORDS = 3200
 TX_WORD_NS = 12.5
-# a ctrl reset ends within 20 ctrl_clk periods of the last rising spi_sck of its CONTROL write
+# a ctrl reset ends within 20 ctrl_clk periods of the last falling spi_sck of its CONTROL
+# write, which comes half an spi_sck period after the last rising edge that the host logs
 CTRL_RELEASE_NS = 400.0
 # a tx reset shows at the TX pins within this time of its position on the input link
 TX_RESET_SEEN_NS = 2000.0
@@ -138,6 +139,10 @@ CTRL_GUARD_NS = 2000.0
 # a tx reset costs the measurement of a complete symbol only if its repeated IDLE word
 # reaches the pins within three words of the symbol's last CRC word
 TX_RESET_REACH_NS = 100.0
+
+
+def ctrl_release_ns(khz):
+    return CTRL_RELEASE_NS + 0.5e6 / float(khz)
 
 
 def read_aim(case):
@@ -461,7 +466,7 @@ def check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns, resol
                   f"{high / 1000:.3f} us at the pins, " + (tolerance if every else "no less"))
 
 
-def check_probes(checks, probes, scheduled):
+def check_probes(checks, probes, scheduled, khz):
     """Each ctrl reset is followed by a read of 0x0000 to 0x0007. One that starts after the
     release must be served in full with the reset values; an earlier one may be dropped
     whole, when it reads zero."""
@@ -478,13 +483,13 @@ def check_probes(checks, probes, scheduled):
             served.append(probe["delay_ns"])
         elif none:
             dropped.append(probe["delay_ns"])
-        if not whole and probe["delay_ns"] >= CTRL_RELEASE_NS:
+        if not whole and probe["delay_ns"] >= ctrl_release_ns(khz):
             checks.record(False, name, "not served: " + " ".join(f"{x:08x}" for x in w))
         elif not whole and not none:
             checks.record(False, name, "neither served nor dropped whole: " + " ".join(f"{x:08x}" for x in w))
         else:
             checks.record(True, name, "served" if whole else "dropped, started before the release")
-    bracket = bool(served) and bool(dropped) and min(served) < CTRL_RELEASE_NS
+    bracket = bool(served) and bool(dropped) and min(served) < ctrl_release_ns(khz)
     checks.record(bracket, "ctrl reset release bracketed by probes",
                   f"{len(dropped)} dropped up to {max(dropped) if dropped else 0:.1f} ns, {len(served)} served "
                   f"from {min(served) if served else 0:.1f} ns after the CONTROL write")
@@ -630,12 +635,13 @@ def main():
 
     uncertain = [clock.time(p) for p, kind, _ in events if kind in ("rxreset", "clockstop")]
     tx_reset_ns = [r["hold_first_ns"] for r in restarts]
-    ctrl_ns = sorted(h["end_ns"] + CTRL_RELEASE_NS for h in host if h["tag"] == run_files.CTRL_RESET_TAG)
+    ctrl_ns = sorted(h["end_ns"] + ctrl_release_ns(result["spi_khz"]) for h in host
+                     if h["tag"] == run_files.CTRL_RESET_TAG)
     clear_ns = [h["end_ns"] for h in host if h.get("tag") == run_files.LATENCY_CLEAR_TAG]
     resolved = check_aimed(checks, aim, symbols, restarts, reads, host, clear_ns) if aim else {}
     check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns, resolved, clear_ns)
     if ctrl_resets or probes:
-        check_probes(checks, probes, len(ctrl_resets))
+        check_probes(checks, probes, len(ctrl_resets), result["spi_khz"])
 
     resets = sum(2 for _, kind, _ in events if kind in run_files.RESET_BITS)
     check_host(checks, host, len(spi), resets, len(ctrl_resets), int(result["spi_khz"]))
