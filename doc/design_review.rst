@@ -105,10 +105,11 @@ First review
      - Risks grade 7 closure
      - Candidate next addresses and conflict bits are computed a clock early; the grant
        selects among registered candidates.
-     - Out-of-context timing of the transpose unit at 120 MHz (``runs/ooc_transpose.md``):
-       140.0 and 146.0 MHz on grade 8 (seeds 1 and 2) passes; on grade 7 two of five seeds
-       pass, the others reach 112.8 to 120.0 MHz on the read select (fails, listed); whole
-       device on grade 8 and grade 7 (``runs/release_1.0``): the grant loop does not limit
+     - Out-of-context timing of the transpose unit at 120 MHz (``runs/ooc_transpose.md``,
+       commit 8c25b47): grade 7 seeds 1 to 5 at 129.3 to 152.9 MHz and grade 8 seeds 1 and
+       2 at 173.8 MHz pass, the grant bits arriving at 6.2 to 6.8 ns on grade 7; whole
+       device on both grades, four seeds each (``runs/pnr_release2_run1``, commit
+       e0272c9): passes, the grant loop does not limit
 
 Second review
 -------------

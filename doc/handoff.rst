@@ -111,12 +111,14 @@ number of LUT sites that the cells take: one per LUT4, two per CCU2C and six per
 TRELLIS_DPR16X4, which holds its data in four LUTs and blocks the two LUTs of the slice
 that carries its write port. The FF figure counts flip-flops. The grade-7 release allows
 each line to grow by a tenth in LUTs and in registers, which gives the limits, and nothing
-to be added. Two lines have no budget of their own: the clocks, reset synchronizers and
-time counter, and the three LUTs placed directly in ``meagre_top``.
+to be added. The two columns headed 2.0 are the same count of commit e0272c9, the netlist
+of release 2.0 (``runs/pnr_release2_run1``). Two lines have no budget of their own: the
+clocks, reset synchronizers and time counter, and the three LUTs placed directly in
+``meagre_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 10 10 8 8 12 12
+   :widths: 34 9 9 7 7 9 9 8 8
 
    * - Unit
      - LUT
@@ -125,6 +127,8 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - MULT
      - LUT limit
      - FF limit
+     - LUT, 2.0
+     - FF, 2.0
    * - Input link receiver, deskew, framing
      - 3,034
      - 1,576
@@ -132,6 +136,8 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - 0
      - 3,337
      - 1,733
+     - 3,034
+     - 1,576
    * - Symbol store and batch packer
      - 2,837
      - 1,262
@@ -139,6 +145,8 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - 0
      - 3,120
      - 1,388
+     - 2,846
+     - 1,283
    * - Mixed-radix transform engine (2)
      - 17,741
      - 15,769
@@ -146,6 +154,8 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - 72
      - 19,515
      - 17,345
+     - 17,754
+     - 15,940
    * - Soft demapper and scaler (2)
      - 1,556
      - 1,037
@@ -153,6 +163,8 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - 4
      - 1,711
      - 1,140
+     - 1,556
+     - 1,037
    * - Transpose banks and arbiter
      - 2,623
      - 2,067
@@ -160,6 +172,8 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - 0
      - 2,885
      - 2,273
+     - 2,128
+     - 2,195
    * - Completion tracker, per-user buffers
      - 3,992
      - 1,750
@@ -167,6 +181,8 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - 0
      - 4,391
      - 1,925
+     - 3,999
+     - 1,751
    * - Output link framer
      - 1,504
      - 635
@@ -174,6 +190,8 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - 0
      - 1,654
      - 698
+     - 1,504
+     - 635
    * - Register port, counters, monitors
      - 3,160
      - 1,747
@@ -181,6 +199,8 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - 0
      - 3,476
      - 1,921
+     - 3,160
+     - 1,749
    * - Clocking, resets and the time counter
      - 266
      - 251
@@ -188,10 +208,14 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - 0
      - 292
      - 276
+     - 266
+     - 251
    * - Top-level glue
      - 3
      - 0
      - 0
+     - 0
+     - 3
      - 0
      - 3
      - 0
@@ -202,6 +226,8 @@ time counter, and the three LUTs placed directly in ``meagre_top``.
      - 76
      -
      -
+     - 36,250
+     - 26,417
 
 ``flow/top/growth_baseline.tsv`` holds these figures, and ``make growth`` checks the
 current design against them. Because flattening lets Yosys optimize across the unit

@@ -80,6 +80,20 @@ a measured result showed a fault. Each change and its reason:
    * - A user block is exactly one frame.
      - The plan allowed one or more; one frame per block is what its output link load
        assumed, and it keeps the far end simple.
+   * - Release 2.0: ``spi_mosi`` and ``spi_miso`` are registered in their I/O cells, and
+       the shift logic runs on the falling edge after the sampling edge, so every SPI
+       request leaves half an ``spi_sck`` period later. The 400 ns after a ctrl soft
+       reset (interface document) counts from the last falling edge of the CONTROL write.
+     - The ``spi_mosi`` pin path met its budget only where the floorplan put the shift
+       logic beside the pins; in the I/O cell it does not depend on placement. No data
+       path or output bit changes, and the 40 us limit is not affected.
+   * - Release 2.0: the core takes ``table_commit`` through a local register, and the
+       ingest counters and their events move one core clock after the decisions that
+       feed them.
+     - On grade 7 the register block's crossing flag, the commit compare and the counters
+       formed one path across the device (75.6 MHz, ``runs/grade7_causes.md``). A table
+       is applied at most one core clock later, which can move it to the next slot start;
+       no data latency changes.
 
 Traffic
 -------

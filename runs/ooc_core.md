@@ -89,3 +89,24 @@ through the part and parity selection without a register of the control unit, wh
 wrapper times only against its own port register. The per-module figures in
 `doc/spec/core_rtl.rst` come from the hierarchical synthesis and add up to 6,827 LUT4
 against 6,390 for the flattened unit.
+
+## Release 2.0: registered commit and counter steps (commit e0272c9)
+
+The wrapper registers `table_commit` at the unit's port, so these runs never showed the
+grade-7 limit of the whole device, where the register block's combinational
+`table_commit` reached the ingest decision and its counters across the die
+(`runs/grade7_causes.md`). `core_table` now takes it through its own register and the
+ingest counters add from step registers. Same scripts and seeds:
+
+| Grade | Seed | Before (16b874d) | After (e0272c9) |
+|---|---|---|---|
+| 7 | 1 | 124.67 | 134.10 |
+| 7 | 2 | 130.65 | 129.60 |
+| 8 | 1 | 141.62 | 155.84 |
+| 8 | 2 | 143.74 | 145.71 |
+
+Both grade-7 runs are now limited in `core_pack` (command and output queue logic). In the
+whole device the worst arrival into the ingest fell from 13.23 to 8.16 ns on grade 7
+seed 1 (`runs/pnr_release2_run1` has the full runs). The growth check gives 2,846 LUTs and
+1,283 FFs for the symbol store line (2,837 and 1,262 at 16b874d) and 3,999 and 1,751 for
+the completion tracker (3,992 and 1,750).
