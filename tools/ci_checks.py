@@ -19,6 +19,7 @@ CHECKS = [
     ("unit-demap", "bash sim/unit/run_demap.sh"),
     ("unit-transpose", "bash sim/unit/run_transpose.sh"),
     ("unit-regs", "bash sim/unit/run_regs.sh"),
+    ("unit-commit", "bash sim/unit/run_commit.sh"),
     ("unit-link_rx", "bash sim/unit/run_link_rx.sh"),
     ("unit-link_rx-planted", "bash sim/unit/link_rx/run_planted.sh"),
     ("unit-link_tx", "bash sim/unit/run_link_tx.sh"),

@@ -418,6 +418,65 @@ If ``rx_clk`` stops without an rx reset, a snapshot request to rx stays outstand
 read of an rx counter then waits past its turnaround and returns zero. The rx reset that
 follows the loss of the clock restarts the crossing and releases later reads.
 
+Unit tests
+^^^^^^^^^^
+
+``sim/unit/run_regs.sh`` tests the unit against a behavioural core. The table commit is
+also tested against the real ``core_table`` by ``sim/unit/run_commit.sh``, whose testbench
+(``tb_commit``) writes one shadow entry and COMMIT over SPI for each commit, so that
+consecutive tables differ in their number of allocations. Slot starts reach ``core_table``
+at random, or are held off and aimed at single clocks around a reset, and one is given in
+each of the two clocks after a core reset. Ctrl and core resets are placed in the check,
+just after the request toggles, in the staging, while a copy is staged and between the
+apply and the return of the acknowledge, and some commits are written while the core is in
+reset. The testbench samples both domains in every clock and keeps the checks below. Three
+seeds of 500 commits run in Verilator, and one of 40 commits runs in Icarus with
+four-state values and synchronizer bits captured one edge late at random.
+
+.. list-table:: Checks of ``tb_commit``
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Fails when
+   * - one staging and one apply per request
+     - A staging starts, or a copy is applied, for a request that has been applied already
+       with no restart since
+   * - late withdrawal not acknowledged
+     - ``commit_seen`` changes other than by ``table_done`` with ``table_commit`` high or
+       by the zeroing of the crossing, ``table_done`` comes with ``table_commit`` low after
+       an apply other than in the clock in which ``table_commit`` fell or the one before,
+       or while the core end is active, or a staged copy is still held two clocks after
+       the core's register fell
+   * - acknowledge of an applied copy
+     - ``table_done`` comes without an apply in the clock before, or a copy is applied
+       that was staged for another request, across a restart, or with ``table_commit`` low
+       in a clock from the one before its first read to the one before the apply
+   * - no request across a restart
+     - Pending clears on an acknowledge given before the last change of the request
+       toggle, or for another value, or ``table_commit`` is high while the core end is
+       inactive
+   * - reads while requested
+     - An entry is kept from a read made while ``table_commit`` was low, other than in the
+       clock after it fell
+   * - commit outcome
+     - An applied table is not the last one committed, pending clears without that table
+       active, EVENTS bit 4 does not follow the acknowledges, a COMMIT write is not taken,
+       or a commit is still pending after 200 us
+   * - no unknown output
+     - An output of ``core_table`` is unknown after reset (Icarus)
+
+Each run prints its commits, applies and acknowledged applies, the applies without an
+acknowledge (in the late clock and in the clock before ``table_commit`` fell) and the
+state that each reset met. A Verilator seed also fails when fewer than a third of its
+commits are acknowledged, when it has fewer than two applies in the late clock, applies in
+the clock before the fall, dropped copies, stagings started in the late clock or applies
+repeated after a lost acknowledge, or when it has fewer than three commits written in a
+core reset or three ctrl and three core resets in each of the check, the staging, the
+staged copy and the acknowledge. The runner plants two faults in copies of the RTL, an
+acknowledge on ``table_done`` alone in ``regs`` and a copy in ``core_table`` that a
+withdrawal does not drop, and each must stop a run at the late withdrawal check.
+
 Resources
 ^^^^^^^^^
 

@@ -542,8 +542,8 @@ Running
    * - ``TB_BUILD=<folder>`` before any of them
      - Builds and runs in that folder instead of ``build/tb/``
 
-``run_ci.sh`` draws a seed from the clock unless ``TB_SEED`` is set, and prints it, so a
-failing run can be repeated. It runs ``short_full1200`` with the RX clock at 1,000 ppm,
+``run_ci.sh`` runs seed 1 unless ``TB_SEED`` is set, and prints the seed, so a failing
+run can be repeated. It runs ``short_full1200`` with the RX clock at 1,000 ppm,
 six cases at -150 ppm and the others at +150 ppm, and ``short_qpsk16`` reads its
 registers at 1 MHz.
 
