@@ -475,8 +475,15 @@ not in this design.
 ``flow/top/crossings.py --self-test`` runs the script on the small netlists and reports in
 ``tests/cases/crossings``, which ``tests/cases/crossings/make_inputs.py`` writes: a clean
 one, one with a register that crosses from ``ctrl_clk`` to ``core_clk`` outside any listed
-synchronizer, and one with a FIFO pointer skew and a request level above their bounds. It
-passes only if the first is clean and the others fail for their own reasons.
+synchronizer, one with a FIFO pointer skew and a request level above their bounds, one
+with the SPI pins registered in their I/O cells, and one with those registers unused, so
+that ``spi_mosi`` and ``spi_miso`` meet fabric registers. It passes only if the clean
+case and the registered-pin case pass, the latter with one path on each SPI pin row, and
+the others fail for their own reasons.
+
+An I/O cell whose pin input is not taken by its register (a latch, or the delay alone)
+is treated as ending the path, so a pin that reaches the fabric that way is not seen. The
+design uses neither form, and no input of the self-test has one.
 
 The check does not cover hold, does not see clock insertion delay (nextpnr does not add it
 to unrelated or pin paths), does not time the paths inside an I/O cell, and cannot tell

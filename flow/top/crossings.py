@@ -4,6 +4,7 @@ specification (doc/spec/crossings.rst)."""
 import argparse
 import collections
 import fnmatch
+import io
 import json
 import pathlib
 import re
@@ -398,10 +399,23 @@ def check_folder(folder, crossings, out, show_unused=True):
     return failures
 
 
+def run_case(name, crossings):
+    out = io.StringIO()
+    failures = check_folder(CASES / name, crossings, out, False)
+    sys.stdout.write(out.getvalue())
+    paths = {}
+    for row in ("SPI data in", "SPI data out"):
+        match = re.search(rf"^  {re.escape(row)} +(\d+) ", out.getvalue(), re.MULTILINE)
+        paths[row] = int(match.group(1)) if match else 0
+    return failures, paths
+
+
 def self_test(crossings):
-    good = check_folder(CASES / "good", crossings, sys.stdout, False)
-    unlisted = check_folder(CASES / "unlisted", crossings, sys.stdout, False)
-    over = check_folder(CASES / "over_bound", crossings, sys.stdout, False)
+    good, _ = run_case("good", crossings)
+    unlisted, _ = run_case("unlisted", crossings)
+    over, _ = run_case("over_bound", crossings)
+    registered, registered_paths = run_case("io_registers", crossings)
+    bypassed, bypassed_paths = run_case("io_bypassed", crossings)
     problems = []
     if good:
         problems.append("the clean input fails")
@@ -411,6 +425,20 @@ def self_test(crossings):
         problems.append("the Gray skew above its bound is not found")
     if not any("ns above" in f for f in over):
         problems.append("the delay above its bound is not found")
+
+    # SPI pins registered in their I/O cells, and the same cells with the registers unused
+    if registered:
+        problems.append("the input with SPI pins registered in their I/O cells fails")
+    for row, count in registered_paths.items():
+        if count != 1:
+            problems.append(f"'{row}' holds {count} paths of the registered I/O cells, expected 1")
+    if not any(f.startswith("unlisted crossing pin spi_mosi -> spi") for f in bypassed):
+        problems.append("spi_mosi into a fabric register is not found")
+    if not any(f.startswith("unlisted crossing spi -> pin spi_miso") for f in bypassed):
+        problems.append("spi_miso from a fabric register is not found")
+    for row, count in bypassed_paths.items():
+        if count:
+            problems.append(f"'{row}' takes {count} paths of I/O cells whose registers are unused")
     for problem in problems:
         print(f"FAIL self-test: {problem}")
     print(f"self-test: {'passed' if not problems else 'failed'}")

@@ -6,7 +6,10 @@ import json
 import pathlib
 
 HERE = pathlib.Path(__file__).resolve().parent
-CLOCKS = {"rx": 2, "core": 3, "ctrl": 4}
+CLOCKS = {"rx": 2, "core": 3, "ctrl": 4, "spi": 5, "tx": 6}
+EVENTS = {"rx": "posedge $glbnet$rx_clk", "core": "posedge $glbnet$core_clk",
+          "ctrl": "posedge $glbnet$ctrl_clk", "spi": "posedge $glbnet$spi_sck$TRELLIS_IO_IN",
+          "pin": "<async>"}
 CREATOR = "tests/cases/crossings/make_inputs.py"
 
 
@@ -23,12 +26,18 @@ def lut(inputs, out):
             "port_directions": ports, "connections": connections}
 
 
+def io_cell(kind, parameters, ports):
+    return {"type": kind, "parameters": parameters, "attributes": {},
+            "port_directions": {port: direction for port, (direction, _) in ports.items()},
+            "connections": {port: bits for port, (_, bits) in ports.items()}}
+
+
 def event(clock):
-    return f"posedge $glbnet${clock}_clk"
+    return EVENTS[clock]
 
 
-def timing(net, driver, clock, endpoints):
-    return {"net": net, "driver": driver, "port": "Q", "event": event(clock), "sources": [],
+def timing(net, driver, clock, endpoints, port="Q"):
+    return {"net": net, "driver": driver, "port": port, "event": event(clock), "sources": [],
             "endpoints": [{"cell": cell, "port": port, "event": event(capture), "delay": delay}
                           for cell, port, capture, delay in endpoints]}
 
@@ -99,8 +108,81 @@ def over_bound():
     return routed, report
 
 
+def io_registers():
+    routed, report = clean()
+    cells = routed["modules"]["top"]["cells"]
+    cells.update({
+        # spi_mosi sampled in the input register of its cell
+        "spi_mosi$tr_io": io_cell("TRELLIS_IO", {"DIR": "INPUT"},
+                                  {"O": ("output", [50]), "B": ("inout", [51])}),
+        "spi_mosi$tr_io$IOL": io_cell("SIOLOGIC", {"FF.INREGMODE": "FF", "MODE": "IREG_OREG"},
+                                      {"CLK": ("input", [5]), "PADDI": ("input", [50]),
+                                       "INFF": ("output", [52])}),
+        "regs.spi.shift_TRELLIS_FF_Q": flop("spi", "rtl/regs/spi_slave.v:110.5-120.8", 52, 53),
+        # spi_miso driven from the output register of its cell
+        "regs.spi.out_shift_TRELLIS_FF_Q": flop("spi", "rtl/regs/spi_slave.v:131.5-135.8", 54, 55),
+        "spi_miso$tr_io$IOL": io_cell("SIOLOGIC", {"OUTREG.OUTREGMODE": "FF", "MODE": "IREG_OREG"},
+                                      {"CLK": ("input", [5]), "TXDATA0": ("input", [55]),
+                                       "IOLDO": ("output", [56])}),
+        "spi_miso$tr_io": io_cell("TRELLIS_IO", {"DIR": "OUTPUT", "DATAMUX_OREG": "IOLDO"},
+                                  {"IOLDO": ("input", [56]), "I": ("input", []),
+                                   "B": ("inout", [57])}),
+        # a gearing output, which has no plain output register
+        "tx_data_p[0]$tr_io$IOL": io_cell("IOLOGIC", {"ODDRXN.MODE": "ODDR71", "MODE": "ODDRXN"},
+                                          {"CLK": ("input", [6]), "IOLDO": ("output", [58])}),
+        "tx_data_p[0]$tr_io": io_cell("TRELLIS_IO", {"DIR": "OUTPUT", "DATAMUX_ODDR": "IOLDO"},
+                                      {"IOLDO": ("input", [58]), "B": ("inout", [59])}),
+    })
+    netnames = routed["modules"]["top"]["netnames"]
+    netnames["$glbnet$spi_sck$TRELLIS_IO_IN"] = {"bits": [5]}
+    netnames["$glbnet$tx_clk"] = {"bits": [6]}
+    for bit in range(50, 60):
+        netnames[f"net_{bit}"] = {"bits": [bit]}
+
+    # nextpnr times neither PADDI nor IOLDO, which are dedicated paths of the cell
+    report["detailed_net_timings"] += [
+        timing("net_52", "spi_mosi$tr_io$IOL", "spi",
+               [("regs.spi.shift_TRELLIS_FF_Q", "M", "spi", [1.8, 2.0])], "INFF"),
+        timing("net_55", "regs.spi.out_shift_TRELLIS_FF_Q", "spi",
+               [("spi_miso$tr_io$IOL", "TXDATA0", "spi", [2.1, 2.4])])]
+    return routed, report
+
+
+def io_bypassed():
+    routed, report = io_registers()
+    cells = routed["modules"]["top"]["cells"]
+
+    # the input register of the spi_mosi cell is left unused, so the pin reaches the
+    # shift register in the fabric
+    mosi = cells["spi_mosi$tr_io$IOL"]
+    del mosi["parameters"]["FF.INREGMODE"]
+    mosi["connections"]["INFF"] = []
+    cells["regs.spi.shift_TRELLIS_FF_Q"]["connections"]["M"] = [50]
+
+    # spi_miso driven straight from the fabric register
+    miso = cells["spi_miso$tr_io$IOL"]
+    del miso["parameters"]["OUTREG.OUTREGMODE"]
+    miso["connections"]["TXDATA0"] = []
+    miso["connections"]["IOLDO"] = []
+    pad = cells["spi_miso$tr_io"]
+    del pad["parameters"]["DATAMUX_OREG"]
+    pad["connections"]["IOLDO"] = []
+    pad["connections"]["I"] = [55]
+
+    report["detailed_net_timings"][-2:] = [
+        timing("net_50", "spi_mosi$tr_io", "pin",
+               [("regs.spi.shift_TRELLIS_FF_Q", "M", "spi", [1.2, 1.3])], "O"),
+        timing("net_55", "regs.spi.out_shift_TRELLIS_FF_Q", "spi",
+               [("spi_miso$tr_io", "I", "pin", [1.4, 1.5])])]
+    report["critical_paths"] += [
+        worst("pin", "spi", "regs.spi.shift_TRELLIS_FF_Q", "M", 1.3),
+        worst("spi", "pin", "spi_miso$tr_io", "I", 1.5)]
+    return routed, report
+
+
 def main():
-    for name, build in (("good", clean), ("unlisted", unlisted), ("over_bound", over_bound)):
+    for name, build in (("good", clean), ("unlisted", unlisted), ("over_bound", over_bound),
+                        ("io_registers", io_registers), ("io_bypassed", io_bypassed)):
         folder = HERE / name
         folder.mkdir(exist_ok=True)
         routed, report = copy.deepcopy(build())
