@@ -461,8 +461,8 @@ four-state values and synchronizer bits captured one edge late at random.
        clock after it fell
    * - commit outcome
      - An applied table is not the last one committed, pending clears without that table
-       active, EVENTS bit 4 does not follow the acknowledges, a COMMIT write is not taken,
-       or a commit is still pending after 200 us
+       active, EVENTS bit 4 sets other than as pending clears on an acknowledge, a COMMIT
+       write is not taken, or a commit is still pending after 200 us
    * - no unknown output
      - An output of ``core_table`` is unknown after reset (Icarus)
 
