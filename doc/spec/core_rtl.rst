@@ -144,8 +144,8 @@ table and ingest logic. Every use in the core therefore sees a commit, and its
 withdrawal, one clock after ``table_commit`` changes. The staging reads the 96 shadow
 entries through the table port from the clock after the register rises, one entry per
 clock, and keeps the copy only while the register stays high. At a slot start the staged
-bank becomes the active bank in the same clock, ``table_done`` is pulsed in that clock,
-and the descriptor of the symbol opened then names it. The register stays high for one
+bank becomes the active bank in the same clock, ``table_done`` is pulsed in the clock
+after, and the descriptor of the symbol opened then names it. The register stays high for one
 clock after the acknowledge, in which the staging cannot start again, because the apply
 sets the clearing of the start records (below). The handshake with this register is
 derived in the register port section (table commit).
