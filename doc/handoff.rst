@@ -87,14 +87,18 @@ are in tiles of the 126 by 95 grid, inclusive.
      - Reason
    * - SPI shift logic (``regs.spi``)
      - 48 to 72, 1 to 10
-     - Beside the SPI pins on the top edge, so the ``spi_mosi`` pin path meets its
-       5.0 ns budget
+     - Beside the SPI pins on the top edge, so the half-period paths from the pin
+       registers in the I/O cells to the falling-edge shift logic stay short
    * - ``link_rx``, its PHY and the receive FIFO
      - 1 to 30, 36 to 90
      - Beside the receive pins (rows 47 to 77) on the left edge
    * - ``link_tx``, its PHY and the transmit FIFO
      - 96 to 125, 36 to 94
      - Beside the transmit pins (rows 44 to 92) on the right edge
+
+The same floorplan serves both grades. On grade 7 it was compared with no floorplan and
+with the SPI region dropped (``runs/floorplan.md``): without the SPI region one of two
+seeds missed core_clk, and without any region the receive clock lost 12 to 22 MHz.
 
 The engine pair, the transpose array and the core control unit are left to the placer.
 Regions around them were tried and made placement or routing several times slower

@@ -48,3 +48,28 @@ both fail without it. The placement of seed 1 with the floorplan is
 `floorplan_seed1.png` (same colours as `pnr_grade8_run4/placement.png`). The floorplan
 is kept: it fixes the one crossing over its bound, gives the link clocks room, and leaves
 the units that limit core_clk alone.
+
+## Grade 7, release 2.0 netlist (commit e0272c9)
+
+With the SPI pins registered in their I/O cells, the SPI region no longer carries the
+`spi_mosi` budget, so the floorplan was checked again on grade 7 before the second
+release. Same netlist (`runs/pnr_release2_run1`), seeds 1 and 2, three floorplans:
+committed, none (`FLOORPLAN=none`), and the committed one without the `regs.spi.` region.
+
+| Clock, MHz | Target | Committed, seed 1 | Seed 2 | None, seed 1 | Seed 2 | No SPI region, seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|
+| core_clk | 90.0 | 96.8 | 104.0 | 98.2 | 96.8 | 109.8 | 87.0 |
+| rx_clk | 80.0 | 111.0 | 99.3 | 89.4 | 87.4 | 102.7 | 104.7 |
+| tx_clk | 80.0 | 106.2 | 101.3 | 106.3 | 114.1 | 106.7 | 110.7 |
+| ctrl_clk | 50.0 | 89.3 | 94.4 | 94.2 | 90.8 | 99.7 | 93.1 |
+| spi_sck | 25.0 | 94.3 | 104.4 | 83.0 | 91.7 | 68.9 | 69.3 |
+| Routing time, s | | 384 | 613 | 295 | 902 | 415 | 573 |
+
+Without the SPI region the shift logic moves away from the pins, spi_sck falls to about
+69 MHz (its paths from the I/O registers to the falling-edge logic have half a period),
+and seed 2 misses core_clk on an engine path (87.0 MHz), which the placement change
+brought to the top. Without any region the receive clock loses 12 to 22 MHz and spi_sck
+10 to 13 MHz. The limiting core_clk path of the committed floorplan and of no floorplan is
+the same, inside the transpose write address. The committed floorplan is kept for both
+grades with only the reason of its SPI region changed; no region around the core units
+was tried again, since their paths are inside the units.
