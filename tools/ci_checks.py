@@ -29,6 +29,7 @@ CHECKS = [
     ("place-io", "bash flow/place_io/run.sh"),
     ("flow-selftest", "bash flow/top/selftest.sh && python3 flow/top/crossings.py --self-test"),
     ("growth-selftest", "python3 flow/top/growth.py --self-test"),
+    ("shared-selftest", "python3 flow/top/engine_shared.py --self-test"),
     ("planted-faults", "python3 tools/mutate.py run"),
 ]
 

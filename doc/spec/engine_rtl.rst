@@ -164,6 +164,12 @@ and the multiplier constants are registered once more next to each engine's mult
 Each engine's first registers of the decode and its constant registers carry the ``keep``
 attribute. Without it Yosys merges the equal registers of the two engines, so that one
 register drives the logic and the multipliers of both engines across the die.
+``flow/top/synth.sh`` checks the flattened netlist for such a merge with
+``flow/top/engine_shared.py``. The synthesis fails when a register of one engine reaches,
+through LUTs and carry chains, a register, multiplier or RAM of both engines of its stage.
+It also fails when an engine of any of the six stages has fewer than 100 registers whose
+names match, because a change of cell names would otherwise hide a merge.
+
 Each output is the exact sum of its terms in units of 2\ :sup:`-16`, with the rounding
 constant included, and it is scaled and saturated once. The saturation looks only at the
 bits above the result, so it uses no carry chain.

@@ -25,4 +25,7 @@ yosys -l "$out/synth.log" -q -p "read_verilog -DSYNTHESIS -I rtl/engine -I rtl/e
     synth_ecp5 -top meagre_top -nowidelut -json $out/meagre_top.json; \
     tee -o $out/synth_stat.txt stat"
 grep -q "meagre_top" "$out/synth_stat.txt" || { echo "synth: no statistics for meagre_top"; exit 1; }
+
+# no register may drive both engines of a stage
+python3 flow/top/engine_shared.py "$out/meagre_top.json"
 echo "synth: $out/meagre_top.json"
