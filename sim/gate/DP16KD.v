@@ -2,8 +2,10 @@
 // dual port at 18 bits with byte enables on AD[1:0], and 36-bit write on A with 36-bit
 // read on B. The contents are linear: 18-bit word n is bits [18n+17:18n]. The output
 // register (REGMODE OUTREG) is modelled; in the 36-bit arrangement both halves of the read
-// pass through port B's register, enabled by OCEB. A synchronous reset is modelled only
-// as tied low, which is how the design uses it.
+// pass through port B's register, enabled by OCEB. The reset clears the port's read data
+// and output register: at once in RESETMODE ASYNC, and in SYNC on the port's clock edge
+// whatever CE, with no write on that edge, as Yosys's mapping rules assume for SYNC
+// (rdsrst zero ungated block_wr).
 module DP16KD (
     input DIA0, DIA1, DIA2, DIA3, DIA4, DIA5, DIA6, DIA7, DIA8, DIA9, DIA10, DIA11, DIA12, DIA13, DIA14, DIA15, DIA16, DIA17,
     input ADA0, ADA1, ADA2, ADA3, ADA4, ADA5, ADA6, ADA7, ADA8, ADA9, ADA10, ADA11, ADA12, ADA13,
@@ -199,8 +201,13 @@ module DP16KD (
         merged = {enables[1] ? new_data[17:9] : old[17:9], enables[0] ? new_data[8:0] : old[8:0]};
     endfunction
 
-    always @(posedge CLKA or posedge RSTA)
-        if (RSTA)
+    wire async_reset_a = RESETMODE == "ASYNC" && RSTA;
+    wire async_reset_b = RESETMODE == "ASYNC" && RSTB;
+    wire sync_reset_a = RESETMODE == "SYNC" && RSTA;
+    wire sync_reset_b = RESETMODE == "SYNC" && RSTB;
+
+    always @(posedge CLKA or posedge async_reset_a)
+        if (async_reset_a || sync_reset_a)
             out_a <= 18'd0;
         else if (CEA && select_a) begin
             if (wide) begin
@@ -218,8 +225,8 @@ module DP16KD (
                 out_a <= words[word_a];
         end
 
-    always @(posedge CLKB or posedge RSTB)
-        if (RSTB) begin
+    always @(posedge CLKB or posedge async_reset_b)
+        if (async_reset_b || sync_reset_b) begin
             out_b <= 18'd0;
             out_low <= 18'd0;
         end else if (CEB && select_b) begin
@@ -241,20 +248,19 @@ module DP16KD (
     reg  [17:0] held_b = 18'd0;
     reg  [17:0] held_low = 18'd0;
 
-    always @(posedge CLKA)
-        if (OCEA)
+    always @(posedge CLKA or posedge async_reset_a)
+        if (async_reset_a || sync_reset_a)
+            held_a <= 18'd0;
+        else if (OCEA)
             held_a <= out_a;
 
-    always @(posedge CLKB)
-        if (OCEB) begin
+    always @(posedge CLKB or posedge async_reset_b)
+        if (async_reset_b || sync_reset_b) begin
+            held_b <= 18'd0;
+            held_low <= 18'd0;
+        end else if (OCEB) begin
             held_b <= out_b;
             held_low <= out_low;
-        end
-
-    always @(posedge CLKA or posedge CLKB)
-        if (RESETMODE == "SYNC" && (RSTA === 1'b1 || RSTB === 1'b1)) begin
-            $display("DP16KD %m: FAIL synchronous reset asserted, which the model does not cover");
-            $fatal(1);
         end
 
     wire outreg_a = REGMODE_A == "OUTREG";
