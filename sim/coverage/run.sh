@@ -59,11 +59,22 @@ xargs -P "${JOBS:-4}" -L 1 sh -c '
     list=$0 name=$1
     shift
     run=$out/runs/$list/$name
+    case_dir=$out/cases/$list/$name
     mkdir -p "$run"
-    python3 sim/tb/prepare_run.py "$out/cases/$list/$name" "$run" > "$run/prepare.log"
+
+    # an aimed tx reset is placed as run_case.sh places it, by passes of the same binary
+    if [ -f "$case_dir/aim.json" ] && grep -q "\"position\": null" "$case_dir/aim.json"; then
+        if ! python3 sim/tb/aim_reset.py "$case_dir" "$run" -- "$out/obj/tb" \
+            +verilator+coverage+file+"$run/aim_coverage.dat" "$@" > "$run/aim.log" 2>&1; then
+            echo "FAIL case $list/$name: the aimed tx reset was not placed"
+            exit 0
+        fi
+        case_dir=$run/resolved/$name
+    fi
+    python3 sim/tb/prepare_run.py "$case_dir" "$run" > "$run/prepare.log"
     "$out/obj/tb" +run="$run" +verilator+coverage+file+"$run/coverage.dat" "$@" > "$run/sim.log" 2>&1 \
         || echo "simulator exit $?" >> "$run/sim.log"
-    if python3 sim/tb/check_run.py "$out/cases/$list/$name" "$run" > "$run/check.log" 2>&1; then
+    if python3 sim/tb/check_run.py "$case_dir" "$run" > "$run/check.log" 2>&1; then
         echo "PASS case $list/$name"
     else
         echo "FAIL case $list/$name: $(tail -1 "$run/check.log")"
