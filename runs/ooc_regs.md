@@ -179,6 +179,24 @@ TRELLIS_COMB 3094
 PASS ooc regs
 ```
 
+## Release 2.0: SPI pins in their I/O cells (commit e0272c9)
+
+The shift logic now takes `spi_mosi` from an input register and runs on the falling edge
+of `spi_sck`. Out of context the pins have no I/O cells, so `flow/ooc/regs/run.sh` clears
+the `syn_useioff` attribute and the two pin registers stay in the fabric. Grade 7, seed 1
+(`BUILD=<folder> sh flow/ooc/regs/run.sh 1 7`): every clock and crossing passes.
+
+| Clock | Target MHz | 16b874d | e0272c9 |
+|---|---|---|---|
+| ctrl_clk | 67.0 | 118.18 | 98.86 |
+| spi_sck | 33.0 | 156.96 | 79.34 |
+| core_clk | 120.0 | 161.63 | 173.55 |
+
+spi_sck halves because its paths from the rising-edge input register to the falling-edge
+logic have half a period; 79 MHz is 2.4 times the target here, and the whole device keeps
+the shift logic by its pins (94 to 111 MHz in `runs/pnr_release2_run1`). The unit grows by
+two flip-flops and two LUTs (3,096 TRELLIS_COMB, 2,338 flip-flops).
+
 ## Not checked here
 
 The out-of-context mode keeps the clocks off the global networks, and the pins are not
