@@ -233,6 +233,10 @@ clocks, reset synchronizers and time counter, and the three LUTs placed directly
      - 36,250
      - 26,417
 
+One image serves both grades, so the routed design takes the same resources on grade 7 as
+on grade 8: 35,801 LUT4s, 25,060 flip-flops, 108 EBR and 76 multipliers on every seed of
+``runs/pnr_release2_run1``.
+
 ``flow/top/growth_baseline.tsv`` holds these figures, and ``make growth`` checks the
 current design against them. Because flattening lets Yosys optimize across the unit
 boundaries, the flat synthesis of the same commit is smaller, with 33,924 LUT sites and

@@ -37,7 +37,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 runs, side by side, the model tests, every unit test, the top-level testbench on the short
 cases, the testbench self-test, the document build, whole-design synthesis and
 `nextpnr-ecp5 --pack-only`, the I/O placement check, the self-tests of the place-and-route
-report and crossing scripts and the planted faults, and closes with one "N passed, N
+report, crossing and growth scripts and the planted faults, and closes with one "N passed, N
 failed" line. It needs yosys, nextpnr-ecp5, ecppack, Verilator 5,
 Icarus Verilog, Python 3 with NumPy, and pytest.
 
@@ -52,7 +52,8 @@ Outside CI:
 | `make xcheck` | Four-state run in Icarus: no unknown output after reset |
 | `make gate` | Smoke test of one short case on the synthesized netlist |
 | `make coverage` | Verilator line coverage over the CI and full-slot cases |
-| `make release` | CI, model, full runs, four seeds on grade 8 judged by the release rule, one grade-7 run, then the four checks above |
+| `make growth` | Growth of every budget line over release 1.0, from a synthesis that keeps the hierarchy |
+| `make release` | CI, model, full runs, four seeds on each of grades 7 and 8, each grade judged by the release rule, the growth check and the four checks above |
 
 Build products go to `build/`.
 
@@ -60,82 +61,74 @@ Build products go to `build/`.
 
 Figures come from the runs named here, at the commit given with each.
 
-Release 1.0: `make -j3 release` passes (exit 0 after 1,998 s) on a clean clone of commit
-16b874d with an empty HOME (`runs/release_1.0`): CI 18 of 18, both Murphi models, the ten
-full-slot runs, the four-state run, the netlist smoke test, 96.7 % line coverage, the
-routed crossings of every build, and the timing rule on grade 8, where all four seeds
-meet every clock with no hold violation. An earlier release run, of commit da66a5f,
-passed every step but the timing rule, which the transpose write look-ahead path failed
-on three seeds; commit 645893b registered it. Grade 7 is the next release and is not
-closed (information run in the same record). Later commits change only documents and
-run records.
+Release 2.0 (the same image closed on grade 7): RELEASE2_LINE
 
 Met:
 
-- CI (`make ci`): 18 passed, 0 failed on a clean clone of commit 16b874d with an empty
-  HOME, inside the release run; also on 645893b (590 s) and da66a5f.
-- Whole device, grade 8 (`runs/pnr_grade8_run5`, commit 645893b, and the release run of
-  16b874d with identical figures; floorplan on): all four seeds meet every clock with no hold violation (core_clk 91.1, 104.2, 104.5 and 90.9 MHz;
-  rx_clk 112.7 to 121.5, tx_clk 99.9 to 128.5, ctrl_clk 100.0 to 114.7, spi_sck 193.2 to
-  209.8 MHz), and every crossing of every build is listed and within its bound. 36,167
-  LUT4s against the 45,000 estimate, 108 EBR, 76 multipliers.
-- Core control unit rebuilt (`runs/ooc_core.md`, commit 546f5e9): 6,390 LUT4s (was
-  12,850), 27 EBR, and 141.6 and 143.7 MHz on grade 8 and 124.7 and 130.7 MHz on grade 7
-  out of context with registered ports, against 120 MHz. Its plan was reviewed before the
-  RTL (`doc/design_review.rst` rows 18 to 27) and its pipeline model-checked.
-- Protocol models (`make model` in the release run): both Murphi models pass on the
-  rebuilt pipeline (1,978,896 and 1,950,564 states), and every safeguard that the
-  modelled timing needs fails when switched off.
+- Whole device on both grades (`runs/pnr_release2_run1`, clean clone of commit e0272c9,
+  committed floorplan): all eight runs (seeds 1 to 4 on grades 7 and 8) meet every clock
+  with no hold violation, and every crossing of every build is listed and within its
+  bound. Grade 7 core_clk 96.8, 104.0, 109.4 and 100.9 MHz; grade 8 121.3, 113.5, 119.0
+  and 116.6 MHz; rx_clk 99.1 to 123.2, tx_clk 101.3 to 122.0, ctrl_clk 89.3 to 115.8,
+  spi_sck 94.3 to 111.0 MHz. 35,801 LUT4s against the 45,000 estimate, 108 EBR, 76
+  multipliers.
+- Growth rule (`make growth`, commit e0272c9): every budget line within a tenth of its
+  release-1.0 figure in LUTs and in registers, counted on a synthesis that keeps the
+  hierarchy (`flow/top/growth_baseline.tsv`, from 16b874d); no unit, port or register
+  added.
+- Grade-7 causes found first (`runs/grade7_causes.md`) and fixed one by one: the core's
+  crossing flag and commit compare into the ingest counters (registered `table_commit`,
+  counter steps), the engines' merged operand registers (`runs/ooc_engine.md`), the
+  transpose read select, read addresses and table lookups (`runs/ooc_transpose.md`; the
+  arbiter's grant arrives at 6.2 to 6.8 ns on grade 7 against 8.3 ns at 120 MHz), and the
+  SPI pins registered in their I/O cells. Each changed unit meets 120 MHz out of context
+  on grade 7: engine pair on seeds 1 to 4, transpose on seeds 1 to 5, core control on
+  seeds 1 and 2 (`runs/ooc_core.md`).
+- Floorplan checked on grade 7 (`runs/floorplan.md`): the committed regions are kept for
+  both grades.
+- CI (`make ci`): 19 passed, 0 failed on a clean clone of commit e0272c9 with an empty
+  HOME (about 10 minutes); the commit handshake unit test was added after it and passes
+  on its own.
 - Bit-exact model: SQNR at least 77.0 dB at every one of the 34 sizes against 55 dB
   (`doc/spec/model.rst`, commit 5d95be0).
-- Top level at the pins: the 20 short CI cases pass bit for bit, among them a ctrl reset
-  in mid-traffic with SPI reads through its release, an rx reset between symbols with the
-  next symbols' latency compared with the monitor, and rx, core and tx resets with a
-  transfer right after the release. Every delivered symbol is held to 40 us; after a tx
-  reset the symbols that cannot leave in time are dropped and counted in SYMBOLS_LATE.
-- Full-slot runs (`runs/full_slot.md`, commit bc770b4, and again in the release run):
-  all ten cases pass, worst latency 36.04 us, up to 142.6 Msample/s at 64QAM; the symbol
-  after a lost symbol in a fully loaded slot ends 26.65 us after its last input sample.
-- Release checks in the release run (`runs/release_checks.md`): line coverage 96.6 %
-  with nothing excluded; no unknown output after reset in the four-state run, whose
-  planted fault is caught; the smoke test on the synthesized netlist passes bit-exact;
-  every crossing of every build is listed and within its bound.
-- Floorplan (`runs/floorplan.md`): the pin-tied units by their pins bring the spi_mosi
-  path within its bound and the link clocks up by 20 MHz or more; regions around the
-  engines and transpose array were tried and dropped.
+- Top level at the pins: the 22 short CI cases pass bit for bit, among them a tx reset
+  aimed by the bench right after a complete symbol's last CRC word (measurement lost) and
+  four to seven words after it (kept), a ctrl reset in mid-traffic with SPI reads through
+  its release, and rx, core and tx resets with a transfer right after the release.
+- Release 1.0 (`runs/release_1.0`, commit 16b874d): `make -j3 release` passed on grade 8.
 - Hand-off (`doc/handoff.rst`): pin and bank plan, clock and reset plan, floorplan and
-  resources per unit.
-- Out-of-context timing at a third above each clock: engine pair, transpose, demapper,
-  link_rx, link_tx, regs and the core control unit (`runs/ooc_*.md`).
+  resources per unit with the release-1.0 baseline and the 2.0 figures.
 - I/O: every gearing lane and the three PLLs place at their pins (`runs/place_io.md`).
 
 Open: see the known issues.
 
 ## Known issues
 
-1. The grade-8 timing margin is thin: core_clk is 91.1 and 90.9 MHz on seeds 1 and 4
-   (about 1 %), 104.2 and 104.5 MHz on seeds 2 and 3. The first release run (da66a5f)
-   missed the rule on the committed seed by 0.14 ns; the attempts on core_clk are
-   recorded (core control rebuild, floorplan, request register, write look-ahead
-   register).
-2. Grade 7 is not closed (it is the next release): core_clk reaches 75.6 MHz on grade 7
-   seed 1 of run 5, limited by the core's crossing flag through the ingest's dropped-symbol
-   decision. Out of context on grade 7 the core control unit meets 120 MHz on
-   both seeds, the transpose array on two of five seeds (112.8 to 120.0 MHz on the
-   others, limited by the read select, `runs/ooc_transpose.md`).
-3. The spi_mosi pin path meets its 5.0 ns routed bound only through the floorplan (4.03
-   to 4.25 ns with it, 5.06 and 5.09 ns without, `runs/floorplan.md`); the pin is not
-   registered in its I/O cell.
-4. Over the estimates: the completion tracker line takes 3,302 LUT4s against 3,000, most
-   of it the LLR packing (`core_pack`), and the register block 3,059 against 2,500.
-5. The ECP5 primitive models (and the DP16KD and MULT18X18D models of the netlist test)
+1. Over the estimates of the requirements' unit table, by the hierarchical count of
+   commit e0272c9: the completion tracker line takes 3,999 LUTs against 3,000, most of it
+   the LLR packing (`core_pack`), and the register block 3,160 against 2,500. The flat
+   routed design is smaller (35,801 LUT4s in all against the 45,000 estimate).
+2. The ECP5 primitive models (and the DP16KD and MULT18X18D models of the netlist test)
    are written from documentation and have not been compared with silicon or with the
    vendor's models; the DELAYF step (25 ps) and the ODDR71B skews are assumed figures.
-6. Two safeguards of the rebuilt pipeline (the job register counted in the packer's
+3. Two safeguards of the rebuilt pipeline (the job register counted in the packer's
    "left" flag, and the packer in the descriptor release) are not needed at the modelled
    timing, so switching them off does not fail the pipeline model; they are kept.
-7. No case puts a tx reset within 100 ns of the last CRC word of a complete symbol; that
-   allowance of the monitor check was shown only with forced resets.
-8. Hold on the crossings, the spi_mosi hold time and the PLL lock paths are not checked
-   in the routed report.
-9. The planted-fault table holds four rows (three units and the constraints).
+4. Hold is not checked on the crossings and the PLL lock paths. The `spi_mosi` hold time
+   at the pin rests on an assumed clock insertion delay of at most 5.0 ns for `spi_sck`
+   (`doc/spec/budgets.rst`), because nextpnr does not time the paths inside an I/O cell.
+5. The crossing check treats an I/O cell whose pin input is not taken by its register (a
+   latch, or the delay alone) as ending the path; the design uses neither form.
+6. The aimed tx reset cases run in Verilator only, and the one that loses the
+   measurement needs one of its four listed symbols to reach the word right after the
+   CRC word, which depends on the seed and the RX clock offset (CI uses seed 1). The
+   loopback fixture run over the whole CI list (`TB_LOOPBACK=1 sh sim/tb/run_ci.sh`, not
+   in CI) fails `short_clock_stop`, `short_data_bit` and `short_rx_reset`, because the
+   fixture drops as late a symbol that closed with drops.
+7. The synthesis check for logic shared by the two engines (`flow/top/engine_shared.py`,
+   which finds the 126 merged bits of the release-1.0 netlist) follows registers only,
+   by their names; a merged LUT, or a shared register under a stage-level name, is not
+   reported.
+8. The planted-fault table holds four rows (three units and the constraints).
+9. The VERSION register still reads 0x00010000 in release 2.0, because the release keeps
+   every output bit of the specification.

@@ -188,9 +188,9 @@ the `syn_useioff` attribute and the two pin registers stay in the fabric. Grade 
 
 | Clock | Target MHz | 16b874d | e0272c9 |
 |---|---|---|---|
-| ctrl_clk | 67.0 | 118.18 | 98.86 |
-| spi_sck | 33.0 | 156.96 | 79.34 |
-| core_clk | 120.0 | 161.63 | 173.55 |
+| ctrl_clk | 67.0 | 114.44 | 98.86 |
+| spi_sck | 33.0 | 154.42 | 79.34 |
+| core_clk | 120.0 | 145.99 | 173.55 |
 
 spi_sck halves because its paths from the rising-edge input register to the falling-edge
 logic have half a period; 79 MHz is 2.4 times the target here, and the whole device keeps
