@@ -42,7 +42,7 @@ theirs). Scripts in `flow/ooc/`, grade 7.
 | demapper | 157.73 | 155.45 | scale register through the multiplier, 3.96 ns logic, 2.38 ns routing | multiplier, within target |
 | link_rx | 120.0 | 126.9 | eye scan lane select to `center_value`, 3.12 ns logic, 5.22 ns routing | logic depth, within target |
 | link_tx | 117.54 | 115.25 | time count carry chains of the late rule to the FIFO take, 4.04 ns logic, 4.47 ns routing | logic depth, within target |
-| register block | met | met | ctrl_clk 118 MHz against 67, core_clk part 161.6 MHz | |
+| register block | met | met | ctrl_clk 114.4 and 118.2 MHz against 67, core_clk part 146.0 and 161.6 MHz against 120 | logic depth in the rule checker, within target |
 
 The engine pair misses 120 MHz on seed 1 because synthesis merged equal operand
 registers of the two engines, so one flop drives multipliers on both sides of the device.
