@@ -61,7 +61,14 @@ Build products go to `build/`.
 
 Figures come from the runs named here, at the commit given with each.
 
-Release 2.0 (the same image closed on grade 7): RELEASE2_LINE
+Release 2.0 (the same image closed on grade 7): `make -j3 release` passes (exit 0 after
+1,686 s) on a clean clone of commit 784eefb with an empty HOME (`runs/release_2.0`): CI 21
+of 21, both Murphi models, the ten full-slot runs, the growth check, the four-state run,
+the netlist smoke test, 96.7 % line coverage, the routed crossings of all eight builds,
+and the timing rule on both grades, where all four seeds of grade 7 and all four of grade
+8 meet every clock with no hold violation. The first release run, of commit 07248cf,
+failed the netlist smoke test and coverage on two faults of those checks, fixed in 616c14d
+and 784eefb. Later commits change only documents and run records.
 
 Met:
 
@@ -86,15 +93,18 @@ Met:
   seeds 1 and 2 (`runs/ooc_core.md`).
 - Floorplan checked on grade 7 (`runs/floorplan.md`): the committed regions are kept for
   both grades.
-- CI (`make ci`): 19 passed, 0 failed on a clean clone of commit e0272c9 with an empty
-  HOME (about 10 minutes); the commit handshake unit test was added after it and passes
-  on its own.
+- CI (`make ci`): 21 passed, 0 failed on a clean clone of commit 784eefb with an empty
+  HOME, inside the release run; on its own it takes about 10 minutes (commit e0272c9).
 - Bit-exact model: SQNR at least 77.0 dB at every one of the 34 sizes against 55 dB
   (`doc/spec/model.rst`, commit 5d95be0).
 - Top level at the pins: the 22 short CI cases pass bit for bit, among them a tx reset
   aimed by the bench right after a complete symbol's last CRC word (measurement lost) and
   four to seven words after it (kept), a ctrl reset in mid-traffic with SPI reads through
   its release, and rx, core and tx resets with a transfer right after the release.
+- Full-slot runs in the release run: all ten cases pass, worst latency 36.04 us; both
+  Murphi models pass (1,978,896 and 1,950,564 states). Release checks in the same run:
+  line coverage 96.7 %, no unknown output after reset in the four-state run, the netlist
+  smoke test bit-exact.
 - Release 1.0 (`runs/release_1.0`, commit 16b874d): `make -j3 release` passed on grade 8.
 - Hand-off (`doc/handoff.rst`): pin and bank plan, clock and reset plan, floorplan and
   resources per unit with the release-1.0 baseline and the 2.0 figures.
