@@ -94,7 +94,8 @@ Met:
 - Floorplan checked on grade 7 (`runs/floorplan.md`): the committed regions are kept for
   both grades.
 - CI (`make ci`): 21 passed, 0 failed on a clean clone of commit 784eefb with an empty
-  HOME, inside the release run; on its own it takes about 10 minutes (commit e0272c9).
+  HOME, inside the release run, and through `.ci/run` on a clean clone of commit 8bf9045
+  in 536 s.
 - Bit-exact model: SQNR at least 77.0 dB at every one of the 34 sizes against 55 dB
   (`doc/spec/model.rst`, commit 5d95be0).
 - Top level at the pins: the 22 short CI cases pass bit for bit, among them a tx reset
