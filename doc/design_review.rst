@@ -238,11 +238,15 @@ reviewed in the same way before its RTL was written.
        the release leaves at least 45.2 us after its last input sample, and at full load
        the symbols behind it follow at 74.2 down to 40.5 us.
      - Breaks the 40 us limit
-     - Symbols opened while the tx reset is asserted, or within 7,000 core clocks of its
-       release, are stale, and the framer drops them and counts them in SYMBOLS_LATE.
-     - Core unit case ``short_tx_reset`` (stale symbols dropped): passes; top-level
-       cases ``short_tx_reset`` (CI) and ``slot_tx_reset`` (``make full``), every
-       delivered symbol held to 40 us
+     - A symbol still being received starts its output only once the output link owes at
+       most 640 IDLE words, so the framer judges it with its stamp and the words owed. A
+       symbol whose input ended before, during or within 32 us after the tx reset is
+       stale. The framer drops late and stale symbols and counts them in SYMBOLS_LATE
+       (row 47).
+     - Core unit case ``short_tx_reset`` and the tx reset runs (stale bit by the close
+       rule, just inside and just outside the 2,880-clock count, and a rise after a
+       close): pass; top-level cases ``short_tx_reset`` (CI) and ``slot_tx_reset``
+       (``make full``), every delivered symbol held to 40 us
    * - 22
      - The SYMBOL_START entry is not defined for the framer, which would count it as an
        entry error.
@@ -450,3 +454,71 @@ and moves, injection requests during resets and polarity changes worked through.
        measured lines against the requirements' table.
      - ``make growth`` in the release-3.0 run (``runs/release_3.0``): pass, growth per
        line in the hand-off
+
+Fifth review: resets at the pins
+--------------------------------
+
+Release 3.0 was driven at the pins around power-up, the tx, core and ctrl resets and
+the end of PRBS send mode, and each outcome was judged against the interface, the
+specification and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 47
+     - Every symbol opened in the 77.8 us after a tx reset was marked stale and dropped,
+       although a symbol's ``T0`` comes at least 31.5 us after it opens, so one opened in
+       the last 42 us of the output link's 6,144-word run can still leave in time. At
+       power-up the first symbol was lost this way, and after a tx reset the first three.
+     - Breaks the interface (symbols dropped that could leave in time)
+     - The core holds back the output of a symbol still being received while the output
+       link owes more than 640 IDLE words, and only a symbol whose input ended before,
+       during or within 32 us after the reset is stale (row 21).
+     - Core unit tx reset runs (no command of an open window under the hold, none in a
+       tx reset, stale bit by the rule): pass; top-level cases ``short_startup_late`` and
+       ``short_tx_reset_late``, with the testbench's late rule judged both ways from the
+       run's end at the pins: pass. Both cases failed on the design before the fix, and so
+       did ``short_tx_reset`` and its two CRC variants under the tighter rule.
+   * - 48
+     - After PRBS send mode the first symbol's SYMBOL_START was written before its
+       ``T0``, without a valid stamp, and was sent unjudged: its output ended 72 us after
+       ``T0``, and the symbols behind it waited for it.
+     - Breaks the 40 us limit
+     - ``start_hold`` is high in the mode and through the run after it, so such a symbol
+       reaches the framer with its stamp and is dropped by the late rule.
+     - link_tx unit test (``start_hold`` in every clock of every stream, a
+       ``HOLD_LIMIT`` of 639 and 641 and a hold without the mode's first or last clock
+       caught): passes; top-level case ``short_prbs_exit_late``: passes, and failed on the
+       design before the fix (first symbol 70.7 us late)
+   * - 49
+     - A core reset dropped a staged table copy and left its half of the start records
+       dirty. The first symbol after the release, a slot start, found nothing staged, and
+       the commit waited for the next slot, so up to 14 symbols used the old table.
+     - Breaks the interface (commit at the first symbol after a core reset)
+     - The commit request and acknowledge are levels that a core reset leaves alone, and
+       the table staging has no reset, so a staged copy applies at the first symbol.
+     - Commit unit test (core resets in the check, in the staging, with a copy staged and
+       with the acknowledge in flight; no repeated apply): passes; top-level cases
+       ``short_commit_core_reset`` (first frame 24 words after the release) and
+       ``short_commit_core_reset_wait`` (240 words): pass, and failed on the design before
+       the fix (TABLES_APPLIED 0, STATUS bit 0 still set)
+   * - 50
+     - An entry that the receiver took while the core was in reset stayed in its output
+       register and reached the core after the release, followed by BAD and LOST. The core
+       opened that symbol, output it with every block lost, and made the next symbol
+       lost too.
+     - Breaks the interface (a port takes no transfer for logic in reset)
+     - While the receive FIFO is closed by a core reset, the receiver drops its held
+       entry, owes nothing and drops any frame in progress to its end. A tx reset empties
+       the core's output queue in the same way.
+     - link_rx unit test (FIFO closed with a GOOD entry held, mid-frame, across a whole
+       frame and with a DATA entry held and BAD and LOST owed): passes; core unit run
+       ``tx_reset_queue`` (first entry after a tx reset is a SYMBOL_START): passes;
+       top-level cases ``short_core_reset_held`` and its ``_load``, ``_head`` and
+       ``_frame`` variants: pass, and failed on the design before the fix

@@ -147,8 +147,10 @@ clock, and keeps the copy only while the register stays high. At a slot start th
 bank becomes the active bank in the same clock, ``table_done`` is pulsed in the clock
 after, and the descriptor of the symbol opened then names it. The register stays high for one
 clock after the acknowledge, in which the staging cannot start again, because the apply
-sets the clearing of the start records (below). The handshake with this register is
-derived in the register port section (table commit).
+sets the clearing of the start records (below). The register and the staging have no
+reset, so a commit, a staging in progress and a staged copy all stay through a core
+reset, and the first symbol after the reset applies a copy staged by then. The handshake
+with this register is derived in the register port section (table commit).
 
 A third EBR holds the start records of the active and of the staged table, one per
 (layer, first RB) with a valid bit and the number of DATA entries in each half of the
@@ -271,13 +273,13 @@ Descriptors
      - Store slot of each layer
    * - stamp
      - Timestamp and valid bit of the last GOOD, with the stamp generation
-   * - tx generation, opened stale
-     - For the SYMBOL_START entry
+   * - close generation, closed stale
+     - For the SYMBOL_START entry, written at the opening and at the close
    * - scanned, output
      - The packer has left the descriptor; the readout has finished it
 
-Every field is written at the opening, in the clock after the decision, and the
-descriptor is visible to the packer and the readout from the clock after that. The
+Every field is written at the opening, in the clock after the decision, and the close
+generation and the closed stale bit again at the close. The descriptor is visible to the packer and the readout from the clock after that. The
 allocation (layer ``l``, user ``u``) of a descriptor with record end RB ``e`` is
 
 - dropped if layer ``l`` is dropped, or if it is not received and the window is closed
@@ -405,17 +407,38 @@ pair of its allocation that has not reached the write port.
 
 Before the first HEAD of every symbol, a lost symbol included, the readout writes a
 SYMBOL_START command. Its stamp and valid bit are those that SYMBOL_END would carry if the
-window has closed normally, and the valid bit is clear otherwise. Its stale bit is set
-when a tx reset has risen since the symbol opened, or when the symbol opened while the
-tx reset level was high or the output link still owed the IDLE run that follows a tx
-reset. The run is 6,144 words (76.8 us); ``core_control`` counts 7,000 core clocks from
-the fall of the synchronized level, because 6,144 words at 80 MHz less 100 ppm take at
-most 6,914 clocks at 90 MHz plus 100 ppm. A symbol opened within the run cannot meet the
-40 us limit, since its first word would leave after the run. The count is kept through a
-core reset, because the run belongs to the tx domain. The framer drops a symbol whose
-SYMBOL_START is stale or late (transmitter section); the readout writes it in full in
-either case. The stale bit and the stamp's validity are formed when ``core_pack`` writes
-the entry, from the generation counts of the resets that rose since.
+window has closed normally, and the valid bit is clear otherwise. The command waits while
+the synchronized tx reset level is high and, for a symbol whose window is still open,
+while the transmitter's ``start_hold`` is high (taken through two flops that reset to
+1). ``start_hold`` is high while the output link is in PRBS send mode or owes more than
+640 IDLE words. The ``T0`` of a symbol still being received is yet to come, so the framer
+could not judge it, and with at most 640 words owed such a symbol always meets the limit.
+Its first HDR leaves within the 640 words and about 10 clocks of the pack queue and the
+transmit FIFO, a full 64QAM symbol then needs 2,316 words to the pins, and ``T0`` is no
+earlier than the command less the time from ``T0`` to the close of the window. That
+leaves 234 tx clocks (2.9 us) for this time, which is about 30 clocks while the receive
+FIFO is not backed up. A symbol whose window closes normally during the wait gets its
+stamp and is judged by the framer with the IDLE words then owed.
+
+The stale bit is set for a symbol closed normally whose window closed while the
+synchronized tx reset level was high, within 2,880 core clocks (32 us) after it fell, or
+before a tx reset that has risen since. Such a symbol's ``T0`` lies at least 44 us before
+the end of the 6,144 IDLE words (76.8 us) that follow the release, so it cannot meet the
+limit. The 32 us cover a stamp that was taken before the time count restarted and reaches
+the core after the reset rose, which then carries the new generation, and a stamp taken
+while the count was invalid. A later close has its ``T0`` at least 29 us after the release,
+on a running count. The count of 2,880 clocks is kept through a core reset, because the
+run belongs to the tx domain. While the core is in reset, when the local synchronizer
+reads zero, the count follows the synchronized level from the top instead. A symbol closed with drops carries no stamp, so it is stale
+when its window closed while the tx reset level or ``start_hold`` was high, or before a tx
+reset that has risen since. Its input ended before the close, and its output cannot start
+before the output link owes 640 words, so it could meet the limit only in the last 240 of
+those words, which the rule gives up. A lost symbol is stale only if a tx reset has risen
+since it opened. The framer drops a symbol whose SYMBOL_START is stale or late
+(transmitter section), and the readout writes it in full in either case. The stale bit and
+the stamp's validity are formed when ``core_pack`` writes the entry, from the generation
+counts of the resets that rose since. The readout gives the tx generation of the close for
+a symbol closed normally and the current one otherwise.
 
 .. list-table:: Commands to ``core_pack``
    :header-rows: 1
@@ -502,7 +525,8 @@ not reset.
      - Core behaviour
    * - core
      - Descriptors, packer, engines, transpose and readout state are cleared, and the
-       output in progress is cut. The active table and a commit still requested stay.
+       output in progress is cut. The active table, a commit still requested and its
+       staging or staged copy stay.
        ``rx_ready`` and ``tx_valid`` are low in reset; the first frame of layer 0 of any
        symbol after release opens a symbol, and it is a slot start.
    * - rx
@@ -512,9 +536,11 @@ not reset.
      - The FIFO refuses writes. If a symbol's output has begun (its SYMBOL_START was
        written), the rest of that symbol, its SYMBOL_END included, is read and discarded
        at full rate, so every allocation is still waited for and every plane freed in
-       order (protocol rule 8); the next symbol waits for the FIFO. The rise makes every
-       stamp held so far invalid and every symbol open so far stale, and every symbol
-       opened while the level is high or within 7,000 clocks of its fall opens stale.
+       order (protocol rule 8). The rise makes every stamp held so far invalid and every
+       symbol closed so far stale, a close while the level is high or within 2,880 clocks
+       of its fall is stale (with drops, also while ``start_hold`` is high), and no
+       SYMBOL_START is written while the level is high. The level also empties the two-entry queue of ``core_pack``, so no
+       entry from before the reset reaches the restarted framer.
    * - ctrl
      - ``table_commit`` falls, and a staged copy is dropped in the clock after. A copy
        applied in that clock, or in the clocks before ``table_commit`` falls, stays
@@ -569,11 +595,13 @@ the changes below, each with its reason.
      - The array takes the progress of a new request in the clock after the take, so it
        must not show the previous allocation's full count then. Switching before the take
        would lower the current request's limit and keep ``rq_ready`` low.
-   * - SYMBOL_START is also stale for a symbol opened while the output link still owes
-       the IDLE run after a tx reset (7,000 core clocks after the level falls).
-     - Such a symbol cannot leave within 40 us, and at full load it delays up to eight
-       symbols behind it past the limit; a SYMBOL_START written before the window closes
-       has no valid stamp, so the framer could not judge it late.
+   * - The SYMBOL_START of a symbol still being received waits while the output link is
+       in reset, in PRBS send mode or owes more than 640 IDLE words, and a symbol closed
+       normally in or within 32 us after a tx reset is stale.
+     - A SYMBOL_START written before the window closes has no valid stamp, so the framer
+       could not judge it, and a symbol that waits for a long run can miss the limit and
+       delay the symbols behind it past it. Waiting for the close gives the framer the
+       stamp, so it drops exactly the symbols that cannot leave in time.
    * - The packer leaves a descriptor at once only for a lost symbol.
      - Leaving at a close requires the smallest end RB of every allocation still to be
        scanned; a test of the next allocation alone leaves received allocations unissued.
@@ -732,21 +760,61 @@ symbols of both latency cases and seven symbols of the tx reset case, runs every
 in Icarus instead. ``CORE_BUILD`` names its build folder (``build/core`` by default).
 
 ``sim/unit/core/prepare.py`` expands a case description through the reference model. It
-turns the input words into receive FIFO entries by the model's receive rules (HEAD,
-DATA, GOOD with the last DATA word's position as stamp, BAD, HEADER_BAD, LOST and ALIVE
-every 64 words while aligned and outside a frame) with their times, the accepted commits
-into tables, and the resets into levels. A symbol that opens before the IDLE run after a
-tx reset has been sent (6,400 words from the end of the reset) may be missing from the
-output. The bench plays the entries in real time, serves the table port, drains a
+turns the input words into receive FIFO entries by the model's receive rules (HEAD, DATA,
+GOOD with the last DATA word's position as stamp, BAD, HEADER_BAD, LOST and ALIVE every 64
+words while aligned and outside a frame) with their times, the accepted commits into
+tables, and the resets into levels. A symbol closed before a tx reset rises, or within 100
+words after, may be missing from the output, because the reset can cut its output. The
+latency of a symbol closed before 6,400 words after the end of a tx reset is not measured,
+since the transmitter holds it or judges it late. The bench plays the entries in real
+time, serves the table port with a request that runs through a core reset, and drains a
 512-entry transmit FIFO at one word per 80 MHz clock with the framer's rules (a stale
-SYMBOL_START drops its symbol), and logs every entry written and sent. ``check_core.py``
-turns the entries sent into link words, compares the frames with the model's expected
-output by ``meagre_model.files.check_output``, checks each SYMBOL_START (before the
-symbol's blocks, a valid stamp only the symbol's own, the stale bit against the tx reset
-times) and each SYMBOL_END and its stamp, the seven counters and the two events, and the
-latency from each symbol's last GOOD entry to its last DATA word sent against 3,573
-clocks (40 us less the receiver and the framer), for every measured symbol, the one after
-a lost symbol included.
+SYMBOL_START drops its symbol). It drives ``tx_hold_level`` as the transmitter's
+``start_hold`` would be, high from each tx reset until 5,504 tx clocks after its release.
+It logs every entry written and sent, every opening and close of a window with its
+descriptor and kind, every SYMBOL_START command of the readout at the clock of its
+decision, and the core reset, tx reset and hold levels as the design samples them.
+
+``check_core.py`` turns the entries sent into link words, compares the frames with the
+model's expected output by ``meagre_model.files.check_output``, and checks each
+SYMBOL_START (before the symbol's blocks, a valid stamp only the symbol's own, the window's
+close of the same kind as the model's), each SYMBOL_END and its stamp, the seven counters
+and the two events, and the latency from each symbol's last GOOD entry to its last DATA
+word sent against 3,573 clocks (40 us less the receiver and the framer), for every
+measured symbol, the one after a lost symbol included. It forms the synchronized tx reset
+and hold levels from the logged levels through two flops that take their reset values (0
+and 1) while the core's local reset is high and for two clocks after. It then checks that
+no SYMBOL_START command comes while the synchronized tx reset level is high, nor for a
+symbol whose window is still open while the synchronized hold level is high, and that
+after every tx reset the first entry written is a SYMBOL_START. The stale bit of every
+SYMBOL_START sent, those of dropped symbols included, must follow the rule exactly.
+
+.. list-table:: Stale bit expected by the core unit test
+   :header-rows: 1
+   :widths: 84 16
+
+   * - Symbol
+     - Stale bit
+   * - Window closed normally before the command, in a clock with the synchronized tx
+       reset level high or within 2,880 clocks after its last high clock (while the core
+       is in reset, the incoming level counts)
+     - 1
+   * - Window closed with drops before the command, in a clock with the synchronized tx
+       reset or hold level high
+     - 1
+   * - Window closed before the command, and the synchronized level rose in a clock from
+       the close to the clock before the entry was written
+     - 1
+   * - Lost, with a rise from its opening to the clock before the entry was written
+     - 1
+   * - Window still open at the command, with a rise from the command to the clock before
+       the entry was written
+     - 1
+   * - Otherwise
+     - 0
+
+A symbol whose SYMBOL_START was sent stale, or whose output a tx reset cut, may be
+missing.
 
 ``protocol.py`` turns each protocol case into a relative-time stimulus with wait, hold and
 run items, and checks the blocks, counters and idle state that it names. A case with an
@@ -754,9 +822,10 @@ rx reset against a GOOD runs eight times, with the level rising 0 to 7 clocks af
 GOOD as the core sees it. ``latency_steps.py`` prints the steps of the latency table from
 the latency case.
 
-Results of ``sim/unit/run_core.sh`` on commit 546f5e9, in Verilator. Every case
-passes; the latency is the worst of the case, from a symbol's last GOOD entry to its last
-DATA word sent, against the limit of 3,573 clocks.
+Results of ``sim/unit/run_core.sh`` on the commit that added the transmitter's start
+hold (RESULTS_COMMIT), in Verilator. Every case passes. The latency is the worst of the
+case, from a symbol's last GOOD entry to its last DATA word sent, against the limit of
+3,573 clocks.
 
 .. list-table:: Model cases
    :header-rows: 1
@@ -774,6 +843,14 @@ DATA word sent, against the limit of 3,573 clocks.
      - 72
      - 3
      - 3,127 (34.74)
+   * - ``short_commit_core_reset``
+     - 32
+     - 4
+     - 1,876 (20.84)
+   * - ``short_commit_core_reset_wait``
+     - 24
+     - 4
+     - 1,872 (20.80)
    * - ``short_core_reset``
      - 69
      - 3
@@ -782,6 +859,22 @@ DATA word sent, against the limit of 3,573 clocks.
      - 92
      - 4
      - 2,997 (33.30)
+   * - ``short_core_reset_held``
+     - 72
+     - 3
+     - 3,049 (33.88)
+   * - ``short_core_reset_held_frame``
+     - 66
+     - 3
+     - 3,019 (33.54)
+   * - ``short_core_reset_held_head``
+     - 63
+     - 3
+     - 3,100 (34.44)
+   * - ``short_core_reset_held_load``
+     - 16
+     - 4
+     - 2,590 (28.78)
    * - ``short_ctrl_reset``
      - 504
      - 28
@@ -797,7 +890,7 @@ DATA word sent, against the limit of 3,573 clocks.
    * - ``short_drop_frame``
      - 105
      - 5
-     - 2,369 (26.32), after a lost symbol
+     - 2,369 (26.32), 0/4 after a lost symbol 2,369
    * - ``short_first_frame``
      - 80
      - 4
@@ -841,12 +934,28 @@ DATA word sent, against the limit of 3,573 clocks.
    * - ``short_rx_reset_word``
      - 120
      - 5
-     - 2,633 (29.26), after a lost symbol
+     - 2,633 (29.26), 0/3 after a lost symbol 2,633
+   * - ``short_startup_late``
+     - 4
+     - 2
+     - -1,068 (-11.87): its last DATA word leaves before its last GOOD entry
    * - ``short_tx_reset``
      - 92
      - 4
-     - none: every symbol opens stale and is dropped
-   * - ``short_tx_reset``, seven symbols
+     - none measured: every symbol closes within the IDLE run after the reset
+   * - ``short_tx_reset_crc_kept``
+     - 184
+     - 8
+     - 3,028 (33.64)
+   * - ``short_tx_reset_crc_lost``
+     - 207
+     - 9
+     - 3,028 (33.64)
+   * - ``short_tx_reset_late``
+     - 16
+     - 4
+     - 2,012 (22.36)
+   * - ``short_tx_reset``, seven symbols``
      - 161
      - 7
      - 3,027 (33.63)
@@ -854,17 +963,71 @@ DATA word sent, against the limit of 3,573 clocks.
      - 56
      - 14
      - 1,784 (19.82)
-   * - ``slot_latency``, four symbols
+   * - ``slot_latency``, four symbols``
      - 20
      - 4
      - 3,221 (35.79)
-   * - ``slot_latency_cross``, four symbols
+   * - ``slot_latency_cross``, four symbols``
      - 24
      - 4
      - 3,093 (34.37)
 
-The nine full-slot cases, which the script does not run, pass as well when run through
-the same bench: ``slot_random``, ``slot_all12``, ``slot_full1200``, ``slot_qpsk16``,
+The cases ``short_commit_core_reset`` and ``short_commit_core_reset_wait`` pass only with
+the bench's commit request running through a core reset. With the request withdrawn in
+the reset, as the bench had it before, both fail on an old-table frame and TABLES_APPLIED
+0 where 1 is expected.
+
+The tx reset runs replay the stimulus of ``short_tx_reset`` with seven symbols. The runner
+reads from that run's log the release that puts a later normal close on the last clock of
+the 2,880-clock count and, in a second run, on the first clock after it. The first of
+these runs adds a tx reset of 100 clocks whose synchronized level rises in the clock after
+the next normal close, and a third run adds one that starts in the clock before the last
+SYMBOL_END is written, so that the entry waits in the output queue when the level rises.
+
+.. list-table:: tx reset runs of the core unit test
+   :header-rows: 1
+   :widths: 22 16 14 14 34
+
+   * - Run
+     - SYMBOL_START commands (window open)
+     - Commands in the clock after the tx reset level fell
+     - Commands in the clock after a window closed under the hold
+     - Stale bits sent, by reason
+   * - ``short_tx_reset``
+     - 4 (2)
+     - 0
+     - 2
+     - 1 closed 1,148 clocks after a tx reset, 1 closed normally, 2 window open
+   * - ``short_tx_reset``, seven symbols
+     - 7 (5)
+     - 0
+     - 2
+     - 1 closed 1,148 clocks after a tx reset, 1 closed normally, 5 window open
+   * - ``tx_reset_edge_inside``
+     - 7 (2)
+     - 2
+     - 3
+     - 1 closed in a tx reset, 1 closed 2,879 clocks after, 1 closed before a later
+       rise, 2 closed normally, 2 window open
+   * - ``tx_reset_edge_outside``
+     - 7 (4)
+     - 1
+     - 2
+     - 1 closed in a tx reset, 2 closed normally (one 2,880 clocks after the fall, stale
+       0), 4 window open
+   * - ``tx_reset_queue``
+     - 7 (5)
+     - 0
+     - 2
+     - as ``short_tx_reset``, seven symbols
+
+Each of these runs passes with 161 frames and a worst latency of 3,027 clocks (33.63 us).
+None of them has a command for an open window in the clock after the hold fell, because
+the readout is still busy with the symbol before. ``short_tx_reset_late`` has one such
+command.
+
+On commit 546f5e9 (not run again since), the nine full-slot cases, which the script does
+not run, passed as well when run through the same bench: ``slot_random``, ``slot_all12``, ``slot_full1200``, ``slot_qpsk16``,
 ``slot_latency``, ``slot_latency_cross``, ``slot_table_change``, ``slot_link_lost`` and
 ``slot_tx_reset``, with a worst latency of 3,221 clocks (35.79 us) in ``slot_latency``.
 ``short_all12`` also passes in Icarus.
@@ -876,6 +1039,15 @@ a missing SYMBOL_START, a wrong counter and a latency limit of 100 clocks in a l
 stale bit cleared in the log of the tx reset case; a changed LLR in an expected protocol
 block; a packing mutant that sends an even sample's group for an odd one; and a packer
 mutant that issues allocations still receiving, which stops the run at a store plane
-check. Simulation also stops on a full entry queue, a descriptor opened while in use, a
+check. A SYMBOL_START command moved in the log of ``tx_reset_edge_inside`` back into the
+tx reset it waited for, and one moved back into the open window it waited in under the
+hold, must each be reported by its check. Copies of the RTL with one change each were
+also built and run outside the script, on the state before the two last changes to the
+stale rule (symbols closed with drops, and the count during a core reset), on ``short_tx_reset``, the seven-symbol run and
+both edge runs: a readout that ignores the tx reset level fails both edge runs, one that
+ignores the hold fails all four, a count of 2,879 fails ``tx_reset_edge_inside`` and one
+of 2,881 fails ``tx_reset_edge_outside``, and a ``core_pack`` without the generation
+compare fails ``tx_reset_edge_inside``. A ``core_pack`` whose queue is emptied only inside
+a symbol passes those four and fails ``tx_reset_queue``. Simulation also stops on a full entry queue, a descriptor opened while in use, a
 store plane taken while held, read while free or closed twice, an engine write of a
 descriptor in the clock of its opening, and an ``rq_progress`` above the pairs written.

@@ -147,7 +147,8 @@ reports it). The bounds follow these rules:
      - toggle
      - 2
      - 11.1 ns
-     - one ``core_clk`` period (table commit, snapshot request, event acknowledges). The
+     - one ``core_clk`` period (table commit request, a level, snapshot request, event
+       acknowledges). The
        core takes ``table_commit`` through one more register in ``core_table``, so it sees
        a commit and its withdrawal one ``core_clk`` cycle after ``table_commit`` changes
    * - requests and acknowledges into rx
@@ -201,6 +202,15 @@ reports it). The bounds follow these rules:
      - core
      - ``reset_levels.meta*``
      - ``src rtl/clocking/reset_sync.v``
+     - level
+     - 2
+     - 11.1 ns
+     - one ``core_clk`` period
+   * - transmitter start hold into core
+     - tx
+     - core
+     - ``core.control.hold_level.meta*``
+     - ``src rtl/link_tx/link_tx.v``
      - level
      - 2
      - 11.1 ns
@@ -293,7 +303,7 @@ reports it). The bounds follow these rules:
      - 0
      - 22.2 ns
      - two ``core_clk`` periods: the shadow table and its read select are stable from one
-       ``ctrl_clk`` cycle before the commit request toggles until the commit is applied
+       ``ctrl_clk`` cycle before the commit request rises until the commit is applied
    * - table index into the rule check
      - core
      - ctrl

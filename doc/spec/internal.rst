@@ -81,8 +81,8 @@ body.
      - SYMBOL_START
      - Written before the first HEAD of every symbol's output. ``[31:0]`` is the same
        timestamp as in the symbol's SYMBOL_END (``T0`` in tx time), ``[32]`` says it is
-       valid, and ``[33]`` (stale) says that a tx reset rose after the symbol opened or
-       that the tx reset was asserted when it opened.
+       valid, and ``[33]`` (stale) says that the symbol's input ended before, during or
+       shortly after a tx reset, so that it cannot leave in time (core section, readout).
 
 The framer sends FILL whenever it is inside a frame and the FIFO is empty. It measures a
 symbol's latency when it takes SYMBOL_END, as the time counter at which the symbol's last
@@ -93,7 +93,8 @@ including the symbol's SYMBOL_END is then read and discarded.
 The core writes SYMBOL_START for every symbol that it outputs, lost symbols included, and
 sets the stale bit itself. A symbol whose SYMBOL_START is missing is sent without being
 judged. The core must clear the valid bit of a stamp taken before either side of the time
-count crossing was last reset, as for SYMBOL_END.
+count crossing was last reset, as for SYMBOL_END. While the framer's ``start_hold`` is
+high the core writes no SYMBOL_START for a symbol still being received.
 
 Engine pair ports
 ^^^^^^^^^^^^^^^^^

@@ -51,6 +51,10 @@ between lanes, checks and strips the framing, and writes the entries of the rece
      - in
      - 1
      - The FIFO takes the entry in this clock (not full)
+   * - ``entry_open``
+     - in
+     - 1
+     - The FIFO's write side is open: the core is out of reset and the crossing active
    * - ``aligned``
      - out
      - 1
@@ -376,6 +380,13 @@ as soon as the register is free a BAD entry closes the frame (if its HEAD went o
 LOST follows. A frame that starts while BAD or LOST is still owed is dropped whole. Each
 such event counts one overflow. The FIFO is sized so that this never happens in service.
 
+While ``entry_open`` is low the core is in reset, and nothing is written or owed to it.
+The entry register is emptied in the clock after the fall, BAD and LOST owed are dropped,
+and a frame in progress or starting while the FIFO is closed is dropped to its end, also
+when the FIFO opens before that end. No overflow is counted. The frame counters count as
+usual, and the first entry after the FIFO opens is the HEAD of a frame that started after
+it opened, or an ALIVE.
+
 Link test mode
 ^^^^^^^^^^^^^^
 
@@ -611,6 +622,20 @@ in periods of five frames and one run of 160 IDLE words.
      - no alignment on the 160-word runs, the eye scan 11,430 to 11,762 clocks after the
        reset (11,450 in the run), lanes centred in the moved eye
 
+The same stream closes the receive FIFO three times, as a core reset does, by lowering
+``entry_open``, and the testbench refuses every transfer while it is low. The first
+closure comes three clocks after the FIFO stalls with a frame's GOOD entry held, lasts
+across a whole frame and ends in the middle of the next frame. The second begins in the
+middle of a frame and ends between frames. The third comes three clocks after the FIFO
+stalls with a DATA entry held, so that the next entry overflows and the frame's BAD and
+LOST entries are owed, and ends between frames. The model drops every entry from the
+closure on, and every entry of a frame in progress at the closure or whose HDR arrives
+while the FIFO is closed, to the end of that frame. It counts the frames as usual and the
+overflow of the third closure once, before it. The testbench fails on an entry offered in
+a clock after ``entry_open`` was low, on a first entry after the FIFO opens that is
+neither a HEAD nor an ALIVE, and unless it sees all three closures. The rule that no 70
+clocks may pass without an entry does not count the clocks of a closure.
+
 A second case (``gen_link_rx.py --link-test``) runs the link test mode on its own stream.
 One lane is inverted on the line and its ``polarity`` bit is set. The case enters the mode
 in the middle of a frame on an aligned link, with zero offsets, while the far end sends
@@ -663,6 +688,15 @@ when the first word after the first whole run of 160 IDLE words reaches the line
 must be reported by its own check: eyes that every rx reset clears (the realignment time),
 centres given a reset by the rx reset (the centre and DELAYF comparison), eyes kept through a
 power reset (no eye scan after a power reset) and no fallback (fallback scan not seen).
+``run_link_rx.sh`` also builds two copies of the framer with one fault each in Verilator
+and runs them on the first stream: a held entry that a closure does not drop must be
+reported as an entry offered while the FIFO is closed, and BAD and LOST entries still owed
+after a closure as a first entry that starts no frame. Further copies were run outside the
+script: a frame not dropped at a closure fails on its first entry after the FIFO opens,
+and an overflow counted while closed fails the counters before the next reset. Leaving
+``entry_open`` out of the framer's ``room`` signal changes nothing that the testbench
+sees, because the closed FIFO's own clearing of the output register and of the owed
+entries overrides it.
 
 The CRC module is compared with a bit-serial reference on 2,000 random words, and runs
 with a wrong CRC-16 or CRC-32 polynomial, one with a wrong expected entry, and a link test

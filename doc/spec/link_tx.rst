@@ -34,6 +34,12 @@ and keeps the tx counters of the register map.
      - out
      - 84
      - Link word for the PHY, lane ``n`` in ``[7n+6:7n]``
+   * - ``start_hold``
+     - out
+     - 1
+     - Register, high in reset, in PRBS send mode and while more than ``HOLD_LIMIT``
+       (640) IDLE words are owed. The core holds back the output of a symbol still being
+       received while it is high (core section, readout).
    * - ``polarity``
      - in
      - 12
@@ -90,6 +96,9 @@ and keeps the tx counters of the register map.
 
 The counters wrap at 32 bits and are cleared by the tx reset. The parameter
 ``LATE_LIMIT`` (880) exists for the unit test, which must fail with any other value.
+``start_hold`` is formed from the registers of the clock before: the mode, its entry in
+that clock, or more than 640 owed words. The mode's last clock keeps it high, so it stays
+high from the mode into the run that follows.
 
 Words and timing
 ^^^^^^^^^^^^^^^^
@@ -233,9 +242,15 @@ receiver at the far end, which is of this design. After a loss of alignment it f
 to an eye scan, and an unbroken run of about 5,540 IDLE words always lets that scan end:
 the rest of a pass that began on frames (at most about 2,580 clocks) and a whole pass
 with the alignment (about 2,965 clocks), as the link receiver's fallback section
-derives. The 6,144 words leave 604 words (7.5 us) of margin, about 11 %. Every symbol
-whose SYMBOL_START is taken with most of that run still owed is dropped. A symbol that
-opened before the tx reset or during it carries the stale bit and is dropped in any case.
+derives. The 6,144 words leave 604 words (7.5 us) of margin, about 11 %.
+
+The rule judges a symbol exactly only if its stamp is known when its SYMBOL_START is
+taken. While ``start_hold`` is high the core holds back the SYMBOL_START of a symbol
+still being received, so during a run of more than 640 words every SYMBOL_START that
+reaches the framer either carries a valid stamp and is judged with the words then owed,
+or is stale, or belongs to a lost symbol or one closed with drops, which carry no stamp.
+A symbol whose last input sample came before or shortly after a tx reset carries the
+stale bit (core section, readout) and is dropped in any case.
 
 Latency measurement
 ^^^^^^^^^^^^^^^^^^^
@@ -321,7 +336,9 @@ resumes with the next index.
 
 After the exit the framer owes 6,144 IDLE words, so a HEAD that is waiting is taken
 6,144 clocks after the clock in which the mode ends. The late rule then judges every
-SYMBOL_START with these owed words, as after a reset.
+SYMBOL_START with these owed words, as after a reset. ``start_hold`` is high through the
+mode and the run, so a symbol whose input ends in the mode is discarded, and one whose
+input ends later is judged with a valid stamp.
 
 ``tx_word`` takes the word with the chosen lanes inverted, so it stays a register output
 and the pattern is inverted as well. The IDLE 0 that ``tx_word`` holds in reset is not
@@ -378,6 +395,53 @@ For the IDLE runs it checks that the first HDR after every reset follows at leas
 IDLE words, that the HDR after every SYMBOL_END follows at least 160 consecutive IDLE
 words sent after it, and that every HEAD is taken in the first clock that its owed IDLE
 words allow. The streams include a SYMBOL_END inside a frame that a HEAD then cuts.
+
+The trace also carries ``start_hold``. The checker expects it high in every clock of a
+reset and in the first clock after it. In every later clock it expects it high exactly
+when, in the clock before, the mode was on or began, or more than 640 IDLE words were owed.
+It counts the owed words of the long runs itself: 6,144 at the framer's first clock after a
+reset and in the clock after the mode ends, less one for every IDLE word then seen on the
+wire. The runs of 160 words never reach 640 and need no count. Every stream must show the
+fall at 640 owed words, and the PRBS stream must show the mode entries and exits.
+
+.. list-table:: ``start_hold`` events of the streams
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Stream
+     - Resets
+     - Mode entries
+     - Mode exits
+     - Falls at 640 owed words
+   * - Traffic (each of three seeds)
+     - 4
+     - 0
+     - 0
+     - 4
+   * - Bad entries
+     - 2
+     - 0
+     - 0
+     - 2
+   * - Late rule
+     - 2
+     - 0
+     - 0
+     - 2
+   * - PRBS
+     - 2
+     - 5
+     - 4
+     - 5
+   * - CRC
+     - 2
+     - 1
+     - 1
+     - 3
+
+The resets include the initial one. In the PRBS stream one entry comes at the release of a
+tx reset with the mode held, and that reset cuts one mode short, so the run after that
+reset ends in the mode and has no fall of its own.
 
 The checker judges every SYMBOL_START by the late rule from the trace alone: the time
 count of the clock in which it was taken, the IDLE words owed then as the checker's own
@@ -460,7 +524,8 @@ for, and the totals must match.
    * - Request in the mode
      - The first frame after the exit corrupted
 
-The checker's self-test damages a trace eleven ways, among them an HDR two words early
+The checker's self-test damages a trace in 13 ways on the traffic stream, 3 on the late
+stream, 18 on the PRBS stream and 9 on the CRC stream, among them an HDR two words early
 after a reset and one word early after a SYMBOL_END, and a symbol without a stamp turned
 stale, so that the trace shows a symbol sent that the rule drops. On the late stream it
 moves the stamp of a symbol sent at the limit one clock older, so that the trace shows a
@@ -474,14 +539,19 @@ discarded symbol. On the CRC stream it restores an inverted CRC, lowers the corr
 count, inverts the CRC of the frame after a merged request, moves a corruption onto the
 frame in which its request arrived, restores the frame after the mode, moves a request
 from the clock after the reset into the next clock and one from before a reset to after
-it, ignores the polarity and asks for one more corrupted frame. Each damage must be
-detected, those with a named check by that check. Framers built with a limit of 879 and
+it, ignores the polarity and asks for one more corrupted frame. On the traffic and PRBS
+streams it also makes ``start_hold`` fall one clock early and one clock late at the end of
+the start-up run, and on the PRBS stream it drops ``start_hold`` in the clock after a mode
+entry and in the clock after the mode ends. Each damage must be detected, those with a
+named check by that check. Framers built with a limit of 879 and
 of 881 must fail the late stream, and framers built with one planted fault must fail
 the PRBS or CRC stream: two lanes' seeds swapped, no lane inversion, no polarity term in
 the CRC, an injection flag that the HDR does not clear, entry inside a frame, the rest of
 an open symbol sent after the exit, 6,143 IDLE words after the exit, no count at entry,
 a count at entry for a symbol that the late rule drops, and an entry taken in the clock
-in which the mode begins. The seed file must match its
+in which the mode begins. Framers built with a ``HOLD_LIMIT`` of 639 and of 641 must fail
+the bad-entry stream at the fall of ``start_hold``, and framers whose ``start_hold`` leaves
+out the mode's last clock or the clock in which it begins must fail the PRBS stream. The seed file must match its
 generator, and a copy with one seed changed must fail the generator's check.
 
 Resources and timing

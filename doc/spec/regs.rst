@@ -158,8 +158,8 @@ no resource block. Such an entry breaks rule 2 and never rule 5.
 A write of CONTROL bit 3 loads a counter that holds ``ctrl_soft_reset`` high for eight
 clocks. The counter has no reset, because it must outlast the reset that it causes. The
 reset generator holds ``ctrl_rst`` for those clocks and the two of its release
-synchronizer. CONTROL bit 3 reads as zero, and the other bits of the same write are lost in
-the reset.
+synchronizer. CONTROL bit 3 reads as zero. Bits 0 to 2 of the same write are stored, reset
+their domains once, and clear with CONTROL a clock or two later.
 
 Counters 0x0010 to 0x001E and 0x0024 are read from snapshot banks in their own domains
 (``counter_snap``). A write of SNAPSHOT sends a request to each of the rx, core and tx
@@ -336,15 +336,24 @@ The request leaves on the falling edge after the last bit of the COMMIT word and
 that edge. The testbench measures the length of every check.
 
 A refused table clears pending and sets STATUS bit 1, EVENTS bit 3, REFUSE_REASON and
-TABLES_REFUSED. An accepted table is passed to the core by a request toggle, which
-``core_clk`` takes through two flops. ``table_commit`` is high while the core end of the
-crossing is active and the request differs from the acknowledge toggle
-(``commit_seen``). The core reads the 96 entries into a free table bank, applies the
+TABLES_REFUSED. An accepted table is passed to the core by a four-phase handshake of two
+levels. Once the acknowledge of the commit before is seen low, ``ctrl_clk`` raises the
+request (``commit_request``), which ``core_clk`` takes through two flops without reset.
+``table_commit`` is high while the request is high and the core's acknowledge
+(``commit_seen``) is low. The core reads the 96 entries into a free table bank, applies the
 copy at its next slot start and pulses ``table_done`` in the clock after. The register
-block then sets ``commit_seen`` to the request if ``table_commit`` is still high, and the
-toggle returns through two ``ctrl_clk`` flops. ``ctrl_clk`` then clears pending and STATUS
-bit 1 and sets EVENTS bit 4. Shadow writes and COMMIT writes while pending, the check
-included, are ignored and set EVENTS bit 5.
+block then sets ``commit_seen`` if ``table_commit`` is still high, and ``ctrl_clk`` sees it
+through two flops. ``ctrl_clk`` then lowers the request, clears pending and STATUS bit 1
+and sets EVENTS bit 4, and ``commit_seen`` falls in the clock after the core sees the
+request low. Shadow writes and COMMIT writes while pending, the check included, are
+ignored and set EVENTS bit 5.
+
+Only a ctrl reset and the acknowledge lower the request. ``commit_seen`` has no reset, and
+the core's table staging has none either, so a core reset leaves the commit pending, its
+staging running and a staged copy in place, and the first symbol after the reset, a slot
+start, applies a copy staged by then. A ctrl reset lowers the request at once and clears
+pending, and its synchronizer of ``commit_seen`` resets to 1, so a new request waits until
+the acknowledge of an earlier one has fallen.
 
 The core takes ``table_commit`` through a register of its own in ``core_table``, because
 the signal is made beside the register block and its users are placed across the device.
@@ -353,30 +362,25 @@ is still qualified by ``table_commit`` itself. This adds one ``core_clk`` cycle 
 start of the staging and to the withdrawal of a commit, and the handshake holds as
 follows.
 
-* After the acknowledge the core's register stays high for one clock after
-  ``table_commit`` has fallen. The apply has already dropped the staged copy and started
-  the clearing of the start records, which blocks a new staging for 512 clocks, so no
-  second copy starts on the same request.
-* A withdrawal reaches the core one clock late. A ctrl reset takes the core end inactive
-  and ``table_commit`` low. In the next clock the core can still apply a complete copy
-  and pulse ``table_done``, but ``table_commit`` is low, so ``commit_seen`` stays as it is.
-  The reset has cleared pending already, and the table is applied without EVENTS bit 4,
-  as for an apply in the clocks before ``table_commit`` falls. A core reset clears the
-  register and the copy at once.
+* After the acknowledge ``table_commit`` falls in the next clock, and the core's register
+  one clock later. The apply has already dropped the staged copy and started the clearing
+  of the start records, which blocks a new staging for 512 clocks, so no second copy
+  starts on the same request. The request stays high until ``ctrl_clk`` has seen the
+  acknowledge, and ``table_commit`` stays low while ``commit_seen`` is set.
+* A withdrawal reaches the core one clock late. After a ctrl reset the request reaches the
+  core low within three ``core_clk`` cycles and ``table_commit`` falls. In the next clock
+  the core can still apply a complete copy and pulse ``table_done``, but ``table_commit``
+  is low, so ``commit_seen`` stays low. The reset has cleared pending already, and the
+  table is applied without EVENTS bit 4, as for an apply in the clocks before
+  ``table_commit`` falls.
 * ``commit_seen`` is never set for a table that the core did not apply, because it needs
   ``table_done``, which the core pulses only in the clock after an apply, with
   ``table_commit`` high in that clock. A staged copy belongs to the request that is
   current, because a low ``table_commit`` lasts at least one clock, the register samples
-  it and the core then drops its copy, and the request changes only after an
-  acknowledge or across a restart of the crossing.
-* The lag never carries a request across a restart. An end of ``cdc_link`` zeroes its
-  toggles only after it has seen the other end inactive. The core's register falls one
-  ``core_clk`` cycle (11.1 ns) after the core end goes inactive, while the ctrl end sees
-  that through two ``ctrl_clk`` flops and zeroes the request at least two ``ctrl_clk``
-  cycles (40 ns) later, and the zeroed request then passes two ``core_clk`` flops.
-  ``table_commit`` stays low until both ends are active again, which takes several
-  cycles of both clocks, and a ``table_done`` pulse from before the restart has ended
-  by then. The ctrl end therefore never sees a stale ``commit_seen`` after a restart.
+  it and the core then drops its copy.
+* No table is applied twice. ``commit_seen`` is set only with the request high and falls
+  only once the core sees the request low, which ``ctrl_clk`` does only after it has seen
+  the acknowledge.
 
 Core table port
 ^^^^^^^^^^^^^^^
@@ -395,7 +399,7 @@ must follow these rules:
 The RAM cells are written by ``ctrl_clk``, and the path from them to the core's capture
 register is taken as quasi-static, which is the timing exception of this unit. It holds
 for these reasons. Shadow writes are refused from the clock that sets pending. The request
-toggle is sent only after the 290 clocks of the check, ``table_commit`` rises two
+is raised only after the 290 clocks of the check, ``table_commit`` rises two
 ``core_clk`` clocks after it, and the core's register of it one clock later. The cells
 have then been still for at least 5.8 us. Pending clears only after the acknowledge has
 come back through two ``ctrl_clk`` flops, and the core has finished reading before it
@@ -416,15 +420,9 @@ and becomes active again only once it sees the other end cleared. The toggles th
 have no reset, and no end acts while it is not active. A reset of one side therefore never
 appears at the other side as a request or an acknowledge.
 
-For the commit this gives the following. A ctrl reset clears pending at once and leaves
-the request toggle as it is. The core end goes inactive when it sees the ctrl end
-inactive, and ``table_commit`` falls. Both toggles are zeroed after that, and the commit is
-cancelled. A core that applies the table in the few clocks before ``table_commit`` falls,
-or in the clock after, has applied it, although pending was cleared without EVENTS bit 4.
-A core reset leaves pending set, and the ctrl end returns to sending. Once both ends are
-active again, with both toggles zero, the request is toggled again and the core applies
-the table at its first symbol after the reset. If the core had already applied it and
-only the acknowledge was lost, it applies the same table a second time.
+The table commit does not use the core domain's ``cdc_link``. Its request and
+acknowledge are levels whose synchronizers have no reset in the core, so they keep their
+state through a core reset (table commit, above).
 
 .. list-table:: Crossings of the register port
    :header-rows: 1
@@ -448,13 +446,13 @@ only the acknowledge was lost, it applies the same table a second time.
      - Two flops and one more for history, without reset
    * - Snapshot request and acknowledge
      - ctrl to rx, core, tx and back
-     - Toggles through two flops on the shared link
+     - Levels through two flops, a four-phase handshake that a core reset leaves alone
    * - Snapshot banks
      - rx, core, tx to ctrl
      - Read only while no copy is outstanding
    * - Commit request and acknowledge
      - ctrl to core and back
-     - Toggles through two flops on the shared link
+     - Levels through two flops, a four-phase handshake that a core reset leaves alone
    * - Shadow table read by the core
      - ctrl to core
      - Quasi-static, as derived above
@@ -472,7 +470,7 @@ only the acknowledge was lost, it applies the same table a second time.
      - ``cdc_sync``
    * - TX_CRC_INJECT request and acknowledge
      - ctrl to tx and back
-     - Toggles through two flops on the shared link
+     - Levels through two flops, a four-phase handshake that a core reset leaves alone
    * - rx diagnostic bank
      - rx to ctrl
      - Second ``counter_snap`` bank on the rx snapshot request, read only while no copy
@@ -542,12 +540,14 @@ Unit tests
 also tested against the real ``core_table`` by ``sim/unit/run_commit.sh``, whose testbench
 (``tb_commit``) writes one shadow entry and COMMIT over SPI for each commit, so that
 consecutive tables differ in their number of allocations. Slot starts reach ``core_table``
-at random, or are held off and aimed at single clocks around a reset, and one is given in
-each of the two clocks after a core reset. Ctrl and core resets are placed in the check,
-just after the request toggles, in the staging, while a copy is staged and between the
-apply and the return of the acknowledge, and some commits are written while the core is in
-reset. The testbench samples both domains in every clock and keeps the checks below. Three
-seeds of 500 commits run in Verilator, and one of 40 commits runs in Icarus with
+at random while the core is out of reset, or are held off and aimed at single clocks
+around a reset, and one is given in each of the two clocks after a core reset, as the
+first symbol after it starts a slot. Ctrl and core resets are placed in the check, just
+after the request rises, in the staging, while a copy is staged and between the apply and
+the return of the acknowledge, and some commits are written while the core is in reset.
+The testbench numbers the requests by the rises of ``commit_request``, which a ctrl reset
+can end within a clock, samples both domains in every clock and keeps the checks below.
+Three seeds of 500 commits run in Verilator, and one of 40 commits runs in Icarus with
 four-state values and synchronizer bits captured one edge late at random.
 
 .. list-table:: Checks of ``tb_commit``
@@ -557,22 +557,23 @@ four-state values and synchronizer bits captured one edge late at random.
    * - Check
      - Fails when
    * - one staging and one apply per request
-     - A staging starts, or a copy is applied, for a request that has been applied already
-       with no restart since
+     - A staging starts, or a copy is applied, for a request that has been applied
+       already, or a staging starts again for the same request
    * - late withdrawal not acknowledged
-     - ``commit_seen`` changes other than by ``table_done`` with ``table_commit`` high or
-       by the zeroing of the crossing, ``table_done`` comes with ``table_commit`` low after
-       an apply other than in the clock in which ``table_commit`` fell or the one before,
-       or while the core end is active, or a staged copy is still held two clocks after
-       the core's register fell
+     - ``commit_seen`` changes other than by clearing in the clock after
+       ``commit_request_core`` is low or by setting on ``table_done`` with
+       ``table_commit`` high, ``table_done`` comes with ``table_commit`` low while
+       ``commit_request_core`` is still high, or a staged copy is still held two clocks
+       after the core's register fell
    * - acknowledge of an applied copy
-     - ``table_done`` comes without an apply in the clock before, or a copy is applied
-       that was staged for another request, across a restart, or with ``table_commit`` low
-       in a clock from the one before its first read to the one before the apply
-   * - no request across a restart
-     - Pending clears on an acknowledge given before the last change of the request
-       toggle, or for another value, or ``table_commit`` is high while the core end is
-       inactive
+     - ``table_done`` comes other than in exactly the clock after an apply, or a copy is
+       applied that was not staged for the current request or saw ``table_commit`` low
+       from its first read to the apply
+   * - request only while pending
+     - The request rises with no commit pending, a request reaches the core twice,
+       ``table_commit`` rises without a new request or more than 33 ns after the request
+       fell, an apply comes more than 50 ns after the request fell with no commit pending,
+       or pending clears without one acknowledged apply of its request
    * - reads while requested
      - An entry is kept from a read made while ``table_commit`` was low, other than in the
        clock after it fell
@@ -580,19 +581,74 @@ four-state values and synchronizer bits captured one edge late at random.
      - An applied table is not the last one committed, pending clears without that table
        active, EVENTS bit 4 sets other than as pending clears on an acknowledge, a COMMIT
        write is not taken, or a commit is still pending after 200 us
+   * - commit kept through a core reset
+     - A staged copy is lost without an apply or a withdrawal, or a commit pending at the
+       start of a core reset and not acknowledged is no longer pending at its end
    * - no unknown output
-     - An output of ``core_table`` is unknown after reset (Icarus)
+     - An output of ``core_table`` is unknown after the reset pin is released (Icarus)
 
-Each run prints its commits, applies and acknowledged applies, the applies without an
-acknowledge (in the late clock and in the clock before ``table_commit`` fell) and the
-state that each reset met. A Verilator seed also fails when fewer than a third of its
-commits are acknowledged, when it has fewer than two applies in the late clock, applies in
-the clock before the fall, dropped copies, stagings started in the late clock or applies
-repeated after a lost acknowledge, or when it has fewer than three commits written in a
-core reset or three ctrl and three core resets in each of the check, the staging, the
-staged copy and the acknowledge. The runner plants two faults in copies of the RTL, an
-acknowledge on ``table_done`` alone in ``regs`` and a copy in ``core_table`` that a
-withdrawal does not drop, and each must stop a run at the late withdrawal check.
+Each run prints its commits, requests, applies and acknowledged applies, the applies
+without an acknowledge (in the late clock and in the clock before ``table_commit`` fell),
+the applies repeated on one request (which the first check fails), the requests withdrawn
+by a ctrl reset with and without an apply, the commits pending across a core reset with
+the stagings and staged copies that it met and the applies at the first slot start after
+it, and the state that each reset met. A Verilator seed also fails when fewer than a third
+of its commits are acknowledged, when it has fewer than two applies in the late clock,
+applies in the clock before the fall, dropped copies, stagings started in the late clock,
+withdrawn requests applied once and withdrawn requests not applied, fewer than three
+commits pending across a core reset, stagings and staged copies kept through one, or two
+applies at the first slot start after one, or when it has fewer than three commits
+written in a core reset or three ctrl and three core resets in each of the check, the
+staging, the staged copy and the acknowledge. The figures below are of the run on the
+commit that made the handshake level based (RESULTS_COMMIT).
+
+.. list-table:: Results of ``tb_commit`` (Verilator, 500 commits per seed)
+   :header-rows: 1
+   :widths: 8 10 10 12 16 10 16 18
+
+   * - Seed
+     - Requests
+     - Applies
+     - Acknowledged
+     - Without acknowledge (late clock, before the fall)
+     - Applied again
+     - Withdrawn (applied, not applied)
+     - Pending across a core reset (stagings kept, copies kept and applied, at the first
+       slot start)
+   * - 1
+     - 481
+     - 414
+     - 392
+     - 22 (11, 11)
+     - 0
+     - 103 (36, 67)
+     - 79 (56, 81, 45)
+   * - 2
+     - 488
+     - 433
+     - 412
+     - 21 (9, 12)
+     - 0
+     - 94 (39, 55)
+     - 92 (39, 76, 48)
+   * - 3
+     - 492
+     - 445
+     - 428
+     - 17 (9, 8)
+     - 0
+     - 75 (28, 47)
+     - 96 (48, 83, 49)
+
+The runner plants four faults in copies of the RTL, side by side, and each must stop a run
+at its named check: a copy in ``core_table`` that a withdrawal does not drop and an
+acknowledge in ``regs`` that a core reset clears (late withdrawal check), and a pending
+that clears without the acknowledge and a request that a ctrl reset leaves standing
+(request check). Without the stop, the acknowledge cleared by a core reset gives 58
+repeated applies in 200 commits. An acknowledge on ``table_done`` alone is no longer a
+fault, because ``commit_seen`` can only be set while ``commit_request_core`` is high, where
+a low ``table_commit`` means that it is set already. TABLES_APPLIED is counted in the core,
+which this testbench leaves out, so only the core unit cases compare it with the model.
 
 The link test groups of ``tb_regs`` run with ``FREQUENCY_WINDOW`` = 500. The testbench
 drives the rx diagnostic words, TX_CRCS_CORRUPTED and TX_SYMBOLS_DISCARDED from the

@@ -10,6 +10,7 @@ module cdc_async_fifo #(
     input              wr_valid,
     input  [WIDTH-1:0] wr_data,
     output             wr_ready,
+    output             wr_open,
 
     input              rd_clk,
     input              rd_rst,
@@ -53,6 +54,7 @@ module cdc_async_fifo #(
 
     wire full = (wr_gray == {~rd_gray_in_wr[ADDR_WIDTH:ADDR_WIDTH-1], rd_gray_in_wr[ADDR_WIDTH-2:0]});
     assign wr_ready = wr_active && !full;
+    assign wr_open = wr_active;
     wire push = wr_valid && wr_ready;
     wire [ADDR_WIDTH:0] wr_pointer_next = wr_pointer + 1'b1;
 

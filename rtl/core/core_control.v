@@ -8,6 +8,7 @@ module core_control (
 
     input          rx_reset_level,
     input          tx_reset_level,
+    input          tx_hold_level,
 
     input          table_commit,
     output [6:0]   table_entry,
@@ -98,24 +99,45 @@ module core_control (
                 tx_generation <= tx_generation + 8'd1;
         end
 
-    // after a tx reset the output link owes 6,144 IDLE words (76.8 us at 80 MHz less
-    // 100 ppm, at most 6,914 core clocks at 90 MHz plus 100 ppm), and a symbol opened
-    // before they are sent cannot meet the latency limit, so it opens stale. The count
-    // follows the tx domain and is kept through a core reset.
-    localparam [12:0] IDLE_RUN_CLOCKS = 13'd7000;
+    // a symbol whose window closes normally before a tx reset rises, while it is high or
+    // within 32 us of its fall has its T0 more than 44 us before the end of the 6,144 IDLE
+    // words that follow, so it closes stale. The count covers a stamp from before the count
+    // restarted that reaches the core late. It is kept through a core reset, and while the
+    // core is in reset it follows the level from the top, because the local synchronizer
+    // then reads zero.
+    localparam [11:0] CLOSE_STALE_CLOCKS = 12'd2880;
 
-    reg  [12:0] idle_run;
+    reg  [11:0] stale_run;
+    reg  [1:0]  reset_seen;
 
-    initial
-        idle_run = 13'd0;
+    initial begin
+        stale_run = 12'd0;
+        reset_seen = 2'b00;
+    end
 
-    always @(posedge clk)
-        if (tx_reset)
-            idle_run <= IDLE_RUN_CLOCKS;
-        else if (idle_run != 13'd0)
-            idle_run <= idle_run - 13'd1;
+    always @(posedge clk) begin
+        reset_seen <= {reset_seen[0], reset_local};
+        if (tx_reset || (reset_seen[1] && tx_reset_level))
+            stale_run <= CLOSE_STALE_CLOCKS;
+        else if (stale_run != 12'd0)
+            stale_run <= stale_run - 12'd1;
+    end
 
-    wire opens_stale = tx_reset || idle_run != 13'd0;
+    // the output link's long IDLE run and test mode, which hold the start of a symbol still
+    // being received
+    wire tx_hold;
+
+    cdc_sync #(.RESET_VALUE(1'b1)) hold_level (
+        .clk (clk),
+        .rst (reset_local),
+        .d   (tx_hold_level),
+        .q   (tx_hold)
+    );
+
+    // a symbol closed with drops has no stamp, so it closes stale whenever the output link
+    // could not start it in time
+    wire stale_normal = tx_reset || stale_run != 12'd0;
+    wire stale_drops = tx_reset || tx_hold;
 
     // table banks
     wire         table_apply;
@@ -141,7 +163,6 @@ module core_control (
 
     core_table tables (
         .clk                 (clk),
-        .rst                 (rst),
         .table_commit        (table_commit),
         .table_entry         (table_entry),
         .table_data          (table_data),
@@ -343,8 +364,8 @@ module core_control (
     wire [15:0]  dropped;
     wire [63:0]  planes;
     wire [163:0] stamps;
-    wire [31:0]  tx_generations;
-    wire [3:0]   opened_stale;
+    wire [31:0]  close_generations;
+    wire [3:0]   closed_stale;
     wire [3:0]   lost;
     wire [7:0]   order;
     wire [2:0]   tail;
@@ -363,7 +384,8 @@ module core_control (
         .real_slot          (real_slot),
         .real_symbol        (real_symbol),
         .tx_generation      (tx_generation),
-        .opens_stale        (opens_stale),
+        .stale_normal       (stale_normal),
+        .stale_drops        (stale_drops),
         .good               (good),
         .good_d             (good_d),
         .good_layer         (good_layer),
@@ -397,8 +419,8 @@ module core_control (
         .dropped            (dropped),
         .planes             (planes),
         .stamps             (stamps),
-        .tx_generations     (tx_generations),
-        .opened_stale       (opened_stale),
+        .close_generations  (close_generations),
+        .closed_stale       (closed_stale),
         .lost               (lost),
         .order              (order),
         .tail               (tail)
@@ -479,8 +501,11 @@ module core_control (
         .received           (received),
         .dropped            (dropped),
         .stamps             (stamps),
-        .tx_generations     (tx_generations),
-        .opened_stale       (opened_stale),
+        .close_generations  (close_generations),
+        .closed_stale       (closed_stale),
+        .tx_generation      (tx_generation),
+        .hold_all           (tx_reset),
+        .hold_open          (tx_hold),
         .output_set         (output_set),
         .output_d           (output_d),
         .last_valid         (last_valid),

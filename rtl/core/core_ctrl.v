@@ -8,6 +8,7 @@ module core_ctrl (
 
     input          rx_reset_level,
     input          tx_reset_level,
+    input          tx_hold_level,
 
     input          table_commit,
     output [6:0]   table_entry,
@@ -62,6 +63,7 @@ module core_ctrl (
         .rx_ready            (rx_ready),
         .rx_reset_level      (rx_reset_level),
         .tx_reset_level      (tx_reset_level),
+        .tx_hold_level       (tx_hold_level),
         .table_commit        (table_commit),
         .table_entry         (table_entry),
         .table_data          (table_data),

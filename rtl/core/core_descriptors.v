@@ -13,7 +13,8 @@ module core_descriptors (
     input      [7:0]   real_slot,
     input      [3:0]   real_symbol,
     input      [7:0]   tx_generation,
-    input              opens_stale,
+    input              stale_normal,
+    input              stale_drops,
 
     input              good,
     input      [1:0]   good_d,
@@ -51,8 +52,8 @@ module core_descriptors (
     output reg [15:0]  dropped,
     output reg [63:0]  planes,
     output reg [163:0] stamps,
-    output reg [31:0]  tx_generations,
-    output reg [3:0]   opened_stale,
+    output reg [31:0]  close_generations,
+    output reg [3:0]   closed_stale,
     output reg [3:0]   lost,
     output reg [7:0]   order,
     output reg [2:0]   tail
@@ -156,10 +157,14 @@ module core_descriptors (
                 slots[8*data_d +: 8] <= real_slot;
                 symbols[4*data_d +: 4] <= real_symbol;
             end
+            if (close && close_d == data_d) begin
+                close_generations[8*data_d +: 8] <= tx_generation;
+                closed_stale[data_d] <= close_normal ? stale_normal : stale_drops;
+            end
             if ((lost_open && lost_d == data_d) || (real_open && real_d == data_d)) begin
                 stamps[41*data_d +: 41] <= 41'd0;
-                tx_generations[8*data_d +: 8] <= tx_generation;
-                opened_stale[data_d] <= opens_stale;
+                close_generations[8*data_d +: 8] <= tx_generation;
+                closed_stale[data_d] <= 1'b0;
                 lost[data_d] <= lost_open && lost_d == data_d;
             end
         end

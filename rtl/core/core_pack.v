@@ -334,14 +334,16 @@ module core_pack (
         end
 
     // output queue of two entries. A stamp is good while no rx or tx reset has risen
-    // since it was taken, and a symbol is stale once a tx reset has risen since it opened.
+    // since it was taken, and a symbol is stale once a tx reset has risen since the
+    // generation that the readout gave. A tx reset empties the queue, so that no entry
+    // from before it reaches the restarted transmitter.
     wire        stamp_good = head_data[32] && head_data[40:33] == generation;
     wire        stale = head_data[49] || head_data[48:41] != tx_generation;
     wire        push = emit_data || emit_end || emit_head || emit_symbol || emit_start;
     reg  [83:0] entry;
     reg  [83:0] queue_data [0:1];
     reg  [1:0]  queue_valid;
-    wire        dropping = discard || (tx_reset && in_symbol);
+    wire        dropping = discard || tx_reset;
     wire        pop = queue_valid[0] && tx_ready;
 
     assign tx_valid = queue_valid[0];

@@ -12,8 +12,11 @@ module core_readout (
     input      [111:0] received,
     input      [15:0]  dropped,
     input      [163:0] stamps,
-    input      [31:0]  tx_generations,
-    input      [3:0]   opened_stale,
+    input      [31:0]  close_generations,
+    input      [3:0]   closed_stale,
+    input      [7:0]   tx_generation,
+    input              hold_all,
+    input              hold_open,
     output reg         output_set,
     output reg [1:0]   output_d,
 
@@ -237,11 +240,15 @@ module core_readout (
                         phase <= S_START;
                     end
 
+                // a symbol still being received starts only once the output link can send
+                // it in time. It is never stale, and core_pack marks it stale only if a tx
+                // reset rises before the entry.
                 S_START:
-                    if (cmd_free) begin
+                    if (cmd_free && !hold_all && !(hold_open && window[d])) begin
                         cmd_valid <= 1'b1;
                         cmd_kind <= CMD_SYMBOL_START;
-                        cmd_data <= {14'd0, opened_stale[d], tx_generations[8*d +: 8],
+                        cmd_data <= {14'd0, !window[d] && closed_stale[d],
+                                     window[d] ? tx_generation : close_generations[8*d +: 8],
                                      stamp[40:33], stamp_valid, stamp[31:0]};
                         users_left <= union_row;
                         phase <= S_NEXT;
@@ -350,6 +357,12 @@ module core_readout (
                     end
             endcase
         end
+
+`ifndef SYNTHESIS
+    // the start of a symbol still being received, for the check in meagre_top
+    wire starting_open = !reset_local && phase == S_START && cmd_free && !hold_all && !hold_open &&
+                         window[d];
+`endif
 
     always @(posedge clk) begin
         record_q <= record;

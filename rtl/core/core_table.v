@@ -1,6 +1,5 @@
 module core_table (
     input             clk,
-    input             rst,
 
     input             table_commit,
     output reg [6:0]  table_entry,
@@ -32,14 +31,6 @@ module core_table (
     output reg [31:0] read_record
 );
 
-    reg reset_local;
-
-    always @(posedge clk or posedge rst)
-        if (rst)
-            reset_local <= 1'b1;
-        else
-            reset_local <= 1'b0;
-
     // the active table, its start records, rows and counts survive a core reset, so they
     // have no reset and start empty
     reg [6:0] counts [0:3];
@@ -63,13 +54,15 @@ module core_table (
     // table_commit comes from regs across the device, so it is taken through a local
     // register and every use sees it one clock late. regs acknowledges only while
     // table_commit itself is high, so an apply in that late clock is never acknowledged.
+    // The staging has no reset: a commit and its copy stay through a core reset, and only
+    // a fall of table_commit drops them.
     reg commit;
 
-    always @(posedge clk or posedge reset_local)
-        if (reset_local)
-            commit <= 1'b0;
-        else
-            commit <= table_commit;
+    initial
+        commit = 1'b0;
+
+    always @(posedge clk)
+        commit <= table_commit;
 
     // a copy is used only while the commit is still requested
     assign staged = staged_valid && commit;
@@ -102,38 +95,39 @@ module core_table (
     wire start_load = !loading && !capture && !staged_valid && bank_free && commit && !dirty;
     wire applying = apply && staged;
 
-    always @(posedge clk or posedge reset_local)
-        if (reset_local) begin
+    initial begin
+        loading = 1'b0;
+        capture = 1'b0;
+        staged_valid = 1'b0;
+        table_done = 1'b0;
+        table_entry = 7'd0;
+    end
+
+    always @(posedge clk) begin
+        table_done <= 1'b0;
+        capture <= loading && commit;
+        if (!commit) begin
             loading <= 1'b0;
-            capture <= 1'b0;
             staged_valid <= 1'b0;
-            table_done <= 1'b0;
+        end else if (apply && staged_valid) begin
+            staged_valid <= 1'b0;
+            table_done <= 1'b1;
+        end else if (start_load) begin
+            loading <= 1'b1;
             table_entry <= 7'd0;
-        end else begin
-            table_done <= 1'b0;
-            capture <= loading && commit;
-            if (!commit) begin
+            layer <= 2'd0;
+            layer_index <= 5'd0;
+        end else if (loading) begin
+            table_entry <= table_entry + 7'd1;
+            layer_index <= (layer_index == 5'd23) ? 5'd0 : layer_index + 5'd1;
+            if (layer_index == 5'd23)
+                layer <= layer + 2'd1;
+            if (table_entry == 7'd95)
                 loading <= 1'b0;
-                staged_valid <= 1'b0;
-            end else if (apply && staged_valid) begin
-                staged_valid <= 1'b0;
-                table_done <= 1'b1;
-            end else if (start_load) begin
-                loading <= 1'b1;
-                table_entry <= 7'd0;
-                layer <= 2'd0;
-                layer_index <= 5'd0;
-            end else if (loading) begin
-                table_entry <= table_entry + 7'd1;
-                layer_index <= (layer_index == 5'd23) ? 5'd0 : layer_index + 5'd1;
-                if (layer_index == 5'd23)
-                    layer <= layer + 2'd1;
-                if (table_entry == 7'd95)
-                    loading <= 1'b0;
-            end
-            if (capture && capture_entry == 7'd95 && commit)
-                staged_valid <= 1'b1;
         end
+        if (capture && capture_entry == 7'd95 && commit)
+            staged_valid <= 1'b1;
+    end
 
     always @(posedge clk) begin
         if (start_load)
@@ -221,8 +215,7 @@ module core_table (
 
     // start records by layer and first RB, with the DATA entries of each half (3 per RB),
     // the active table in one half and the staged one in the other. The half that is not
-    // active is cleared before it is loaded, and the clearing goes on through a core reset,
-    // because a reset can cut a load.
+    // active is cleared before it is loaded, because a withdrawn commit can cut a load.
     reg [9:0]  start_memory [0:1023];
     reg [8:0]  clear_address;
     integer    initial_address;

@@ -21,6 +21,7 @@ module link_rx #(
     output        entry_valid,
     output [71:0] entry_data,
     input         entry_ready,
+    input         entry_open,
 
     output        aligned,
     output reg    lost,
@@ -287,6 +288,7 @@ module link_rx #(
         .entry_valid   (entry_valid),
         .entry_data    (entry_data),
         .entry_ready   (entry_ready),
+        .entry_open    (entry_open),
         .frames_good   (frames_good),
         .headers_bad   (headers_bad),
         .frames_bad    (frames_bad),

@@ -16,6 +16,7 @@ module link_rx_frame (
     output reg        entry_valid,
     output reg [71:0] entry_data,
     input             entry_ready,
+    input             entry_open,
 
     output reg [31:0] frames_good,
     output reg [31:0] headers_bad,
@@ -201,12 +202,13 @@ module link_rx_frame (
     // frame closes and LOST goes out as after a loss, while nothing is counted
     wire lose = loss || cut;
 
-    // one entry a clock at most, and a full FIFO costs the frame in progress
-    wire       room = !entry_valid || entry_ready;
+    // one entry a clock at most, and a full FIFO costs the frame in progress. While the
+    // FIFO is closed by a core reset nothing is passed or owed to the core.
+    wire       room = entry_open && (!entry_valid || entry_ready);
     wire       frame_entry = (active && (data_entry || close_frame)) || (lose && in_frame);
     wire       new_entry = active && !lose && (open_frame || header_reject);
     wire       close_good = close_checked && crc_good;
-    wire       overflow = !room && ((frame_entry && !dropping) ||
+    wire       overflow = entry_open && !room && ((frame_entry && !dropping) ||
                                     (new_entry && !close_pending && !lost_pending));
     wire       take = room && ((frame_entry && !dropping) ||
                                (new_entry && !close_pending && !lost_pending));
@@ -293,6 +295,14 @@ module link_rx_frame (
             end
             if (lose)
                 lost_pending <= 1'b1;
+
+            // an entry held for a core in reset is dropped, and so is the rest of its frame
+            if (!entry_open) begin
+                entry_valid <= 1'b0;
+                close_pending <= 1'b0;
+                lost_pending <= 1'b0;
+                dropping <= open_frame || (in_frame && !close_frame && !lose);
+            end
 
             alive_count <= alive_count + 6'd1;
             if (alive_push || !active || lose || open_frame || in_frame)

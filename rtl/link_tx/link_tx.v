@@ -1,5 +1,6 @@
 module link_tx #(
-    parameter [31:0] LATE_LIMIT = 32'd880
+    parameter [31:0] LATE_LIMIT = 32'd880,
+    parameter [12:0] HOLD_LIMIT = 13'd640
 ) (
     input             clk,
     input             rst,
@@ -10,6 +11,7 @@ module link_tx #(
     output            fifo_ready,
 
     output reg [83:0] tx_word,
+    output reg        start_hold,
 
     input      [11:0] polarity,
     input             prbs_send,
@@ -67,6 +69,10 @@ module link_tx #(
             reset <= 1'b1;
         else
             reset <= 1'b0;
+
+    // start_hold keeps a symbol whose input is still arriving in the core while a long IDLE
+    // run is owed or the test mode is on. Its stamp is not known yet, so the late rule could
+    // not judge it here. testing covers the clock in which the mode ends.
 
     // framer decision
     reg         in_frame;
@@ -322,6 +328,7 @@ module link_tx #(
     always @(posedge clk or posedge reset)
         if (reset) begin
             tx_word        <= idle_word(2'd0);
+            start_hold     <= 1'b1;
             in_frame       <= 1'b0;
             resync         <= 1'b1;
             dropping       <= 1'b0;
@@ -334,6 +341,7 @@ module link_tx #(
         end else begin
             tx_word <= word ^ polarity_mask;
             testing <= test_next;
+            start_hold <= testing || test_next || idles_owed > HOLD_LIMIT;
 
             if (idle_sent)
                 idle_index <= idle_index + 2'd1;

@@ -562,12 +562,14 @@ module regs #(
     assign pending = commit_state != COMMIT_IDLE;
 
     wire commit_refused = commit_state == COMMIT_CHECK && check_done && check_refused;
-    wire commit_applied = commit_state == COMMIT_WAIT && core_active_ctrl &&
-                          commit_seen_ctrl == commit_request;
+    wire commit_applied = commit_state == COMMIT_WAIT && commit_seen_ctrl;
 
+    // the request is a level that only a ctrl reset or the acknowledge lowers, so a core
+    // reset leaves a pending commit and its staged copy in place
     always @(posedge ctrl_clk or posedge commit_reset) begin
         if (commit_reset) begin
             commit_state <= COMMIT_IDLE;
+            commit_request <= 1'b0;
             check_select <= 1'b0;
             refused <= 1'b0;
             refuse_reason <= 12'd0;
@@ -592,14 +594,16 @@ module regs #(
                             commit_state <= COMMIT_SEND;
                     end
 
+                // the acknowledge of the commit before must have fallen
                 COMMIT_SEND:
-                    if (core_active_ctrl)
+                    if (!commit_seen_ctrl) begin
+                        commit_request <= 1'b1;
                         commit_state <= COMMIT_WAIT;
+                    end
 
                 default:
-                    if (!core_active_ctrl)
-                        commit_state <= COMMIT_SEND;
-                    else if (commit_applied) begin
+                    if (commit_applied) begin
+                        commit_request <= 1'b0;
                         refused <= 1'b0;
                         commit_state <= COMMIT_IDLE;
                     end
@@ -607,16 +611,12 @@ module regs #(
         end
     end
 
-    always @(posedge ctrl_clk) begin
-        if (core_zero_ctrl)
-            commit_request <= 1'b0;
-        else if (commit_state == COMMIT_SEND && core_active_ctrl)
-            commit_request <= ~commit_request;
-    end
-
-    // core end of the commit
+    // core end of the commit, which runs through a core reset
     wire commit_request_core;
     reg  commit_seen;
+
+    initial
+        commit_seen = 1'b0;
 
     cdc_sync commit_request_sync (
         .clk (core_clk),
@@ -625,18 +625,18 @@ module regs #(
         .q   (commit_request_core)
     );
 
-    assign table_commit = core_active && commit_request_core != commit_seen;
+    assign table_commit = commit_request_core && !commit_seen;
 
     always @(posedge core_clk) begin
-        if (core_zero)
+        if (!commit_request_core)
             commit_seen <= 1'b0;
         else if (table_commit && table_done)
-            commit_seen <= commit_request_core;
+            commit_seen <= 1'b1;
     end
 
-    cdc_sync commit_seen_sync (
+    cdc_sync #(.RESET_VALUE(1'b1)) commit_seen_sync (
         .clk (ctrl_clk),
-        .rst (1'b0),
+        .rst (commit_reset),
         .d   (commit_seen),
         .q   (commit_seen_ctrl)
     );

@@ -96,7 +96,7 @@ module meagre_top #(
         .rx_word              (rx_word)
     );
 
-    wire        rx_entry_valid, rx_entry_ready;
+    wire        rx_entry_valid, rx_entry_ready, rx_entry_open;
     wire [71:0] rx_entry;
     wire        rx_aligned, rx_lost, rx_scanning;
     wire [31:0] rx_frames_good, rx_headers_bad, rx_frames_bad, rx_format_errors;
@@ -128,6 +128,7 @@ module meagre_top #(
         .entry_valid      (rx_entry_valid),
         .entry_data       (rx_entry),
         .entry_ready      (rx_entry_ready),
+        .entry_open       (rx_entry_open),
         .aligned          (rx_aligned),
         .lost             (rx_lost),
         .scanning         (rx_scanning),
@@ -154,6 +155,7 @@ module meagre_top #(
         .wr_valid (rx_entry_valid),
         .wr_data  (rx_entry),
         .wr_ready (rx_entry_ready),
+        .wr_open  (rx_entry_open),
         .rd_clk   (core_clk),
         .rd_rst   (core_rst),
         .rd_valid (core_entry_valid),
@@ -171,6 +173,7 @@ module meagre_top #(
     wire [223:0] core_counters;
 
     wire rx_rst_core, tx_rst_core;
+    wire tx_start_hold;
 
     // these levels must keep acting while core itself is in reset, so the synchronizer
     // resets to "in reset"
@@ -189,6 +192,7 @@ module meagre_top #(
         .rx_ready       (core_entry_ready),
         .rx_reset_level (rx_rst_core),
         .tx_reset_level (tx_rst_core),
+        .tx_hold_level  (tx_start_hold),
         .table_commit   (table_commit),
         .table_entry    (table_entry),
         .table_data     (table_data),
@@ -244,6 +248,7 @@ module meagre_top #(
         .fifo_data         (tx_entry),
         .fifo_ready        (tx_entry_ready),
         .tx_word           (tx_word),
+        .start_hold        (tx_start_hold),
         .polarity          (tx_polarity),
         .prbs_send         (tx_prbs_send),
         .crc_inject        (tx_crc_inject),
@@ -327,4 +332,17 @@ module meagre_top #(
 
     // status lights: link aligned, and traffic leaving
     assign led = {~tx_rst & tx_entry_valid, rx_aligned};
+
+`ifndef SYNTHESIS
+    // a symbol still being received starts only while the framer owes at most HOLD_LIMIT
+    // IDLE words outside the test mode and reset; the hold crosses into core_clk, so this
+    // checks the margin of that crossing in every top-level run
+    always @(posedge core_clk)
+        if (core.control.readout.starting_open && !link_tx.reset && !link_tx.testing &&
+            link_tx.idles_owed > link_tx.HOLD_LIMIT) begin
+            $display("meagre_top: a symbol still being received started with %0d IDLE words owed at %0t",
+                     link_tx.idles_owed, $time);
+            $fatal(1);
+        end
+`endif
 endmodule

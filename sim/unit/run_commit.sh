@@ -23,7 +23,7 @@ run() {
     shift
     if timeout 300 "$@" > "$build/$name.log" 2>&1 && grep -q "^PASS tb_commit" "$build/$name.log"; then
         echo "pass $name: $(grep '^PASS tb_commit' "$build/$name.log")"
-        grep "^applies\|^applied again\|^ctrl resets\|^core resets\|^check" "$build/$name.log" | sed 's/^/    /'
+        grep "^commits\|^applies\|^applied again\|^withdrawn\|^ctrl resets\|^core resets\|^check" "$build/$name.log" | sed 's/^/    /'
     else
         echo "FAIL run_commit: $name, see $build/$name.log"
         grep -m5 "FAIL" "$build/$name.log" || tail -5 "$build/$name.log"
@@ -45,37 +45,58 @@ iverilog -g2005 -Wall -Wno-timescale -DCDC_RANDOM_CAPTURE=3.0 -o "$build/tb_comm
     $bench $rtl $regs $core_table
 run icarus_skewed_seed4 vvp -n "$build/tb_commit_skewed.vvp" +seed=4 +commits=40 +rules_only
 
-# planted faults in copies of the RTL, each caught by a named check. These runs place
-# every reset at a staged copy, where both faults show within a few commits.
+# planted faults in copies of the RTL, each caught by a named check, side by side. The runs
+# place every reset at the state given, where each fault shows within a few commits.
 plant() {
-    local name=$1 file=$2 expression=$3 check=$4
+    local name=$1 file=$2 expression=$3 plan=$4 check=$5
     local copy=$build/planted_$name/$(basename "$file")
     mkdir -p "$build/planted_$name"
     sed "$expression" "$file" > "$copy"
     if cmp -s "$file" "$copy"; then
-        echo "FAIL run_commit: the $name fault was not planted"
-        exit 1
+        echo "FAIL run_commit: the $name fault was not planted" > "$build/planted_$name.verdict"
+        return
     fi
     local sources="$rtl $regs $core_table"
     sources=${sources/$file/$copy}
     iverilog -g2005 -Wno-timescale -o "$build/planted_$name.vvp" $bench $sources
-    if timeout 300 vvp -n "$build/planted_$name.vvp" +seed=1 +commits=200 +plan=3 +stop_on_fail \
+    if timeout 300 vvp -n "$build/planted_$name.vvp" +seed=1 +commits=200 +plan=$plan +stop_on_fail \
             > "$build/planted_$name.log" 2>&1; then
         echo "FAIL run_commit: the $name fault passed"
-        exit 1
-    fi
-    grep -q "^FAIL .*: $check: " "$build/planted_$name.log" ||
-        { echo "FAIL run_commit: the $name fault stopped for another reason, see $build/planted_$name.log"; exit 1; }
-    echo "pass $name caught: $(grep -m1 '^FAIL' "$build/planted_$name.log")"
+    elif ! grep -q "^FAIL .*: $check: " "$build/planted_$name.log"; then
+        echo "FAIL run_commit: the $name fault stopped for another reason, see $build/planted_$name.log"
+    else
+        echo "pass $name caught: $(grep -m1 '^FAIL' "$build/planted_$name.log")"
+    fi > "$build/planted_$name.verdict"
 }
 
-# acknowledge on table_done alone
-plant acknowledge_on_done $regs \
-    's/else if (table_commit \&\& table_done)/else if (table_done)/' \
-    "late withdrawal not acknowledged"
-# a copy never dropped on a withdrawal, so it is kept across a restart
+# a copy never dropped on a withdrawal, so it is kept across a new request
 plant copy_kept $core_table \
     "s/if (!commit) begin/if (1'b0) begin/; s/end else if (apply \&\& staged_valid) begin/end else if (apply \&\& staged) begin/" \
-    "late withdrawal not acknowledged"
+    3 "late withdrawal not acknowledged" &
+# the acknowledge cleared by a core reset, so that the request is taken again
+plant seen_cleared_by_core_reset $regs \
+    's/if (!commit_request_core)$/if (!commit_request_core || core_rst)/' \
+    4 "late withdrawal not acknowledged" &
+# pending cleared without waiting for the acknowledge
+plant applied_without_acknowledge $regs \
+    's/wire commit_applied = commit_state == COMMIT_WAIT \&\& commit_seen_ctrl;/wire commit_applied = commit_state == COMMIT_WAIT;/' \
+    0 "request only while pending" &
+# the request left standing by a ctrl reset
+plant request_kept_by_ctrl_reset $regs \
+    "s/^            commit_request <= 1'b0;$/            commit_request <= commit_request === 1'b1;/" \
+    3 "request only while pending" &
+wait
+
+status=0
+for name in copy_kept seen_cleared_by_core_reset applied_without_acknowledge request_kept_by_ctrl_reset; do
+    if [ -f "$build/planted_$name.verdict" ]; then
+        cat "$build/planted_$name.verdict"
+        grep -q "^FAIL" "$build/planted_$name.verdict" && status=1
+    else
+        echo "FAIL run_commit: the $name fault left no verdict"
+        status=1
+    fi
+done
+[ $status -eq 0 ] || exit 1
 
 echo "PASS run_commit"

@@ -95,9 +95,36 @@ done
 run_case latency "$core" tests/cases/slot_latency.json --set symbols=4 \
     && { python3 "$here/latency_steps.py" "$out/latency" || status=1; }
 run_case latency_cross "$core" tests/cases/slot_latency_cross.json --set symbols=4
-# every symbol of short_tx_reset opens within the IDLE run owed after the reset and is
-# dropped as stale, so three more symbols are sent to see traffic resume in time
+# every symbol of short_tx_reset closes within the IDLE run owed after the reset, so three
+# more symbols are sent to see the latency measured again
 run_case tx_reset_long "$core" tests/cases/short_tx_reset.json --set symbols=7
+
+# the same stimulus with the tx reset released so that a later normal close falls on the
+# last clock of the stale count and, in a second run, on the first clock after it. The first
+# run adds a tx reset whose synchronized level rises in the clock after the next normal close.
+# A third run adds a tx reset that meets the last SYMBOL_END in the output queue.
+work=$out/tx_reset_long
+placement=$(python3 "$here/check_core.py" "$work" --place-stale-edge 2> /dev/null | grep '^+tx_release')
+if [ -n "$placement" ]; then
+    set -- $placement
+    for run in inside outside queue; do
+        case $run in
+            inside)  name=tx_reset_edge_inside;  extra="$1 $2"; edge="--stale-edge inside" ;;
+            outside) name=tx_reset_edge_outside; extra=$3;      edge="--stale-edge outside" ;;
+            queue)   name=tx_reset_queue;        extra=$4;      edge= ;;
+        esac
+        folder=$out/$name
+        mkdir -p "$folder"
+        cp "$work"/*.hex "$work/expect.json" "$work/expected.txt" "$folder/"
+        if "$core" +dir="$folder" $(cat "$work/plusargs.txt") $extra > "$folder/run.out" 2>&1; then
+            python3 "$here/check_core.py" "$folder" $edge || status=1
+        else
+            fail "$name: simulation, see $folder/run.out"
+        fi
+    done
+else
+    fail "tx_reset_long: no placement of the stale edges"
+fi
 
 # protocol cases, each run once or, with an rx reset against a GOOD, once per offset
 protocol_cases=0
@@ -181,6 +208,29 @@ if [ -f "$work/tb.log" ]; then
     echo "stale bit cleared: $(tail -1 "$planted/stale.out")"
 else
     fail "no log of short_tx_reset for the planted stale bit"
+fi
+
+# a SYMBOL_START command moved back into the tx reset it waited for, and one moved back
+# into the open window it waited in under start_hold
+work=$out/tx_reset_edge_inside
+if [ -f "$work/tb.log" ]; then
+    planted=$out/planted_commands
+    mkdir -p "$planted"
+    cp "$work/expect.json" "$work/expected.txt" "$planted/"
+    awk '$1 == "X" && $3 == "tx" && $4 == "off" && !off { off = $2 }
+         $1 == "S" && off && !done { $2 = off; done = 1 } { print }' "$work/tb.log" > "$planted/tb.log"
+    python3 "$here/check_core.py" "$planted" > "$planted/tx_reset.out"
+    grep -q "while the synchronized tx reset level is high" "$planted/tx_reset.out" \
+        || fail "a SYMBOL_START command in a tx reset passed"
+    awk '$1 == "K" { closed[($2 + 1) " " $3] = 1 }
+         $1 == "S" && closed[$2 " " $3] && !done { $2 = $2 - 2; done = 1 } { print }' \
+        "$work/tb.log" > "$planted/tb.log"
+    python3 "$here/check_core.py" "$planted" > "$planted/hold.out"
+    grep -q "while the synchronized start_hold is high" "$planted/hold.out" \
+        || fail "a SYMBOL_START command of an open window under start_hold passed"
+    echo "SYMBOL_START commands moved: $(cat "$planted/tx_reset.out" "$planted/hold.out" | grep -c '^  clock.*SYMBOL_START command') caught"
+else
+    fail "no log of tx_reset_edge_inside for the planted commands"
 fi
 
 # design mutants that the tests must catch

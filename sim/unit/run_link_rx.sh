@@ -168,6 +168,52 @@ else
     fail "planted link test case build"
 fi
 
+# faults planted in a copy of the framer, which the FIFO closures must catch; each builds and
+# runs in the background and leaves a verdict like the Icarus runs
+run_planted_bg() {
+    local name=$1 old=$2 new=$3 message=$4
+    local case=$build/planted_$name
+    local verdict=$case/verilator.log.verdict
+    rm -rf "$case"
+    mkdir -p "$case/rtl"
+    bg_names+=("planted $name is caught|$verdict")
+    (
+        cp $rtl "$case/rtl/"
+        if python3 - "$case/rtl/link_rx_frame.v" "$old" "$new" <<'PY' &&
+import sys
+path, old, new = sys.argv[1:4]
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit('planted text found %d times' % text.count(old))
+open(path, 'w').write(text.replace(old, new))
+PY
+                python3 "$tb/gen_link_rx.py" "$case" > "$case/gen.log" 2>&1 &&
+                verilator_build "$case" tb_link_rx "$tb/tb_link_rx.v" "$case"/rtl/*.v; then
+            (cd "$case" && timeout 900 ./obj_tb_link_rx/Vtb_link_rx > verilator.log 2>&1)
+            if grep -q "tb_link_rx: FAIL" "$case/verilator.log" && ! grep -q "tb_link_rx: PASS" "$case/verilator.log" &&
+                    grep -q "$message" "$case/verilator.log"; then
+                echo pass > "$verdict"
+            else
+                echo fail > "$verdict"
+            fi
+        else
+            echo fail > "$verdict"
+        fi
+    ) &
+}
+
+run_planted_bg held_entry_kept \
+    "            if (!entry_open) begin
+                entry_valid <= 1'b0;" \
+    "            if (!entry_open) begin" \
+    "entry offered while the FIFO is closed"
+run_planted_bg owed_entries_kept \
+    "                close_pending <= 1'b0;
+                lost_pending <= 1'b0;
+                dropping <= open_frame" \
+    "                dropping <= open_frame" \
+    "first entry after the FIFO opens starts no frame"
+
 wait
 for entry in "${bg_names[@]}"; do
     name=${entry%%|*}

@@ -62,14 +62,16 @@ selftest() {
 
 selftest traffic1 "start-up IDLE run cut short" "symbol IDLE run cut short" "CRC-32 bit flipped" \
     "CRC-16 bit flipped" "DATA bit flipped" "DATA replaced by FILL" "IDLE index skipped" \
-    "FILL outside a frame" "latency off by one" "block counter early" "stale symbol sent"
+    "FILL outside a frame" "latency off by one" "block counter early" "stale symbol sent" \
+    "start_hold falls a clock early" "start_hold falls a clock late"
 selftest late1 "late symbol sent" "stale symbol sent" "SYMBOLS_LATE missed a drop"
 selftest prbs1 "PRBS bit flipped" "PRBS word repeated" "pattern not restarted after a tx reset" \
     "pattern in place of the CRC word" "mode begun a clock late" "exit IDLE run cut short" \
     "symbol open at entry not counted" "symbol discarded in the mode not counted" \
     "lane not inverted in a PRBS word" "lane not inverted in a DATA word" \
     "entry taken as the mode begins" "entry held in the test mode" "polarity ignored" \
-    "one more discarded symbol expected"
+    "one more discarded symbol expected" "start_hold low at a mode entry" \
+    "start_hold low as the mode ends" "start_hold falls a clock early" "start_hold falls a clock late"
 selftest crc1 "inverted CRC restored" "TX_CRCS_CORRUPTED missed a frame" \
     "merged request corrupts a second frame" "request inside a frame corrupts that frame" \
     "request in the test mode lost" "request in the clock after reset taken" \
@@ -121,6 +123,10 @@ plant open_symbol_sent prbs1 'discard_start || (symbol_open && !drop_end)' '1'"'
 plant exit_run_short prbs1 'IDLES_AFTER_RESET - 13'"'"'d1' 'IDLES_AFTER_RESET - 13'"'"'d2'
 plant open_symbol_uncounted prbs1 'discard_start || (enter && symbol_open && !dropping && !flush)' 'discard_start'
 plant dropped_symbol_counted prbs1 'enter && symbol_open && !dropping && !flush' 'enter && symbol_open && !flush'
+plant hold_limit_639 errors1 'HOLD_LIMIT = 13'"'"'d640' 'HOLD_LIMIT = 13'"'"'d639'
+plant hold_limit_641 errors1 'HOLD_LIMIT = 13'"'"'d640' 'HOLD_LIMIT = 13'"'"'d641'
+plant hold_not_at_exit prbs1 'start_hold <= testing || test_next ||' 'start_hold <= test_next ||'
+plant hold_not_at_entry prbs1 'start_hold <= testing || test_next ||' 'start_hold <= testing ||'
 wait
 
 for dir in "$out"/planted/*; do

@@ -11,6 +11,7 @@ module link_tx_ooc (
     output reg        fifo_ready,
 
     output     [83:0] tx_word,
+    output            start_hold,
 
     input      [11:0] polarity,
     input             prbs_send,
@@ -58,6 +59,7 @@ module link_tx_ooc (
         .fifo_data         (fifo_data_q),
         .fifo_ready        (ready),
         .tx_word           (tx_word),
+        .start_hold        (start_hold),
         .polarity          (polarity_q),
         .prbs_send         (prbs_send_q),
         .crc_inject        (crc_inject_q),

@@ -99,7 +99,8 @@ module tb_commit;
     reg         apply_random = 1'b0;
     reg         apply_shot = 1'b0;
     reg         apply_after_reset = 1'b0;
-    wire        apply = apply_random || apply_shot || apply_after_reset;
+    // the core makes slot starts only out of reset
+    wire        apply = (apply_random || apply_shot || apply_after_reset) && !core_rst;
     wire        staged;
     wire [1:0]  active_bank;
     wire [1:0]  staged_bank;
@@ -114,7 +115,6 @@ module tb_commit;
 
     core_table tables (
         .clk                 (core_clk),
-        .rst                 (core_rst),
         .table_commit        (table_commit),
         .table_entry         (table_entry),
         .table_data          (table_data),
@@ -167,11 +167,12 @@ module tb_commit;
     localparam CHECK_STAGING    = 0;
     localparam CHECK_WITHDRAWAL = 1;
     localparam CHECK_APPLIED    = 2;
-    localparam CHECK_RESTART    = 3;
+    localparam CHECK_REQUEST    = 3;
     localparam CHECK_READS      = 4;
     localparam CHECK_OUTCOME    = 5;
-    localparam CHECK_UNKNOWN    = 6;
-    localparam CHECK_COUNT      = 7;
+    localparam CHECK_CORE_RESET = 6;
+    localparam CHECK_UNKNOWN    = 7;
+    localparam CHECK_COUNT      = 8;
 
     integer evaluated [0:CHECK_COUNT-1];
     integer failed [0:CHECK_COUNT-1];
@@ -183,9 +184,10 @@ module tb_commit;
             CHECK_STAGING:    check_name = "one staging and one apply per request";
             CHECK_WITHDRAWAL: check_name = "late withdrawal not acknowledged";
             CHECK_APPLIED:    check_name = "acknowledge of an applied copy";
-            CHECK_RESTART:    check_name = "no request across a restart";
+            CHECK_REQUEST:    check_name = "request only while pending";
             CHECK_READS:      check_name = "reads while requested";
             CHECK_OUTCOME:    check_name = "commit outcome";
+            CHECK_CORE_RESET: check_name = "commit kept through a core reset";
             default:          check_name = "no unknown output";
         endcase
     endfunction
@@ -203,7 +205,7 @@ module tb_commit;
                 failed[index] = failed[index] + 1;
                 errors = errors + 1;
                 if (failed[index] <= 5)
-                    $display("FAIL %0t ns: %0s: %0s", $time, check_name(index), what);
+                    $display("FAIL %0.3f ns: %0s: %0s", $realtime, check_name(index), what);
                 if ($test$plusargs("stop_on_fail"))
                     $fatal(1, "FAIL tb_commit: stopped at the first error");
             end
@@ -261,8 +263,7 @@ module tb_commit;
     reg     commit_live = 1'b0;
 
     // slot starts: random ones unless the host holds them, one aimed by the host, and one in
-    // each of the two clocks after a core reset, where core_table is still in its local reset
-    // in the first
+    // each of the two clocks after a core reset, as the first symbol after it starts a slot
     reg apply_hold = 1'b0;
     reg core_rst_1 = 1'b1;
     reg core_rst_2 = 1'b1;
@@ -278,25 +279,40 @@ module tb_commit;
         core_rst_1 = core_rst;
     end
 
+    // requests as numbered at the ctrl end, each raised once by an accepted commit and
+    // lowered by its acknowledge or by a ctrl reset
+    localparam REQUESTS = 4096;
+
+    integer  request_id = 0;
+    reg      request_live [0:REQUESTS-1];
+    reg      request_withdrawn [0:REQUESTS-1];
+    integer  request_applies [0:REQUESTS-1];
+    reg      request_acknowledged [0:REQUESTS-1];
+    realtime request_fall_time = 0;
+    integer  request_index;
+
+    initial
+        for (request_index = 0; request_index < REQUESTS; request_index = request_index + 1) begin
+            request_live[request_index] = 1'b0;
+            request_withdrawn[request_index] = 1'b0;
+            request_applies[request_index] = 0;
+            request_acknowledged[request_index] = 1'b0;
+        end
+
     // core side, sampled before each edge, with _1 and _2 one and two clocks earlier
     reg     table_commit_1 = 1'b0;
     reg     table_commit_2 = 1'b0;
+    reg     request_core_1 = 1'b0;
     reg     commit_1 = 1'b0;
     reg     applied_1 = 1'b0;
+    reg     staged_valid_1 = 1'b0;
     reg     seen_next = 1'b0;
     reg     seen_known = 1'b0;
+    integer core_request = 0;
     reg     copy_valid = 1'b0;
-    reg     copy_request = 1'b0;
+    integer copy_request = -1;
     reg     copy_held = 1'b0;
-    reg     copy_restarted = 1'b0;
-    reg     apply_known = 1'b0;
-    reg     apply_request = 1'b0;
-    reg     apply_restarted = 1'b0;
-    integer apply_commit = -1;
-    reg     apply_good = 1'b0;
-    reg     ack_request = 1'b0;
-    realtime ack_time = 0;
-    realtime request_time = 0;
+    reg     copy_reset = 1'b0;
 
     integer applies = 0;
     integer acknowledged = 0;
@@ -306,53 +322,66 @@ module tb_commit;
     integer reapplies = 0;
     integer copies_dropped = 0;
     integer late_starts = 0;
+    integer kept_copies = 0;
+    integer kept_stagings = 0;
+    integer applies_after_reset = 0;
 
-    wire local_reset = tables.reset_local;
-    wire apply_now = tables.applying && !local_reset;
-    wire start_now = tables.start_load && !local_reset;
-    wire restart_now = dut.core_zero || local_reset;
+    wire apply_now = tables.applying;
+    wire start_now = tables.start_load;
     wire [6:0] staged_count = bank_counts[7*staged_bank +: 7];
     wire [6:0] active_count = bank_counts[7*active_bank +: 7];
 
-    always @(dut.commit_request) request_time = $realtime;
-
     always @(posedge core_clk) begin
-        if (!reset_pin && !core_rst)
+        if (!reset_pin)
             judge(CHECK_UNKNOWN, ^{table_commit, table_done, table_entry, staged, active_bank,
                                    bank_counts} !== 1'bx, "unknown core table output");
 
-        // commit_seen follows only an acknowledge or the zeroing
+        // a request reaches the core at most once, unless a ctrl reset withdrew it before the
+        // core sampled it
+        if (dut.commit_request_core && !request_core_1) begin
+            judge(CHECK_REQUEST, request_id > core_request, "request reached the core twice");
+            core_request = request_id;
+        end
+
+        // table_commit rises only with a new request, and only while it is pending at the ctrl
+        // end or lowered there less than three core clocks before
+        if (table_commit && !table_commit_1) begin
+            judge(CHECK_REQUEST, dut.commit_request_core && !request_core_1,
+                  "table_commit rose without a new request");
+            judge(CHECK_REQUEST, request_live[core_request % REQUESTS] ||
+                  $realtime - request_fall_time < 33.4, "table_commit rose for a request that is not pending");
+        end
+
+        // commit_seen is cleared after the request falls and set only by an acknowledge
         if (seen_known)
-            judge(CHECK_WITHDRAWAL, dut.commit_seen === seen_next, "commit_seen changed without table_commit");
-        seen_next = dut.core_zero ? 1'b0 : (table_commit && table_done) ? dut.commit_request_core : dut.commit_seen;
+            judge(CHECK_WITHDRAWAL, dut.commit_seen === seen_next, "commit_seen changed without an acknowledge");
+        seen_next = !dut.commit_request_core ? 1'b0 : (table_commit && table_done) ? 1'b1 : dut.commit_seen;
         seen_known = !reset_pin;
 
-        // a copy is dropped in the clock after the register falls
-        if (tables.staged_valid && !tables.commit && !local_reset) begin
+        // a copy is dropped in the clock after the register falls, and otherwise kept until
+        // it is applied, through a core reset too
+        if (tables.staged_valid && !tables.commit) begin
             judge(CHECK_WITHDRAWAL, commit_1, "staged copy kept after the withdrawal");
             if (commit_1)
                 copies_dropped = copies_dropped + 1;
         end
+        if (staged_valid_1 && !tables.staged_valid)
+            judge(CHECK_CORE_RESET, !commit_1 || table_done, "staged copy lost without an apply or a withdrawal");
 
         // entries are kept only from reads while table_commit is high or in the clock after
-        if (tables.entry_write && !local_reset)
+        if (tables.entry_write)
             judge(CHECK_READS, table_commit_1 || table_commit_2, "entry kept from a read while table_commit was low");
 
-        if (table_commit)
-            judge(CHECK_RESTART, dut.core_active, "table_commit while the core end is inactive");
-
+        // table_done in exactly the clock after an apply
+        judge(CHECK_APPLIED, table_done === applied_1, "table_done not in the clock after an apply");
         if (table_done) begin
-            judge(CHECK_APPLIED, applied_1, "table_done without an apply in the clock before");
             if (table_commit) begin
                 acknowledged = acknowledged + 1;
-                judge(CHECK_APPLIED, apply_good && apply_request === dut.commit_request_core && !apply_restarted,
-                      "acknowledge of a copy not applied for the current request");
-                ack_time = $realtime;
-                ack_request = dut.commit_request_core;
+                request_acknowledged[core_request % REQUESTS] = 1'b1;
             end else begin
                 unacknowledged = unacknowledged + 1;
-                judge(CHECK_WITHDRAWAL, table_commit_2 && !dut.core_active,
-                      "apply without acknowledge outside the clocks of a withdrawal");
+                judge(CHECK_WITHDRAWAL, !dut.commit_request_core,
+                      "apply without acknowledge while the request stands");
                 if (table_commit_1)
                     applies_before_fall = applies_before_fall + 1;
                 else
@@ -361,46 +390,73 @@ module tb_commit;
         end
 
         if (start_now) begin
-            judge(CHECK_STAGING, !(apply_known && apply_request === dut.commit_request_core && !apply_restarted),
-                  "second staging on an applied request");
+            judge(CHECK_STAGING, request_applies[core_request % REQUESTS] == 0 && copy_request != core_request,
+                  "second staging on one request");
             if (!table_commit)
                 late_starts = late_starts + 1;
         end
 
         if (apply_now) begin
             applies = applies + 1;
-            judge(CHECK_STAGING, !(apply_known && apply_request === dut.commit_request_core && !apply_restarted),
-                  "second apply on one request");
-            apply_good = copy_valid && copy_held && !copy_restarted && copy_request === dut.commit_request_core;
-            judge(CHECK_APPLIED, apply_good, "apply of a copy not staged for the current request");
-            judge(CHECK_OUTCOME, staged_count == committed_count, "applied table differs from the last committed");
-            if (apply_commit == commits)
+            judge(CHECK_REQUEST, dut.pending || $realtime - request_fall_time < 50.0,
+                  "apply for a request that is not pending");
+            request_applies[core_request % REQUESTS] = request_applies[core_request % REQUESTS] + 1;
+            if (request_applies[core_request % REQUESTS] > 1)
                 reapplies = reapplies + 1;
-            apply_commit = commits;
-            apply_known = 1'b1;
-            apply_request = dut.commit_request_core;
-            apply_restarted = 1'b0;
+            judge(CHECK_STAGING, request_applies[core_request % REQUESTS] == 1, "second apply on one request");
+            judge(CHECK_APPLIED, copy_valid && copy_held && copy_request == core_request,
+                  "apply of a copy not staged for the current request");
+            judge(CHECK_OUTCOME, staged_count == committed_count, "applied table differs from the last committed");
+            if (copy_reset) begin
+                kept_copies = kept_copies + 1;
+                if (core_rst_2)
+                    applies_after_reset = applies_after_reset + 1;
+            end
             copy_valid = 1'b0;
         end
 
-        // copy of the current staging
+        // the staging of the current request, and whether a core reset met it
         if (start_now) begin
             copy_valid = 1'b1;
-            copy_request = dut.commit_request_core;
+            copy_request = core_request;
             copy_held = table_commit;
-            copy_restarted = 1'b0;
+            copy_reset = 1'b0;
         end else if (copy_valid) begin
             copy_held = copy_held && table_commit;
-            copy_restarted = copy_restarted || restart_now;
+            if (core_rst && !copy_reset) begin
+                copy_reset = 1'b1;
+                if (tables.loading || tables.capture)
+                    kept_stagings = kept_stagings + 1;
+            end
         end
-        if (restart_now)
-            apply_restarted = 1'b1;
 
         applied_1 = apply_now;
         table_commit_2 = table_commit_1;
         table_commit_1 = table_commit;
+        request_core_1 = dut.commit_request_core;
         commit_1 = tables.commit;
+        staged_valid_1 = tables.staged_valid;
     end
+
+    // requests, taken from the level itself, since a ctrl reset can end one within a clock
+    integer withdrawn = 0;
+    integer withdrawn_applied = 0;
+
+    always @(posedge dut.commit_request) begin
+        judge(CHECK_REQUEST, dut.pending === 1'b1, "request raised while no commit is pending");
+        request_id = request_id + 1;
+        request_live[request_id % REQUESTS] = 1'b1;
+    end
+
+    always @(negedge dut.commit_request)
+        if (request_live[request_id % REQUESTS]) begin
+            request_live[request_id % REQUESTS] = 1'b0;
+            request_fall_time = $realtime;
+            if (dut.commit_reset) begin
+                request_withdrawn[request_id % REQUESTS] = 1'b1;
+                withdrawn = withdrawn + 1;
+            end
+        end
 
     // ctrl side, judged from pending and EVENTS rather than from the acknowledge decode
     reg     waiting_1 = 1'b0;
@@ -416,10 +472,12 @@ module tb_commit;
             judge(CHECK_OUTCOME, dut.events[4] === ((events_1 && !clear_1) || pending_cleared),
                   "EVENTS bit 4 not following the acknowledge");
 
+        // pending clears only once its request's copy has been applied and acknowledged
         if (pending_cleared) begin
             acknowledged_ctrl = acknowledged_ctrl + 1;
-            judge(CHECK_RESTART, ack_time > request_time && ack_request === dut.commit_request,
-                  "pending cleared by a stale acknowledge");
+            judge(CHECK_REQUEST, request_applies[request_id % REQUESTS] == 1 &&
+                                 request_acknowledged[request_id % REQUESTS],
+                  "pending cleared without an acknowledged apply of its request");
             judge(CHECK_OUTCOME, active_count == committed_count,
                   "pending cleared without the committed table active");
         end
@@ -454,7 +512,7 @@ module tb_commit;
                 state = AT_IDLE;
             else if (dut.commit_state == 2'd1)
                 state = AT_CHECK;
-            else if (ack_time > request_time && ack_request === dut.commit_request)
+            else if (dut.commit_state == 2'd3 && (dut.commit_seen || request_acknowledged[request_id % REQUESTS]))
                 state = AT_ACKNOWLEDGE;
             else if (tables.staged_valid)
                 state = AT_STAGED;
@@ -474,6 +532,8 @@ module tb_commit;
 
     integer ctrl_reset_state;
     integer core_reset_state;
+    integer pending_across = 0;
+    reg     pending_at_reset;
 
     always @(ctrl_reset_go) begin
         classify(ctrl_reset_state);
@@ -488,12 +548,21 @@ module tb_commit;
         reset_busy = 1'b0;
     end
 
+    // a core reset changes nothing at the ctrl end: a commit pending at its start is still
+    // pending at its end unless it was acknowledged before the reset
     always @(core_reset_go) begin
         classify(core_reset_state);
         core_resets[core_reset_state] = core_resets[core_reset_state] + 1;
+        pending_at_reset = dut.pending && core_reset_state != AT_ACKNOWLEDGE;
         core_reset_source = 1'b1;
         #(core_reset_length);
         core_reset_source = 1'b0;
+        @(negedge core_rst);
+        if (pending_at_reset) begin
+            pending_across = pending_across + 1;
+            judge(CHECK_CORE_RESET, dut.pending || request_acknowledged[request_id % REQUESTS],
+                  "commit no longer pending after a core reset");
+        end
         reset_busy = 1'b0;
     end
 
@@ -573,10 +642,9 @@ module tb_commit;
         reset_pin = 1'b0;
 
         while (commits < commit_target) begin
-            // links up and no commit pending
+            // resets over and no commit pending
             waited = 0;
-            while ((reset_busy || ctrl_rst || core_rst || !dut.core_active_ctrl || !dut.core_active ||
-                    dut.pending) && waited < 10000) begin
+            while ((reset_busy || ctrl_rst || core_rst || dut.pending) && waited < 10000) begin
                 @(posedge ctrl_clk);
                 waited = waited + 1;
             end
@@ -659,20 +727,21 @@ module tb_commit;
                     if (ctrl_side) ctrl_reset(5 + pick(50)); else core_reset(5 + pick(50));
                 end
 
-                // a ctrl reset just after the request toggles can hold table_commit high
-                // for a single clock, so that the staging starts in the late clock
+                // a ctrl reset just after the request rises can hold table_commit high for
+                // a single clock, so that the staging starts in the late clock
                 PLAN_REQUEST: begin
                     waited = 0;
-                    while (!(dut.commit_state == 2'd2 && dut.core_active_ctrl) && dut.pending &&
-                           waited < 1000) begin
-                        @(negedge ctrl_clk);
+                    while (!dut.commit_request && dut.pending && waited < 1000) begin
+                        @(posedge ctrl_clk);
+                        #0.1;
                         waited = waited + 1;
                     end
-                    @(posedge ctrl_clk);
-                    #(pick(60) * 0.1);
+                    #(pick(120) * 0.1);
                     if (ctrl_side) ctrl_reset(5 + pick(50)); else core_reset(5 + pick(50));
                 end
 
+                // the commit is staged in the core reset and applied at the first slot start
+                // after it
                 PLAN_IN_CORE_RESET: begin
                     wait_ctrl(pick(600));
                     core_reset_source = 1'b0;
@@ -709,14 +778,29 @@ module tb_commit;
         end
     endtask
 
+    integer withdrawn_unapplied;
+
     task finish_run;
         begin
-            $display("commits %0d, completed %0d, ended by a ctrl reset %0d, committed in a core reset %0d",
-                     commits, completed, cancelled, commits_in_core_reset);
+            withdrawn_applied = 0;
+            withdrawn_unapplied = 0;
+            for (request_index = 1; request_index <= request_id; request_index = request_index + 1)
+                if (request_withdrawn[request_index % REQUESTS]) begin
+                    if (request_applies[request_index % REQUESTS] != 0)
+                        withdrawn_applied = withdrawn_applied + 1;
+                    else
+                        withdrawn_unapplied = withdrawn_unapplied + 1;
+                end
+            $display("commits %0d, completed %0d, ended by a ctrl reset %0d, committed in a core reset %0d, requests %0d",
+                     commits, completed, cancelled, commits_in_core_reset, request_id);
             $display("applies %0d, acknowledged %0d (ctrl %0d), applied without acknowledge %0d: %0d in the late clock, %0d before table_commit fell",
                      applies, acknowledged, acknowledged_ctrl, unacknowledged, late_applies, applies_before_fall);
             $display("applied again after a lost acknowledge %0d, copies dropped %0d, stagings started in the late clock %0d, slot starts after a core reset %0d",
                      reapplies, copies_dropped, late_starts, starts_after_reset);
+            $display("withdrawn requests %0d: applied once %0d, not applied %0d",
+                     withdrawn, withdrawn_applied, withdrawn_unapplied);
+            $display("core resets with a commit pending %0d: stagings kept %0d, staged copies kept and applied %0d, %0d of them at the first slot start after the reset",
+                     pending_across, kept_stagings, kept_copies, applies_after_reset);
             $display("ctrl resets met: check %0d, waiting %0d, staging %0d, staged %0d, acknowledge %0d, idle %0d",
                      ctrl_resets[AT_CHECK], ctrl_resets[AT_WAITING], ctrl_resets[AT_STAGING], ctrl_resets[AT_STAGED],
                      ctrl_resets[AT_ACKNOWLEDGE], ctrl_resets[AT_IDLE]);
@@ -735,7 +819,12 @@ module tb_commit;
                 need(applies_before_fall, 2, "apply in the clock before table_commit fell");
                 need(copies_dropped, 2, "staged copy dropped");
                 need(late_starts, 2, "staging started in the late clock");
-                need(reapplies, 2, "apply again after a lost acknowledge");
+                need(withdrawn_applied, 2, "withdrawn request applied once");
+                need(withdrawn_unapplied, 2, "withdrawn request not applied");
+                need(pending_across, 3, "commit pending across a core reset");
+                need(kept_stagings, 3, "staging kept through a core reset");
+                need(kept_copies, 3, "copy kept through a core reset and applied");
+                need(applies_after_reset, 2, "apply at the first slot start after a core reset");
                 need(ctrl_resets[AT_CHECK], 3, "ctrl reset in the check");
                 need(ctrl_resets[AT_STAGING], 3, "ctrl reset in the staging");
                 need(ctrl_resets[AT_STAGED], 3, "ctrl reset with a staged copy");

@@ -16,10 +16,14 @@ ENTRY_LATENCY_PS = 150000
 COMMIT_DELAY_WORDS = 500
 CLOCK_SETTLE_PS = 10000000
 ALIVE_WORDS = 64
-# a symbol opened before the output link has sent the 6,144 IDLE words that follow a tx
-# reset is stale and dropped; the core counts 7,000 core clocks (6,222 words) after the
-# release, and this bound adds the entry latency and the level synchronizer
-STALE_WORDS = 6400
+# a tx reset that rises before a symbol's output is complete can cut it, so a symbol closed
+# before the reset rises, or this many words after it, may be missing. A symbol dropped for
+# its stale bit is allowed to be missing by check_core.py, which checks the bit itself.
+RISE_WORDS = 100
+# a symbol closed before the output link has sent the 6,144 IDLE words that follow a tx
+# reset is held by start_hold or judged late by the framer, so its latency is not measured;
+# the bound adds the entry latency and the level synchronizer
+RUN_WORDS = 6400
 
 HEAD, DATA, GOOD, BAD, HEADER_BAD, LOST, ALIVE = range(7)
 OP_ENTRY, OP_RX_ON, OP_RX_OFF, OP_CORE_ON, OP_CORE_OFF, OP_TX_ON, OP_TX_OFF, OP_COMMIT = range(8)
@@ -182,17 +186,21 @@ def commits(spi):
 
 
 def optional_symbols(result):
+    """For each symbol, whether it may be missing and whether its latency is measured."""
     deadline = None
     out = []
     for s in result.symbols:
         if s.closed_at is None:
-            out.append(True)
+            out.append((True, False))
             continue
         close = s.closed_at + core.LATENCY_WORDS
         deadline = close if deadline is None else max(deadline, close)
-        out.append(s.cleared or any(start < deadline and s.opened_at < end
-                                    + (STALE_WORDS if kind == "tx" else 0)
-                                    for kind, start, end in result.windows))
+        windows = [(kind, start, end) for kind, start, end in result.windows if start < deadline]
+        optional = s.cleared or any(kind != "tx" and s.opened_at < end
+                                    or kind == "tx" and s.closed_at < start + RISE_WORDS
+                                    for kind, start, end in windows)
+        timed = not any(kind == "tx" and s.closed_at < end + RUN_WORDS for kind, start, end in windows)
+        out.append((optional, timed))
     return out
 
 
@@ -212,18 +220,19 @@ def write(folder, description):
     with open(folder / "stimulus.hex", "w") as f:
         f.writelines(f"{time:010x}{op:02x}{data:018x}\n" for time, op, data in items)
 
-    optional = optional_symbols(result)
-    stale = {(s.slot, s.symbol) for s, maybe in zip(result.symbols, optional) if maybe}
+    fates = optional_symbols(result)
+    stale = {(s.slot, s.symbol) for s, (maybe, _) in zip(result.symbols, fates) if maybe}
     for frame in result.frames:
         if (frame["slot"], frame["symbol"]) in stale:
             frame["optional"] = True
     files.write_expected(folder / "expected.txt", name, result.frames)
     symbols = []
-    for s, optional in zip(result.symbols, optional):
+    for s, (optional, timed) in zip(result.symbols, fates):
         if s.cleared:
             continue
         normal = getattr(s, "normal_close", False)
         symbols.append({"slot": s.slot, "symbol": s.symbol, "lost": s.lost, "optional": optional,
+                        "timed": timed,
                         "blocks": len(table.users(s.entries)),
                         "stamp": s.close_position - 1 if normal else None})
     counters = {name: result.counters[name] for name in core.CORE_COUNTERS}

@@ -231,7 +231,11 @@ def check_messages(folder):
     problems = []
     if log.done is None or log.counters is None:
         return [f"the log has no end"]
-    words, _ = check_core.link_words(log, problems)
+    words, stream = check_core.link_words(log, problems)
+    starts = check_core.Starts(log)
+    starts.checked = []
+    check_core.check_commands(starts, problems)
+    check_core.check_stale(stream, starts, problems)
     frames, cut, more = check_core.files.output_frames(words)
     problems += more
     got = [(index, frame) for index, frame in frames]

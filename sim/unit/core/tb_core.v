@@ -15,6 +15,8 @@ module tb_core;
     // case files
     integer      item_count;
     integer      rx_offset;
+    integer      tx_release;
+    integer      tx_pulse;
     integer      drain_ns;
     integer      timeout;
     reg          relative;
@@ -40,6 +42,10 @@ module tb_core;
         alive = $test$plusargs("alive");
         if (!$value$plusargs("rx_offset=%d", rx_offset))
             rx_offset = 0;
+        if (!$value$plusargs("tx_release=%d", tx_release))
+            tx_release = -1;
+        if (!$value$plusargs("tx_pulse=%d", tx_pulse))
+            tx_pulse = -1;
         $readmemh({folder, "/stimulus.hex"}, items, 0, item_count - 1);
         table_files = 0;
         for (table_index = 0; table_index < 64; table_index = table_index + 1)
@@ -65,6 +71,7 @@ module tb_core;
     reg          rst = 1'b1;
     reg          rx_reset_level = 1'b0;
     reg          tx_reset_level = 1'b0;
+    reg          tx_hold_level = 1'b0;
     reg          rx_valid = 1'b0;
     reg  [71:0]  rx_data = 72'd0;
     wire         rx_ready;
@@ -87,6 +94,7 @@ module tb_core;
         .rx_ready       (rx_ready),
         .rx_reset_level (rx_reset_level),
         .tx_reset_level (tx_reset_level),
+        .tx_hold_level  (tx_hold_level),
         .table_commit   (table_commit),
         .table_entry    (table_entry),
         .table_data     (table_data),
@@ -101,6 +109,10 @@ module tb_core;
 
     // clock counts and time in picoseconds
     integer cycle = 0;
+    reg     start_waiting = 1'b0;
+    reg     rst_logged = 1'bx;
+    reg     tx_logged = 1'bx;
+    reg     hold_logged = 1'bx;
     reg     job_valid_seen = 1'b0;
     reg [63:0] now_ps;
 
@@ -229,11 +241,12 @@ module tb_core;
                     $fdisplay(log, "R %0d", cycle);
                     $fdisplay(log, "X %0d tx on", cycle);
                 end
-                8'd6: begin
-                    tx_reset_level <= 1'b0;
-                    tx_quiet = 4;
-                    $fdisplay(log, "X %0d tx off", cycle);
-                end
+                8'd6:
+                    if (tx_release < 0) begin
+                        tx_reset_level <= 1'b0;
+                        tx_quiet = 4;
+                        $fdisplay(log, "X %0d tx off", cycle);
+                    end
                 8'd7: begin
                     commit_pending = 1'b1;
                     commit_table = items[next_item][71:0];
@@ -268,6 +281,21 @@ module tb_core;
             next_item = next_item + 1;
         end
 
+        // a tx reset release placed at a given clock instead of at its item, and a further tx
+        // reset of 100 clocks placed at a given clock
+        if (cycle == tx_release || (tx_pulse >= 0 && cycle == tx_pulse + 100)) begin
+            tx_reset_level <= 1'b0;
+            tx_quiet = 4;
+            $fdisplay(log, "X %0d tx off", cycle);
+        end
+        if (cycle == tx_pulse) begin
+            tx_reset_level <= 1'b1;
+            tx_head = tx_tail;
+            tx_quiet = -1;
+            $fdisplay(log, "R %0d", cycle);
+            $fdisplay(log, "X %0d tx on", cycle);
+        end
+
         // the receiver sends ALIVE while the link is idle
         if (alive && now_ps > last_entry_ps + 800000 && now_ps > quiet_until_ps) begin
             rx_queue[rx_tail % RX_DEPTH] = {4'd6, 68'd0};
@@ -276,7 +304,8 @@ module tb_core;
             last_entry_ps = now_ps;
         end
 
-        // core reset from the case, and the FIFOs that restart with it
+        // core reset from the case, and the FIFOs that restart with it. The commit request
+        // and its acknowledge run through a core reset, so table_commit stays.
         if (cycle == 10)
             core_reset_item = 1'b0;
         if (core_reset_item) begin
@@ -284,13 +313,9 @@ module tb_core;
             rx_head = rx_tail;
             tx_head = tx_tail;
             core_quiet = 4;
-            if (commit_pending)
-                commit_quiet = -1;
         end else if (core_quiet > 0) begin
             rst <= 1'b0;
             core_quiet = core_quiet - 1;
-            if (core_quiet == 0 && commit_quiet < 0)
-                commit_quiet = 3;
         end
         if (rst) begin
             rx_head = rx_tail;
@@ -374,9 +399,28 @@ module tb_core;
         if (dut.written_valid && dut.written_last)
             $fdisplay(log, "J %0d written %0d", cycle, dut.written_tag[8:0]);
         if (dut.control.lost_open)
-            $fdisplay(log, "O %0d %0d %0d", cycle, dut.control.lost_slot, dut.control.lost_symbol);
+            $fdisplay(log, "O %0d %0d %0d %0d 1", cycle, dut.control.lost_slot, dut.control.lost_symbol,
+                      dut.control.lost_d);
         if (dut.control.real_open)
-            $fdisplay(log, "O %0d %0d %0d", cycle, dut.control.real_slot, dut.control.real_symbol);
+            $fdisplay(log, "O %0d %0d %0d %0d 0", cycle, dut.control.real_slot, dut.control.real_symbol,
+                      dut.control.real_d);
+        if (dut.control.close)
+            $fdisplay(log, "K %0d %0d %0d", cycle, dut.control.close_d, dut.control.close_normal);
+
+        // a SYMBOL_START command of the readout, logged at the clock of its decision
+        if (dut.control.readout.cmd_valid && dut.control.readout.cmd_kind == 3'd5 && !start_waiting)
+            $fdisplay(log, "S %0d %0d", cycle - 1, dut.control.readout.d);
+        start_waiting <= dut.control.readout.cmd_valid && dut.control.readout.cmd_kind == 3'd5 &&
+                         !dut.control.readout.cmd_ready;
+
+        // levels as the design samples them at this edge: the core reset, the tx reset and
+        // start_hold
+        if (rst !== rst_logged || tx_reset_level !== tx_logged || tx_hold_level !== hold_logged) begin
+            $fdisplay(log, "L %0d %0d %0d %0d", cycle, rst, tx_reset_level, tx_hold_level);
+            rst_logged = rst;
+            tx_logged = tx_reset_level;
+            hold_logged = tx_hold_level;
+        end
         if (symbol_dropped)
             $fdisplay(log, "E %0d dropped", cycle);
         if (slot_overflow)
@@ -389,6 +433,20 @@ module tb_core;
     localparam [3:0] END_ENTRY          = 4'd3;
     localparam [3:0] SYMBOL_END_ENTRY   = 4'd4;
     localparam [3:0] SYMBOL_START_ENTRY = 4'd5;
+
+    // start_hold of the transmitter: high through a tx reset and the 6,144 - 640 IDLE words
+    // after its release
+    localparam HOLD_WORDS = 6144 - 640;
+    integer hold_left = 0;
+
+    always @(posedge tx_clk)
+        if (tx_reset_level) begin
+            hold_left <= HOLD_WORDS;
+            tx_hold_level <= 1'b1;
+        end else if (hold_left > 0) begin
+            hold_left <= hold_left - 1;
+            tx_hold_level <= hold_left > 1;
+        end
 
     reg     in_frame = 1'b0;
     reg     dropping = 1'b0;

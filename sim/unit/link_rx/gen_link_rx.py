@@ -7,7 +7,7 @@ LANES = 12
 IDLE_PATTERNS = (0b1110000, 0b1111000, 0b1100000, 0b1111100)
 HDR, DATA, FILL, CHECK = 0x1, 0x2, 0x3, 0x4
 HEAD_KIND, DATA_KIND, GOOD_KIND, BAD_KIND, HEADER_BAD_KIND, LOST_KIND = 0, 1, 2, 3, 4, 5
-EXACT, GOOD_OP, RESET_OP = 0, 1, 2
+EXACT, GOOD_OP, RESET_OP, CLOSE_OP = 0, 1, 2, 3
 POWER, KEPT, RESTART, MOVED, INTERRUPTED, FARTHEST, POLARITY, IN_MODE = 0, 1, 2, 3, 4, 5, 6, 7
 
 UI_PS = 1786
@@ -21,6 +21,14 @@ PERIOD_RUN = 160
 KEPT_NEED = 150
 RECENTER_LIMIT = 11429
 NEVER = 1 << 30
+# the receive FIFO closes or opens as the framer takes this many words after the line word
+# at which the bench changes entry_open; a closure is listed a word late, so that an entry the
+# framer takes at the edge may or may not have gone out, and the bench skips those that did not
+OPEN_LATENCY = 2
+CLOSE_MARGIN = 1
+# a closure with this bit set in its line word comes three clocks into the stall that starts
+# when the entry it numbers is taken
+HELD = 1 << 31
 
 # link test mode. the framer runs behind the line, and a load given with line word w
 # cuts the link after the framer has taken the words before w - 3
@@ -180,6 +188,17 @@ class Receiver:
         self.state = 'outside'
         self.errors = []
         self.counters = dict(good=0, headers_bad=0, bad=0, format=0, losses=0, overflows=0)
+        self.closed = False
+        self.dropping = False
+
+    def close(self):
+        """The FIFO closes: nothing more is passed, and the frame in progress is dropped."""
+        self.entries.append((CLOSE_OP, 0))
+        self.closed = True
+        self.dropping = self.state in ('body', 'tail')
+
+    def open(self):
+        self.closed = False
 
     def enter_test(self):
         """The mode cuts an aligned link as a loss would, without a count."""
@@ -198,7 +217,14 @@ class Receiver:
         self.run = 0
 
     def emit(self, op, kind, payload=0):
-        self.entries.append((op, kind << 68 | payload))
+        # a frame dropped for a closed FIFO passes none of its entries, even once it opens
+        if kind == HEAD_KIND:
+            self.dropping = self.closed
+        dropped = self.dropping and kind in (HEAD_KIND, DATA_KIND, GOOD_KIND, BAD_KIND)
+        if kind in (GOOD_KIND, BAD_KIND, LOST_KIND):
+            self.dropping = False
+        if not self.closed and not dropped:
+            self.entries.append((op, kind << 68 | payload))
 
     def word(self, position, word):
         if self.testing:
@@ -542,7 +568,8 @@ def build_link_test(seed, plant_test):
 
     return dict(words=words, entries=entries, skews=skews, phases=phases, offsets=offsets,
                 slips=[(0, 1 << 28), (0, 1 << 28)], ts_low=(1 << 30, 1 << 30), stall_at=1 << 30,
-                resets=resets, counters=receiver.counters, before_reset=before_reset,
+                closures=[(NEVER, NEVER)], resets=resets, counters=receiver.counters,
+                before_reset=before_reset,
                 slip_step=2, alignments=receiver.alignments, seed=seed, plant_eyes=False,
                 settings=settings, probes=probes, polarity_lane=polarity_lane,
                 late=late_mask(offsets), swapped=swapped, moves=moves)
@@ -678,6 +705,36 @@ def build(seed, slip_step, plant, plant_eyes):
     ts_low = (ts_low[0], start + 10)
     spacer()
 
+    # the FIFO closes for a core reset with the GOOD entry of a frame held, stays closed
+    # across a whole frame and opens in the middle of a frame; it closes in the middle of a
+    # frame and opens between frames; and it closes with a DATA entry held and the BAD and
+    # LOST entries of the overflow that follows owed
+    closures = []
+    stream.frame()
+    spacer()
+    marks['hold_end'] = stream.frame(count=16) + 8
+    stream.idle(20)
+    fall = len(stream.words) - 12
+    stream.frame()
+    spacer()
+    start = stream.frame()
+    closures.append(('hold_end', fall, start + 30))
+    spacer()
+    stream.frame()
+    spacer()
+    start = stream.frame()
+    stream.idle(20)
+    closures.append((start + 30, start + 30, len(stream.words) - 10))
+    stream.frame()
+    spacer()
+    marks['hold_data'] = stream.frame() + 10
+    stream.idle(20)
+    closures.append(('hold_data', marks['hold_data'] + 6, len(stream.words) - 10))
+    stream.frame()
+    spacer()
+    stream.frame()
+    spacer()
+
     # the FIFO stays full for a few clocks inside a frame
     stream.frame()
     spacer()
@@ -781,6 +838,9 @@ def build(seed, slip_step, plant, plant_eyes):
     view = lane_view(words, slips)
     receiver = Receiver(lambda position: ts_low[0] <= position + 6 <= ts_low[1])
     stall_at = None
+    held = {}
+    closing = {fall + OPEN_LATENCY + CLOSE_MARGIN: True for _, fall, _ in closures}
+    closing.update({rise + OPEN_LATENCY: False for _, _, rise in closures})
     slip_index = 0
     corrupted = False
     before_reset = []
@@ -795,8 +855,22 @@ def build(seed, slip_step, plant, plant_eyes):
                 receiver.reset(needs[kind])
         if slip_index < len(slips) and position == slips[slip_index][1]:
             corrupted = True
+        if position in closing:
+            if closing[position]:
+                receiver.close()
+            else:
+                receiver.open()
         losses = receiver.counters['losses']
         receiver.word(position, view[position] if corrupted else word)
+        # the stall of a held closure starts as the framer's entry of this word is taken
+        for name in ('hold_end', 'hold_data'):
+            if position == marks[name]:
+                held[name] = len(receiver.entries) - 1
+        # the DATA entry after the held one finds the FIFO full, so the frame is dropped and
+        # its BAD and LOST owed, until the FIFO closes
+        if position == marks['hold_data'] + 2:
+            receiver.counters['overflows'] += 1
+            receiver.dropping = True
         if corrupted and receiver.counters['losses'] != losses:
             corrupted = False
             slip_index += 1
@@ -819,7 +893,9 @@ def build(seed, slip_step, plant, plant_eyes):
         entries[data_positions[len(data_positions) // 2]] = (op, entry ^ (1 << 17))
 
     return dict(words=words, entries=entries, skews=skews, phases=phases, offsets=offsets,
-                slips=slips, ts_low=ts_low, stall_at=stall_at, resets=resets,
+                slips=slips, ts_low=ts_low, stall_at=stall_at,
+                closures=[(HELD | held[line] if line in held else line, rise) for line, _, rise in closures],
+                resets=resets,
                 counters=receiver.counters, before_reset=before_reset, slip_step=slip_step,
                 alignments=receiver.alignments, seed=seed, plant_eyes=plant_eyes,
                 settings=[], probes=[], polarity_lane=None, late=late_mask(offsets),
@@ -843,6 +919,9 @@ def write_link(out, case):
     with open(os.path.join(out, 'resets.hex'), 'w') as handle:
         for (word, cycles, kind), counters in zip(case['resets'], case['before_reset']):
             handle.write('%08x%04x%02x%048x\n' % (word, cycles, kind, counter_bits(counters)))
+    with open(os.path.join(out, 'closures.hex'), 'w') as handle:
+        for fall, rise in case['closures']:
+            handle.write('%08x%08x\n' % (fall, rise))
     with open(os.path.join(out, 'settings.hex'), 'w') as handle:
         for position, check, lane_offsets, expect, deadline in case['settings']:
             packed = 0
@@ -864,6 +943,8 @@ def write_link(out, case):
         'localparam TS_LOW_FROM = %d;' % case['ts_low'][0],
         'localparam TS_LOW_TO = %d;' % case['ts_low'][1],
         'localparam STALL_AT = %d;' % case['stall_at'],
+        'localparam NUM_CLOSURES = %d;' % len(case['closures']),
+        'localparam EXPECT_CLOSURES = %d;' % sum(rise != NEVER for _, rise in case['closures']),
         'localparam NUM_RESETS = %d;' % len(case['resets']),
         'localparam RECENTER_LIMIT = %d;' % RECENTER_LIMIT,
         'localparam PERIOD_RUN = %d;' % PERIOD_RUN,

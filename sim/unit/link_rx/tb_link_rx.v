@@ -22,7 +22,7 @@ module tb_link_rx;
     localparam ATTEMPT_CLOCKS = 64 + 4 + 256;
 
     localparam [3:0] HEAD = 4'd0, DATA = 4'd1, GOOD = 4'd2, BAD = 4'd3, LOST = 4'd5, ALIVE = 4'd6;
-    localparam [3:0] EXACT = 4'd0, GOOD_OP = 4'd1, RESET_OP = 4'd2;
+    localparam [3:0] EXACT = 4'd0, GOOD_OP = 4'd1, RESET_OP = 4'd2, CLOSE_OP = 4'd3;
 
     // the entry bits that each kind defines; the payload of every other kind is undefined
     function [71:0] defined_bits(input [3:0] kind);
@@ -48,6 +48,7 @@ module tb_link_rx;
     reg  [83:0]  stream   [0:NUM_WORDS-1];
     reg  [75:0]  expected [0:NUM_EXPECTED-1];
     reg  [247:0] resets   [0:NUM_RESETS-1];
+    reg  [63:0]  closures [0:NUM_CLOSURES-1];
 
     reg          rst = 1'b1;
     reg          power_rst = 1'b1;
@@ -88,6 +89,10 @@ module tb_link_rx;
     wire         dut_power_rst = power_rst;
 `endif
 
+    // the receive FIFO takes nothing while it is closed
+    reg          entry_open = 1'b1;
+    wire         fifo_ready = entry_ready && entry_open;
+
     link_rx dut (
         .clk              (clk),
         .rst              (rst),
@@ -102,7 +107,8 @@ module tb_link_rx;
         .ts_valid         (ts_valid),
         .entry_valid      (entry_valid),
         .entry_data       (entry_data),
-        .entry_ready      (entry_ready),
+        .entry_ready      (fifo_ready),
+        .entry_open       (entry_open),
         .aligned          (aligned),
         .lost             (lost),
         .scanning         (scanning),
@@ -270,6 +276,7 @@ module tb_link_rx;
         $readmemh("words.hex", stream);
         $readmemh("expected.hex", expected);
         $readmemh("resets.hex", resets);
+        $readmemh("closures.hex", closures);
         skew[0] = SKEW0;   phase[0] = PHASE0;
         skew[1] = SKEW1;   phase[1] = PHASE1;
         skew[2] = SKEW2;   phase[2] = PHASE2;
@@ -389,6 +396,25 @@ module tb_link_rx;
             rst <= 1'b0;
     end
 
+    // the FIFO closes for a core reset at a line word, or, with bit 31 set, three clocks into
+    // the stall that starts when the entry numbered in the other bits is taken. It opens again
+    // at a line word.
+    integer     close_index = 0;
+    integer     hold_fall = -1;
+    wire [31:0] close_from = closures[close_index < NUM_CLOSURES ? close_index : 0][63:32];
+    wire [31:0] close_to = closures[close_index < NUM_CLOSURES ? close_index : 0][31:0];
+    wire        close_held = close_index < NUM_CLOSURES && close_from[31];
+
+    always @(posedge clk)
+        if (close_index < NUM_CLOSURES) begin
+            if (entry_open && ((!close_held && t == close_from) || (close_held && cycle == hold_fall)))
+                entry_open <= 1'b0;
+            if (!entry_open && t == close_to) begin
+                entry_open <= 1'b1;
+                close_index <= close_index + 1;
+            end
+        end
+
     // while the eyes are kept, the fabric's centre of each lane is the DELAYF setting
     wire [6:0] kept_center [0:11];
     genvar kept_lane;
@@ -400,6 +426,9 @@ module tb_link_rx;
 
     // entry checks
     integer expect_index = 0;
+    integer closures_seen = 0;
+    reg     open_before = 1'b1;
+    reg     reopened = 1'b0;
     integer last_data_cycle = 0;
     integer last_alive = -1000;
     integer silent = 0;
@@ -932,13 +961,32 @@ module tb_link_rx;
                 entry_ready <= 1'b1;
         end
 
-        if (aligned && !rst && stall == 0)
+        if (aligned && !rst && stall == 0 && entry_open)
             silent = silent + 1;
         else
             silent = 0;
 
-        if (entry_valid && entry_ready && !rst) begin
+        // nothing is offered from the clock after the FIFO closes, and the entries not taken
+        // before it closed are dropped with the rest of their frame
+        if (!open_before && entry_valid)
+            fail("entry offered while the FIFO is closed");
+        if (!entry_open && open_before) begin
+            closures_seen = closures_seen + 1;
+            while (expect_index < NUM_EXPECTED && expected[expect_index][75:72] != CLOSE_OP)
+                expect_index = expect_index + 1;
+            expect_index = expect_index + 1;
+            frame_open = 1'b0;
+        end
+        if (entry_open && !open_before)
+            reopened = 1'b1;
+        open_before = entry_open;
+
+        if (entry_valid && fifo_ready && !rst) begin
             silent = 0;
+            // after the FIFO opens, the first entry starts a frame or is an ALIVE
+            if (reopened && entry_data[71:68] != HEAD && entry_data[71:68] != ALIVE)
+                fail("first entry after the FIFO opens starts no frame");
+            reopened = 1'b0;
             if (entry_data[71:68] == ALIVE) begin
                 if (frame_open)
                     fail("ALIVE inside a frame");
@@ -953,6 +1001,8 @@ module tb_link_rx;
                 want = expected[expect_index];
                 if (want[75:72] == RESET_OP)
                     fail("entry where a reset was expected");
+                else if (want[75:72] == CLOSE_OP)
+                    fail("entry where the FIFO closes");
                 else if (want[75:72] == GOOD_OP) begin
                     if ({entry_data[71:68], entry_data[32]} !== {want[71:68], want[32]})
                         fail("GOOD entry");
@@ -967,10 +1017,12 @@ module tb_link_rx;
                     frame_open = 1'b0;
                 if (entry_data[71:68] == DATA)
                     last_data_cycle = cycle;
-                if (expect_index == STALL_AT) begin
+                if (expect_index == STALL_AT || (close_held && expect_index == close_from[30:0])) begin
                     stall = STALL_CYCLES;
                     entry_ready <= 1'b0;
                 end
+                if (close_held && expect_index == close_from[30:0])
+                    hold_fall = cycle + 3;
                 expect_index = expect_index + 1;
             end
         end
@@ -988,6 +1040,8 @@ module tb_link_rx;
             end
             if (alignments != EXPECT_ALIGNMENTS)
                 fail("number of alignments");
+            if (closures_seen != EXPECT_CLOSURES || close_index != EXPECT_CLOSURES)
+                fail("number of FIFO closures");
 `ifdef LINK_TEST
             if (setting_index != NUM_SETTINGS || probe_index != NUM_PROBES)
                 fail("settings or probes left over");
@@ -1009,8 +1063,8 @@ module tb_link_rx;
 `endif
             $display("tb_link_rx: slowest realignment after an rx reset with kept eyes: %0d clocks after the run reached phy_data",
                      worst_realign - LINE_TO_PHY);
-            $display("tb_link_rx: %0d of %0d entries matched, %0d alignments, %0d errors",
-                     expect_index, NUM_EXPECTED, alignments, errors);
+            $display("tb_link_rx: %0d of %0d entries matched, %0d alignments, %0d FIFO closures, %0d errors",
+                     expect_index, NUM_EXPECTED, alignments, closures_seen, errors);
             if (errors == 0)
                 $display("tb_link_rx: PASS");
             else

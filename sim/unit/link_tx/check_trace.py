@@ -29,10 +29,12 @@ LATE_LIMIT = 3200 - 2312 - 8
 RESTART_WINDOW_BIT = 16
 # SYMBOLS_LATE shows a drop this many clocks after its SYMBOL_START is taken
 LATE_COUNT_CLOCKS = 2
+# start_hold stays high while more IDLE words than this are owed
+HOLD_LIMIT = 640
 ASSERT_TEXT = "link_tx: fifo entry of kind"
 FIELDS = ["cycle", "word", "time", "lat_valid", "lat", "symbols", "blocks", "lost",
           "errors", "late", "rst", "time_rst", "valid", "ready", "popped", "corrupted",
-          "discarded", "send", "inject"]
+          "discarded", "send", "inject", "hold"]
 HEX_FIELDS = ("word", "time", "lat", "symbols", "blocks", "lost", "errors", "late", "corrupted",
               "discarded")
 
@@ -252,6 +254,8 @@ def check(data, keep_items=False):
                 fail("cycle %d: counters or latency not cleared in reset" % rec["cycle"])
             if rec["inject"]:
                 cover("request in reset dropped")
+            if not rec["hold"]:
+                fail("cycle %d: start_hold low in reset or in the clock after" % rec["cycle"])
 
     # segments between resets
     segments, current = [], []
@@ -310,6 +314,43 @@ def check(data, keep_items=False):
             asked = bool(rec["send"]) and not following
             testing = following
         enter_at = {cycle for cycle, what in changes if what == "ENTER"}
+
+        # start_hold from the registers of the clock before: the mode, its entry, and the
+        # long IDLE run that the reset or the end of the mode owes, counted down by the IDLE
+        # words seen on the wire
+        leave_at = {cycle for cycle, what in changes if what == "LEAVE"}
+        owed_at = {}
+        owed = IDLES_AFTER_RESET
+        for position, rec in enumerate(seg):
+            cycle = rec["cycle"]
+            if position > RELEASE_CLOCKS and not testing_at[cycle] \
+                    and classify(seen(position, rec))[0] == "IDLE":
+                owed = max(owed - 1, 0)
+            owed_at[cycle] = owed
+            if cycle in leave_at:
+                owed = IDLES_AFTER_RESET
+        hold_before = True
+        hold_failures = 0
+        for position, rec in enumerate(seg):
+            cycle = rec["cycle"]
+            if position <= RELEASE_CLOCKS:
+                wanted = True
+            else:
+                wanted = (testing_at[cycle - 1] or testing_at[cycle]
+                          or owed_at[cycle - 1] > HOLD_LIMIT)
+            if bool(rec["hold"]) != wanted and hold_failures < 5:
+                hold_failures += 1
+                fail("cycle %d: start_hold %d, %d expected (%d IDLE words owed, test mode %d%d)"
+                     % (cycle, rec["hold"], wanted, owed_at.get(cycle - 1, IDLES_AFTER_RESET),
+                        testing_at.get(cycle - 1, False), testing_at[cycle]))
+            if hold_before and not wanted and position > RELEASE_CLOCKS \
+                    and owed_at[cycle - 1] == HOLD_LIMIT:
+                cover("start_hold falls at 640 owed")
+            hold_before = wanted
+        cover("start_hold through a reset")
+        for cycle, what in changes:
+            if cycle + 1 in testing_at:
+                cover("start_hold from a mode entry" if what == "ENTER" else "start_hold from a mode exit")
         for cycle, what in changes:
             if what == "ENTER" and cycle in pops_at:
                 fail("cycle %d: entry taken in the clock in which the test mode begins" % cycle)
@@ -750,7 +791,9 @@ def check(data, keep_items=False):
         "crc": ["request in reset dropped", "frame sent with its CRC inverted", "merged requests",
                 "request inside a frame", "waiting request cancelled by a tx reset",
                 "request in the test mode", "PRBS word"],
-    }[scenario["scenario"]]
+    }[scenario["scenario"]] + ["start_hold through a reset", "start_hold falls at 640 owed"]
+    if scenario["scenario"] == "prbs":
+        needs += ["start_hold from a mode entry", "start_hold from a mode exit"]
     for name in needs:
         if not coverage.get(name):
             fail("case not reached: %s" % name)
@@ -817,6 +860,14 @@ def mutations(data):
             damaged("FILL outside a frame", set_word(k_idle, fill)),
             damaged("latency off by one", lambda recs: recs[k_lat].__setitem__("lat", (recs[k_lat]["lat"] + 1) & MASK32)),
             damaged("block counter early", lambda recs: recs[k_blocks - 1].__setitem__("blocks", recs[k_blocks]["blocks"])),
+        ] + hold_mutations()
+
+    # start_hold one clock off at the end of the start-up run
+    def hold_mutations():
+        k_fall = first(lambda r: not r["hold"])
+        return [
+            damaged("start_hold falls a clock early", set_field(k_fall - 1, "hold", 0), "start_hold"),
+            damaged("start_hold falls a clock late", set_field(k_fall, "hold", 1), "start_hold"),
         ]
 
     # late rule: a symbol sent at the limit gets a stamp one clock older, so the trace shows a
@@ -889,6 +940,8 @@ def mutations(data):
         k_held = first(lambda r: r["cycle"] > longest[0] + 1 and r["cycle"] < longest[1] and r["valid"] and r["ready"])
         enter_shown = [c for c in enters if records[position[c]]["valid"]]
         enter_at = position[enter_shown[0]] if enter_shown else position[enters[0]]
+        enter_late = next(c for c in enters if records[position[c] - 1]["hold"] == 0)
+        leave_late = next(c for c in leaves if c > enter_late)
         return [
             damaged("PRBS bit flipped", flip(k_long, 40), "PRBS word"),
             damaged("PRBS word repeated", set_word(k_long + 1, records[k_long]["word"]), "PRBS word"),
@@ -912,7 +965,11 @@ def mutations(data):
             damaged_scenario("one more discarded symbol expected",
                              lambda sc: sc["expect"].__setitem__("discarded", sc["expect"]["discarded"] + 1),
                              "symbols discarded"),
-        ]
+            damaged("start_hold low at a mode entry", set_field(position[enter_late + 1], "hold", 0),
+                    "start_hold"),
+            damaged("start_hold low as the mode ends", set_field(position[leave_late + 1], "hold", 0),
+                    "start_hold"),
+        ] + hold_mutations()
 
     # crc injection, in the order of the crc stream: one request, two merged, one inside a
     # frame, one in the test mode

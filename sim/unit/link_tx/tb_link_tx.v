@@ -52,6 +52,7 @@ module tb_link_tx #(
     wire [83:0] fifo_data;
     wire        fifo_ready;
     wire [83:0] tx_word;
+    wire        start_hold;
     reg  [31:0] time_count = 32'd0;
     wire        latency_valid;
     wire [31:0] latency;
@@ -73,6 +74,7 @@ module tb_link_tx #(
         .fifo_data         (fifo_data),
         .fifo_ready        (fifo_ready),
         .tx_word           (tx_word),
+        .start_hold        (start_hold),
         .polarity          (setup[3][11:0]),
         .prbs_send         (prbs_send),
         .crc_inject        (crc_inject),
@@ -178,11 +180,11 @@ module tb_link_tx #(
             $display("FAIL tb_link_tx: fifo_ready in reset at cycle %0d", cycle);
             tb_errors = tb_errors + 1;
         end
-        $fwrite(trace, "%0d %021h %08h %0d %08h %08h %08h %08h %08h %08h %0d %0d %0d %0d %0d %08h %08h %0d %0d\n",
+        $fwrite(trace, "%0d %021h %08h %0d %08h %08h %08h %08h %08h %08h %0d %0d %0d %0d %0d %08h %08h %0d %0d %0d\n",
                 cycle, tx_word, time_count, latency_valid, latency_valid ? latency : 32'd0,
                 symbols_out, blocks_out, blocks_lost, entry_errors, symbols_late,
                 tx_rst, time_rst, fifo_valid, fifo_ready, popped,
-                crcs_corrupted, symbols_discarded, prbs_send, crc_inject);
+                crcs_corrupted, symbols_discarded, prbs_send, crc_inject, start_hold);
         if (cycle == last_cycle) begin
             $fwrite(trace, "end %0d %0d %0d\n", popped, visible, entry_count);
             $fclose(trace);
