@@ -99,6 +99,21 @@ throughput. Case descriptions are in ``tests/cases/``, expanded by ``model/gen_c
        release; that symbol is received and output
      - CI
      -
+   * - ``short_core_reset_held``, ``short_core_reset_held_load``,
+       ``short_core_reset_held_head``, ``short_core_reset_held_frame``
+     - A core reset held while a symbol arrives; nothing of it reaches the core (see
+       below)
+     - CI
+     -
+   * - ``short_commit_core_reset``, ``short_commit_core_reset_wait``
+     - A staged commit kept through a core reset and applied at the first symbol after it
+     - CI
+     -
+   * - ``short_startup_late``, ``short_tx_reset_late``, ``short_prbs_exit_late``
+     - Symbols placed around the 6,144-word IDLE run after power-up, a tx reset and PRBS
+       send mode; the late rule both ways (see below)
+     - CI
+     -
    * - ``short_ctrl_reset``
      - 41 ctrl resets in mid-traffic, each followed by a probe read stepped 6 ns later
        through the release; traffic stays bit-exact
@@ -187,12 +202,15 @@ that the specification gives under resets.
        aligns on the next 160-word IDLE run, and later symbols are bit-exact and within
        40 us. After a 400-word run the next symbol is received.
    * - core
-     - ``short_core_reset``, ``short_core_reset_first``
+     - ``short_core_reset``, ``short_core_reset_first``, ``short_core_reset_held*``,
+       ``short_commit_core_reset*``
      - Symbols in flight are discarded without output; a first frame of layer 0 that
-       arrives 16 words after the release opens its symbol.
+       arrives 16 words after the release opens its symbol. Frames that arrive during
+       the reset reach neither the core nor its counters, and a staged commit is applied
+       at the first symbol after the release.
    * - tx
      - ``short_tx_reset``, ``slot_tx_reset``, ``short_tx_reset_crc_lost``,
-       ``short_tx_reset_crc_kept``
+       ``short_tx_reset_crc_kept``, ``short_tx_reset_late``
      - The output link repeats IDLE word 0 during the reset and sends at least 6,144 IDLE
        words after it; symbols that cannot leave in time are dropped and counted in
        SYMBOLS_LATE; those sent are bit-exact and within 40 us.
@@ -209,6 +227,115 @@ that the specification gives under resets.
 The pins do not reach the first clock after a release exactly, so each transfer comes as
 close to it as the pins allow, which the testbench description gives for each domain. The
 crossings between domains are left to the unit tests of their units.
+
+The late rule around the owed IDLE runs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The output link owes 6,144 IDLE words (76.8 us) after power-up, after a tx reset and after
+PRBS send mode. Three cases send symbols at the full input rate (one every 33.5 us) so that
+their T0 falls on both sides of the end of that run, and the testbench judges each symbol
+by the late rule both ways: a symbol that can start within 11.0 us of its T0 must be sent,
+one that cannot must be missing and counted in SYMBOLS_LATE. The table gives T0 against
+the end of the run, with seed 1 at +150 ppm.
+
+.. list-table:: Symbols around the owed run
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Case
+     - Placement
+     - Outcome required
+   * - ``short_startup_late``
+     - User 0 on layer 0 (RB 0, 50 RBs, 16QAM) and user 1 on layer 1 (RB 10, 20 RBs,
+       QPSK). The first frame arrives 4.1 us before the end of the power-up run, and T0
+       falls 27.4 us after it
+     - Both symbols sent. Their last blocks leave before T0, since layers 2 and 3 hold no
+       user
+   * - ``short_tx_reset_late``
+     - Full 64QAM load. A tx reset of 320 words with the link idle, released 305 words
+       before the first frame. T0 at -41.7, -8.2, +25.3 and +58.8 us
+     - The first symbol dropped, SYMBOLS_LATE 1, the others sent within 40 us
+   * - ``short_prbs_exit_late``
+     - Full 64QAM load. PRBS send mode for 10 us with the link idle, the first frame 2 us
+       after the exit. T0 at -42.8, -9.4, +24.2 and +57.6 us
+     - The first symbol dropped, SYMBOLS_LATE 1, TX_SYMBOLS_DISCARDED 0, the others sent
+       within 40 us
+
+Frames during a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+While the core is in reset the receiver passes it nothing. The entry that the receiver
+holds when the reset begins is discarded, a frame in progress is discarded to its end, and
+frames that arrive during the reset are discarded whole, without a BAD or LOST entry. The
+rx counters still count what arrives, and the core counters count only what arrives
+after the release. The receiver sends an ALIVE entry every 64 rx clocks while it is idle,
+so the reset is placed after a pause and starts shortly before an HDR, where the entry
+held is that frame's HEAD. The CONTROL write's last rising ``spi_sck`` falls 27 words
+(337.5 ns) before the HDR at the input pins, and the core reset follows it by about
+120 to 160 ns through the register port, so it begins about 180 to 220 ns before the HDR
+reaches the pins. The reset is held until 2 us after the symbol's last word, and the next
+symbol starts 8 us after that word.
+
+.. list-table:: Core reset cases with traffic
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Case
+     - Placement
+     - Outcome required
+   * - ``short_core_reset_held``
+     - Random table; the reset starts before the first HDR of a symbol that follows a
+       600-word pause
+     - Nothing of that symbol output, the next one opens with no lost symbol before it,
+       core counters from the release only, EVENTS bit 1 clear
+   * - ``short_core_reset_held_load``
+     - Full 64QAM load; as above, held over three symbols
+     - The three symbols after the release sent within 40 us, SYMBOLS_LATE 0
+   * - ``short_core_reset_held_head``
+     - The reset starts before the HDR of frame 5, after a 100-word pause
+     - FRAMES_SKIPPED 0, EVENTS bit 1 clear
+   * - ``short_core_reset_held_frame``
+     - The reset starts inside frame 4, 27 words before the HDR of frame 5
+     - The frame in progress leaves no BAD entry: EVENTS bit 1 clear
+   * - ``short_commit_core_reset``, ``short_commit_core_reset_wait``
+     - A second table committed and staged in slot 0, EVENTS bit 4 cleared, then a core
+       reset of 240 words with the link idle; the first frame of slot 1 arrives 24 or 240
+       words after the release
+     - Slot 1 uses the second table, TABLES_APPLIED 1, STATUS bit 0 clear, EVENTS bit 4
+       set
+
+Each case of these two tables was seen to fail on the RTL of commit 6bdbdec (Verilator,
+seed 1, +150 ppm):
+
+.. list-table:: Failures on the RTL of commit 6bdbdec
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Checks that fail
+   * - ``short_startup_late``
+     - Missing symbol 0/0 (its HDR could leave 38.4 us before its limit), SYMBOLS_LATE 1
+       against 0, output frames, SYMBOLS_OUT, BLOCKS_OUT
+   * - ``short_tx_reset_late``
+     - Missing symbols 0/1 and 0/2, SYMBOLS_LATE 3 against 1, output frames, SYMBOLS_OUT,
+       BLOCKS_OUT
+   * - ``short_prbs_exit_late``
+     - Late rule (0/0 sent with its run ending 31.8 us after its limit), latency of 0/0
+       (70.7 us), missing symbols 0/2 and 0/3, SYMBOLS_LATE 3 against 1, output frames,
+       SYMBOLS_OUT, BLOCKS_OUT
+   * - ``short_core_reset_held``
+     - Output frames (24 lost blocks of the held symbol), SYMBOLS_IN 3 against 2,
+       SYMBOLS_DROPPED, BLOCKS_LOST, EVENTS bit 1
+   * - ``short_core_reset_held_load``
+     - Latency of 0/4 (50.6 us), missing symbol 0/6, SYMBOLS_LATE 2 against 1, output
+       frames, four core counters, BLOCKS_OUT, BLOCKS_LOST, EVENTS bit 1
+   * - ``short_core_reset_held_head``
+     - FRAMES_SKIPPED 1 against 0, EVENTS bit 1
+   * - ``short_core_reset_held_frame``
+     - EVENTS bit 1
+   * - ``short_commit_core_reset``, ``short_commit_core_reset_wait``
+     - Output frames (slot 1 with the first table), TABLES_APPLIED 0 against 1, STATUS
+       bit 0 still set, EVENTS bit 4 clear
 
 Link test at the top level
 ^^^^^^^^^^^^^^^^^^^^^^^^^^

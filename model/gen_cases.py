@@ -73,6 +73,15 @@ def write_symbols(path, name, result):
     path.write_text("\n".join(lines) + "\n")
 
 
+def write_registers(folder, name, description):
+    reads = description.get("final_reads", [])
+    path = folder / "expected_registers.txt"
+    if reads:
+        files.write_registers(path, name, reads)
+    elif path.exists():
+        path.unlink()
+
+
 PLACEMENTS = ("before_toggle", "after_toggle")
 
 
@@ -116,6 +125,7 @@ def write_link_case(out, description):
     files.write_spi(folder / "spi.txt", name, builder.bench.spi)
     files.write_expected(folder / "expected.txt", name, frames)
     files.write_counters(folder / "expected_counters.txt", name, counters)
+    write_registers(folder, name, description)
     write_symbols(folder / "symbols.txt", name, result)
     record["generator"] = "model/gen_cases.py"
     (folder / "link_test.json").write_text(json.dumps(record, indent=1) + "\n")
@@ -140,6 +150,7 @@ def write_case(out, description):
     files.write_spi(folder / "spi.txt", name, stream.spi, stream.ctrl_resets)
     files.write_expected(folder / "expected.txt", name, result.frames)
     files.write_counters(folder / "expected_counters.txt", name, result.counters)
+    write_registers(folder, name, description)
     write_symbols(folder / "symbols.txt", name, result)
     return folder, stream, result
 

@@ -270,8 +270,9 @@ Where the interface specification is silent, the model chooses:
    * - ``SYMBOLS_OUT`` and a symbol with no allocation
      - Counted, although the symbol sends no block
    * - Table at reset and after a core reset
-     - The active table is empty until the first commit. A core reset keeps it, and a
-       pending commit applies at the first symbol opened after the core reset.
+     - The active table is empty after configuration until the first commit, and kept
+       through ``reset_n`` and a core reset. A pending commit applies at the first symbol
+       opened after the core reset.
    * - Shadow bank after a commit
      - Keeps its contents, so the host writes only the words that change
    * - Core timeout of 2 µs
@@ -309,9 +310,13 @@ depend on timing. The generator places its events so that this never happens.
    * - A table write or commit starts while a commit is pending, or less than 400 words
        after it applied
      - The write may be ignored
-   * - A frame word arrives within 16 words after a core reset ends, or a core reset
-       starts inside a frame
+   * - An HDR arrives within 16 words either side of the end of a core reset
      - The frame may or may not reach the core
+   * - The first frame of a symbol arrives within 16 words after a core reset starts
+       while a commit is pending
+     - The frame may open its symbol with either table
+   * - A core reset starts within 32 words after a table was applied
+     - The slot start may or may not have applied the table before the reset
    * - A symbol is still open at the end of the input
      - Its output would depend on the core timeout
 

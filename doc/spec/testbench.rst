@@ -189,6 +189,9 @@ a run that ended by the watchdog.
      - Each counter read after SNAPSHOT meets ``expected_counters.txt``
    * - ID, VERSION
      - The final reads return ``0x4D444654`` and ``0x00030000``
+   * - Register bits
+     - The final reads of STATUS and EVENTS show the bits that ``expected_registers.txt``
+       gives, for a case that has the file
    * - tx reset restart run
      - Every tx reset of the case shows at the TX pins as a repeated IDLE word of index 0
        within 2 us of its position, and at least 6,144 IDLE words follow the last repeated
@@ -197,8 +200,11 @@ a run that ended by the watchdog.
      - Every symbol with expected frames of which no complete frame arrived is excused
        (see the late rule below), and SYMBOLS_LATE equals the number of excused late
        symbols
+   * - Late rule
+     - No delivered symbol was due to be dropped by the late rule (see below)
    * - Latency
-     - Every delivered symbol's latency is positive and at most 40 us
+     - Every delivered symbol's latency is at most 40 us, and its last DATA word leaves
+       after its first input word
    * - LATENCY_LAST, LATENCY_MAX
      - The registers, in 12.5 ns units, are within 250 ns of the latencies measured at
        the pins, or both read zero when no symbol has been delivered in full since they
@@ -362,6 +368,12 @@ positions are turned into times from the driver's bit period and the positions i
 Lost symbols have no input and are not measured, and neither are symbols cleared by a core
 reset.
 
+A symbol whose users all sit in the earlier layers can send its last block before T0, as in
+``short_startup_late``. Its latency is then negative, which meets the limit, and the check
+asks only that its last DATA word leaves after its first input word. The framer gives no
+latency pulse for a negative difference, so such a symbol is left out of LATENCY_LAST and
+LATENCY_MAX.
+
 The latency monitor measures inside the chip, so its figure differs from the pins by the
 gearing and pipeline words on each side, and by the 1,000 ppm offset of the RX clock at
 most 40 ns over 40 us. The tolerance of 250 ns covers both. The registers are compared
@@ -497,29 +509,71 @@ Late rule
 ^^^^^^^^^
 
 The framer drops a symbol that cannot leave in time instead of sending it late, and counts
-it in SYMBOLS_LATE: a symbol whose SYMBOL_START entry is stale after a tx reset, or whose
-first HDR would leave more than the late limit (880 tx clocks) after T0. The bench keeps
-the limit and the register address (``0x0024``) as single constants in ``run_files.py``,
-equal to the framer's ``LATE_LIMIT`` and to the address of SYMBOLS_LATE in the register
-port.
+it in SYMBOLS_LATE. It judges a symbol closed normally as a full 64QAM symbol: the symbol
+is dropped when its first HDR could not leave within the late limit (880 tx clocks,
+11.0 us) of T0. The first HDR can leave no earlier than the end of the IDLE run that the
+output link owes, and no earlier than 160 IDLE words after the last frame of the symbol
+before it. A symbol whose T0 came before or during a tx reset is dropped in any case. The
+bench keeps the limit and the register address (``0x0024``) as single constants in
+``run_files.py``, equal to the framer's ``LATE_LIMIT`` and to the address of SYMBOLS_LATE
+in the register port.
+
+The output link owes a run of 6,144 IDLE words at three moments, which the bench finds at
+the pins as follows.
+
+.. list-table:: Owed IDLE runs
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Run
+     - Begins
+     - Ends, as the bench takes it
+   * - After power-up
+     - At ``reset_n``
+     - 6,140 words after the capture first finds the word boundary, because the capture
+       locks on the fourth IDLE word of the run at the earliest
+   * - After a tx reset
+     - At the first repeated IDLE word
+     - 6,144 words after the last repeated IDLE word
+   * - After PRBS send mode
+     - At the end of the capture's session
+     - 6,143 words after the first IDLE word that ends the session
+
+A symbol closed normally is judged from these runs and the output before it, both ways,
+with a tolerance of 250 ns on the limit. A symbol whose first HDR could leave more than
+250 ns before its limit must be delivered. A delivered symbol fails the late rule check
+when its first HDR could leave no earlier than 250 ns after its limit, counting only the
+runs that began before its first HDR, or when a tx reset came after its T0 and before its
+first HDR.
 
 A symbol of the model's output with no complete frame at the pins is excused in one of
 these ways, and fails otherwise:
 
 - it was cleared by a core reset, or was in flight at one (opened before the release and
   closed less than 3,200 words before the reset), and is not counted;
-- it is late after a tx reset: its T0 is less than 40 us before the reset shows at the
-  pins and it opened before the end of the 6,144-word IDLE run that follows;
-- it is late behind earlier output: the last complete frame of the symbols before it,
-  plus the 160 IDLE words owed after a symbol, ends later than T0 plus the late limit
-  less 250 ns.
+- it meets PRBS send mode (below) and its receive window closed while the mode was on;
+- it is late: its T0 falls before the end of a tx reset's repeated IDLE words (plus
+  250 ns) and less than 40 us before their start, or its first HDR could leave no earlier
+  than its late limit less 250 ns.
+
+A symbol closed with drops carries no valid stamp, so the framer does not judge its timing.
+It is still excused when its T0 lies less than 40 us before a tx reset and it opened
+before the end of that reset's run, or when the output before it ran past its limit, because the bench
+cannot tell when its output would start.
+
+While PRBS send mode is on, a symbol whose input is still arriving waits in the core. At
+the close of its receive window it is discarded and counted in TX_SYMBOLS_DISCARDED if the
+mode is still on, and judged by the late rule if the mode has ended. The core learns of the
+exit through a crossing, so a symbol whose window closes within 1.5 us of the end of the
+capture's session may go either way and is allowed in either counter.
 
 The expected frames of an excused symbol are optional for the output comparison. SYMBOLS_LATE
 must equal the number of late symbols. The tx counters clear at a tx reset, and the first
 late symbol opened before the last tx reset may have had its entries in the transmit FIFO
 when the reset emptied it, so that symbol widens the range by one. The expected tx counters
 lose what the late symbols would have added outside the model's own ranges. A delivered
-symbol is always measured against 40 us, so a symbol sent late fails the latency check.
+symbol is always measured against 40 us, so a symbol sent late also fails the latency
+check, unless it is small enough to make it.
 
 Resets at the pins
 ^^^^^^^^^^^^^^^^^^
@@ -663,6 +717,20 @@ and checks that each fault fails on the check it should.
    * - a restart run of 6,000 IDLE words after a tx reset
      - tx reset restart run
      - detected
+   * - nothing, in ``short_tx_reset_late`` and ``short_commit_core_reset``
+     - none
+     - passes
+   * - every symbol that opened before the end of a tx reset's run dropped, in
+       ``short_tx_reset_late``
+     - missing symbol
+     - detected
+   * - the first symbol after a PRBS exit sent instead of dropped, in
+       ``short_prbs_exit_late``
+     - late rule
+     - detected
+   * - EVENTS read as zero in ``short_commit_core_reset``
+     - register EVENTS
+     - detected
    * - ctrl reset that lasts 600 ns, so later probes read zero
      - ctrl reset probe
      - detected
@@ -713,8 +781,8 @@ and checks that each fault fails on the check it should.
      - detected
 
 The tx reset case of the self-test runs its host at 100 MHz, which only the fixture
-accepts. The self-test makes 51 runs and plants and took 3 min 10 s in Verilator with the
-build, most of it in ``short_ctrl_reset``.
+accepts. The self-test makes 56 runs and plants and took 4 min 6 s in Verilator with the
+build on a shared machine, most of it in ``short_ctrl_reset``.
 
 CI also runs the whole list of ``run_ci.sh`` against the fixture (step
 ``top-cases-loopback``, ``TB_LOOPBACK=1 TB_BUILD=build/tb_loopback sh sim/tb/run_ci.sh``),
@@ -917,12 +985,33 @@ in the release run of commit da66a5f all ten full-slot cases pass. Their restart
 symbol's four zero blocks leave at the link rate, 6.9 us each, and the worst latency of the
 slot is 26.8 us, on the symbol after it.
 
+With the late rule judged both ways, the register bits and the nine cases of the owed runs,
+held core resets and kept commits, ``run_ci.sh`` (40 short cases, six at a time, with the
+build, Verilator 5.046, seed 1) passed twice on the RTL of the working tree on commit
+6bdbdec, in 8 min 34 s and 8 min 10 s on a shared machine: 21,728 us simulated, and 3,676 us more in the passes that
+aim the two tx resets. ``run_full.sh`` passed all ten full-slot cases on the same RTL in
+3 min 47 s. The RTL of commit 6bdbdec fails 12 of the 40 short cases: the nine new ones
+(test plan) and ``short_tx_reset``, ``short_tx_reset_crc_kept`` and
+``short_tx_reset_crc_lost``, in which it drops symbols that opened during the restart run
+although their first HDR could leave within the late limit. Against the fixture 38 cases
+pass and the two aimed tx reset cases are skipped, in 1 min 20 s.
+
 Not checked
 ^^^^^^^^^^^
 
-- The late rule has run only against the fixture, because the RTL of commit a52e933 has
-  no SYMBOL_START entry and no SYMBOLS_LATE register. The limit (880 tx clocks) and the
-  address (``0x0024``) are taken from the framer and register RTL in progress.
+- The end of the IDLE run after power-up is not seen at the pins. The bench takes it from
+  the first word boundary that the capture finds, which puts it a few words early or
+  late, inside the 250 ns tolerance of the late rule.
+- The late rule is not judged for symbols closed with drops, which carry no stamp, and a
+  missing one is excused on the looser grounds of the late rule section.
+- The ALIVE entries of the receiver are not visible at the pins. The core reset cases
+  with traffic rely on placements that were seen to hold a HEAD (or, in
+  ``short_core_reset_held_frame``, a DATA entry) on the RTL of commit 6bdbdec. Another
+  seed or RX clock offset may put an ALIVE entry there instead, which these cases would
+  then not exercise.
+- The core reset's start is known at the pins only as the CONTROL write's last rising
+  ``spi_sck``, so the 180 to 220 ns between the reset and the HDR is derived from the
+  register port, not measured.
 - A reset shorter than 194 words cannot be applied through CONTROL at 25 MHz, and the
   bench has no other way in. The cases hold every reset for 250 words.
 - ``reset_n`` is asserted only at the start.
@@ -939,7 +1028,8 @@ Not checked
 - Symbols are matched by slot and symbol number, so a case longer than 256 slots would
   confuse the latency measurement.
 - The levels of ``irq_n`` and ``led`` are only checked for being known. EVENTS and STATUS
-  are judged only in the link test cases (STATUS bit 3, EVENTS bits 0 and 8), and the STATUS
+  are judged only in the link test cases (STATUS bit 3, EVENTS bits 0 and 8) and in the
+  cases with ``expected_registers.txt`` (STATUS bit 0, EVENTS bits 1 and 4), and the STATUS
   read right after each release is logged but not judged, because the domain's reset bit
   may still show. IRQ_ENABLE is judged only by the ctrl reset probes.
 - ``spi_miso`` is not checked for high impedance while ``spi_cs_n`` is high.

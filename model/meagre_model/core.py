@@ -181,6 +181,8 @@ class Spi:
 
 def _apply_spi(core, spi_state, item, position):
     start, kind, address, words = item
+    if kind == "write" and address < table.TABLE_BASE:
+        return
     busy = (core.pending is not None
             or (core.applied_at is not None and start < core.applied_at + traffic.APPLY_MARGIN))
     if kind == "write":
@@ -224,7 +226,7 @@ def run(items, spi=(), realign_words=8000):
     blind = True
     idle_run = 0
     reset_until = 0
-    core_quiet_until = -1
+    core_reset = None
     frame = None
     skip_to_idle = False
 
@@ -263,8 +265,6 @@ def run(items, spi=(), realign_words=8000):
                 count -= reset_until - position
                 position = reset_until
             is_idle = kind == "gap" or link.idle_index(value) is not None
-            if not is_idle and position < core_quiet_until:
-                raise AmbiguousCase(f"frame word {position} too close to a core reset")
             if is_idle:
                 idle_words(count)
             elif blind:
@@ -285,8 +285,22 @@ def run(items, spi=(), realign_words=8000):
                         core.close_with_drops(position)
                         skip_to_idle = True
                     else:
-                        frame = {"header": header, "words": [word], "samples": []}
-                        core.head(header, position)
+                        # the receiver passes nothing to a core in reset, and a frame that
+                        # starts in the reset is discarded whole
+                        frame = {"header": header, "words": [word], "samples": [], "core": True}
+                        if core_reset is not None:
+                            start, release = core_reset
+                            if release - ALIGN_IDLE_WORDS <= position < release + ALIGN_IDLE_WORDS:
+                                raise AmbiguousCase(f"frame at word {position} too close to the release "
+                                                    f"of a core reset")
+                            if position < release:
+                                frame["core"] = False
+                                if header.layer == 0 and header.first == 0 and core.pending is not None \
+                                        and position < start + ALIGN_IDLE_WORDS:
+                                    raise AmbiguousCase(f"first frame at word {position} meets a core reset "
+                                                        f"while a commit is pending")
+                        if frame["core"]:
+                            core.head(header, position)
                 elif wtype == link.DATA and frame is not None \
                         and len(frame["words"]) <= frame["header"].count // 2:
                     frame["words"].append(word)
@@ -298,7 +312,8 @@ def run(items, spi=(), realign_words=8000):
                     samples = np.array(frame["samples"], dtype=np.int64).reshape(-1, 4)
                     re = samples[:, [0, 2]].reshape(-1)
                     im = samples[:, [1, 3]].reshape(-1)
-                    core.end(frame["header"], re, im, good, position)
+                    if frame["core"]:
+                        core.end(frame["header"], re, im, good, position)
                     frame = None
                 else:
                     raise BadStream(f"unexpected word {word:021x} at {position}")
@@ -319,11 +334,15 @@ def run(items, spi=(), realign_words=8000):
             blind, idle_run, skip_to_idle = True, 0, False
             reset_until = position + (value if kind == "rxreset" else 0)
         elif kind == "corereset":
-            if frame is not None:
-                raise AmbiguousCase(f"core reset inside a frame at word {position}")
+            if core.applied_at is not None and position - core.applied_at < 2 * ALIGN_IDLE_WORDS:
+                raise AmbiguousCase(f"core reset at word {position} meets the slot start at "
+                                    f"{core.applied_at}")
             core.reset(position)
+            # a frame in progress is discarded to its end
+            if frame is not None:
+                frame["core"] = False
             windows.append(("core", position, position + value))
-            core_quiet_until = position + value + ALIGN_IDLE_WORDS
+            core_reset = (position, position + value)
         elif kind == "txreset":
             windows.append(("tx", position, position + value))
             tx_reset_at = position

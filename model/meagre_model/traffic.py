@@ -84,6 +84,12 @@ def bank_set(rng, pairs, modulation="64QAM"):
     return out
 
 
+def given_set(rng, allocations):
+    """Allocations listed as [layer, user, first RB, RBs, modulation]."""
+    return [(int(layer), int(user), int(first_rb), int(rbs), MODULATIONS[modulation],
+             scaling.FULL_SCALE_RMS) for layer, user, first_rb, rbs, modulation in allocations]
+
+
 TRAFFIC = {
     "random": random_set,
     "all12": all_twelve_set,
@@ -92,6 +98,7 @@ TRAFFIC = {
     "latency_cross": lambda rng: latency_set(rng, cross=True),
     "qpsk16": lambda rng: random_set(rng, modulations=("QPSK", "16QAM")),
     "bank": bank_set,
+    "given": given_set,
 }
 
 
@@ -219,6 +226,7 @@ DEFAULTS = {
     "start_idle_words": None,
     "clock_return_words": 4000,
     "symbol_idle_words": 160,
+    "final_reads": [],
 }
 
 
@@ -377,6 +385,11 @@ def _send_symbol(stream, rng, case, index, symbol_id, re, im, events, random_gap
                 stream.gap(e.get("words", 64) + e.get("idle_words", case["realign_words"]))
             elif kind in ("cut_frame", "link_lost", "clock_stop", "rx_reset"):
                 cut = e
+            elif kind in ("core_reset", "tx_reset") and "lead" in e:
+                # the reset starts this many words before the frame and may cover later frames
+                if not 0 < e["lead"] <= stream.position:
+                    raise ValueError(f"lead outside the stream: {e}")
+                _insert_event(stream, stream.position - e["lead"], kind.replace("_", ""), e.get("words", 64))
             elif kind == "core_reset":
                 stream.gap(16)
                 stream.event("corereset", e.get("words", 64))
@@ -388,6 +401,11 @@ def _send_symbol(stream, rng, case, index, symbol_id, re, im, events, random_gap
                                                e.get("probe_ns", 160) + k * e.get("probe_step_ns", 0)))
             elif kind == "tx_reset":
                 stream.event("txreset", e.get("words", 64))
+            elif kind == "write":
+                data = e["data"] if isinstance(e["data"], list) else [e["data"]]
+                if e["address"] >= TABLE_BASE:
+                    raise ValueError(f"a write event cannot reach the table: {e}")
+                stream.spi.append((stream.position + e.get("offset", 0), "write", e["address"], data))
             elif kind not in ("gap", "skip_symbols"):
                 raise ValueError(f"unknown event {kind}")
         if cut is None:

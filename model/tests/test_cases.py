@@ -147,3 +147,19 @@ def test_reader_rejects_bad_lines(tmp_path):
     counters.write_text("RX_FRAMES_GOOD 1\n")
     with pytest.raises(ValueError):
         files.read_counters(counters)
+
+
+def test_register_rules_round_trip(tmp_path):
+    reads = [{"register": "STATUS", "mask": 1, "value": 0}, {"register": "EVENTS", "mask": 16, "value": 16}]
+    path = tmp_path / "expected_registers.txt"
+    files.write_registers(path, "x", reads)
+    assert files.read_registers(path) == [(4, 1, 0, "STATUS"), (6, 16, 16, "EVENTS")]
+    assert files.read_registers(tmp_path / "absent.txt") == []
+    path.write_text(path.read_text().replace(" EVENTS", " STATUS"))
+    with pytest.raises(ValueError):
+        files.read_registers(path)
+    path.write_text("0006 0000001x 00000010 EVENTS\n")
+    with pytest.raises(ValueError):
+        files.read_registers(path)
+    with pytest.raises(ValueError):
+        files.write_registers(path, "x", [{"register": "EVENTS", "mask": 16, "value": 32}])

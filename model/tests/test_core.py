@@ -117,6 +117,49 @@ def test_core_reset_clears_symbols_in_flight():
     assert isinstance(c["BLOCKS_OUT"], tuple)
 
 
+def test_frames_in_core_reset_are_discarded():
+    held = 27 + 2518 + 160
+    _, sent, result = case(symbols=4, events=[
+        {"kind": "gap", "symbol": 1, "frame": 0, "words": 439},
+        {"kind": "core_reset", "symbol": 1, "frame": 0, "lead": 27, "words": held},
+        {"kind": "gap", "symbol": 2, "frame": 0, "words": 478}])
+    assert [s.symbol for s in result.symbols] == [0, 2, 3]
+    assert not any(f["symbol"] == 1 for f in result.frames)
+    c = result.counters
+    assert c["RX_FRAMES_GOOD"] == 160
+    assert (c["SYMBOLS_IN"], c["SYMBOLS_LOST"], c["SYMBOLS_MISSING"], c["FRAMES_SKIPPED"]) == (2, 0, 0, 0)
+
+
+def test_core_reset_inside_a_frame_discards_it():
+    _, sent, result = case(symbols=3, events=[
+        {"kind": "core_reset", "symbol": 1, "frame": 5, "lead": 27, "words": 2370},
+        {"kind": "gap", "symbol": 2, "frame": 0, "words": 478}])
+    assert result.symbols[1].cleared
+    assert all(f["optional"] for f in result.frames if f["symbol"] <= 1)
+    assert result.counters["FRAMES_SKIPPED"] == 0 and result.counters["RX_FRAMES_GOOD"] == 120
+
+
+def test_release_next_to_a_frame_is_ambiguous():
+    with pytest.raises(core.AmbiguousCase):
+        case(symbols=3, events=[{"kind": "core_reset", "symbol": 1, "frame": 0, "lead": 27, "words": 2700}])
+
+
+def test_commit_kept_through_core_reset():
+    _, sent, result = case(start_symbol=12, symbols=4, table_every_slot=True, events=[
+        {"kind": "gap", "symbol": 2, "frame": 0, "words": 3600},
+        {"kind": "core_reset", "symbol": 2, "frame": 0, "words": 240, "resume_words": 24}])
+    assert [s.entries for s in result.symbols] == [x.table for x in sent]
+    assert sent[1].table != sent[2].table
+    assert result.counters["TABLES_APPLIED"] == 1
+
+
+def test_given_allocations():
+    _, sent, _ = case(symbols=1, traffic="given",
+                      traffic_args={"allocations": [[0, 0, 0, 50, "16QAM"], [1, 1, 10, 20, "QPSK"]]})
+    assert sorted((a.layer, a.user, a.first_rb, a.rbs, a.modulation) for a in table.allocations(sent[0].table)) \
+        == [(0, 0, 0, 50, demap.QAM16), (1, 1, 10, 20, demap.QPSK)]
+
+
 def test_table_applies_at_slot_start():
     _, sent, result = case(start_symbol=12, symbols=4, table_every_slot=True)
     assert sent[0].table == sent[1].table != sent[2].table == sent[3].table

@@ -140,6 +140,10 @@ CTRL_GUARD_NS = 2000.0
 # a tx reset costs the measurement of a complete symbol only if its repeated IDLE word
 # reaches the pins within three words of the symbol's last CRC word
 TX_RESET_REACH_NS = 100.0
+# the capture finds the word boundary on the fourth IDLE word of the run after power-up
+POWER_UP_LOCK_WORDS = 4
+# the core learns that PRBS send mode has ended within this time of the last pattern word
+PRBS_EXIT_MARGIN_NS = 1500.0
 
 
 def ctrl_release_ns(khz):
@@ -224,6 +228,7 @@ def tx_restarts(checks, tx_resets, holds, frames, clock, word_ns):
         ok = hold["index"] == 0 and (idles is None or idles >= run_files.TX_RESTART_WORDS)
         checks.record(ok, f"{name} restart run", detail + f", at least {run_files.TX_RESTART_WORDS} required")
         matched.append({"position": position, "value": value, "hold_first_ns": hold["first_ns"],
+                        "hold_last_ns": hold["last_ns"],
                         "restart_end_ns": hold["last_ns"] + run_files.TX_RESTART_WORDS * word_ns})
     if spare:
         checks.record(False, "repeated IDLE words", f"{len(spare)} run(s) with no tx reset, first at "
@@ -243,6 +248,7 @@ def symbol_times(symbols, measured, sent, clock, items):
         m = by_key.get((s["slot"], s["symbol"], s["opened"]))
         s["normal"] = m is not None
         s["opened_ns"] = clock.time(s["opened"])
+        s["closed_ns"] = clock.time(s["closed"])
         if m is not None and m["last_input"] in sent:
             s["t0_ns"] = sent[m["last_input"]]
             continue
@@ -258,10 +264,58 @@ def symbol_times(symbols, measured, sent, clock, items):
             s["t0_ns"] = clock.time(s["closed"]) + (between + 1) * clock.word_ns
 
 
-def account_missing(checks, symbols, frames, restarts, core_resets, reads, prbs_send=()):
+def owed_runs(result, restarts, sessions, word_ns):
+    """The IDLE runs that the output link owes before a frame: the one after power-up, one
+    after every tx reset and one after every exit from PRBS send mode."""
+    runs = []
+    if result["capture_first_lock_ns"] >= 0:
+        # the capture locks on the fourth IDLE word of the run at the earliest
+        words = run_files.TX_RESTART_WORDS - POWER_UP_LOCK_WORDS
+        end = result["capture_first_lock_ns"] + words * word_ns
+        runs.append({"name": "the power-up run", "start_ns": 0.0, "end_ns": end})
+    for r in restarts:
+        runs.append({"name": f"the run after the tx reset at word {r['position']}",
+                     "start_ns": r["hold_first_ns"], "end_ns": r["restart_end_ns"]})
+    for session in sessions:
+        if "end_ns" in session and not session["open"]:
+            runs.append({"name": "the run after PRBS send mode", "start_ns": session["end_ns"],
+                         "end_ns": session["end_ns"] + (run_files.TX_RESTART_WORDS - 1) * word_ns})
+    return runs
+
+
+def earliest_start(runs, link_free_ns, before_ns):
+    """Earliest time a symbol's first HDR can leave, from the runs begun before before_ns and
+    the end of the output before it with its 160 IDLE words, and the reason."""
+    best, why = None, None
+    for run in runs:
+        if run["start_ns"] < before_ns and (best is None or run["end_ns"] > best):
+            best, why = run["end_ns"], run["name"]
+    if link_free_ns is not None and (best is None or link_free_ns > best):
+        best, why = link_free_ns, "the output before it"
+    return best, why
+
+
+def prbs_fate(s, sessions):
+    """What PRBS send mode does to a symbol that it can meet: discarded when its receive window
+    closes while the mode is on, judged by the late rule when the mode has ended, either one
+    near the exit."""
+    closed_ns = s["closed_ns"]
+    for session in sessions:
+        end_ns = float("inf") if session.get("open", 1) else session["end_ns"]
+        if closed_ns < end_ns - PRBS_EXIT_MARGIN_NS:
+            return "prbs"
+        if closed_ns <= end_ns + PRBS_EXIT_MARGIN_NS:
+            return "prbs or late"
+    return "late" if sessions else "prbs"
+
+
+def account_missing(checks, symbols, frames, restarts, core_resets, reads, runs=(), prbs_send=(),
+                    sessions=()):
     """Every expected symbol with no complete frame at the pins must be excused: discarded by
     a core reset, discarded by PRBS send mode (prbs_send lists the symbols it can meet), or
-    dropped by the late rule and counted in SYMBOLS_LATE."""
+    dropped by the late rule and counted in SYMBOLS_LATE. A symbol closed normally is judged
+    by the late rule both ways: it is sent when its first HDR could leave within the late
+    limit of its T0, and dropped when it could not, within the tolerance."""
     captured = {}
     for f in frames:
         captured.setdefault(f["key"], []).append(f)
@@ -269,16 +323,34 @@ def account_missing(checks, symbols, frames, restarts, core_resets, reads, prbs_
     link_free_ns = None
     for s in symbols:
         key = (s["slot"], s["symbol"])
-        name = f"missing symbol {s['slot']}/{s['symbol']}"
+        label = f"symbol {s['slot']}/{s['symbol']}"
+        name = f"missing {label}"
         s["missing"] = bool(s["frames"]) and key not in captured
         s["excuse"] = None
         s["cut"] = False
+        limit_ns = s["t0_ns"] + run_files.LATE_LIMIT_CLOCKS * TX_WORD_NS
+        # a tx reset that falls after T0 and before the release drops the symbol in any case
+        reset = next((r for r in restarts if s["t0_ns"] < r["hold_last_ns"] + MONITOR_TOLERANCE_NS
+                      and s["t0_ns"] + LATENCY_LIMIT_NS > r["hold_first_ns"]), None)
         if s["frames"] and not s["missing"]:
+            first_ns = captured[key][0]["hdr_ns"]
             s["last_data_ns"] = captured[key][-1]["data_ns"]
             s["last_end_ns"] = captured[key][-1]["end_ns"]
             # a symbol whose output a reset cut never reaches its SYMBOL_END
             s["frames_captured"] = len(captured[key])
             s["cut"] = s["frames_captured"] < len(s["frames"])
+            judged = s["normal"] and s["kind"] == "opened" and key not in prbs_send \
+                and not any(optional for optional, _ in s["frames"])
+            if judged:
+                earliest, why = earliest_start(runs, link_free_ns, first_ns)
+                if reset is not None and first_ns > reset["hold_first_ns"]:
+                    checks.record(False, f"late rule, {label}", f"sent from {first_ns / 1000:.3f} us although "
+                                  f"its T0 ({s['t0_ns'] / 1000:.3f} us) precedes the release of the tx reset "
+                                  f"at word {reset['position']}")
+                elif earliest is not None and earliest > limit_ns + MONITOR_TOLERANCE_NS:
+                    checks.record(False, f"late rule, {label}", f"sent although its first HDR could leave no "
+                                  f"earlier than {earliest / 1000:.3f} us ({why}), later than its late limit "
+                                  f"{limit_ns / 1000:.3f} us")
             link_free_ns = captured[key][-1]["end_ns"] + run_files.SYMBOL_IDLE_WORDS * TX_WORD_NS
             continue
         if not s["missing"]:
@@ -288,18 +360,36 @@ def account_missing(checks, symbols, frames, restarts, core_resets, reads, prbs_
             s["excuse"] = "core"
             print(f"NOTE {name}: discarded by a core reset")
             continue
-        if key in prbs_send:
+        fate = prbs_fate(s, sessions) if key in prbs_send else "late"
+        if fate == "prbs":
             s["excuse"] = "prbs"
             print(f"NOTE {name}: discarded by PRBS send mode")
             continue
-        deadline_ns = s["t0_ns"] + run_files.LATE_LIMIT_CLOCKS * TX_WORD_NS - MONITOR_TOLERANCE_NS
-        by_reset = [r for r in restarts if s["t0_ns"] + LATENCY_LIMIT_NS > r["hold_first_ns"]
-                    and s["opened_ns"] < r["restart_end_ns"]]
-        busy = link_free_ns is not None and link_free_ns > deadline_ns
-        if not by_reset and not busy:
-            free = "never busy" if link_free_ns is None else f"free from {link_free_ns / 1000:.3f} us"
-            checks.record(False, name, f"not in a tx reset's IDLE run and the output link was {free}, "
-                          f"its late limit {deadline_ns / 1000:.3f} us")
+        earliest, why = earliest_start(runs, link_free_ns, limit_ns + MONITOR_TOLERANCE_NS)
+        late = earliest is not None and earliest > limit_ns - MONITOR_TOLERANCE_NS
+        if not s["normal"]:
+            # a symbol closed with drops carries no valid stamp, so it keeps a looser excuse:
+            # opened before the end of a tx reset's run, or behind earlier output
+            late = late or any(s["t0_ns"] + LATENCY_LIMIT_NS > r["hold_first_ns"]
+                               and s["opened_ns"] < r["restart_end_ns"] for r in restarts)
+        if reset is not None:
+            because = f"its T0 precedes the release of the tx reset at word {reset['position']}"
+        elif late:
+            because = f"its first HDR could leave no earlier than {earliest / 1000:.3f} us ({why})"
+        if fate == "prbs or late" and not (late or reset is not None):
+            s["excuse"] = "prbs"
+            print(f"NOTE {name}: discarded by PRBS send mode, its receive window closed at the exit")
+            continue
+        if fate == "prbs or late":
+            s["excuse"] = "prbs or late"
+            late_high += 1
+            print(f"NOTE {name}: its receive window closed at the exit from PRBS send mode and {because}, "
+                  f"so it may count in TX_SYMBOLS_DISCARDED or in SYMBOLS_LATE")
+            continue
+        if reset is None and not late:
+            start = "at once" if earliest is None else f"from {earliest / 1000:.3f} us ({why})"
+            checks.record(False, name, f"its first HDR could leave {start}, within its late limit "
+                          f"{limit_ns / 1000:.3f} us less {MONITOR_TOLERANCE_NS:.0f} ns")
             continue
         s["excuse"] = "late"
         last = restarts[-1] if restarts else None
@@ -314,8 +404,8 @@ def account_missing(checks, symbols, frames, restarts, core_resets, reads, prbs_
             late_high += 1
             last["in_flight"] = last.get("in_flight") or not earlier
             sure = "may be counted"
-        why = "in a tx reset's IDLE run" if by_reset else f"output link busy to {link_free_ns / 1000:.3f} us"
-        print(f"NOTE {name}: dropped as late ({why}), {sure} in SYMBOLS_LATE")
+        print(f"NOTE {name}: dropped as late ({because}, late limit {limit_ns / 1000:.3f} us), "
+              f"{sure} in SYMBOLS_LATE")
     got = last_read(reads, run_files.SYMBOLS_LATE_ADDRESS)
     want = str(late_low) if late_low == late_high else f"{late_low} to {late_high}"
     if got is None:
@@ -414,9 +504,13 @@ def check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns, resol
             print(f"NOTE {name[11:]}: cleared by a core reset, its latency is not measured")
             continue
         latency = s["last_data_ns"] - s["t0_ns"]
-        checks.record(0 < latency <= LATENCY_LIMIT_NS, name + ("" if s["normal"] else " (closed with drops)"),
+        checks.record(s["opened_ns"] < s["last_data_ns"] and latency <= LATENCY_LIMIT_NS,
+                      name + ("" if s["normal"] else " (closed with drops)"),
                       f"{latency / 1000:.3f} us against {LATENCY_LIMIT_NS / 1000:.0f} us")
-        if s["cut"]:
+        if latency <= 0:
+            # a symbol whose later layers hold none of its users can end before its T0
+            print(f"NOTE {name[11:]}: its last block left before its T0, the monitor never measures it")
+        elif s["cut"]:
             print(f"NOTE {name[11:]}: output cut after {s['frames_captured']} of {len(s['frames'])} "
                   f"frames, the monitor never measures it")
         elif s["normal"] and resolved.get(id(s), True):
@@ -438,12 +532,13 @@ def check_latency(checks, symbols, reads, uncertain, tx_reset_ns, ctrl_ns, resol
             not any(s["t0_ns"] - 100.0 < t < s["last_data_ns"] + 100.0 for t in uncertain)
             and not any(0.0 < t - s["last_end_ns"] < TX_RESET_REACH_NS for t in tx_reset_ns))]
     # with no symbol delivered in full since the registers were cleared, they must read zero
-    whole = [s for s in symbols if s.get("last_data_ns") is not None and not s["cut"] and s["kind"] != "cleared"]
+    whole = [s for s in symbols if s.get("last_data_ns") is not None and not s["cut"]
+             and s["kind"] != "cleared" and s["last_data_ns"] > s["t0_ns"]]
     since = [s for s in whole if not ctrl_ns or s["last_data_ns"] > ctrl_ns[-1] - CTRL_GUARD_NS]
     if not since:
         checks.record(last == 0 and largest == 0, "latency monitor at reset values",
-                      f"LATENCY_LAST {last}, LATENCY_MAX {largest}, no symbol delivered in full since "
-                      f"the registers were cleared")
+                      f"LATENCY_LAST {last}, LATENCY_MAX {largest}, no symbol with a positive latency "
+                      f"delivered in full since the registers were cleared")
         return
     if not sure:
         print(f"NOTE latency monitor: no symbol surely measured at the pins, registers read {last} and {largest}")
@@ -569,6 +664,14 @@ def check_registers(checks, reads, expected_counters, change):
             checks.record(files.check_counter(expected, got), f"counter {name}", f"{got}, expected {want}")
 
 
+def check_bits(checks, reads, rules):
+    """Register bits that the case gives for the final reads."""
+    for address, mask, value, name in rules:
+        got = last_read(reads, address)
+        detail = "not read" if got is None else f"{got:08x}, bits {mask:08x} must read {value:08x}"
+        checks.record(got is not None and got & mask == value, f"register {name}", detail)
+
+
 def linktest_address(name):
     return link_test.linktest.REGISTERS[name]
 
@@ -601,6 +704,7 @@ def main():
         ctrl_resets = files.read_ctrl_resets(case / "spi.txt")
         expected = files.read_expected(case / "expected.txt")
         expected_counters = files.read_counters(case / "expected_counters.txt")
+        register_rules = files.read_registers(case / "expected_registers.txt")
         symbols = run_files.read_symbols(case / "symbols.txt")
         aim = read_aim(case)
         result = read_result(run / "tb_result.txt")
@@ -644,7 +748,9 @@ def main():
     restarts = tx_restarts(checks, tx_resets, holds, frames, clock, word_ns)
     symbol_times(symbols, measured, sent, clock, items)
     prbs_send = {tuple(key) for key in record["tx_affected"]} if record else set()
-    account_missing(checks, symbols, frames, restarts, core_resets, reads, prbs_send)
+    runs = owed_runs(result, restarts, link_notes["sessions"], word_ns)
+    account_missing(checks, symbols, frames, restarts, core_resets, reads, runs, prbs_send,
+                    link_notes["sessions"])
     excused = {id(w) for s in symbols if s["excuse"] for _, w in s["frames"]}
     judged = [(optional or id(w) in excused, w) for s in symbols for optional, w in s["frames"]]
     problems = files.check_output(judged, captured)
@@ -654,6 +760,7 @@ def main():
                   f"{len(expected)} expected, {len(problems)} problem(s)")
 
     check_registers(checks, reads, expected_counters, tx_counter_changes(symbols, tx_resets))
+    check_bits(checks, reads, register_rules)
 
     uncertain = [clock.time(p) for p, kind, _ in events if kind in ("rxreset", "clockstop")]
     tx_reset_ns = [r["hold_first_ns"] for r in restarts]
@@ -670,17 +777,21 @@ def main():
     if prbs_send:
         # a symbol whose last frame was the one in progress at the entry may count as discarded
         mine = [s for s in symbols if (s["slot"], s["symbol"]) in prbs_send and s["frames"]]
-        discarded = [s for s in mine if s["missing"] or s["cut"]]
+        discarded = [s for s in mine if (s["missing"] and s["excuse"] == "prbs") or s["cut"]]
+        either = [s for s in mine if s["missing"] and s["excuse"] == "prbs or late"]
         ending = [s for s in mine if not s["missing"] and not s["cut"]
                   and any(0 < p["start_ns"] - s["last_end_ns"] <= 3 * TX_WORD_NS for p in link_notes["sessions"])]
         got = last_read(reads, linktest_address("TX_SYMBOLS_DISCARDED"))
-        want = f"{len(discarded)}" + (f" or {len(discarded) + len(ending)}" if ending else "")
-        checks.record(got is not None and len(discarded) <= got <= len(discarded) + len(ending),
+        high = len(discarded) + len(ending) + len(either)
+        want = f"{len(discarded)}" + (f" to {high}" if high > len(discarded) else "")
+        checks.record(got is not None and len(discarded) <= got <= high,
                       "TX_SYMBOLS_DISCARDED against the pins",
                       f"{got}, expected {want}: symbols missing or cut at the pins "
                       + " ".join(f"{s['slot']}/{s['symbol']}" for s in discarded)
                       + ("" if not ending else ", ended by the frame in progress at the entry "
-                         + " ".join(f"{s['slot']}/{s['symbol']}" for s in ending)))
+                         + " ".join(f"{s['slot']}/{s['symbol']}" for s in ending))
+                      + ("" if not either else ", closed at the exit "
+                         + " ".join(f"{s['slot']}/{s['symbol']}" for s in either)))
     link_test.check(checks, record, result, words, times, notes, link_notes, link_host, driver, frames)
     report_throughput(result)
 

@@ -15,7 +15,8 @@ from meagre_model import core, files, linktest  # noqa: E402
 FAULTS = ("llr", "crc", "header_crc", "fill_outside", "missing_frame", "cut_frame", "latency",
           "counter", "monitor", "drop_optional", "late_sent", "late_uncounted", "missing_counted",
           "restart_short", "prbs_bit", "prbs_phase", "prbs_restart", "prbs_exit_short", "prbs_entry_cut",
-          "crc_next_frame", "crc_none", "tx_polarity", "polarity_late", "discarded", "error_count")
+          "crc_next_frame", "crc_none", "tx_polarity", "polarity_late", "discarded", "error_count",
+          "late_by_opening")
 ID = 0x4D444654
 VERSION = 0x00030000
 LATENCY_LIMIT = 3200
@@ -176,7 +177,7 @@ def loopback(case, items, fault, rng, khz=25000):
         at, count = resets.pop(0)
         hold(count)
         gap_to(state["cursor"] + restart)
-        state["applied"].append(at)
+        state["applied"].append((at, count))
 
     def prbs_due():
         return plan.windows and state["cursor"] >= plan.windows[0]["entry"]
@@ -189,7 +190,7 @@ def loopback(case, items, fault, rng, khz=25000):
             if resets and state["cursor"] >= resets[0][0]:
                 at, count = resets.pop(0)
                 hold(count)
-                state["applied"].append(at)
+                state["applied"].append((at, count))
                 if fault == "prbs_restart":
                     gap_to(state["cursor"] + 10)
                 k = 0
@@ -240,10 +241,20 @@ def loopback(case, items, fault, rng, khz=25000):
             tx["TX_SYMBOLS_DISCARDED"] += 1
             continue
 
-        # the late rule: stale after a tx reset, or a first HDR beyond the late limit. a symbol
-        # closed with drops or lost has no valid stamp, and the framer never judges it late
-        stale = any(at >= tx_position(s["opened"]) for at in state["applied"])
-        late = key in measured and start - tx_position(measured[key]["last_input"]) > run_files.LATE_LIMIT_CLOCKS
+        # the late rule: T0 before the release of a tx reset, or a first HDR beyond the late
+        # limit. a symbol closed with drops or lost has no valid stamp, and the framer never
+        # judges it late, but one that opened before a tx reset is dropped.
+        if key in measured:
+            t0 = tx_position(measured[key]["last_input"])
+            stale = any(at + count >= t0 for at, count in state["applied"])
+            late = start - t0 > run_files.LATE_LIMIT_CLOCKS
+            if fault == "late_by_opening":
+                # planted: every symbol that opened before the end of the run is dropped
+                stale = stale or any(tx_position(s["opened"]) < at + count + restart
+                                     for at, count in state["applied"])
+        else:
+            stale = any(at >= tx_position(s["opened"]) for at, _ in state["applied"])
+            late = False
         if (stale or late) and not sent_late:
             if fault in ("late_sent", "restart_short") and not state["late_sent"]:
                 state["late_sent"] = True
@@ -339,6 +350,8 @@ def loopback(case, items, fault, rng, khz=25000):
     for name in core.TX_COUNTERS:
         image[core.COUNTER_ADDRESS[name]] = tx[name]
     image[run_files.SYMBOLS_LATE_ADDRESS] = tx["SYMBOLS_LATE"]
+    for address, mask, value, _ in files.read_registers(case / "expected_registers.txt"):
+        image[address] = image[address] & ~mask | value
     if fault == "late_uncounted":
         if not tx["SYMBOLS_LATE"]:
             raise SystemExit("prepare_run: no symbol dropped as late to leave uncounted")

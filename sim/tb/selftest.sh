@@ -15,7 +15,8 @@ mkdir -p "$out/runs"
 python3 model/gen_cases.py --out "$out" tests/cases/short_full1200.json tests/cases/short_tx_reset.json \
     tests/cases/short_ctrl_reset.json tests/cases/short_prbs_errors.json tests/cases/short_prbs_resets.json \
     tests/cases/short_link_polarity.json tests/cases/short_tap_sweep.json tests/cases/short_crc_inject.json \
-    tests/cases/short_tx_test_traffic.json tests/cases/short_clock_count.json > "$out/gen_cases.log"
+    tests/cases/short_tx_test_traffic.json tests/cases/short_clock_count.json tests/cases/short_tx_reset_late.json \
+    tests/cases/short_prbs_exit_late.json tests/cases/short_commit_core_reset.json > "$out/gen_cases.log"
 TB_LOOPBACK=1 sim/tb/run_case.sh --build "$sim"
 
 total=0
@@ -74,6 +75,10 @@ attempt late_sent late_sent short_tx_reset "latency of symbol" +spi_khz=100000
 attempt late_uncounted late_uncounted short_tx_reset "SYMBOLS_LATE" +spi_khz=100000
 attempt missing_counted missing_counted short_full1200 "missing symbol"
 attempt restart_short restart_short short_tx_reset "tx reset at word" +spi_khz=100000
+attempt clean_late "" short_tx_reset_late pass
+attempt late_by_opening late_by_opening short_tx_reset_late "missing symbol"
+attempt late_sent_exit late_sent short_prbs_exit_late "late rule, symbol"
+attempt clean_commit "" short_commit_core_reset pass
 attempt clean_ctrl "" short_ctrl_reset pass
 attempt ctrl_release_late "" short_ctrl_reset "ctrl reset at word" +ctrl_reset_ns=600
 attempt ctrl_release_early "" short_ctrl_reset "ctrl reset release bracketed" +ctrl_reset_ns=50
@@ -127,6 +132,9 @@ plant_in clock_absent short_clock_count clean_link_clock "link test read RX_CLOC
 plant_in lane_fault short_prbs_errors clean_link_errors "RX lane 3 faults" \
     "sed -i 's/^lane 3 \\(.*\\) invert 0 /lane 3 \\1 invert 1 /' tb_events.txt"
 plant_in no_link_capture short_prbs_errors clean_link_errors "run files" "rm link_capture.txt"
+
+plant_in events_bit short_commit_core_reset clean_commit "register EVENTS" \
+    "sed -i -E 's/^read 0006 [0-9a-f]{8} /read 0006 00000000 /' tb_events.txt"
 
 plant no_capture "run files" "rm tx_words.txt"
 plant no_result_line "run files" "grep -v '^frame_crc_errors' tb_result.txt > x && mv x tb_result.txt"
