@@ -12,6 +12,20 @@ Pins
 
 .. include:: spec/pins.rst
 
+Status LEDs
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Port
+     - High while
+   * - ``led[0]``
+     - the input link is aligned (STATUS bit 3)
+   * - ``led[1]``
+     - the tx domain is out of reset and the transmit FIFO holds an entry
+
 Link words
 ----------
 
@@ -184,16 +198,31 @@ The output of each symbol is a sequence of user blocks, one per user that has at
 one allocation in the symbol's table, in ascending user order. Symbols follow in the order
 they were received.
 
-A symbol whose last LLR could not leave within 40 us of its last input sample is dropped
-instead of being sent late. Such a symbol is missing from the output: its symbol number
-is skipped in the HDR words, and it is counted in SYMBOLS_LATE. This happens to every
-symbol that is open when the transmit side is reset, and to symbols that would have to
-wait for the IDLE run that follows that reset. The rule is given in the specification
-(link transmitter, late rule). A user block is exactly one frame. It holds the LLRs of the user's
-allocations in layer order, and within an allocation the time-domain samples in order
-(the inverse transform's output index 0 to N-1). Each sample gives 2, 4 or 6 LLRs in the
-bit order ``b(0)``, ``b(1)``, ... of the modulation mapper of 3GPP TS 38.211, section
-5.1. LLR values are defined in the specification (demapper).
+The transmitter judges each symbol as a full 64QAM symbol when its output starts, and
+drops it instead of sending it late if a symbol of that size could not leave within 40 us
+of its last input sample (specification, link transmitter, late rule). A smaller symbol
+can therefore be dropped although it would have made it. Such a symbol is missing from
+the output: its symbol number is skipped in the HDR words, and it is counted in
+SYMBOLS_LATE. After power-up, after a tx reset and after PRBS send mode the output link
+sends its 6,144 IDLE words before the next frame, and a symbol is dropped exactly when
+its first block, which can leave only after that run and after the symbols ahead of it,
+would leave too late by this rule. Whether the symbol's last input sample has arrived when
+its output could start makes no difference. A symbol whose last input sample came before
+or during a tx reset is always dropped, and the rest of a symbol whose output had begun
+when the reset came is discarded without a count.
+
+A symbol closed with drops and a lost symbol carry no stamp of their last input sample,
+so the late rule does not judge their timing and the latency monitor does not measure
+them. The latency that applies to them is given in the specification (latency). A symbol
+closed with drops whose input ended before a tx reset, during it, or while the output link
+still owed more than 640 IDLE words of a run is dropped in the same way and counted in
+SYMBOLS_LATE.
+
+A user block is exactly one frame. It holds the LLRs of the user's allocations in layer
+order, and within an allocation the time-domain samples in order (the inverse transform's
+output index 0 to N-1). Each sample gives 2, 4 or 6 LLRs in the bit order ``b(0)``,
+``b(1)``, ... of the modulation mapper of 3GPP TS 38.211, section 5.1. LLR values are
+defined in the specification (demapper).
 
 .. list-table:: Output HDR word
    :header-rows: 1
@@ -321,7 +350,9 @@ WO write only (reads return zero), RW1C read, and write 1 to clear.
      - CONTROL
      - RW
      - Bit 0 rx soft reset, bit 1 core soft reset, bit 2 tx soft reset, each held while
-       the bit is 1. Bit 3 ctrl soft reset, which clears itself.
+       the bit is 1. Bit 3 ctrl soft reset, which clears itself. Bits 0 to 2 written
+       together with bit 3 reset their domains once (specification, resets) and then
+       clear with CONTROL.
    * - ``0x0003``
      - COMMIT
      - WO
@@ -339,7 +370,12 @@ WO write only (reads return zero), RW1C read, and write 1 to clear.
    * - ``0x0006``
      - EVENTS
      - RW1C
-     - Bit 0 link lost (lane alignment or forwarded clock), bit 1 bad frame, bit 2 symbol dropped or lost, bit 3 table
+     - Bit 0 link lost (lane alignment or forwarded clock), which an rx soft reset does
+       not set. Bit 1 bad frame, set when the receiver passes the core the entry of a
+       frame with a bad header, of a frame with a bad CRC-32 or of a frame cut short (on
+       the link, by the entry to PRBS check mode or by a full receive FIFO). Frames that
+       arrive while the core is in reset are discarded by the receiver without an entry
+       and do not set it. Bit 2 symbol dropped or lost, bit 3 table
        refused, bit 4 table applied, bit 5 shadow write or commit ignored, bit 6 latency
        above LATENCY_LIMIT, bit 7 store or transpose slot overflow, bit 8 RX_POLARITY or
        TX_POLARITY write ignored
@@ -480,7 +516,7 @@ Allocation table
 Entry ``e = 24·layer + i`` (``i`` = 0 to 23) is at word addresses ``0x0100 + 2e`` and
 ``0x0101 + 2e``. The entry's position within its layer carries no meaning. Only the
 fields below are stored, and other bits read back as zero. The shadow table is zero after
-power-up and keeps its contents through a commit.
+configuration and keeps its contents through every reset and every commit.
 
 .. list-table:: Table entry
    :header-rows: 1
@@ -541,6 +577,9 @@ symbol is opened whose slot number differs from that of the last symbol opened (
 first symbol after a core reset). Pending then clears, EVENTS bit 4 sets and STATUS bit 1
 clears. Symbols opened before that keep the table they were opened with.
 
+The active table is empty after configuration until the first commit takes effect, and
+it is kept through ``reset_n`` and every soft reset.
+
 Link test and status
 --------------------
 
@@ -587,7 +626,9 @@ TX_TEST bit 0 switches the output link between normal words and the pattern.
   frame in progress was its last), and every
   symbol that reaches the transmitter while the mode is on, is discarded without a
   further word sent and counted once in TX_SYMBOLS_DISCARDED. Blocks of that symbol sent
-  before the entry are complete frames with good CRCs.
+  before the entry are complete frames with good CRCs. While the mode is on, a symbol
+  whose input is still arriving is held in the core and reaches the transmitter when its
+  input ends.
 * Exit. The transmitter sends IDLE words from the next word and owes 6,144 of them before
   its next frame, as after its own reset, so that the far end can realign or, without
   kept eyes, scan. A symbol being discarded at the exit stays discarded to its end. Later
@@ -878,6 +919,7 @@ registers keep their values through a ctrl soft reset.
 
 After the ctrl soft reset (CONTROL bit 3), the SPI port serves every transaction whose
 ``spi_cs_n`` falls at least 400 ns (20 ``ctrl_clk`` periods) after the last falling
-``spi_sck`` edge of the CONTROL write, and every register then reads its reset value. A
-transaction that starts earlier may be ignored whole: its writes are lost and its reads
-return zeros.
+``spi_sck`` edge of the CONTROL write. Every register then reads its reset value except
+the shadow table, the polarity registers and the registers that SNAPSHOT copies, which
+keep their contents. A transaction that starts earlier may be ignored whole: its writes
+are lost and its reads return zeros.

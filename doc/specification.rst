@@ -75,8 +75,8 @@ a measured result showed a fault. Each change and its reason:
    * - A symbol that can no longer leave within 40 us after a tx reset is dropped by the
        framer and counted in SYMBOLS_LATE.
      - The output link owes 6,144 IDLE words (76.8 us) after a tx reset, which the far
-       end's cold alignment needs, so symbols in flight then cannot meet the limit and
-       must not be sent late (third review, row 21).
+       end's cold alignment needs, so a symbol that has to wait for that run can miss the
+       limit, and must then not be sent late (third review, row 21).
    * - A user block is exactly one frame.
      - The plan allowed one or more; one frame per block is what its output link load
        assumed, and it keeps the far end simple.
@@ -244,6 +244,14 @@ The last LLR of a symbol must leave within 40 us of the symbol's last input samp
 (``T0``, the last DATA word of layer 3 at the input pins). The worst case is a symbol at
 64QAM in every allocation, all 4,800 subcarriers allocated, in which user 0's last
 allocation is a 1,200-point allocation at the end of layer 3.
+
+A symbol closed with drops is held to the same limit. Its ``T0`` is the end of the last
+DATA word of its layer 3 at the input pins, whether or not that frame was received good,
+or the time at which the equalizer's timeline puts that word when a link failure kept it
+from the pins. The top-level testbench checks this for every delivered symbol in every
+case it runs (top-level testbench, latency measurement). A lost symbol is made only when
+the symbol after the gap opens, which can be any time after an outage, so no latency
+applies to it.
 
 The budget rests on these arrival assumptions: a symbol is sent at the full input rate or
 slower, so consecutive symbols' ``T0`` are at least 31.5 us apart; every layer is sent in
@@ -519,22 +527,26 @@ commit that was never made.
      - Every symbol in flight is discarded without output: store, packer, engines,
        transpose and tracker are cleared. Both FIFOs touching core are emptied on both
        sides. A frame being sent is cut without its CRC word, and the far end discards
-       it. A pending table commit stays pending and is applied at the first symbol
-       opened after the reset.
+       it. Frames that arrive during the reset are discarded whole by the receiver. A
+       pending table commit and its staged copy stay, and a copy staged by then is
+       applied at the first symbol opened after the reset. The staging takes at most 7 us
+       from the end of the rules check.
      - The first frame of layer 0 of any symbol after the FIFO is reinitialized
        (a few core clocks after release).
    * - tx
      - The output link sends IDLE words; a frame being sent is cut without its CRC word.
        The transmit FIFO is emptied on both sides. The readout drops the rest of the
-       symbol it was sending and goes on with the next symbol. Symbols that opened before
-       the release or while its 6,144 IDLE words are owed cannot leave within 40 us; they
-       are marked stale, dropped by the framer without a word sent, and counted in
-       SYMBOLS_LATE.
+       symbol it was sending. A symbol whose last input sample came before the release or
+       within 32 us after it cannot leave within 40 us, so it is marked stale, dropped by
+       the framer without a word sent and counted in SYMBOLS_LATE. Any other symbol waits
+       in the core until its input ends or until the output link owes at most 640 IDLE
+       words, and the late rule then judges it as usual.
      - The output link restarts with 6,144 IDLE words after release, the run that the far
        end's receiver needs to find its eyes from cold.
    * - ctrl
-     - Registers return to their reset values; counters, which live in their own
-       domains, keep counting. A commit that the core has not yet applied is cancelled.
+     - Registers other than the shadow table, the polarity registers and the snapshot
+       copies return to their reset values; counters, which live in their own domains,
+       keep counting. A commit that the core has not yet applied is cancelled.
        Traffic continues with the active table.
      - The SPI port accepts a transaction whose ``spi_cs_n`` falls after the release.
 
