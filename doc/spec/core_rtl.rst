@@ -823,7 +823,7 @@ GOOD as the core sees it. ``latency_steps.py`` prints the steps of the latency t
 the latency case.
 
 Results of ``sim/unit/run_core.sh`` on the commit that added the transmitter's start
-hold (RESULTS_COMMIT), in Verilator. Every case passes. The latency is the worst of the
+hold (6289d88), in Verilator. Every case passes. The latency is the worst of the
 case, from a symbol's last GOOD entry to its last DATA word sent, against the limit of
 3,573 clocks.
 

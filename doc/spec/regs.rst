@@ -600,7 +600,7 @@ commits pending across a core reset, stagings and staged copies kept through one
 applies at the first slot start after one, or when it has fewer than three commits
 written in a core reset or three ctrl and three core resets in each of the check, the
 staging, the staged copy and the acknowledge. The figures below are of the run on the
-commit that made the handshake level based (RESULTS_COMMIT).
+commit that made the handshake level based (6289d88).
 
 .. list-table:: Results of ``tb_commit`` (Verilator, 500 commits per seed)
    :header-rows: 1
