@@ -235,16 +235,16 @@ clocks, reset synchronizers and time counter, and the three LUTs placed directly
 
 One image serves both grades, so the routed design takes the same resources on grade 7 as
 on grade 8: 35,801 LUT4s, 25,060 flip-flops, 108 EBR and 76 multipliers on every seed of
-``runs/pnr_release2_run1``, and 37,838 LUT4s, 28,898 flip-flops, 108 EBR and 76
-multipliers on every seed of the third run in ``runs/release_3.0`` (commit 54019a7).
+``runs/pnr_release2_run1``, and 37,826 LUT4s, 28,902 flip-flops, 108 EBR and 76
+multipliers on every seed of the fourth run in ``runs/release_3.0`` (commit 69f9f43).
 
 Release 3.0 adds the link test functions to the input link receiver, the output link
 framer and the register block, and grows nothing else. Its rule is that the lines it
 does not change stay within a hundredth of release 2.0, and that the growth of the others
 is reported with what it buys. The table gives the same hierarchical count of the
 release-2.0 netlist (commit 9d1903e, ``flow/top/growth_baseline_2.tsv``) and of
-release 3.0 (commit 54019a7, ``make growth`` in the third run of ``runs/release_3.0``), beside the
-requirements' estimate of each line.
+release 3.0 (commit 69f9f43, ``make growth`` in the fourth run of ``runs/release_3.0``),
+beside the requirements' estimate of each line.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ requirements' estimate of each line.
    * - Input link receiver, deskew, framing
      - 2,500
      - 3,034
-     - 6,050
+     - 6,054
      - 1,576
      - 4,123
      - reported
@@ -295,21 +295,21 @@ requirements' estimate of each line.
    * - Completion tracker, per-user buffers
      - 3,000
      - 3,999
-     - 4,003
+     - 3,975
      - 1,751
-     - 1,751
+     - 1,753
      - a hundredth
    * - Output link framer
      - 2,000
      - 1,504
-     - 2,360
+     - 2,324
      - 635
-     - 916
+     - 917
      - reported
    * - Register port, counters, monitors
      - 2,500
      - 3,160
-     - 4,257
+     - 4,259
      - 1,749
      - 3,091
      - reported
@@ -330,23 +330,24 @@ requirements' estimate of each line.
    * - Total
      - 45,000
      - 36,250
-     - 41,223
+     - 41,165
      - 26,417
-     - 30,587
+     - 30,590
      -
 
-The receiver's growth (3,016 LUTs, 2,547 flip-flops) is the twelve PRBS-15 checkers
+The receiver's growth (3,020 LUTs, 2,547 flip-flops) is the twelve PRBS-15 checkers
 (about 2,000 LUTs, most of it their saturating 32-bit error counts), the lane naming
 sequencer (about 450 LUTs and 685 flip-flops for the marker records) and the test state,
-targets and lane status (about 600 LUTs). The framer's (856 LUTs) is the twelve pattern
+targets and lane status (about 600 LUTs). The framer's (820 LUTs) is the twelve pattern
 generators, the discard and injection control and the polarity term of the CRC. The
-register block's (1,097 LUTs, 1,342 flip-flops) is the 25-word rx diagnostic snapshot
+register block's (1,099 LUTs, 1,342 flip-flops) is the 25-word rx diagnostic snapshot
 bank and its read multiplexer, the 105-bit settings word and its handshake, and the
 frequency count. The receiver was already above its estimate in release 2.0 and is now
-6,050 LUTs against 2,500; the register block 4,257 against 2,500 and the framer 2,360
+6,054 LUTs against 2,500; the register block 4,259 against 2,500 and the framer 2,324
 against 2,000 (README, known issues). The design as a whole stays below the 45,000
-estimate. The completion tracker's RTL is unchanged; its four more LUTs (0.1 %) come from the
-synthesis of the changed hierarchy around it, within its rule.
+estimate. The completion tracker changes only with the reset mends of 6289d88 (start
+hold, stale at the close, a commit staging without reset), which leave it 24 LUTs
+smaller and two registers larger than in release 2.0, within its rule.
 
 ``flow/top/growth_baseline.tsv`` holds the release-1.0 figures, which release 2.0 was
 checked against, and ``make growth`` now checks the current design against

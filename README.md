@@ -65,25 +65,29 @@ Figures come from the runs named here, at the commit given with each.
 
 Release 3.0 (link bring-up and field diagnostics: PRBS-15 test modes on both links,
 per-lane receive status and names, a tap sweep, lane polarity, CRC injection and a
-forwarded-clock frequency count; VERSION 0x00030000): `make -j3 release` passes (exit 0
-after 4,683 s) on a clean clone of commit 54019a7 with an empty HOME
-(`runs/release_3.0`, third run): CI 23 of 23, both Murphi models, the ten full-slot runs
+forwarded-clock frequency count; VERSION 0x00030000), with the reset mends of 6289d88
+(design review rows 47 to 50): `make -j3 release` passes (exit 0 after 4,790 s) on a
+clean clone of commit 69f9f43 with an empty HOME (`runs/release_3.0`, fourth run): CI 23
+of 23 with the 40 short top-level cases, both Murphi models, the ten full-slot runs
 (worst latency 36.04 us), the growth check, the four-state run, the netlist smoke test,
-97.1 % line coverage with the new RTL, the routed crossings of all eight builds, and the
-timing rule on both grades with every seed meeting every clock. Later commits change
-documents, run records and three test runners, which now run their parts side by side
-(planted faults, register and receiver unit tests; no RTL, case or check changed); CI
-passes on a clean clone of 3ed7f62 (`runs/ci_time.md`). The second run, on commit 91a6318 before the receiver's last
-change (design review row 39), also passed.
+97.2 % line coverage, the routed crossings of all eight builds, and the timing rule on
+both grades with every seed meeting every clock. The third run, on commit 54019a7 before
+the reset mends, also passed. Later commits change documents and run records only.
 
 Met:
 
-- Whole device on both grades (`runs/release_3.0`, third run, commit 54019a7, committed
+- Whole device on both grades (`runs/release_3.0`, fourth run, commit 69f9f43, committed
   floorplan): all four seeds of grade 7 and all four of grade 8 meet every clock, with no
-  hold violation on any seed. Grade 7 core_clk 102.7, 100.4, 97.1 and 101.1 MHz; grade 8
-  110.4, 108.3, 108.5 and 107.1 MHz; rx_clk 95.7 to 126.2, tx_clk 92.6 to 123.9,
-  ctrl_clk 81.5 to 104.8, spi_sck 91.7 to 110.9 MHz. Every crossing of every build is
-  listed and within its bound. 37,838 LUT4s, 28,898 flip-flops, 108 EBR, 76 multipliers.
+  hold violation on any seed. Grade 7 core_clk 94.1, 110.4, 101.0 and 93.9 MHz; grade 8
+  114.8, 121.6, 112.8 and 112.8 MHz; rx_clk 103.6 to 124.9, tx_clk 102.6 to 125.4,
+  ctrl_clk 71.5 to 90.8, spi_sck 88.4 to 111.8 MHz. Every crossing of every build is
+  listed and within its bound. 37,826 LUT4s, 28,902 flip-flops, 108 EBR, 76 multipliers.
+- Resets at the pins (`runs/resets_at_pins.md`, design review rows 47 to 50): at
+  power-up, after a tx reset and after PRBS send mode a symbol is dropped exactly when its
+  first block could not leave in time, judged by its own stamp; a commit pending across a
+  core reset applies at the first symbol after it; nothing reaches the core or the framer
+  from before its reset. Nine short cases show it, each failing on 6bdbdec, and the
+  bench's late rule now judges a missing or delivered symbol both ways.
 - Normal operation unchanged: the 22 short cases of release 2.0 and the ten full-slot
   runs pass against the same model, every output word compared (worst full-slot latency
   36.04 us, as in release 2.0).
@@ -94,12 +98,13 @@ Met:
   left in mid-traffic with traffic back within one slot, each domain reset during a PRBS
   run with an access right after, and the frequency count at -1,000 ppm.
 - Design review of the link test plan (`doc/design_review.rst`, rows 28 to 46): 19
-  faults, each fixed or stated, with its covering test.
-- Growth (`make growth`, commit 54019a7): the lines that release 3.0 leaves alone
+  faults, each fixed or stated, with its covering test; rows 47 to 50 the reset faults
+  above, each fixed with its covering tests.
+- Growth (`make growth`, commit 69f9f43): the lines that release 3.0 leaves alone
   (store and packer, engines, demappers, transpose, completion tracker) within a
-  hundredth of release 2.0 (the tracker +0.1 %, the others unchanged); the receiver
-  grows by 3,016 LUTs, the framer by 856 and the register block by 1,097, what each buys
-  being set out in the hand-off.
+  hundredth of release 2.0 (the tracker -0.6 % in LUTs and +0.1 % in registers, the
+  others unchanged); the receiver grows by 3,020 LUTs, the framer by 820 and the register
+  block by 1,099, what each buys being set out in the hand-off.
 - Loopback fixture (the bench's self-test) passes over the whole CI list and runs in CI;
   the two aimed tx reset cases are skipped with their reason.
 - Planted faults: four rows drawn in the new receiver logic, all caught in CI.
@@ -115,12 +120,12 @@ Open: see the known issues.
 ## Known issues
 
 1. Over the estimates of the requirements' unit table, by the hierarchical count of the
-   release-3.0 RTL (commit 54019a7, `make growth`): the input link receiver takes 6,050
+   release-3.0 RTL (commit 69f9f43, `make growth`): the input link receiver takes 6,054
    LUTs against 2,500 (3,034 in release 2.0; the twelve PRBS checkers and the lane naming
-   take most of the growth), the register block 4,257 against 2,500, the output link
-   framer 2,360 against 2,000 and the completion tracker 4,003 against 3,000, most of it
+   take most of the growth), the register block 4,259 against 2,500, the output link
+   framer 2,324 against 2,000 and the completion tracker 3,975 against 3,000, most of it
    the LLR packing (`core_pack`). The whole design stays below the 45,000 estimate
-   (41,223 LUT sites by the same count). The hand-off sets out what each line's growth
+   (41,165 LUT sites by the same count). The hand-off sets out what each line's growth
    buys.
 2. The ECP5 primitive models (and the DP16KD and MULT18X18D models of the netlist test)
    are written from documentation and have not been compared with silicon or with the
@@ -186,5 +191,24 @@ Open: see the known issues.
     odd demapper's reset copy through the LLR packing commands to the readout, unchanged
     since release 2.0, which routes longer on that placement of the larger design; the
     rule held on the committed seed and two of the other three. In the third run
-    (commit 54019a7) every grade-7 seed meets, the slowest at 97.1 MHz (7.9 % margin).
-    In release 2.0 the slowest grade-7 seed reached 96.8 MHz.
+    (commit 54019a7) every grade-7 seed meets, the slowest at 97.1 MHz (7.9 % margin). In
+    the fourth run (commit 69f9f43, after the reset mends) every grade-7 seed meets, the
+    slowest at 93.9 MHz (4.3 % margin, seed 4), limited in the transpose array's write
+    address, also unchanged since release 2.0. In release 2.0 the slowest grade-7 seed
+    reached 96.8 MHz.
+15. The transmitter's start hold releases a symbol still being received once 640 IDLE
+    words or fewer are owed, which is safe while its receive window closes within 234 tx
+    clocks (2.9 us) of its T0 (`doc/spec/core_rtl.rst`, readout). That delay is about 30
+    clocks while the receive FIFO is not backed up; no run measures it with a backed-up
+    FIFO, and the simulation check in `meagre_top` watches only the words owed.
+16. A symbol closed with drops carries no stamp, so the late rule cannot judge it. It is
+    stale, and dropped, when its window closes in a tx reset, under the start hold or
+    before a later tx reset, which also drops such a symbol that could have left in the
+    last 240 of the owed words; otherwise it is sent unjudged.
+17. The top-level cases of frames during a core reset (`short_core_reset_held` and its
+    variants) place the reset so that the receiver holds a HEAD entry when it starts.
+    ALIVE entries are not visible at the pins, and the placement was confirmed with seed 1
+    at +150 ppm only; another seed could hold an ALIVE entry and miss the fault. The
+    bench takes the end of the power-up IDLE run from the capture's first lock, to within
+    a few words. The new cases have run in Verilator only.
+

@@ -29,6 +29,21 @@ framer and counted in SYMBOLS_LATE; the eleven delivered symbols are all within 
 The worst latency, 36.04 us on the review's latency case, is 0.05 us better than with the
 earlier core.
 
+## Release 3.0, fourth run: reset mends
+
+`make full` inside the fourth release-3.0 run (`runs/release_3.0`, clean clone of commit
+69f9f43, Verilator, seed 1, RX clock +150 ppm). Every figure is as in the table below
+except `slot_tx_reset`:
+
+| Case | Result | Worst latency (us) | LLR rate at the pins (Gb/s) | Symbols measured |
+|---|---|---|---|---|
+| slot_tx_reset | pass | 25.218 | 4.385 | 12 |
+
+After the tx reset the core now holds back a symbol still being received until the
+output link owes 640 IDLE words or fewer, so one more symbol of the slot is delivered
+instead of being dropped as stale, and every delivered symbol is within 40 us. The worst
+latency over the ten cases is still 36.04 us (`slot_latency`).
+
 ## Release 3.0 run
 
 `make full` inside the second release-3.0 run (`runs/release_3.0`, clean clone of commit

@@ -6,6 +6,68 @@ models and the full-slot runs side by side, then seeds 1 to 4 on grades 7 and 8 
 `flow/top/release_pnr.sh` (committed floorplan) beside the growth check, the four-state
 run, the netlist smoke test and coverage, then the routed crossing check of every build.
 
+## Fourth run: commit 69f9f43, passes
+
+Commit 6289d88 changes the RTL after the third run, to mend four faults seen at the pins
+around resets (design review rows 47 to 50, `runs/resets_at_pins.md`): the output of a
+symbol still being received waits for the transmitter's start hold, stale is decided at
+the window's close, the table commit runs through a core reset, and the receive and
+transmit sides drop what they hold for a side in reset. 69f9f43 adds the new synchronizer
+to the growth check's completion-tracker line. A first attempt of this run, on fe0b95a,
+was stopped after its growth check had failed on "2 cells in core.control.hold_level
+belong to no budget line"; that fix is the only change between the two.
+
+`make -j3 release` on a clean clone of 69f9f43 with an empty HOME, on this machine (15
+cores): exit 0 after 4,790 s (80 minutes).
+
+| Step | Result |
+|---|---|
+| CI (`make ci`, beside the models and the full-slot runs) | 23 passed, 0 failed; the 40 short top-level cases pass, the nine new ones included; the longest step the top-level cases (859 s) |
+| `make model` | messages 1,978,896 states, pipeline 1,950,564 states, both pass; every variant as required |
+| `make full` | 10 of 10 full-slot cases pass, worst latency 36.04 us; `slot_tx_reset` now delivers and measures 12 symbols (11 before), worst 25.22 us |
+| Growth check | passes: the five lines that release 3.0 leaves alone within a hundredth of release 2.0 (completion tracker -0.6 % in LUTs, +0.1 % in registers), the others reported |
+| Four-state run (Icarus, `short_full1200`) | no unknown output from 20 us after reset; 44 testbench checks pass; planted fault caught |
+| Netlist smoke test (`short_full1200`, Verilator) | 44 passed, 0 failed |
+| Line coverage (40 CI and 10 full-slot cases) | 97.2 % (3,905 of 4,018 lines) |
+| Routed crossings | 8 builds pass, the new start hold into core within its bound on each |
+| Timing rule, grade 7 | met: all four seeds meet every clock |
+| Timing rule, grade 8 | met: all four seeds meet every clock |
+
+| Clock | Target MHz | G7 seed 1 | G7 seed 2 | G7 seed 3 | G7 seed 4 | G8 seed 1 | G8 seed 2 | G8 seed 3 | G8 seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| core_clk | 90.0 | 94.1 | 110.4 | 101.0 | 93.9 | 114.8 | 121.6 | 112.8 | 112.8 |
+| rx_clk | 80.0 | 105.2 | 107.1 | 103.6 | 103.7 | 120.8 | 120.2 | 118.6 | 124.9 |
+| tx_clk | 80.0 | 102.6 | 106.0 | 103.2 | 103.0 | 125.4 | 113.1 | 113.3 | 123.9 |
+| ctrl_clk | 50.0 | 80.0 | 71.5 | 82.6 | 72.5 | 89.3 | 84.9 | 90.8 | 79.8 |
+| spi_sck | 25.0 | 91.6 | 88.4 | 101.1 | 96.7 | 103.6 | 101.9 | 108.7 | 111.8 |
+| Hold violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+
+    release: grade 7 timing rule met (committed seed 1 and 3 of the other three)
+    release: grade 8 timing rule met (committed seed 1 and 3 of the other three)
+    crossings: 8 passed, 0 failed
+    RTL line coverage 97.2 % (3905 of 4018 lines) against 90 %
+    growth: pass against flow/top/growth_baseline_2.tsv, every line within its rule in LUTs and in registers
+
+The slowest grade-7 core_clk path (seed 4, 93.9 MHz, 10.65 ns of which 7.42 ns routing)
+runs in the transpose array's write address, from a bank register into the reset of the
+output bank register, logic unchanged since release 2.0; seed 1 (94.1 MHz) is limited on
+the same path. The grade-7 core_clk margin is 4.3 % on the worst seed, against 7.9 % in the
+third run (README, known issues).
+
+Resources on every run: 37,826 LUT4s, 28,902 flip-flops, 108 EBR, 76 multipliers, 793 LUT
+RAMs. The placement pictures `placement_grade7_seed1.png` and `placement_grade8_seed1.png`
+are now of this run's committed seed (colours in `placement.png.legend.txt`); those of the
+third run are in the history of this folder.
+
+Growth of the lines that release 3.0 changes, from this run:
+
+    line                                   base LUT  now LUT   limit  base FF  now FF   limit     LUT / FF growth  verdict
+    Input link receiver, deskew, framing      3,034    6,054       -    1,576   4,123       -  +99.5 % / +161.6 %  reported
+    Completion tracker, per-user buffers      3,999    3,975   4,038    1,751   1,753   1,768     -0.6 % / +0.1 %  ok
+    Output link framer                        1,504    2,324       -      635     917       -   +54.5 % / +44.4 %  reported
+    Register port, counters, monitors         3,160    4,259       -    1,749   3,091       -   +34.8 % / +76.7 %  reported
+    Total                                    36,250   41,165       -   26,417  30,590       -
+
 ## Third run: commit 54019a7, passes
 
 Commit 54019a7 changes the receiver after the second run: the PRBS error counts clear at
