@@ -32,3 +32,11 @@ case failed in Verilator and in the background Icarus run, and the step exited 1
 another: top-cases 807 s, unit-regs 706 s, synth-pack 667 s, planted-faults 643 s,
 unit-link_tx 635 s, unit-link_rx 490 s. With more running at once, each step's own time
 grows (synth-pack 490 to 667 s, top-cases 631 to 807 s).
+
+## Commit 36744c6: passes in 1,070 s with nine more cases
+
+`.ci/run` on a clean clone of commit 36744c6 with an empty HOME, same machine: 23 passed,
+0 failed, 1,070 s (18 minutes). The top-level step now runs 40 short cases, nine of them
+new (the reset faults of `runs/resets_at_pins.md`), and the unit tests of the core,
+link_tx, link_rx and the table commit gained their checks of the reset mends; the total
+stayed within a minute of the run above.
