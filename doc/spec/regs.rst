@@ -446,7 +446,7 @@ state through a core reset (table commit, above).
      - Two flops and one more for history, without reset
    * - Snapshot request and acknowledge
      - ctrl to rx, core, tx and back
-     - Levels through two flops, a four-phase handshake that a core reset leaves alone
+     - Toggles through two flops on the shared link
    * - Snapshot banks
      - rx, core, tx to ctrl
      - Read only while no copy is outstanding
@@ -470,7 +470,7 @@ state through a core reset (table commit, above).
      - ``cdc_sync``
    * - TX_CRC_INJECT request and acknowledge
      - ctrl to tx and back
-     - Levels through two flops, a four-phase handshake that a core reset leaves alone
+     - Toggles through two flops on the shared link
    * - rx diagnostic bank
      - rx to ctrl
      - Second ``counter_snap`` bank on the rx snapshot request, read only while no copy
