@@ -207,16 +207,19 @@ SYMBOLS_LATE. After power-up, after a tx reset and after PRBS send mode the outp
 sends its 6,144 IDLE words before the next frame, and a symbol is dropped exactly when
 its first block, which can leave only after that run and after the symbols ahead of it,
 would leave too late by this rule. Whether the symbol's last input sample has arrived when
-its output could start makes no difference. A symbol whose last input sample came before
-or during a tx reset is always dropped, and the rest of a symbol whose output had begun
-when the reset came is discarded without a count.
+its output could start makes no difference, and neither does the length of a tx reset. A
+symbol whose last input sample came before or during a tx reset is always dropped, and
+the rest of a symbol whose output had begun when the reset came is discarded without a
+count. The symbols dropped while the output link is in reset are counted in SYMBOLS_LATE
+after its release, together with those dropped after it. A dropped symbol never delays
+the symbols behind it.
 
 A symbol closed with drops and a lost symbol carry no stamp of their last input sample,
 so the late rule does not judge their timing and the latency monitor does not measure
 them. The latency that applies to them is given in the specification (latency). A symbol
 closed with drops whose input ended before a tx reset, during it, or while the output link
 still owed more than 640 IDLE words of a run is dropped in the same way and counted in
-SYMBOLS_LATE.
+SYMBOLS_LATE, and so is a lost symbol made at such a time.
 
 A user block is exactly one frame. It holds the LLRs of the user's allocations in layer
 order, and within an allocation the time-domain samples in order (the inverse transform's

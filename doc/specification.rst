@@ -537,10 +537,12 @@ commit that was never made.
      - The output link sends IDLE words; a frame being sent is cut without its CRC word.
        The transmit FIFO is emptied on both sides. The readout drops the rest of the
        symbol it was sending. A symbol whose last input sample came before the release or
-       within 32 us after it cannot leave within 40 us, so it is marked stale, dropped by
-       the framer without a word sent and counted in SYMBOLS_LATE. Any other symbol waits
-       in the core until its input ends or until the output link owes at most 640 IDLE
-       words, and the late rule then judges it as usual.
+       within 32 us after it cannot leave within 40 us, so it is stale. The core passes
+       over it without reading it once its allocations are written, during the reset
+       too, and it is counted in SYMBOLS_LATE after the release without a word sent. Any
+       other symbol waits in the core until its input ends or until the output link owes
+       at most 640 IDLE words, and the late rule then judges it as usual. A reset of any
+       length therefore keeps no symbol in the core beyond its own input and transform.
      - The output link restarts with 6,144 IDLE words after release, the run that the far
        end's receiver needs to find its eyes from cold.
    * - ctrl

@@ -83,6 +83,13 @@ throughput. Case descriptions are in ``tests/cases/``, expanded by ``model/gen_c
        the symbol is delivered and checked in full
      - CI
      - 6, 13
+   * - ``short_tx_reset_long``, ``short_tx_reset_longer``
+     - A tx reset held over 2.8 and 4.9 symbol periods of full load, begun while a symbol
+       is being sent; the symbols that end during the reset or soon after it are dropped
+       and counted, none is skipped for want of a descriptor, and the four that end after
+       the restart run are sent (see below)
+     - CI
+     -
    * - ``short_rx_reset_idle``
      - An rx reset between two symbols of the latency traffic; the receiver re-aligns on
        400 IDLE words and the later symbols are measured at the pins and against the
@@ -210,7 +217,8 @@ that the specification gives under resets.
        at the first symbol after the release.
    * - tx
      - ``short_tx_reset``, ``slot_tx_reset``, ``short_tx_reset_crc_lost``,
-       ``short_tx_reset_crc_kept``, ``short_tx_reset_late``
+       ``short_tx_reset_crc_kept``, ``short_tx_reset_late``, ``short_tx_reset_long``,
+       ``short_tx_reset_longer``
      - The output link repeats IDLE word 0 during the reset and sends at least 6,144 IDLE
        words after it; symbols that cannot leave in time are dropped and counted in
        SYMBOLS_LATE; those sent are bit-exact and within 40 us.
@@ -232,7 +240,7 @@ The late rule around the owed IDLE runs
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The output link owes 6,144 IDLE words (76.8 us) after power-up, after a tx reset and after
-PRBS send mode. Three cases send symbols at the full input rate (one every 33.5 us) so that
+PRBS send mode. Five cases send symbols at the full input rate (one every 33.5 us) so that
 their T0 falls on both sides of the end of that run, and the testbench judges each symbol
 by the late rule both ways: a symbol that can start within 11.0 us of its T0 must be sent,
 one that cannot must be missing and counted in SYMBOLS_LATE. The table gives T0 against
@@ -255,6 +263,19 @@ the end of the run, with seed 1 at +150 ppm.
      - Full 64QAM load. A tx reset of 320 words with the link idle, released 305 words
        before the first frame. T0 at -41.7, -8.2, +25.3 and +58.8 us
      - The first symbol dropped, SYMBOLS_LATE 1, the others sent within 40 us
+   * - ``short_tx_reset_long``
+     - Full 64QAM load. A tx reset of 7,500 words from frame 20 of symbol 2, 17.9 us after
+       the T0 of symbol 1, which is cut after two of its four blocks. T0 of symbols 2 to 4
+       before the release, of symbol 5 22.3 us after it, and of symbols 6 to 10 at -21.0,
+       +12.5, +46.0, +79.5 and +113.0 us
+     - Symbols 2 to 6 dropped, SYMBOLS_LATE 4 or 5 (symbol 2 opened before the reset),
+       SYMBOLS_MISSING and FRAMES_SKIPPED 0, symbols 7 to 10 sent within 40 us
+   * - ``short_tx_reset_longer``
+     - As above with a reset of 13,000 words, which cuts symbol 1 after three blocks. T0
+       of symbols 2 to 6 before the release, of symbol 7 20.5 us after it, and of
+       symbols 8 to 12 at -22.8, +10.7, +44.2, +77.7 and +111.2 us
+     - Symbols 2 to 8 dropped, SYMBOLS_LATE 6 or 7, SYMBOLS_MISSING and FRAMES_SKIPPED 0,
+       symbols 9 to 12 sent within 40 us
    * - ``short_prbs_exit_late``
      - Full 64QAM load. PRBS send mode for 10 us with the link idle, the first frame 2 us
        after the exit. T0 at -42.8, -9.4, +24.2 and +57.6 us
@@ -305,7 +326,8 @@ symbol starts 8 us after that word.
        set
 
 Each case of these two tables was seen to fail on the RTL of commit 6bdbdec (Verilator,
-seed 1, +150 ppm):
+seed 1, +150 ppm), except ``short_tx_reset_long`` and ``short_tx_reset_longer``, which
+were run on the RTL of commit cf19750:
 
 .. list-table:: Failures on the RTL of commit 6bdbdec
    :header-rows: 1
@@ -319,6 +341,13 @@ seed 1, +150 ppm):
    * - ``short_tx_reset_late``
      - Missing symbols 0/1 and 0/2, SYMBOLS_LATE 3 against 1, output frames, SYMBOLS_OUT,
        BLOCKS_OUT
+   * - ``short_tx_reset_long`` (cf19750)
+     - Missing symbols 0/7 and 0/8 (their HDR could leave at the end of the run, 12.5 and
+       46.0 us before T0), SYMBOLS_LATE 6 against 4 to 5, output frames, SYMBOLS_IN 10
+       against 11, SYMBOLS_MISSING 1, FRAMES_SKIPPED 40, SYMBOLS_OUT, BLOCKS_OUT
+   * - ``short_tx_reset_longer`` (cf19750)
+     - Missing symbols 0/9 to 0/11, output frames, SYMBOLS_IN 10 against 13,
+       SYMBOLS_MISSING 3, FRAMES_SKIPPED 120, SYMBOLS_OUT, BLOCKS_OUT
    * - ``short_prbs_exit_late``
      - Late rule (0/0 sent with its run ending 31.8 us after its limit), latency of 0/0
        (70.7 us), missing symbols 0/2 and 0/3, SYMBOLS_LATE 3 against 1, output frames,

@@ -83,6 +83,9 @@ body.
        timestamp as in the symbol's SYMBOL_END (``T0`` in tx time), ``[32]`` says it is
        valid, and ``[33]`` (stale) says that the symbol's input ended before, during or
        shortly after a tx reset, so that it cannot leave in time (core section, readout).
+       With ``[34]`` set the entry is a count of stale symbols that the core passed over
+       without entries: ``[33]`` is set, ``[32]`` clear, ``[31:0]`` holds the count, and a
+       SYMBOL_END follows.
 
 The framer sends FILL whenever it is inside a frame and the FIFO is empty. It measures a
 symbol's latency when it takes SYMBOL_END, as the time counter at which the symbol's last
@@ -91,7 +94,8 @@ the link transmitter and drops a symbol that cannot leave in time: every entry u
 including the symbol's SYMBOL_END is then read and discarded.
 
 The core writes SYMBOL_START for every symbol that it outputs, lost symbols included, and
-sets the stale bit itself. A symbol whose SYMBOL_START is missing is sent without being
+sets the stale bit itself. A symbol that is stale before its output starts gets no entry of
+its own and is counted in the next count entry instead. A symbol whose SYMBOL_START is missing is sent without being
 judged. The core must clear the valid bit of a stamp taken before either side of the time
 count crossing was last reset, as for SYMBOL_END. While the framer's ``start_hold`` is
 high the core writes no SYMBOL_START for a symbol still being received.

@@ -215,7 +215,10 @@ Dropping means that every entry up to and including the symbol's SYMBOL_END is t
 the clock in which it appears and discarded. Nothing of the symbol is sent, it owes no
 IDLE words, no entry error is counted for it and SYMBOLS_OUT does not count it.
 SYMBOLS_LATE counts it two clocks after its SYMBOL_START is taken, a clock later than the
-decision, which keeps the arithmetic of the rule off the counter's enable. The output link
+decision, which keeps the arithmetic of the rule off the counter's enable. A count entry
+(SYMBOL_START with ``[34]`` set, internal interfaces) is stale, so it is dropped with the
+SYMBOL_END behind it and adds its count ``[31:0]`` instead of one. Taken in PRBS send mode,
+it adds its count to TX_SYMBOLS_DISCARDED instead. The output link
 keeps sending IDLE words, so an IDLE run that was owed before the symbol goes on. A
 SYMBOL_START taken while a symbol is dropped ends that drop and is judged for its own
 symbol, and a core reset (``flush``) ends it too. A symbol that is not dropped goes out
@@ -249,8 +252,20 @@ taken. While ``start_hold`` is high the core holds back the SYMBOL_START of a sy
 still being received, so during a run of more than 640 words every SYMBOL_START that
 reaches the framer either carries a valid stamp and is judged with the words then owed,
 or is stale, or belongs to a lost symbol or one closed with drops, which carry no stamp.
-A symbol whose last input sample came before or shortly after a tx reset carries the
-stale bit (core section, readout) and is dropped in any case.
+A symbol whose last input sample came before or shortly after a tx reset is stale (core
+section, readout). The core passes it over without entries and sends only its count, so it
+takes neither readout nor output link time.
+
+A symbol dropped by the rule itself still passes through the readout and the transmit
+FIFO, at the rate at which it would have been sent, and owes no IDLE run. It leaves the
+framer no later than its last word would have left, which the latency budget puts before
+the next symbol's first output pair, so it does not delay the symbols behind it. This
+needs its SYMBOL_START to be taken at about the time its output would have started. The
+symbols ahead of a dropped symbol were passed over as stale or dropped themselves: one
+sent ahead of it ended within 40 us of a ``T0`` at least 31.5 us earlier, so that the
+first HDR of the symbol could leave 10.5 us after its own ``T0`` at the latest, within the
+limit. The framer therefore takes the SYMBOL_START once the window has closed and the
+symbol ahead has been discarded, both within the latency budget's timeline.
 
 Latency measurement
 ^^^^^^^^^^^^^^^^^^^
@@ -394,7 +409,10 @@ and one for CRC injection, and ``check_trace.py`` checks the traced words, count
 For the IDLE runs it checks that the first HDR after every reset follows at least 6,144
 IDLE words, that the HDR after every SYMBOL_END follows at least 160 consecutive IDLE
 words sent after it, and that every HEAD is taken in the first clock that its owed IDLE
-words allow. The streams include a SYMBOL_END inside a frame that a HEAD then cuts.
+words allow. The streams include a SYMBOL_END inside a frame that a HEAD then cuts. They
+also carry count entries. The traffic streams have one in the start-up run after each later
+tx reset, and the bad-entry stream has one inside a frame, which counts as an entry error
+and adds nothing.
 
 The trace also carries ``start_hold``. The checker expects it high in every clock of a
 reset and in the first clock after it. In every later clock it expects it high exactly
@@ -424,15 +442,15 @@ fall at 640 owed words, and the PRBS stream must show the mode entries and exits
      - 0
      - 2
    * - Late rule
-     - 2
+     - 3
      - 0
      - 0
-     - 2
+     - 3
    * - PRBS
      - 2
-     - 5
-     - 4
-     - 5
+     - 7
+     - 6
+     - 7
    * - CRC
      - 2
      - 1
@@ -447,8 +465,10 @@ The checker judges every SYMBOL_START by the late rule from the trace alone: the
 count of the clock in which it was taken, the IDLE words owed then as the checker's own
 model of the framer gives them, and the flag of the count restart. It then expects the
 symbol either on the wire or absent, with every entry of a dropped symbol taken in the
-clock in which it appears, and SYMBOLS_LATE one higher two clocks later. The late stream
-has these cases, and the checker fails when one of them is not reached:
+clock in which it appears, and SYMBOLS_LATE higher two clocks later by one, or by the
+count ``[31:0]`` of a count entry. The checker also requires every count entry of a stream
+to be stale, without a stamp and followed by its SYMBOL_END. The late stream has these
+cases, and the checker fails when one of them is not reached:
 
 .. list-table:: Cases of the late stream
    :header-rows: 1
@@ -472,6 +492,18 @@ has these cases, and the checker fails when one of them is not reached:
      - First dropped, second sent
    * - Stamp from before a restart of the count, and a new stamp 1,000 clocks old
      - First sent without a judgement, second dropped
+   * - Count of one with nothing owed and a HEAD right behind it
+     - Dropped, the HEAD taken in the first clock in which it is shown
+   * - Count of 7 in the IDLE run of a symbol end, with a HEAD waiting
+     - The HEAD taken when the run of the symbol end is over
+   * - Count of 3 taken in the clock after a stale SYMBOL_START without its end, and a
+       late symbol right behind it
+     - SYMBOLS_LATE higher by 1, 3 and 1, each two clocks after its SYMBOL_START
+   * - Count of 2^32 - 3
+     - SYMBOLS_LATE wraps
+   * - tx reset with a count of 5 offered in the first clock after the release, and a
+       count of 1 in the start-up run
+     - Taken in the second clock, dropped and counted
 
 The first clock after every reset is checked in every stream: ``fifo_ready`` stays low,
 an entry shown then is taken in the next clock unless it is a HEAD, and the link shows
@@ -487,9 +519,10 @@ the mode, compares it with ``prbs.word(k)`` of the model, and expects no entry t
 the clock of the entry and every entry taken in the clocks of the mode. It keeps its own
 waiting flag for the injection requests, decodes every CRC word as good or as the whole
 CRC-32 inverted, and expects the inversion exactly on the frames whose HEAD took the
-flag. Both new counters are checked in every clock. Independently of this model, each
-stream states the number of symbols discarded or of frames corrupted that it was written
-for, and the totals must match.
+flag. Both new counters, SYMBOLS_LATE and SYMBOLS_OUT are checked in every clock, modulo
+2^32. Independently of this model, each stream states the number of symbols discarded, of
+symbols dropped late or of frames corrupted that it was written for, and the totals must
+match.
 
 .. list-table:: Cases of the PRBS and CRC streams
    :header-rows: 1
@@ -523,9 +556,15 @@ for, and the totals must match.
      - Cancelled
    * - Request in the mode
      - The first frame after the exit corrupted
+   * - Mode asked for in the clock after a count of 9 is taken
+     - Counted in SYMBOLS_LATE, not counted at the entry
+   * - Counts of 4, 2^32 - 2 and 1 in the mode
+     - Added to TX_SYMBOLS_DISCARDED a clock after each is taken, which wraps
+   * - Mode for one clock, asked for in the clock in which a count of 6 is shown
+     - Taken as the mode ends, 6 discarded, its SYMBOL_END dropped after the exit
 
-The checker's self-test damages a trace in 13 ways on the traffic stream, 3 on the late
-stream, 18 on the PRBS stream and 9 on the CRC stream, among them an HDR two words early
+The checker's self-test damages a trace in 18 ways on the traffic stream, 8 on the late
+stream, 21 on the PRBS stream and 9 on the CRC stream, among them an HDR two words early
 after a reset and one word early after a SYMBOL_END, and a symbol without a stamp turned
 stale, so that the trace shows a symbol sent that the rule drops. On the late stream it
 moves the stamp of a symbol sent at the limit one clock older, so that the trace shows a
@@ -542,7 +581,12 @@ from the clock after the reset into the next clock and one from before a reset t
 it, ignores the polarity and asks for one more corrupted frame. On the traffic and PRBS
 streams it also makes ``start_hold`` fall one clock early and one clock late at the end of
 the start-up run, and on the PRBS stream it drops ``start_hold`` in the clock after a mode
-entry and in the clock after the mode ends. Each damage must be detected, those with a
+entry and in the clock after the mode ends. On the traffic and late streams it also counts
+a count entry as one symbol, shows its count a clock early and counts the SYMBOL_END behind
+it in SYMBOLS_OUT. On the late stream it also clears the stale bit of a count entry and
+asks for one more late symbol. On the PRBS stream it counts a discarded count entry as
+one, adds it to SYMBOLS_LATE as well and counts a count entry being dropped at a mode
+entry. Each damage must be detected, those with a
 named check by that check. Framers built with a limit of 879 and
 of 881 must fail the late stream, and framers built with one planted fault must fail
 the PRBS or CRC stream: two lanes' seeds swapped, no lane inversion, no polarity term in
@@ -551,8 +595,13 @@ an open symbol sent after the exit, 6,143 IDLE words after the exit, no count at
 a count at entry for a symbol that the late rule drops, and an entry taken in the clock
 in which the mode begins. Framers built with a ``HOLD_LIMIT`` of 639 and of 641 must fail
 the bad-entry stream at the fall of ``start_hold``, and framers whose ``start_hold`` leaves
-out the mode's last clock or the clock in which it begins must fail the PRBS stream. The seed file must match its
-generator, and a copy with one seed changed must fail the generator's check.
+out the mode's last clock or the clock in which it begins must fail the PRBS stream.
+Framers built with one fault in the handling of count entries must fail as well. The late
+stream catches a count added as one, a count cut to 16 bits, the stale bit read as the
+count flag, a count entry not taken as stale, a dropped SYMBOL_END that owes an IDLE run
+and one counted in SYMBOLS_OUT. The PRBS stream catches bit 34 ignored, a discarded count
+entry counted as one and one counted as late as well. The bad-entry stream catches a
+SYMBOL_START inside a frame counted as late. The seed file must match its generator, and a copy with one seed changed must fail the generator's check.
 
 Resources and timing
 ^^^^^^^^^^^^^^^^^^^^

@@ -36,8 +36,10 @@ Descriptors, planes and readout:
    descriptor may already belong to the next symbol when the release is handled.
 8. After a tx reset the readout passes over the rest of the symbol as it would have
    output it, waiting for every allocation to be final and fully written, but sends
-   nothing. Ending the symbol at once would free a descriptor that jobs still in the
-   packer or the engines refer to.
+   nothing. A symbol that is stale when the readout takes it is passed over in the same
+   way from its start, which the messages model reaches when its tx reset comes before
+   the symbol's first block. Ending the symbol at once would free a descriptor that jobs
+   still in the packer or the engines refer to.
 9. A core reset clears the descriptors, the packer, the engines, the progress registers,
    the store planes and every notice in flight between them. The table banks and a
    pending commit belong to the ctrl domain and stay, and the first symbol opened

@@ -134,8 +134,8 @@ module core_control (
         .q   (tx_hold)
     );
 
-    // a symbol closed with drops has no stamp, so it closes stale whenever the output link
-    // could not start it in time
+    // a symbol closed with drops or made lost has no stamp, so it is stale whenever the
+    // output link could not start it in time
     wire stale_normal = tx_reset || stale_run != 12'd0;
     wire stale_drops = tx_reset || tx_hold;
 

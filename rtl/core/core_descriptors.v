@@ -164,7 +164,7 @@ module core_descriptors (
             if ((lost_open && lost_d == data_d) || (real_open && real_d == data_d)) begin
                 stamps[41*data_d +: 41] <= 41'd0;
                 close_generations[8*data_d +: 8] <= tx_generation;
-                closed_stale[data_d] <= 1'b0;
+                closed_stale[data_d] <= lost_open && lost_d == data_d && stale_drops;
                 lost[data_d] <= lost_open && lost_d == data_d;
             end
         end

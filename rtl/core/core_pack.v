@@ -358,7 +358,8 @@ module core_pack (
                 CMD_HEAD:       entry = {FIFO_HEAD, head_data, 16'd0};
                 CMD_END:        entry = {FIFO_END, 80'd0};
                 CMD_SYMBOL_END: entry = {FIFO_SYMBOL_END, 47'd0, stamp_good, head_data[31:0]};
-                default:        entry = {FIFO_SYMBOL_START, 46'd0, stale, stamp_good, head_data[31:0]};
+                default:        entry = {FIFO_SYMBOL_START, 45'd0, head_data[50], stale, stamp_good,
+                                         head_data[31:0]};
             endcase
 
     wire [1:0] queue_next;

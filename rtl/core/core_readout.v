@@ -69,6 +69,8 @@ module core_readout (
     localparam [3:0] S_FINISH = 4'd8;
     localparam [3:0] S_DRAIN  = 4'd9;
     localparam [3:0] S_SETTLE = 4'd10;
+    localparam [3:0] S_NOTICE = 4'd11;
+    localparam [3:0] S_NOTICE_END = 4'd12;
 
     reg reset_local;
 
@@ -184,6 +186,31 @@ module core_readout (
     wire [40:0] stamp = stamp_of[d];
     wire        stamp_valid = normal[d] && stamp[32];
 
+    // a symbol that is stale at its start is passed over without an entry of its own: its
+    // allocations are waited for until written, and nothing is read. The symbols passed
+    // are counted, and one stale SYMBOL_START carries the count to the framer once the
+    // output link is out of reset.
+    reg  [3:0]  stale_of;
+    reg  [3:0]  window_seen;
+    reg  [7:0]  generation_seen;
+    reg         passing;
+    reg  [31:0] passed;
+    reg         passed_any;
+    wire        written = view_last_valid && {alloc_layer, user} <= view_last_job;
+    integer     stale_d;
+
+    // the stale bits are a clock old, so a start waits while the window or the
+    // generation that they were formed from has just changed
+    always @(posedge clk) begin
+        for (stale_d = 0; stale_d < 4; stale_d = stale_d + 1)
+            stale_of[stale_d] <= !window[stale_d] && (closed_stale[stale_d] ||
+                                 close_generations[8*stale_d +: 8] != tx_generation);
+        window_seen <= window;
+        generation_seen <= tx_generation;
+    end
+
+    wire        settled = window[d] == window_seen[d] && tx_generation == generation_seen;
+
     // requests outstanding, and the allocation whose writes rq_progress follows
     reg  [2:0]  outstanding;
     reg         tracking;
@@ -207,6 +234,9 @@ module core_readout (
             outstanding <= 3'd0;
             tracking <= 1'b0;
             rq_progress <= 10'd0;
+            passing <= 1'b0;
+            passed <= 32'd0;
+            passed_any <= 1'b0;
         end else begin
             output_set <= 1'b0;
             if (cmd_ready)
@@ -234,25 +264,40 @@ module core_readout (
 
             case (phase)
                 S_IDLE:
-                    if (pointer != tail) begin
+                    if (passed_any && !hold_all)
+                        phase <= S_NOTICE;
+                    else if (pointer != tail) begin
                         d <= order[2*pointer[1:0] +: 2];
                         bank <= banks[2*order[2*pointer[1:0] +: 2] +: 2];
                         phase <= S_START;
                     end
 
-                // a symbol still being received starts only once the output link can send
-                // it in time. It is never stale, and core_pack marks it stale only if a tx
-                // reset rises before the entry.
-                S_START:
-                    if (cmd_free && !hold_all && !(hold_open && window[d])) begin
+                // a stale symbol is passed over at once. A symbol still being received
+                // starts only once the output link can send it in time, and one that starts
+                // here is marked stale by core_pack only if a tx reset rises before the
+                // entry. The decision takes the window from its register, which equals it
+                // once settled.
+                S_START: begin
+                    users_left <= union_row;
+                    if (!settled)
+                        phase <= S_START;
+                    else if (stale_of[d]) begin
+                        passing <= 1'b1;
+                        passed <= passed + 32'd1;
+                        passed_any <= 1'b1;
+                        phase <= S_NEXT;
+                    end else if (passed_any && !hold_all)
+                        phase <= S_IDLE;
+                    else if (cmd_free && !hold_all && !(hold_open && window_seen[d])) begin
+                        passing <= 1'b0;
                         cmd_valid <= 1'b1;
                         cmd_kind <= CMD_SYMBOL_START;
-                        cmd_data <= {14'd0, !window[d] && closed_stale[d],
+                        cmd_data <= {14'd0, 1'b0,
                                      window[d] ? tx_generation : close_generations[8*d +: 8],
                                      stamp[40:33], stamp_valid, stamp[31:0]};
-                        users_left <= union_row;
                         phase <= S_NEXT;
                     end
+                end
 
                 S_NEXT:
                     if (users_left != 24'd0) begin
@@ -279,11 +324,13 @@ module core_readout (
                     end
 
                 S_HEAD:
-                    if (cmd_free) begin
-                        cmd_valid <= 1'b1;
-                        cmd_kind <= CMD_HEAD;
-                        cmd_data <= header_body(slots[8*d +: 8], symbols[4*d +: 4], user, modulation,
-                                                present, lost_layers, block_pairs);
+                    if (passing || cmd_free) begin
+                        if (!passing) begin
+                            cmd_valid <= 1'b1;
+                            cmd_kind <= CMD_HEAD;
+                            cmd_data <= header_body(slots[8*d +: 8], symbols[4*d +: 4], user,
+                                                    modulation, present, lost_layers, block_pairs);
+                        end
                         alloc_layer <= layer_from(present, 3'd0);
                         cmd_sent <= 1'b0;
                         rq_sent <= 1'b0;
@@ -292,7 +339,14 @@ module core_readout (
 
                 // a dropped allocation gives zeros; a received one is read behind its writes
                 S_ALLOC:
-                    if (lost_layers[alloc_layer]) begin
+                    if (passing) begin
+                        if (lost_layers[alloc_layer] || written) begin
+                            if (next_layer == 3'd4)
+                                phase <= S_END;
+                            else
+                                alloc_layer <= next_layer[1:0];
+                        end
+                    end else if (lost_layers[alloc_layer]) begin
                         if (cmd_free) begin
                             cmd_valid <= 1'b1;
                             cmd_kind <= CMD_ZERO;
@@ -330,20 +384,48 @@ module core_readout (
                     end
 
                 S_END:
-                    if (cmd_free) begin
-                        cmd_valid <= 1'b1;
-                        cmd_kind <= CMD_END;
-                        cmd_data <= 64'd0;
+                    if (passing || cmd_free) begin
+                        if (!passing) begin
+                            cmd_valid <= 1'b1;
+                            cmd_kind <= CMD_END;
+                            cmd_data <= 64'd0;
+                        end
                         phase <= S_NEXT;
                     end
 
                 // the stamp is final once the window has closed
                 S_FINISH:
-                    if (cmd_free && !view_window) begin
+                    if ((passing || cmd_free) && !view_window) begin
+                        if (!passing) begin
+                            cmd_valid <= 1'b1;
+                            cmd_kind <= CMD_SYMBOL_END;
+                            cmd_data <= {23'd0, stamp[40:33], stamp_valid, stamp[31:0]};
+                        end
+                        phase <= S_DRAIN;
+                    end
+
+                // the count of symbols passed, as a stale SYMBOL_START that the framer
+                // counts and drops up to the SYMBOL_END behind it. The SYMBOL_END always
+                // follows, because core_pack discards up to a SYMBOL_END once a tx reset
+                // meets an entry it has begun.
+                S_NOTICE:
+                    if (hold_all)
+                        phase <= S_IDLE;
+                    else if (cmd_free) begin
+                        cmd_valid <= 1'b1;
+                        cmd_kind <= CMD_SYMBOL_START;
+                        cmd_data <= {13'd0, 2'b11, tx_generation, 9'd0, passed};
+                        passed <= 32'd0;
+                        passed_any <= 1'b0;
+                        phase <= S_NOTICE_END;
+                    end
+
+                S_NOTICE_END:
+                    if (cmd_free) begin
                         cmd_valid <= 1'b1;
                         cmd_kind <= CMD_SYMBOL_END;
-                        cmd_data <= {23'd0, stamp[40:33], stamp_valid, stamp[31:0]};
-                        phase <= S_DRAIN;
+                        cmd_data <= 64'd0;
+                        phase <= S_IDLE;
                     end
 
                 // every request of the symbol read
@@ -361,7 +443,7 @@ module core_readout (
 `ifndef SYNTHESIS
     // the start of a symbol still being received, for the check in meagre_top
     wire starting_open = !reset_local && phase == S_START && cmd_free && !hold_all && !hold_open &&
-                         window[d];
+                         window[d] && settled && !passed_any;
 `endif
 
     always @(posedge clk) begin

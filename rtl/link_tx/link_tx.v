@@ -432,8 +432,11 @@ module link_tx #(
         end
 
     // counters. a drop is counted a clock after its decision, which keeps the late rule's
-    // arithmetic off the counter's enable.
-    reg dropped;
+    // arithmetic off the counter's enable. a stale SYMBOL_START with bit 34 set stands for
+    // the number of symbols in its low word, which the core passed over without entries.
+    reg         dropped;
+    reg  [31:0] drop_count;
+    wire [31:0] start_count = fifo_data[34] ? fifo_data[31:0] : 32'd1;
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -445,6 +448,7 @@ module link_tx #(
             crcs_corrupted    <= 32'd0;
             symbols_discarded <= 32'd0;
             dropped           <= 1'b0;
+            drop_count        <= 32'd1;
         end else begin
             if (symbol_end)
                 symbols_out <= symbols_out + 32'd1;
@@ -455,14 +459,17 @@ module link_tx #(
             if (bad_entry)
                 entry_errors <= entry_errors + 32'd1;
             dropped <= judged && symbol_late;
+            drop_count <= start_count;
             if (dropped)
-                symbols_late <= symbols_late + 32'd1;
+                symbols_late <= symbols_late + drop_count;
             if (send_crc && frame_corrupt)
                 crcs_corrupted <= crcs_corrupted + 32'd1;
 
             // a symbol already being sent when the mode begins counts at entry, unless the
             // late rule is dropping it
-            if (discard_start || (enter && symbol_open && !dropping && !flush))
+            if (discard_start)
+                symbols_discarded <= symbols_discarded + start_count;
+            else if (enter && symbol_open && !dropping && !flush)
                 symbols_discarded <= symbols_discarded + 32'd1;
         end
 

@@ -63,15 +63,20 @@ selftest() {
 selftest traffic1 "start-up IDLE run cut short" "symbol IDLE run cut short" "CRC-32 bit flipped" \
     "CRC-16 bit flipped" "DATA bit flipped" "DATA replaced by FILL" "IDLE index skipped" \
     "FILL outside a frame" "latency off by one" "block counter early" "stale symbol sent" \
-    "start_hold falls a clock early" "start_hold falls a clock late"
-selftest late1 "late symbol sent" "stale symbol sent" "SYMBOLS_LATE missed a drop"
+    "start_hold falls a clock early" "start_hold falls a clock late" "count entry counted as one" \
+    "count shown a clock early" "dropped count entry counted in SYMBOLS_OUT"
+selftest late1 "late symbol sent" "stale symbol sent" "SYMBOLS_LATE missed a drop" \
+    "count entry counted as one" "count shown a clock early" "count entry without the stale bit" \
+    "dropped count entry counted in SYMBOLS_OUT" "one more late symbol expected"
 selftest prbs1 "PRBS bit flipped" "PRBS word repeated" "pattern not restarted after a tx reset" \
     "pattern in place of the CRC word" "mode begun a clock late" "exit IDLE run cut short" \
     "symbol open at entry not counted" "symbol discarded in the mode not counted" \
     "lane not inverted in a PRBS word" "lane not inverted in a DATA word" \
     "entry taken as the mode begins" "entry held in the test mode" "polarity ignored" \
     "one more discarded symbol expected" "start_hold low at a mode entry" \
-    "start_hold low as the mode ends" "start_hold falls a clock early" "start_hold falls a clock late"
+    "start_hold low as the mode ends" "start_hold falls a clock early" "start_hold falls a clock late" \
+    "discarded count entry counted as one" "count entry in the mode counted as late" \
+    "count being dropped counted at a mode entry"
 selftest crc1 "inverted CRC restored" "TX_CRCS_CORRUPTED missed a frame" \
     "merged request corrupts a second frame" "request inside a frame corrupts that frame" \
     "request in the test mode lost" "request in the clock after reset taken" \
@@ -121,12 +126,27 @@ plant entry_takes_entry prbs1 'if (enter) begin' 'if (1'"'"'b0) begin'
 plant entry_inside_frame prbs1 '(testing || !in_frame)' '1'"'"'b1'
 plant open_symbol_sent prbs1 'discard_start || (symbol_open && !drop_end)' '1'"'"'b0'
 plant exit_run_short prbs1 'IDLES_AFTER_RESET - 13'"'"'d1' 'IDLES_AFTER_RESET - 13'"'"'d2'
-plant open_symbol_uncounted prbs1 'discard_start || (enter && symbol_open && !dropping && !flush)' 'discard_start'
+plant open_symbol_uncounted prbs1 'else if (enter && symbol_open && !dropping && !flush)' 'else if (1'"'"'b0)'
 plant dropped_symbol_counted prbs1 'enter && symbol_open && !dropping && !flush' 'enter && symbol_open && !flush'
 plant hold_limit_639 errors1 'HOLD_LIMIT = 13'"'"'d640' 'HOLD_LIMIT = 13'"'"'d639'
 plant hold_limit_641 errors1 'HOLD_LIMIT = 13'"'"'d640' 'HOLD_LIMIT = 13'"'"'d641'
 plant hold_not_at_exit prbs1 'start_hold <= testing || test_next ||' 'start_hold <= test_next ||'
 plant hold_not_at_entry prbs1 'start_hold <= testing || test_next ||' 'start_hold <= testing ||'
+
+# count entries
+plant count_added_as_one late1 'symbols_late + drop_count;' 'symbols_late + 32'"'"'d1;'
+plant count_truncated late1 'fifo_data[34] ? fifo_data[31:0]' 'fifo_data[34] ? {16'"'"'d0, fifo_data[15:0]}'
+plant stale_bit_read_as_count late1 'fifo_data[34] ? fifo_data[31:0]' 'fifo_data[33] ? fifo_data[31:0]'
+plant count_not_stale late1 'stamp_stale = fifo_data[33];' 'stamp_stale = fifo_data[33] && !fifo_data[34];'
+plant drop_end_owes_run late1 'else if (symbol_end && idle_sent && idles_owed < IDLES_AFTER_SYMBOL)' \
+    'else if ((symbol_end || drop_end) && idle_sent && idles_owed < IDLES_AFTER_SYMBOL)'
+plant drop_end_counted_out late1 'dropped <= judged && symbol_late;' \
+    'dropped <= judged && symbol_late; if (drop_end) symbols_out <= symbols_out + 32'"'"'d1;'
+plant count_bit_ignored prbs1 'start_count = fifo_data[34] ? fifo_data[31:0] : 32'"'"'d1;' 'start_count = 32'"'"'d1;'
+plant discarded_count_as_one prbs1 'symbols_discarded + start_count;' 'symbols_discarded + 32'"'"'d1;'
+plant discarded_count_late prbs1 'dropped <= judged && symbol_late;' 'dropped <= (judged || discard_start) && symbol_late;'
+plant count_inside_counted errors1 'dropped <= judged && symbol_late;' \
+    'dropped <= (judged || (bad_entry && head_kind == KIND_SYMBOL_START)) && symbol_late;'
 wait
 
 for dir in "$out"/planted/*; do

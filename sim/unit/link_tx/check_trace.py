@@ -87,6 +87,15 @@ def classify(word):
     return "BAD", None
 
 
+# a SYMBOL_START with bit 34 set stands for the number of stale symbols in its low word
+def is_notice(entry):
+    return entry >> 80 == SYMBOL_START and (entry >> 34) & 1 == 1
+
+
+def symbols_of(entry):
+    return entry & MASK32 if is_notice(entry) else 1
+
+
 def lane_mask(polarity):
     return sum(0x7F << (7 * n) for n in range(12) if (polarity >> n) & 1)
 
@@ -102,12 +111,15 @@ def process(popped, judge, owed_until, changes=()):
     in_frame, resync, dropping = False, True, False
     symbol_inside = False
     testing = symbol_open = False
+    # the open symbol is a count entry
+    notice_open = False
     steps = sorted([(cycle, 1, index, entry) for cycle, index, entry in popped]
                    + [(cycle, 0 if what == "ENTER" else 2, what, None) for cycle, what in changes])
     for cycle, order, index, entry in steps:
         if order != 1:
             what = index
-            out.append({"pop": cycle, "what": what, "open": symbol_open, "dropping": dropping})
+            out.append({"pop": cycle, "what": what, "open": symbol_open, "dropping": dropping,
+                        "notice": notice_open})
             if what == "ENTER":
                 if in_frame:
                     out.append({"pop": cycle, "what": "ENTERINSIDE"})
@@ -122,22 +134,24 @@ def process(popped, judge, owed_until, changes=()):
         item = {"pop": cycle, "index": index, "entry": entry}
         if testing:
             if kind == SYMBOL_START:
-                out.append(dict(item, what="DISCARDSTART"))
-                symbol_open = True
+                out.append(dict(item, what="DISCARDSTART", notice=is_notice(entry)))
+                symbol_open, notice_open = True, is_notice(entry)
             elif kind == SYMBOL_END:
-                out.append(dict(item, what="DISCARDEND"))
-                symbol_open = False
+                out.append(dict(item, what="DISCARDEND", notice=notice_open))
+                symbol_open = notice_open = False
             else:
                 out.append(dict(item, what="DISCARD"))
             continue
         if dropping:
             if kind == SYMBOL_END:
-                out.append(dict(item, what="DROPEND"))
-                dropping = symbol_open = False
+                out.append(dict(item, what="DROPEND", notice=notice_open))
+                dropping = symbol_open = notice_open = False
             elif kind == SYMBOL_START:
                 drop, reason = judge(cycle, entry, owed_until)
-                out.append(dict(item, what="DROPSTART" if drop else "START", reason=reason))
-                dropping, symbol_open = drop, True
+                out.append(dict(item, what="DROPSTART" if drop else "START", reason=reason,
+                                notice=is_notice(entry), owed=max(0, owed_until - cycle),
+                                while_dropping=True))
+                dropping, symbol_open, notice_open = drop, True, is_notice(entry)
             else:
                 out.append(dict(item, what="DROP"))
             continue
@@ -166,16 +180,18 @@ def process(popped, judge, owed_until, changes=()):
                 out.append(dict(item, what="SKIP"))
         elif kind == SYMBOL_END:
             out.append(dict(item, what="SYM", inside=in_frame))
-            symbol_open = False
+            symbol_open = notice_open = False
             symbol_inside = symbol_inside or in_frame
             if not in_frame:
                 owed_until = max(owed_until, cycle + IDLES_AFTER_SYMBOL)
         elif kind == SYMBOL_START and not in_frame:
             drop, reason = judge(cycle, entry, owed_until)
-            out.append(dict(item, what="DROPSTART" if drop else "START", reason=reason))
-            dropping, symbol_open = drop, True
+            out.append(dict(item, what="DROPSTART" if drop else "START", reason=reason,
+                            notice=is_notice(entry), owed=max(0, owed_until - cycle),
+                            while_dropping=False))
+            dropping, symbol_open, notice_open = drop, True, is_notice(entry)
         else:
-            out.append(dict(item, what="ERR", inside=in_frame))
+            out.append(dict(item, what="ERR", inside=in_frame, notice=is_notice(entry)))
     return out
 
 
@@ -199,6 +215,14 @@ def check(data, keep_items=False):
     inverted = lane_mask(scenario["polarity"])
     if not crc_ref.check_values():
         fail("CRC reference does not give the published check values")
+
+    # a count entry is stale, carries no stamp and has its SYMBOL_END right behind it
+    for index, (_, entry) in enumerate(entries):
+        if is_notice(entry):
+            following = entries[index + 1][1] >> 80 if index + 1 < len(entries) else None
+            if not (entry >> 33) & 1 or (entry >> 32) & 1 or following != SYMBOL_END:
+                fail("entry %d: count entry %021x is not stale, has a stamp or has no SYMBOL_END "
+                     "behind it" % (index, entry))
 
     # time count given by the testbench
     previous = None
@@ -229,6 +253,7 @@ def check(data, keep_items=False):
         fail("stream not drained: read %d, shown %d, of %d" % (*data["end"][:2], len(entries)))
     cover("flushed", len(flushed))
     valid_at = {r["cycle"]: r["valid"] for r in records}
+    shown_at = {r["cycle"]: r["popped"] for r in records if r["valid"]}
     pops_at = {c: i for c, i in pops}
 
     def first_valid(cycle):
@@ -273,7 +298,7 @@ def check(data, keep_items=False):
 
     total_errors_low = total_errors_high = 0
     expected_errors_all = 0
-    total_discarded = total_corrupted = total_corrupted_seen = 0
+    total_discarded = total_corrupted = total_corrupted_seen = total_late = 0
     for number, (seg, ends_in_reset) in enumerate(segments):
         start = seg[0]["cycle"]
         stop = seg[-1]["cycle"]
@@ -413,6 +438,32 @@ def check(data, keep_items=False):
                     cover("stamp from before a count restart not judged")
             if e["what"] == "DROPEND":
                 cover("dropped symbol end")
+            if e["what"] in ("DROPSTART", "DISCARDSTART") and e["notice"]:
+                count = symbols_of(e["entry"])
+                if e["what"] == "DISCARDSTART":
+                    cover("count entry discarded in the mode")
+                    if e["pop"] in leave_at:
+                        cover("count entry discarded as the mode ends")
+                    if e["pop"] - 1 in enter_at and shown_at.get(e["pop"] - 1) == e["index"]:
+                        cover("count entry shown as the mode begins")
+                else:
+                    cover("count entry dropped")
+                    if e["owed"]:
+                        cover("count entry while IDLE words are owed")
+                    if e["while_dropping"]:
+                        cover("count entry while a symbol is dropped")
+                    if e["pop"] == start + RELEASE_CLOCKS and number > 0:
+                        cover("count entry in the first clock of the framer after a tx reset")
+                if count == 1:
+                    cover("count entry of one")
+                elif 1 < count < 1000:
+                    cover("count entry of a few")
+                elif count > 1 << 31:
+                    cover("count entry near 2^32")
+            if e["what"] == "ERR" and e.get("notice"):
+                cover("count entry inside a frame")
+            if e["what"] == "ENTER" and e["dropping"] and e["notice"]:
+                cover("entry while a count entry is dropped")
             if e["what"] in ("START", "DROPSTART") and e["pop"] == start + RELEASE_CLOCKS and number > 0:
                 cover("SYMBOL_START taken in the first clock of the framer after a tx reset")
 
@@ -660,6 +711,11 @@ def check(data, keep_items=False):
                     cover("first HDR exactly after the start-up IDLE words")
             elif any(item["what"] == "SYM" for item in expected[previous + 1:position]):
                 cover("HDR exactly after the IDLE run of a symbol end")
+            if e["pop"] == earliest and any(
+                    item["what"] == "DROPEND" and item["notice"]
+                    and item["pop"] + IDLES_AFTER_SYMBOL > e["pop"]
+                    for item in expected[previous + 1:position]):
+                cover("HEAD not held by the end of a count entry")
 
         # counters
         blocks = lost = corrupted = 0
@@ -677,27 +733,35 @@ def check(data, keep_items=False):
                 fail("cycle %d: TX_CRCS_CORRUPTED %d, %d expected" % (rec["cycle"], rec["corrupted"], corrupted))
                 break
         # a discarded symbol counts in the clock after its SYMBOL_START is taken, or after the
-        # entry for a symbol already open then
-        discards = sorted(e["pop"] for e in expected if e["what"] in ("DISCARDSTART", "OPENCOUNT"))
-        counted = 0
-        for rec in seg:
-            while counted < len(discards) and discards[counted] < rec["cycle"]:
-                counted += 1
-            if rec["discarded"] != counted:
-                fail("cycle %d: TX_SYMBOLS_DISCARDED %d, %d expected" % (rec["cycle"], rec["discarded"], counted))
-                break
+        # entry for a symbol already open then. A count entry adds its count, and the
+        # counters wrap at 32 bits.
+        def counter(name, label, events, delay, wrapped):
+            events = sorted(events)
+            done = total = 0
+            for rec in seg:
+                while done < len(events) and events[done][0] + delay <= rec["cycle"]:
+                    total += events[done][1]
+                    done += 1
+                    if total > MASK32 and total - events[done - 1][1] <= MASK32:
+                        cover(wrapped)
+                if rec[name] != total & MASK32:
+                    fail("cycle %d: %s %d, %d expected" % (rec["cycle"], label, rec[name], total & MASK32))
+                    break
+
+        counter("discarded", "TX_SYMBOLS_DISCARDED",
+                [(e["pop"], symbols_of(e["entry"]) if e["what"] == "DISCARDSTART" else 1)
+                 for e in expected if e["what"] in ("DISCARDSTART", "OPENCOUNT")],
+                1, "TX_SYMBOLS_DISCARDED wraps")
         total_discarded += seg[-1]["discarded"]
         total_corrupted += seg[-1]["corrupted"]
         # SYMBOLS_LATE counts every drop decision two clocks after it
-        drops = sorted(e["pop"] for e in expected if e["what"] == "DROPSTART")
-        counted = 0
-        for rec in seg:
-            while counted < len(drops) and drops[counted] + LATE_COUNT_CLOCKS <= rec["cycle"]:
-                counted += 1
-            if rec["late"] != counted:
-                fail("cycle %d: SYMBOLS_LATE %d, %d expected" % (rec["cycle"], rec["late"], counted))
-                break
+        drops = [(e["pop"], symbols_of(e["entry"])) for e in expected if e["what"] == "DROPSTART"]
+        counter("late", "SYMBOLS_LATE", drops, LATE_COUNT_CLOCKS, "SYMBOLS_LATE wraps")
+        total_late += seg[-1]["late"]
         cover("symbols dropped late", len(drops))
+        # SYMBOLS_OUT counts every SYMBOL_END that is not dropped or discarded, a clock later
+        counter("symbols", "SYMBOLS_OUT", [(e["pop"], 1) for e in expected if e["what"] == "SYM"],
+                1, "SYMBOLS_OUT wraps")
 
         for name in ("symbols", "errors"):
             values = [r[name] for r in seg]
@@ -759,8 +823,12 @@ def check(data, keep_items=False):
 
     # the outcome that the stream was written for, counted apart from the model above
     intent = scenario["expect"]
-    if "discarded" in intent and total_discarded != intent["discarded"]:
-        fail("%d symbols discarded, the stream discards %d" % (total_discarded, intent["discarded"]))
+    if "discarded" in intent and total_discarded & MASK32 != intent["discarded"] & MASK32:
+        fail("%d symbols discarded, the stream discards %d (both modulo 2^32)"
+             % (total_discarded & MASK32, intent["discarded"] & MASK32))
+    if "late" in intent and total_late & MASK32 != intent["late"] & MASK32:
+        fail("%d symbols late, the stream drops %d (both modulo 2^32)"
+             % (total_late & MASK32, intent["late"] & MASK32))
     if "corrupted" in intent and not total_corrupted == total_corrupted_seen == intent["corrupted"]:
         fail("%d frames with an inverted CRC on the wire, %d counted, the stream asks for %d"
              % (total_corrupted_seen, total_corrupted, intent["corrupted"]))
@@ -773,21 +841,32 @@ def check(data, keep_items=False):
                     "HDR after the IDLE run of a symbol end",
                     "HDR exactly after the IDLE run of a symbol end", "latency across counter wrap",
                     "latency without wrap", "symbol end without timestamp", "symbol end before its stamp",
-                    "symbol end with no DATA since the last", "symbol end after a time count restart"],
+                    "symbol end with no DATA since the last", "symbol end after a time count restart",
+                    "count entry dropped", "count entry while IDLE words are owed", "count entry of one",
+                    "count entry of a few"],
         "errors": ["frame cut by IDLE", "frame cut by reset", "assertions", "latency pulses",
-                   "HDR after the IDLE run of a symbol end", "cut held for the IDLE run of a symbol end"],
+                   "HDR after the IDLE run of a symbol end", "cut held for the IDLE run of a symbol end",
+                   "count entry inside a frame"],
         "late": ["stale drop", "late drop", "late drop while IDLE words are owed",
                  "stale drop while IDLE words are owed", "dropped one clock beyond the limit",
                  "sent exactly at the limit", "stamp from before a count restart not judged",
                  "dropped symbol end", "entry ready in first clock after reset",
                  "SYMBOL_START taken in the first clock of the framer after a tx reset",
-                 "first HDR exactly after the start-up IDLE words", "latency pulses"],
+                 "first HDR exactly after the start-up IDLE words", "latency pulses",
+                 "count entry dropped", "count entry of one", "count entry of a few",
+                 "count entry near 2^32", "SYMBOLS_LATE wraps", "count entry while IDLE words are owed",
+                 "count entry while a symbol is dropped", "HEAD not held by the end of a count entry",
+                 "count entry in the first clock of the framer after a tx reset"],
         "prbs": ["PRBS word", "PRBS word beyond one period", "entry waited for the CRC word", "symbol counted at entry", "symbol discarded in the mode",
                  "entry while a late symbol is dropped", "exit with a symbol open", "dropped symbol end",
                  "late drop while IDLE words are owed", "HDR exactly after the IDLE run of the test mode",
                  "mode on at the release of a tx reset", "test mode of one word",
                  "entry shown as the mode begins",
-                 "request withdrawn inside a frame", "latency pulses"],
+                 "request withdrawn inside a frame", "latency pulses",
+                 "count entry discarded in the mode", "count entry discarded as the mode ends",
+                 "count entry shown as the mode begins", "count entry of one", "count entry of a few",
+                 "count entry near 2^32", "TX_SYMBOLS_DISCARDED wraps",
+                 "entry while a count entry is dropped"],
         "crc": ["request in reset dropped", "frame sent with its CRC inverted", "merged requests",
                 "request inside a frame", "waiting request cancelled by a tx reset",
                 "request in the test mode", "PRBS word"],
@@ -820,10 +899,10 @@ def mutations(data):
         change(copy_["records"])
         return name, copy_, text
 
-    def damaged_entries(name, change):
+    def damaged_entries(name, change, text=None):
         copy_ = copy.deepcopy(data)
         change(copy_["entries"])
-        return name, copy_, None
+        return name, copy_, text
 
     def flip(k, bit):
         return lambda recs: recs[k].__setitem__("word", recs[k]["word"] ^ (1 << bit))
@@ -894,6 +973,31 @@ def mutations(data):
             k_late = first(lambda r: r["late"] > 0)
             out.append(damaged("SYMBOLS_LATE missed a drop",
                                lambda recs: recs[k_late].__setitem__("late", recs[k_late]["late"] - 1)))
+
+        # count entries: one counted as a single symbol, its count shown a clock early, its
+        # SYMBOL_END counted in SYMBOLS_OUT, one without the stale bit, and a stream that
+        # states one more late symbol than it drops
+        counts = [e for e in items if e["what"] == "DROPSTART" and e["notice"]
+                  and symbols_of(e["entry"]) > 1]
+        ends = [e for e in items if e["what"] == "DROPEND" and e["notice"]]
+        if counts:
+            several = counts[0]
+            k_count = position[several["pop"] + LATE_COUNT_CLOCKS]
+            out += [
+                damaged_entries("count entry counted as one",
+                                restamp(several["index"], lambda e: e & ~(1 << 34)), "SYMBOLS_LATE"),
+                damaged("count shown a clock early", set_field(k_count - 1, "late", records[k_count]["late"]),
+                        "SYMBOLS_LATE"),
+                damaged_entries("count entry without the stale bit",
+                                restamp(several["index"], lambda e: e & ~(1 << 33)), "count entry"),
+            ]
+        if ends:
+            out.append(damaged("dropped count entry counted in SYMBOLS_OUT",
+                               add(position[ends[0]["pop"] + 1], "symbols", 1), "SYMBOLS_OUT"))
+        if "late" in data["scenario"]["expect"]:
+            out.append(damaged_scenario("one more late symbol expected",
+                                        lambda sc: sc["expect"].__setitem__("late", sc["expect"]["late"] + 1),
+                                        "symbols late"))
         return out
 
     inverted = lane_mask(data["scenario"]["polarity"])
@@ -969,7 +1073,24 @@ def mutations(data):
                     "start_hold"),
             damaged("start_hold low as the mode ends", set_field(position[leave_late + 1], "hold", 0),
                     "start_hold"),
-        ] + hold_mutations()
+        ] + hold_mutations() + prbs_count_mutations(items)
+
+    # count entries in the test mode: one counted as a single symbol, one counted as late
+    # as well, and a count being dropped at a mode entry counted again
+    def prbs_count_mutations(items):
+        several = next(e for e in items if e["what"] == "DISCARDSTART" and e["notice"]
+                       and 1 < symbols_of(e["entry"]) < 1 << 31)
+        k_discard = position[several["pop"] + 1]
+        k_late = position[several["pop"] + LATE_COUNT_CLOCKS]
+        entered = next(e["pop"] for e in items if e["what"] == "ENTER" and e["dropping"] and e["notice"])
+        return [
+            damaged("discarded count entry counted as one",
+                    add(k_discard, "discarded", 1 - symbols_of(several["entry"])), "TX_SYMBOLS_DISCARDED"),
+            damaged("count entry in the mode counted as late",
+                    add(k_late, "late", symbols_of(several["entry"])), "SYMBOLS_LATE"),
+            damaged("count being dropped counted at a mode entry",
+                    add(position[entered + 1], "discarded", 1), "TX_SYMBOLS_DISCARDED"),
+        ]
 
     # crc injection, in the order of the crc stream: one request, two merged, one inside a
     # frame, one in the test mode

@@ -114,6 +114,15 @@ class Stream:
             return None
         return self.time_at(self.cycle - self.rng.randrange(0, 400))
 
+    # a count entry for symbols that the core passed over as stale, and the SYMBOL_END
+    # behind it. The end's body varies with its position and draws nothing from the random
+    # generator, so that the traffic that follows is unchanged.
+    def count_entry(self, count, gap=1, end_gap=1):
+        self.push(SYMBOL_START, (1 << 34) | (1 << 33) | count, gap)
+        spread = (len(self.entries) * 0x9E3779B1) & 0x1FFFFFFFF
+        self.push(SYMBOL_END, spread, end_gap)
+        self.note("count entry")
+
     def symbol_end(self, valid=True, gap=1):
         body = (int(valid) << 32) | (self.stamp() if valid else self.rng.getrandbits(32))
         self.push(SYMBOL_END, body, gap)
@@ -138,6 +147,13 @@ class Stream:
 def traffic(stream):
     rng = stream.rng
 
+    # the core's count of the symbols that a tx reset made stale, inside the start-up run
+    def count_after(reset_end, count):
+        saved = stream.cycle
+        stream.cycle = max(stream.entries[-1][0], reset_end) + 200
+        stream.count_entry(count, gap=0)
+        stream.cycle = max(saved, stream.cycle)
+
     # first symbol is waiting when the initial reset ends
     stream.cycle = 0
     stream.symbol_of_blocks(stream.users(), modes=("burst",))
@@ -156,6 +172,7 @@ def traffic(stream):
     stream.block(7, 200, lost=True, mode="crawl", head_gap=1)
     stream.symbol_end(valid=True)
     stream.reset(start + 300, 5, 6)
+    count_after(start + 305, 1)
     stream.symbol_of_blocks(stream.users())
 
     # second cut, with the next words of the frame waiting when the reset ends
@@ -163,6 +180,7 @@ def traffic(stream):
     start = stream.cycle
     stream.block(9, 160, mode="crawl", head_gap=1)
     stream.reset(start + 250, 12, 0)
+    count_after(start + 262, 3)
     stream.symbol_end(valid=True)
     stream.symbol_of_blocks(stream.users(), modes=("burst",))
 
@@ -182,6 +200,7 @@ def traffic(stream):
     # a one-clock reset between frames
     stream.cycle += 2500
     stream.reset(stream.cycle - 300, 1, 2)
+    count_after(stream.cycle - 6144, 250)
 
     for _ in range(10):
         stream.symbol_of_blocks(stream.users())
@@ -230,11 +249,23 @@ def errors(stream):
     stream.plant("data_outside", DATA, stream.data())
     stream.symbol_end()
 
+    # a count entry inside a frame is an error like any SYMBOL_START there and counts
+    # nothing, and the SYMBOL_END behind it ends the symbol inside the frame
+    stream.push(HEAD, stream.header(10, 3, False), 10)
+    stream.push(DATA, stream.data())
+    stream.plant("count_inside", SYMBOL_START, (1 << 34) | (1 << 33) | 12)
+    stream.push(SYMBOL_END, 0)
+    stream.push(DATA, stream.data())
+    stream.push(END)
+    stream.cycle += IDLES_AFTER_SYMBOL
+
 
 def late(stream):
     """Symbols dropped by the late rule, and symbols just within it."""
     rng = stream.rng
     run_end = INITIAL_RESET + RELEASE_CLOCKS + IDLES_AFTER_RESET
+    # symbols dropped, counted apart from the checker's model
+    late = 0
 
     def blocks(users):
         for user in users:
@@ -247,6 +278,7 @@ def late(stream):
     blocks([1, 2])
     stream.symbol_end(valid=True, gap=0)
     stream.note("stale")
+    late += 1
 
     # in time when it arrives, but the start-up run makes it late
     stream.cycle = 2000
@@ -254,6 +286,7 @@ def late(stream):
     blocks([0, 4, 9])
     stream.symbol_end(valid=True, gap=0)
     stream.note("late while owed")
+    late += 1
 
     # exactly at the limit while five IDLE words are still owed: sent, and its HDR leaves
     # right after the start-up run, since a dropped symbol owes nothing
@@ -272,6 +305,7 @@ def late(stream):
     blocks([2, 6, 7])
     stream.symbol_end(valid=True, gap=20)
     stream.note("beyond the limit")
+    late += 1
 
     # in time with nothing owed, then one without a stamp
     stream.cycle = symbol_taken + 400
@@ -290,6 +324,7 @@ def late(stream):
     blocks([2])
     stream.symbol_end(valid=True, gap=100)
     stream.note("start while dropping")
+    late += 1
 
     # the time count restarts: a stamp from before it is not judged, a new one is
     stream.cycle += 600
@@ -304,6 +339,7 @@ def late(stream):
     stream.symbol_start(stamp=stream.time_at(stream.cycle) - 1000, gap=0)
     blocks([6])
     stream.symbol_end(valid=True, gap=100)
+    late += 1
 
     # a tx reset: a stale SYMBOL_START is offered in the first clock after the release and
     # dropped during the start-up run, the next symbol after the run is sent
@@ -314,10 +350,64 @@ def late(stream):
     stream.symbol_start(stamp=stream.time_at(start), stale=True, gap=0)
     blocks([3])
     stream.symbol_end(valid=True, gap=0)
+    late += 1
     stream.cycle = start + 4 + RELEASE_CLOCKS + IDLES_AFTER_RESET + 50
     stream.symbol_start(stamp=stream.time_at(stream.cycle) - 300, gap=0)
     blocks([0, 23])
     stream.symbol_end(valid=True, gap=100)
+
+    # a count of one with nothing owed and a HEAD right behind it, then a count of a few
+    # inside the IDLE run of a symbol end with a HEAD waiting: neither count holds the HEAD
+    stream.cycle += 400
+    stream.count_entry(1, gap=0)
+    late += 1
+    stream.symbol_start(gap=1)
+    stream.block(7, 3, mode="burst", head_gap=0)
+    stream.symbol_end(valid=True, gap=20)
+    stream.cycle -= IDLES_AFTER_SYMBOL - 20
+    stream.count_entry(7, gap=0, end_gap=2)
+    late += 7
+    stream.symbol_start(stamp=stream.time_at(stream.cycle) - 200, gap=1)
+    stream.block(8, 2, mode="burst", head_gap=1)
+    stream.symbol_end(valid=True, gap=100)
+
+    # a count taken in the clock after a stale SYMBOL_START, while that symbol is dropped,
+    # and a late symbol right behind the count, so that the three drops count in
+    # consecutive clocks but one
+    stream.cycle += 400
+    stream.symbol_start(stamp=stream.time_at(stream.cycle), stale=True, gap=0)
+    stream.count_entry(3, gap=1)
+    stream.symbol_start(stamp=stream.time_at(stream.cycle) - 2000, gap=1)
+    blocks([4])
+    stream.symbol_end(valid=True, gap=0)
+    late += 1 + 3 + 1
+
+    # a count near 2^32, so that SYMBOLS_LATE wraps, then a symbol sent and one dropped
+    stream.cycle += 300
+    stream.count_entry((1 << 32) - 3, gap=0, end_gap=0)
+    late += (1 << 32) - 3
+    stream.symbol_start(gap=50)
+    blocks([9])
+    stream.symbol_end(valid=False, gap=20)
+    stream.symbol_start(stamp=stream.time_at(stream.cycle) - 3000, gap=300)
+    blocks([10, 11])
+    stream.symbol_end(valid=True, gap=0)
+    late += 1
+
+    # another tx reset: a count offered in the first clock after the release, one more
+    # inside the start-up run, and a symbol in time after the run
+    stream.cycle += 500
+    start = stream.cycle
+    stream.events.append((start, 4, 0, 1))
+    stream.cycle = start + 2
+    stream.count_entry(5, gap=0, end_gap=0)
+    stream.count_entry(1, gap=3000, end_gap=0)
+    late += 5 + 1
+    stream.cycle = start + 4 + RELEASE_CLOCKS + IDLES_AFTER_RESET + 50
+    stream.symbol_start(stamp=stream.time_at(stream.cycle) - 300, gap=0)
+    blocks([2, 5])
+    stream.symbol_end(valid=True, gap=100)
+    stream.expect["late"] = late
 
 
 def prbs(stream):
@@ -417,6 +507,36 @@ def prbs(stream):
     stream.mode(start + 30, True)
     stream.mode(start + 60, False)
     stream.symbol_end()
+    for _ in range(2):
+        stream.symbol_of_blocks(stream.users())
+
+    # a count taken in the clock before the mode begins, which the late rule drops and the
+    # entry does not count again, then counts in the mode: of a few, near 2^32 so that
+    # TX_SYMBOLS_DISCARDED wraps, and of one, with a symbol between them
+    stream.cycle += 300
+    taken = stream.cycle
+    stream.count_entry(9, gap=0, end_gap=3)
+    stream.mode(taken + 1, True)
+    stream.cycle = taken + 20
+    stream.count_entry(4, gap=0)
+    stream.symbol_of_blocks(stream.users())
+    stream.count_entry((1 << 32) - 2, gap=10)
+    stream.count_entry(1, gap=10)
+    discarded += 4 + 1 + (1 << 32) - 2 + 1
+    leave = stream.cycle + 50
+    stream.mode(leave, False)
+
+    # a count shown as a one-word mode begins: taken as the mode ends, so it counts as
+    # discarded, and its SYMBOL_END is dropped after the exit
+    stream.cycle = leave + IDLES_AFTER_RESET + 300
+    stream.symbol_of_blocks(stream.users())
+    at = stream.cycle + 50
+    stream.mode(at, True)
+    stream.mode(at + 1, False)
+    stream.cycle = at
+    stream.count_entry(6, gap=0, end_gap=0)
+    discarded += 6
+    stream.cycle = at + IDLES_AFTER_RESET + 300
     for _ in range(2):
         stream.symbol_of_blocks(stream.users())
     stream.expect["discarded"] = discarded
