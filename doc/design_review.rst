@@ -522,3 +522,36 @@ specification and the requirements.
        ``tx_reset_queue`` (first entry after a tx reset is a SYMBOL_START): passes;
        top-level cases ``short_core_reset_held`` and its ``_load``, ``_head`` and
        ``_frame`` variants: pass, and failed on the design before the fix
+
+Sixth review: a long tx reset in traffic
+----------------------------------------
+
+Release 3.0 with the reset mends was driven at the pins with a tx soft reset held over
+several symbol periods of full 64QAM traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 12 26 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 51
+     - Every symbol whose window closed during a tx reset waited in the core, and after
+       the release each was written in full and discarded by the framer, 28.3 us for a
+       full 64QAM symbol. Three such symbols outlasted the 76.8 us run, the late rule then
+       dropped the symbols behind them that could have left in time, and a reset longer
+       than about four symbol periods left no descriptor free, so later symbols were
+       skipped whole and counted in SYMBOLS_MISSING.
+     - Breaks the interface (symbols dropped that could leave in time, symbols skipped)
+     - A symbol that is stale when the readout takes it is passed over in the core, also
+       during the reset, without entries or transpose reads, once its allocations are
+       written. One stale SYMBOL_START carries the number passed, which the framer adds
+       to SYMBOLS_LATE. A lost symbol made under the reset or the start hold is stale too.
+     - Core unit test (every stale symbol passed and counted, no entry or transpose
+       request of its own, counts only outside the reset); link_tx unit test (count
+       entries, counters clock by clock); top-level cases ``short_tx_reset_long`` and
+       ``short_tx_reset_longer``: pass, and failed on the design before the fix (symbols
+       after the run missing, SYMBOLS_MISSING 1 and 3)

@@ -405,8 +405,8 @@ array still applies it to the current request, whose limit would fall below its 
 would keep ``rq_ready`` low for good. Simulation stops if ``rq_progress`` ever counts a
 pair of its allocation that has not reached the write port.
 
-Before the first HEAD of every symbol, a lost symbol included, the readout writes a
-SYMBOL_START command. Its stamp and valid bit are those that SYMBOL_END would carry if the
+Before the first HEAD of every symbol that it writes, a lost symbol included, the readout
+writes a SYMBOL_START command. Its stamp and valid bit are those that SYMBOL_END would carry if the
 window has closed normally, and the valid bit is clear otherwise. The command waits while
 the synchronized tx reset level is high and, for a symbol whose window is still open,
 while the transmitter's ``start_hold`` is high (taken through two flops that reset to
@@ -429,16 +429,41 @@ the core after the reset rose, which then carries the new generation, and a stam
 while the count was invalid. A later close has its ``T0`` at least 29 us after the release,
 on a running count. The count of 2,880 clocks is kept through a core reset, because the
 run belongs to the tx domain. While the core is in reset, when the local synchronizer
-reads zero, the count follows the synchronized level from the top instead. A symbol closed with drops carries no stamp, so it is stale
-when its window closed while the tx reset level or ``start_hold`` was high, or before a tx
-reset that has risen since. Its input ended before the close, and its output cannot start
-before the output link owes 640 words, so it could meet the limit only in the last 240 of
-those words, which the rule gives up. A lost symbol is stale only if a tx reset has risen
-since it opened. The framer drops a symbol whose SYMBOL_START is stale or late
-(transmitter section), and the readout writes it in full in either case. The stale bit and
-the stamp's validity are formed when ``core_pack`` writes the entry, from the generation
-counts of the resets that rose since. The readout gives the tx generation of the close for
-a symbol closed normally and the current one otherwise.
+reads zero, the count follows the synchronized level from the top instead. A symbol
+closed with drops carries no stamp, so it is stale when its window closed while the tx
+reset level or ``start_hold`` was high, or before a tx reset that has risen since. Its
+input ended before the close, and its output cannot start before the output link owes
+640 words, so it could meet the limit only in the last 240 of those words, which the rule
+gives up. A lost symbol is stale when it was made while the tx reset level or
+``start_hold`` was high, or before a tx reset that has risen since. It has no latency
+limit, but its blocks would take the output link for as long as a real symbol's, after
+the run and ahead of the symbol that revealed the gap.
+
+A symbol whose window has closed and that is stale when the readout takes it is passed
+over. The decision uses stale bits registered a clock earlier for every descriptor, so a
+take waits one clock after its window closes or a tx reset rises. The readout goes through its users as usual, without the SYMBOL_START wait, and for
+each received allocation waits until the descriptor's last written job has reached it, so
+that no write of the symbol is still on its way when the descriptor is freed. It writes
+no command and makes no transpose request for the symbol, and counts it. This happens
+while the tx reset level is high too, so a tx reset of any length holds a descriptor only
+until its symbol's input has ended and its jobs are written. Before it takes the next
+descriptor, and in place of a SYMBOL_START that is waiting, the readout writes the count
+as one stale SYMBOL_START with bit 50 set and the count in its low word, followed by a
+SYMBOL_END, and clears it. It writes the count only while the synchronized tx reset level
+is low, and always follows it with the SYMBOL_END, because ``core_pack`` discards up to a
+SYMBOL_END once a tx reset meets an entry that it has begun.
+The framer counts such an entry as that many dropped symbols (transmitter section), so
+the symbols passed during a tx reset are counted in SYMBOLS_LATE after its release. A
+count written in the few clocks between a tx reset's rise and that of the synchronized
+level is lost with the entries that the reset empties. Its symbols were passed before the
+reset, which clears the tx counters in any case.
+
+A symbol that is not stale when the readout takes it is written in full. The framer drops
+it if its SYMBOL_START is late or has been made stale by a tx reset that rose after the
+command, and every entry of it is then discarded. The stale bit and the stamp's validity
+are formed when ``core_pack`` writes the entry, from the generation counts of the resets
+that rose since. The readout gives the tx generation of the close for a symbol whose window
+has closed and the current one otherwise.
 
 .. list-table:: Commands to ``core_pack``
    :header-rows: 1
@@ -538,9 +563,11 @@ not reset.
        at full rate, so every allocation is still waited for and every plane freed in
        order (protocol rule 8). The rise makes every stamp held so far invalid and every
        symbol closed so far stale, a close while the level is high or within 2,880 clocks
-       of its fall is stale (with drops, also while ``start_hold`` is high), and no
-       SYMBOL_START is written while the level is high. The level also empties the two-entry queue of ``core_pack``, so no
-       entry from before the reset reaches the restarted framer.
+       of its fall is stale (with drops or made lost, also while ``start_hold`` is high),
+       and no command for the output is written while the level is high. Stale symbols
+       are passed over and counted meanwhile, and their count is written after the
+       release. The level also empties the two-entry queue of ``core_pack``, so no entry
+       from before the reset reaches the restarted framer.
    * - ctrl
      - ``table_commit`` falls, and a staged copy is dropped in the clock after. A copy
        applied in that clock, or in the clocks before ``table_commit`` falls, stays
@@ -602,6 +629,13 @@ the changes below, each with its reason.
        could not judge it, and a symbol that waits for a long run can miss the limit and
        delay the symbols behind it past it. Waiting for the close gives the framer the
        stamp, so it drops exactly the symbols that cannot leave in time.
+   * - A symbol that is stale when the readout takes it is passed over without entries
+       or transpose reads, also while the output link is in reset, and one stale
+       SYMBOL_START carries the number passed.
+     - Written in full, each stale symbol kept the framer discarding for as long as
+       sending it would take (28.3 us at full 64QAM), and during a tx reset it waited in
+       the core. After a reset held over a few symbol periods the backlog dropped symbols
+       that could have left in time, and a longer reset left no descriptor free.
    * - The packer leaves a descriptor at once only for a lost symbol.
      - Leaving at a close requires the smallest end RB of every allocation still to be
        scanned; a test of the next allocation alone leaves received allocations unissued.
@@ -769,11 +803,15 @@ latency of a symbol closed before 6,400 words after the end of a tx reset is not
 since the transmitter holds it or judges it late. The bench plays the entries in real
 time, serves the table port with a request that runs through a core reset, and drains a
 512-entry transmit FIFO at one word per 80 MHz clock with the framer's rules (a stale
-SYMBOL_START drops its symbol). It drives ``tx_hold_level`` as the transmitter's
+SYMBOL_START, a count among them, drops its symbol). It drives ``tx_hold_level`` as the transmitter's
 ``start_hold`` would be, high from each tx reset until 5,504 tx clocks after its release.
 It logs every entry written and sent, every opening and close of a window with its
 descriptor and kind, every SYMBOL_START command of the readout at the clock of its
-decision, and the core reset, tx reset and hold levels as the design samples them.
+decision, and the core reset, tx reset and hold levels as the design samples them. Probes
+of ``core_readout`` log every take of a descriptor (``phase`` leaving S_START) with its
+stale decision (``passing``), every new command and transpose request with its
+descriptor, every count command, every step from S_START back to S_IDLE that gives way to a
+count, and every finish (``output_set``).
 
 ``check_core.py`` turns the entries sent into link words, compares the frames with the
 model's expected output by ``meagre_model.files.check_output``, and checks each
@@ -786,35 +824,43 @@ and hold levels from the logged levels through two flops that take their reset v
 and 1) while the core's local reset is high and for two clocks after. It then checks that
 no SYMBOL_START command comes while the synchronized tx reset level is high, nor for a
 symbol whose window is still open while the synchronized hold level is high, and that
-after every tx reset the first entry written is a SYMBOL_START. The stale bit of every
-SYMBOL_START sent, those of dropped symbols included, must follow the rule exactly.
+after every tx reset the first entry written is a SYMBOL_START. Every symbol whose window
+had closed when the readout took it is judged by the table below. A stale one must have no
+entry and no transpose request of its own, and the next count written must include it.
+Every other one must be written in full, and its SYMBOL_START's stale bit must follow the
+table exactly. Each count, a stale SYMBOL_START with bit 34 set followed at once by a
+SYMBOL_END, must come while the synchronized tx reset level is low and must equal the
+number of symbols passed since the count before. The symbols in a count that the bench
+never drains, because a tx reset emptied the FIFO first, are allowed to be missing from
+the totals.
 
-.. list-table:: Stale bit expected by the core unit test
+.. list-table:: Stale decision expected by the core unit test
    :header-rows: 1
    :widths: 84 16
 
    * - Symbol
-     - Stale bit
-   * - Window closed normally before the command, in a clock with the synchronized tx
-       reset level high or within 2,880 clocks after its last high clock (while the core
-       is in reset, the incoming level counts)
+     - Stale
+   * - Window closed normally before the take, in a clock with the synchronized tx reset
+       level high or within 2,880 clocks after its last high clock (while the core is in
+       reset, the incoming level counts)
      - 1
-   * - Window closed with drops before the command, in a clock with the synchronized tx
+   * - Window closed with drops before the take, in a clock with the synchronized tx
        reset or hold level high
      - 1
-   * - Window closed before the command, and the synchronized level rose in a clock from
-       the close to the clock before the entry was written
+   * - Window closed before the take, and the synchronized level rose in a clock from the
+       close to the take
      - 1
-   * - Lost, with a rise from its opening to the clock before the entry was written
+   * - Lost, made in a clock with the synchronized tx reset or hold level high, or with a
+       rise from its making to the take
      - 1
-   * - Window still open at the command, with a rise from the command to the clock before
-       the entry was written
+   * - Written in full (window closed or not), with a rise from the command to the clock
+       before the entry was written: stale bit of its SYMBOL_START
      - 1
    * - Otherwise
      - 0
 
-A symbol whose SYMBOL_START was sent stale, or whose output a tx reset cut, may be
-missing.
+A symbol passed over is missing from the output, and so is one whose SYMBOL_START was
+sent stale or whose output a tx reset cut.
 
 ``protocol.py`` turns each protocol case into a relative-time stimulus with wait, hold and
 run items, and checks the blocks, counters and idle state that it names. A case with an
@@ -822,8 +868,9 @@ rx reset against a GOOD runs eight times, with the level rising 0 to 7 clocks af
 GOOD as the core sees it. ``latency_steps.py`` prints the steps of the latency table from
 the latency case.
 
-Results of ``sim/unit/run_core.sh`` on the commit that added the transmitter's start
-hold (6289d88), in Verilator. Every case passes. The latency is the worst of the
+Results of ``sim/unit/run_core.sh`` on the RTL of commit b7f1022, which passes stale
+symbols over, in Verilator. Every case passes, with the same figures as on the commit that
+added the transmitter's start hold (6289d88) for the cases that both ran. The latency is the worst of the
 case, from a symbol's last GOOD entry to its last DATA word sent, against the limit of
 3,573 clocks.
 
@@ -955,6 +1002,14 @@ case, from a symbol's last GOOD entry to its last DATA word sent, against the li
      - 16
      - 4
      - 2,012 (22.36)
+   * - ``short_tx_reset_long``
+     - 44
+     - 11
+     - 2,590 (28.78)
+   * - ``short_tx_reset_longer``
+     - 52
+     - 13
+     - 2,028 (22.53)
    * - ``short_tx_reset``, seven symbols``
      - 161
      - 7
@@ -983,48 +1038,90 @@ the 2,880-clock count and, in a second run, on the first clock after it. The fir
 these runs adds a tx reset of 100 clocks whose synchronized level rises in the clock after
 the next normal close, and a third run adds one that starts in the clock before the last
 SYMBOL_END is written, so that the entry waits in the output queue when the level rises.
+Four pulse runs on ``short_drop_frame`` put a tx reset pulse so that its close with drops,
+and in two more runs its lost symbol, falls in the synchronized tx reset level and under
+the hold after it, so that each row of the stale table for those symbols is seen passed
+over. Two pulse runs on ``short_tx_reset`` put a reset whose synchronized level rises in
+the clock of the first count command, which must then not be written, and in the clock
+after it, which loses the count with the entries that the reset empties.
+``tx_reset_count_first`` releases a tx reset while the readout waits on a symbol whose
+window stays open past the 2,880-clock count behind a long pause, so that the waiting
+SYMBOL_START gives way to the count of the symbols passed during the reset. Its check
+fails unless the symbol that gave way closes normally more than 2,880 clocks after the fall
+and is then written in full.
 
 .. list-table:: tx reset runs of the core unit test
    :header-rows: 1
-   :widths: 22 16 14 14 34
+   :widths: 22 14 12 12 40
 
    * - Run
      - SYMBOL_START commands (window open)
      - Commands in the clock after the tx reset level fell
-     - Commands in the clock after a window closed under the hold
-     - Stale bits sent, by reason
+     - Commands as soon as a window closed under the hold
+     - Takes passed over, by reason, and counts
    * - ``short_tx_reset``
+     - 3 (2)
+     - 0
+     - 1
+     - 1 of 4: closed 1,148 clocks after a tx reset; 1 count
+   * - ``short_tx_reset``, seven symbols
+     - 6 (5)
+     - 0
+     - 1
+     - 1 of 7: as above; 1 count
+   * - ``tx_reset_edge_inside``
      - 4 (2)
      - 0
      - 2
-     - 1 closed 1,148 clocks after a tx reset, 1 closed normally, 2 window open
-   * - ``short_tx_reset``, seven symbols
-     - 7 (5)
-     - 0
-     - 2
-     - 1 closed 1,148 clocks after a tx reset, 1 closed normally, 5 window open
-   * - ``tx_reset_edge_inside``
-     - 7 (2)
-     - 2
-     - 3
-     - 1 closed in a tx reset, 1 closed 2,879 clocks after, 1 closed before a later
-       rise, 2 closed normally, 2 window open
+     - 3 of 7: a tx reset rose after the close, closed 2,879 clocks after one, closed in
+       one; 3 counts
    * - ``tx_reset_edge_outside``
-     - 7 (4)
-     - 1
-     - 2
-     - 1 closed in a tx reset, 2 closed normally (one 2,880 clocks after the fall, stale
-       0), 4 window open
-   * - ``tx_reset_queue``
-     - 7 (5)
+     - 6 (4)
      - 0
      - 2
+     - 1 of 7: closed in a tx reset; 1 count. The close 2,880 clocks after the fall is
+       written in full with stale 0
+   * - ``tx_reset_queue``
+     - 6 (5)
+     - 0
+     - 1
      - as ``short_tx_reset``, seven symbols
+   * - ``short_tx_reset_long``
+     - 7 (6)
+     - 0
+     - 1
+     - 4 of 11: 3 closed in the tx reset, 1 closed 2,037 clocks after it; 2 counts
+   * - ``short_tx_reset_longer``
+     - 7 (6)
+     - 0
+     - 1
+     - 6 of 13: 5 closed in the tx reset, 1 closed 1,880 clocks after it; 2 counts
+   * - ``tx_pulse_drops_reset``, ``tx_pulse_drops_hold``
+     - 4 (2)
+     - 0
+     - 1
+     - 1 of 5: closed with drops in a tx reset, or under the hold; 1 count
+   * - ``tx_pulse_lost_reset``
+     - 3 (2)
+     - 0
+     - 0
+     - 2 of 5: lost, made in a tx reset, and closed 2,783 clocks after it; 2 counts
+   * - ``tx_pulse_lost_hold``
+     - 4 (2)
+     - 0
+     - 1
+     - 1 of 5: lost, made under the hold; 1 count
+   * - ``tx_pulse_count_rise``, ``tx_pulse_count_lost``
+     - 2 (1)
+     - 0
+     - 1
+     - 2 of 4; 2 counts, of which the second run loses one in the reset
 
-Each of these runs passes with 161 frames and a worst latency of 3,027 clocks (33.63 us).
-None of them has a command for an open window in the clock after the hold fell, because
-the readout is still busy with the symbol before. ``short_tx_reset_late`` has one such
-command.
+Each run with seven symbols passes with 161 frames and a worst latency of 3,027 clocks
+(33.63 us), and the two long reset cases with 28.78 and 22.53 us. None of the runs has a
+command for an open window in the clock after the tx reset level fell, because the readout
+is still busy with the symbol before. ``short_tx_reset_late`` has one command in the clock
+after the hold fell.
 
 On commit 546f5e9 (not run again since), the nine full-slot cases, which the script does
 not run, passed as well when run through the same bench: ``slot_random``, ``slot_all12``, ``slot_full1200``, ``slot_qpsk16``,
@@ -1036,18 +1133,24 @@ All 15 protocol cases pass, ``pipeline_good_at_rx_reset`` in all eight of its ru
 
 The script shows that the checks fail on bad input: a changed LLR, a missing SYMBOL_END,
 a missing SYMBOL_START, a wrong counter and a latency limit of 100 clocks in a log; a
-stale bit cleared in the log of the tx reset case; a changed LLR in an expected protocol
-block; a packing mutant that sends an even sample's group for an odd one; and a packer
-mutant that issues allocations still receiving, which stops the run at a store plane
-check. A SYMBOL_START command moved in the log of ``tx_reset_edge_inside`` back into the
-tx reset it waited for, and one moved back into the open window it waited in under the
-hold, must each be reported by its check. Copies of the RTL with one change each were
-also built and run outside the script, on the state before the two last changes to the
-stale rule (symbols closed with drops, and the count during a core reset), on ``short_tx_reset``, the seven-symbol run and
-both edge runs: a readout that ignores the tx reset level fails both edge runs, one that
-ignores the hold fails all four, a count of 2,879 fails ``tx_reset_edge_inside`` and one
-of 2,881 fails ``tx_reset_edge_outside``, and a ``core_pack`` without the generation
-compare fails ``tx_reset_edge_inside``. A ``core_pack`` whose queue is emptied only inside
-a symbol passes those four and fails ``tx_reset_queue``. Simulation also stops on a full entry queue, a descriptor opened while in use, a
+changed LLR in an expected protocol block; a packing mutant that sends an even sample's
+group for an odd one; and a packer mutant that issues allocations still receiving, which
+stops the run at a store plane check. ``plant_log.py`` makes 20 logs with one readout
+fault each, and each must give its own messages: a passed symbol that is not stale, a
+stale one written in full, a descriptor never taken, a command, a transpose request or
+no finish while a symbol is passed over, a count written in a tx reset, too late, never,
+without its SYMBOL_END, with wrong bits or a wrong value, never written or never drained,
+bits set above the stale bit, a wrong stale bit, and a SYMBOL_START command moved into a
+tx reset or into an open window under the hold, a count missing after a step back from
+S_START and such a step with nothing passed. A readout mutant that never passes a
+symbol over fails ``short_tx_reset``, and one without the count branch of S_START fails
+``tx_reset_count_first``. Copies of the RTL with one change each were also run outside
+the script on ``short_tx_reset`` and the two long reset cases: a ``core_pack`` that clears
+bit 34, a count written whatever the tx reset level, a HEAD or the reads issued in a pass,
+a count two too high and a count without its SYMBOL_END were each caught. Earlier copies,
+run on the state before the last changes to the stale rule, showed that a readout that
+ignores the tx reset level or the hold, a count of 2,879 or 2,881 clocks, a ``core_pack``
+without the generation compare and one whose queue is emptied only inside a symbol each
+fail one of the tx reset runs. Simulation also stops on a full entry queue, a descriptor opened while in use, a
 store plane taken while held, read while free or closed twice, an engine write of a
 descriptor in the clock of its opening, and an ``rq_progress`` above the pairs written.

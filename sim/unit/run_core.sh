@@ -126,6 +126,69 @@ else
     fail "tx_reset_long: no placement of the stale edges"
 fi
 
+# short_drop_frame with a tx reset pulse that puts its close with drops, and then its lost
+# symbol, in the synchronized tx reset level and under the start_hold after it, so that each
+# is passed over for that reason
+work=$out/short_drop_frame
+placement=$(python3 "$here/check_core.py" "$work" --place-drop-pulses 2> /dev/null | grep '^+tx_pulse')
+if [ -n "$placement" ]; then
+    set -- $placement
+    for run in drops_reset drops_hold lost_reset lost_hold; do
+        case $run in
+            drops_reset) extra=$1; reason="closed with drops in a tx reset" ;;
+            drops_hold)  extra=$2; reason="closed with drops under start_hold" ;;
+            lost_reset)  extra=$3; reason="lost, made in a tx reset" ;;
+            lost_hold)   extra=$4; reason="lost, made under start_hold" ;;
+        esac
+        name=tx_pulse_$run
+        folder=$out/$name
+        mkdir -p "$folder"
+        cp "$work"/*.hex "$work/expect.json" "$work/expected.txt" "$folder/"
+        if "$core" +dir="$folder" $(cat "$work/plusargs.txt") $extra > "$folder/run.out" 2>&1; then
+            python3 "$here/check_core.py" "$folder" --expect-pass "$reason" || status=1
+        else
+            fail "$name: simulation, see $folder/run.out"
+        fi
+    done
+    python3 "$here/check_core.py" "$work" --expect-pass "lost, made under start_hold" \
+        > "$out/tx_pulse_none.check" \
+        && fail "short_drop_frame without a pulse passed the check for a lost symbol made under start_hold"
+    echo "no pulse: $(grep -m 1 'no symbol passed over' "$out/tx_pulse_none.check")"
+else
+    fail "short_drop_frame: no placement of the tx reset pulses"
+fi
+
+# short_tx_reset with a tx reset pulse whose synchronized level rises in the clock of its
+# first count command, which must not be written then, and in the clock after it, which
+# loses the count with the entries that the reset empties
+work=$out/short_tx_reset
+placement=$(python3 "$here/check_core.py" "$work" --place-count-pulses 2> /dev/null | grep '^+tx_pulse')
+if [ -n "$placement" ]; then
+    set -- $placement
+    for run in count_rise count_lost; do
+        case $run in
+            count_rise) extra=$1; expect= ;;
+            count_lost) extra=$2; expect=--expect-lost ;;
+        esac
+        name=tx_pulse_$run
+        folder=$out/$name
+        mkdir -p "$folder"
+        cp "$work"/*.hex "$work/expect.json" "$work/expected.txt" "$folder/"
+        if "$core" +dir="$folder" $(cat "$work/plusargs.txt") $extra > "$folder/run.out" 2>&1; then
+            python3 "$here/check_core.py" "$folder" $expect || status=1
+        else
+            fail "$name: simulation, see $folder/run.out"
+        fi
+    done
+else
+    fail "short_tx_reset: no placement of the count pulses"
+fi
+
+# a tx reset released while the readout waits on a symbol whose window stays open past the
+# stale count, so that the waiting SYMBOL_START gives way to the count of the symbols passed
+run_case tx_reset_count_first "$core" "$here/tx_reset_count_first.json" \
+    && { python3 "$here/check_core.py" "$out/tx_reset_count_first" --expect-count-first || status=1; }
+
 # protocol cases, each run once or, with an rx reset against a GOOD, once per offset
 protocol_cases=0
 for case in tests/cases/protocol/*.txt; do
@@ -196,42 +259,26 @@ if [ -f "$work/tb.log" ]; then
 else
     fail "no log of short_random for the planted faults"
 fi
-work=$out/short_tx_reset
-if [ -f "$work/tb.log" ]; then
-    planted=$out/planted_stale
-    mkdir -p "$planted"
-    cp "$work/expect.json" "$work/expected.txt" "$planted/"
-    awk '$1 == "P" && substr($4, 1, 1) == "5" { $4 = substr($4, 1, 12) "0" substr($4, 14) } { print }' \
-        "$work/tb.log" > "$planted/tb.log"
-    python3 "$here/check_core.py" "$planted" > "$planted/stale.out" \
-        && fail "a SYMBOL_START that is never stale passed the tx reset case"
-    echo "stale bit cleared: $(tail -1 "$planted/stale.out")"
-else
-    fail "no log of short_tx_reset for the planted stale bit"
-fi
 
-# a SYMBOL_START command moved back into the tx reset it waited for, and one moved back
-# into the open window it waited in under start_hold
-work=$out/tx_reset_edge_inside
-if [ -f "$work/tb.log" ]; then
-    planted=$out/planted_commands
-    mkdir -p "$planted"
-    cp "$work/expect.json" "$work/expected.txt" "$planted/"
-    awk '$1 == "X" && $3 == "tx" && $4 == "off" && !off { off = $2 }
-         $1 == "S" && off && !done { $2 = off; done = 1 } { print }' "$work/tb.log" > "$planted/tb.log"
-    python3 "$here/check_core.py" "$planted" > "$planted/tx_reset.out"
-    grep -q "while the synchronized tx reset level is high" "$planted/tx_reset.out" \
-        || fail "a SYMBOL_START command in a tx reset passed"
-    awk '$1 == "K" { closed[($2 + 1) " " $3] = 1 }
-         $1 == "S" && closed[$2 " " $3] && !done { $2 = $2 - 2; done = 1 } { print }' \
-        "$work/tb.log" > "$planted/tb.log"
-    python3 "$here/check_core.py" "$planted" > "$planted/hold.out"
-    grep -q "while the synchronized start_hold is high" "$planted/hold.out" \
-        || fail "a SYMBOL_START command of an open window under start_hold passed"
-    echo "SYMBOL_START commands moved: $(cat "$planted/tx_reset.out" "$planted/hold.out" | grep -c '^  clock.*SYMBOL_START command') caught"
-else
-    fail "no log of tx_reset_edge_inside for the planted commands"
-fi
+# readout checks against logs with one fault each: the stale decision of a take, a symbol
+# passed over with a command, a request or no finish, the counts, the stale bit, and a
+# SYMBOL_START command moved into a tx reset or into an open window under start_hold
+caught=0
+plants=0
+for plant in $(python3 "$here/plant_log.py" list); do
+    plants=$((plants + 1))
+    planted=$out/planted_$plant
+    python3 "$here/plant_log.py" make "$plant" --runs "$out" --out "$planted" \
+        || { fail "planted $plant: not made"; continue; }
+    python3 "$here/check_core.py" "$planted" > "$planted/check.out" \
+        && { fail "planted $plant: the check passed"; continue; }
+    missing=0
+    while read -r message; do
+        grep -qF "$message" "$planted/check.out" || { missing=1; fail "planted $plant: no '$message'"; }
+    done < "$planted/messages.txt"
+    [ $missing -eq 0 ] && caught=$((caught + 1))
+done
+echo "planted log faults of the readout: $caught of $plants caught"
 
 # design mutants that the tests must catch
 mutate() {
@@ -272,6 +319,30 @@ if mutate scan rtl/core/core_packer.v \
     status=$saved
     [ $caught -ne 0 ] || fail "short_random passed a packer that issues receiving allocations"
     echo "scan mutant: $(tail -1 "$out/mutant_scan.check")"
+fi
+
+if mutate pass rtl/core/core_readout.v "s/else if (stale_of\[d\]) begin/else if (1'b0) begin/"; then
+    build_core vl_mutant_pass "$(ls rtl/core/core_*.v | grep -v core_readout.v) $out/mutant_pass/core_readout.v" \
+        || fail "verilator build of the pass mutant"
+    saved=$status
+    run_case mutant_pass "$out/vl_mutant_pass/tb_core" tests/cases/short_tx_reset.json \
+        > "$out/mutant_pass.check"
+    status=$saved
+    grep -q "written in full, but it is stale at its take" "$out/mutant_pass.check" \
+        || fail "short_tx_reset passed a readout that never passes a stale symbol over"
+    echo "pass mutant: $(grep -m 1 'stale at its take' "$out/mutant_pass.check")"
+fi
+
+if mutate count rtl/core/core_readout.v "s/end else if (passed_any \&\& !hold_all)/end else if (1'b0)/"; then
+    build_core vl_mutant_count "$(ls rtl/core/core_*.v | grep -v core_readout.v) $out/mutant_count/core_readout.v" \
+        || fail "verilator build of the count mutant"
+    saved=$status
+    run_case mutant_count "$out/vl_mutant_count/tb_core" "$here/tx_reset_count_first.json" \
+        > "$out/mutant_count.check"
+    status=$saved
+    grep -q "passed over and not yet counted" "$out/mutant_count.check" \
+        || fail "tx_reset_count_first passed a readout that starts a waiting symbol before the count"
+    echo "count mutant: $(grep -m 1 'not yet counted' "$out/mutant_count.check")"
 fi
 
 if [ $status -eq 0 ]; then

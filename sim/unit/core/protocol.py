@@ -236,6 +236,7 @@ def check_messages(folder):
     starts.checked = []
     check_core.check_commands(starts, problems)
     check_core.check_stale(stream, starts, problems)
+    check_core.check_readout(log, starts, problems)
     frames, cut, more = check_core.files.output_frames(words)
     problems += more
     got = [(index, frame) for index, frame in frames]

@@ -107,9 +107,17 @@ module tb_core;
         .slot_overflow  (slot_overflow)
     );
 
+    // readout phases that the log follows
+    localparam [3:0] READOUT_IDLE   = 4'd0;
+    localparam [3:0] READOUT_START  = 4'd1;
+    localparam [3:0] READOUT_NEXT   = 4'd2;
+    localparam [3:0] READOUT_NOTICE = 4'd11;
+
     // clock counts and time in picoseconds
     integer cycle = 0;
-    reg     start_waiting = 1'b0;
+    reg     command_waiting = 1'b0;
+    reg     request_seen = 1'b0;
+    reg [3:0] phase_seen = 4'd0;
     reg     rst_logged = 1'bx;
     reg     tx_logged = 1'bx;
     reg     hold_logged = 1'bx;
@@ -407,11 +415,32 @@ module tb_core;
         if (dut.control.close)
             $fdisplay(log, "K %0d %0d %0d", cycle, dut.control.close_d, dut.control.close_normal);
 
-        // a SYMBOL_START command of the readout, logged at the clock of its decision
-        if (dut.control.readout.cmd_valid && dut.control.readout.cmd_kind == 3'd5 && !start_waiting)
-            $fdisplay(log, "S %0d %0d", cycle - 1, dut.control.readout.d);
-        start_waiting <= dut.control.readout.cmd_valid && dut.control.readout.cmd_kind == 3'd5 &&
-                         !dut.control.readout.cmd_ready;
+        // readout steps, each logged at the clock of its decision: the take of a descriptor
+        // (S_START to S_NEXT) with its stale decision, a waiting start that gives way to the
+        // count of symbols passed (S_START to S_IDLE), every command, a SYMBOL_START of a
+        // symbol and one that carries the count (S_NOTICE), every transpose request, and the
+        // finish of a descriptor
+        if (phase_seen == READOUT_START && dut.control.readout.phase == READOUT_NEXT)
+            $fdisplay(log, "T %0d %0d %0d", cycle - 1, dut.control.readout.d,
+                      dut.control.readout.passing);
+        if (phase_seen == READOUT_START && dut.control.readout.phase == READOUT_IDLE &&
+            !dut.control.readout.reset_local)
+            $fdisplay(log, "B %0d %0d", cycle - 1, dut.control.readout.d);
+        if (dut.control.readout.cmd_valid && !command_waiting) begin
+            $fdisplay(log, "M %0d %0d %0d", cycle - 1, dut.control.readout.cmd_kind,
+                      dut.control.readout.d);
+            if (dut.control.readout.cmd_kind == 3'd5 && phase_seen == READOUT_NOTICE)
+                $fdisplay(log, "N %0d", cycle - 1);
+            else if (dut.control.readout.cmd_kind == 3'd5)
+                $fdisplay(log, "S %0d %0d", cycle - 1, dut.control.readout.d);
+        end
+        if (dut.control.readout.rq_valid && !request_seen)
+            $fdisplay(log, "Q %0d %0d", cycle - 1, dut.control.readout.rq_slot);
+        if (dut.control.readout.output_set)
+            $fdisplay(log, "F %0d %0d", cycle, dut.control.readout.output_d);
+        phase_seen <= dut.control.readout.phase;
+        command_waiting <= dut.control.readout.cmd_valid && !dut.control.readout.cmd_ready;
+        request_seen <= dut.control.readout.rq_valid;
 
         // levels as the design samples them at this edge: the core reset, the tx reset and
         // start_hold
@@ -428,7 +457,8 @@ module tb_core;
     end
 
     // framer drain at one word per tx clock; a stale SYMBOL_START drops its symbol, whose
-    // entries up to its SYMBOL_END are then read and not sent
+    // entries up to its SYMBOL_END are then read and not sent. A count of symbols passed
+    // (bit 34) is stale too, and is dropped with the SYMBOL_END behind it.
     localparam [3:0] HEAD_ENTRY         = 4'd1;
     localparam [3:0] END_ENTRY          = 4'd3;
     localparam [3:0] SYMBOL_END_ENTRY   = 4'd4;
@@ -468,7 +498,7 @@ module tb_core;
         end else if (tx_head != tx_tail && (dropping || tx_queue[tx_head % TX_DEPTH][83:80] == SYMBOL_START_ENTRY)) begin
             entry = tx_queue[tx_head % TX_DEPTH];
             if (entry[83:80] == SYMBOL_START_ENTRY)
-                dropping = entry[33];
+                dropping = entry[33] || entry[34];
             else if (entry[83:80] == SYMBOL_END_ENTRY)
                 dropping = 1'b0;
             $fdisplay(log, "P %0d %0d %021x", cycle, tx_written[tx_head % TX_DEPTH], entry);
