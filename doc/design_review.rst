@@ -241,8 +241,8 @@ reviewed in the same way before its RTL was written.
      - A symbol still being received starts its output only once the output link owes at
        most 640 IDLE words, so the framer judges it with its stamp and the words owed. A
        symbol whose input ended before, during or within 32 us after the tx reset is
-       stale. The framer drops late and stale symbols and counts them in SYMBOLS_LATE
-       (row 47).
+       stale. The core passes stale symbols over and the framer drops late ones, and
+       both are counted in SYMBOLS_LATE (rows 47 and 51).
      - Core unit case ``short_tx_reset`` and the tx reset runs (stale bit by the close
        rule, just inside and just outside the 2,880-clock count, and a rise after a
        close): pass; top-level cases ``short_tx_reset`` (CI) and ``slot_tx_reset``

@@ -239,9 +239,11 @@ on grade 8: 35,801 LUT4s, 25,060 flip-flops, 108 EBR and 76 multipliers on every
 multipliers on every seed of the fourth run in ``runs/release_3.0`` (commit 69f9f43).
 
 Release 3.0 adds the link test functions to the input link receiver, the output link
-framer and the register block, and grows nothing else. Its rule is that the lines it
-does not change stay within a hundredth of release 2.0, and that the growth of the others
-is reported with what it buys. The table gives the same hierarchical count of the
+framer and the register block, and mends the completion tracker for faults found at the
+pins around resets (design review rows 47 to 51). Its rule is that the lines it does not
+change stay within a hundredth of release 2.0, and that the growth of the others is
+reported with what it buys. The completion tracker kept within a hundredth until the pass
+of stale symbols (row 51) and is reported since. The table gives the same hierarchical count of the
 release-2.0 netlist (commit 9d1903e, ``flow/top/growth_baseline_2.tsv``) and of
 release 3.0 (commit 69f9f43, ``make growth`` in the fourth run of ``runs/release_3.0``),
 beside the requirements' estimate of each line.
@@ -267,7 +269,7 @@ beside the requirements' estimate of each line.
    * - Symbol store and batch packer
      - 5,000
      - 2,846
-     - 2,846
+     - 2,843
      - 1,283
      - 1,283
      - a hundredth
@@ -295,16 +297,16 @@ beside the requirements' estimate of each line.
    * - Completion tracker, per-user buffers
      - 3,000
      - 3,999
-     - 3,975
+     - 4,114
      - 1,751
-     - 1,753
-     - a hundredth
+     - 1,805
+     - reported
    * - Output link framer
      - 2,000
      - 1,504
-     - 2,324
+     - 2,426
      - 635
-     - 917
+     - 949
      - reported
    * - Register port, counters, monitors
      - 2,500
@@ -330,24 +332,30 @@ beside the requirements' estimate of each line.
    * - Total
      - 45,000
      - 36,250
-     - 41,165
+     - 41,403
      - 26,417
-     - 30,590
+     - 30,674
      -
 
 The receiver's growth (3,020 LUTs, 2,547 flip-flops) is the twelve PRBS-15 checkers
 (about 2,000 LUTs, most of it their saturating 32-bit error counts), the lane naming
 sequencer (about 450 LUTs and 685 flip-flops for the marker records) and the test state,
-targets and lane status (about 600 LUTs). The framer's (820 LUTs) is the twelve pattern
-generators, the discard and injection control and the polarity term of the CRC. The
+targets and lane status (about 600 LUTs). The framer's (922 LUTs) is the twelve pattern
+generators, the discard and injection control, the polarity term of the CRC and the
+32-bit count that a count entry adds to SYMBOLS_LATE or TX_SYMBOLS_DISCARDED. The
 register block's (1,099 LUTs, 1,342 flip-flops) is the 25-word rx diagnostic snapshot
 bank and its read multiplexer, the 105-bit settings word and its handshake, and the
 frequency count. The receiver was already above its estimate in release 2.0 and is now
-6,054 LUTs against 2,500; the register block 4,259 against 2,500 and the framer 2,324
+6,054 LUTs against 2,500; the register block 4,259 against 2,500 and the framer 2,426
 against 2,000 (README, known issues). The design as a whole stays below the 45,000
-estimate. The completion tracker changes only with the reset mends of 6289d88 (start
-hold, stale at the close, a commit staging without reset), which leave it 24 LUTs
-smaller and two registers larger than in release 2.0, within its rule.
+estimate. The completion tracker changes with the reset mends of 6289d88 (start hold,
+stale at the close, a commit staging without reset), which left it 24 LUTs smaller and
+two registers larger than in release 2.0, and with the pass of stale symbols of b7f1022
+(design review row 51), which adds 139 LUTs and 52 registers: the per-descriptor stale
+bits and their settle test, the 32-bit count of symbols passed and its path into the
+SYMBOL_START command, and the allocation-written test of a pass. It now stands 2.9 % in
+LUTs and 3.1 % in registers above release 2.0, and 4,114 LUTs against its estimate of
+3,000.
 
 ``flow/top/growth_baseline.tsv`` holds the release-1.0 figures, which release 2.0 was
 checked against, and ``make growth`` now checks the current design against

@@ -996,6 +996,12 @@ aim the two tx resets. ``run_full.sh`` passed all ten full-slot cases on the sam
 although their first HDR could leave within the late limit. Against the fixture 38 cases
 pass and the two aimed tx reset cases are skipped, in 1 min 20 s.
 
+With the two long tx reset cases (``short_tx_reset_long`` and ``short_tx_reset_longer``),
+``run_ci.sh`` passed all 42 short cases in the CI step of the release run on a clean clone
+of commit 3a1b07e, in 888 s beside the other CI checks, with 22,948 us simulated. Against
+the fixture 40 cases pass and the two aimed ones are skipped, in 137 s. The RTL of commit
+cf19750 fails both new cases (test plan).
+
 Not checked
 ^^^^^^^^^^^
 

@@ -59,11 +59,12 @@ FIELDS = ["lut", "ff", "ebr", "mult", "lut_limit", "ff_limit"]
 
 # growth allowed per line: a tenth over release 1.0 (release 2.0), a hundredth over release
 # 2.0 for the lines that release 3.0 leaves alone, and no limit where the growth is reported
-# with what it buys; a baseline without a rule column is a release-1.0 one
+# with what it buys; a baseline without a rule column is a release-1.0 one. The completion
+# tracker joined the changed lines with the pass of stale symbols (design review row 51).
 RULES = {"tenth": (11, 10), "hundredth": (101, 100), "reported": None}
 CHANGED_IN_3 = {"Input link receiver, deskew, framing", "Output link framer",
                 "Register port, counters, monitors", "Clocking, resets and the time counter",
-                "Top-level glue"}
+                "Top-level glue", "Completion tracker, per-user buffers"}
 RULE_SETS = {"2.0": lambda title: "tenth",
              "3.0": lambda title: "reported" if title in CHANGED_IN_3 else "hundredth"}
 
