@@ -235,18 +235,19 @@ clocks, reset synchronizers and time counter, and the three LUTs placed directly
 
 One image serves both grades, so the routed design takes the same resources on grade 7 as
 on grade 8: 35,801 LUT4s, 25,060 flip-flops, 108 EBR and 76 multipliers on every seed of
-``runs/pnr_release2_run1``, and 37,826 LUT4s, 28,902 flip-flops, 108 EBR and 76
-multipliers on every seed of the fourth run in ``runs/release_3.0`` (commit 69f9f43).
+``runs/pnr_release2_run1``, and 38,132 LUT4s (two per carry cell and six per LUT RAM),
+28,986 flip-flops, 108 EBR and 76 multipliers on every seed of the fifth run in
+``runs/release_3.0`` (commit 839e52a; 40,587 TRELLIS_COMB after packing).
 
 Release 3.0 adds the link test functions to the input link receiver, the output link
 framer and the register block, and mends the completion tracker for faults found at the
 pins around resets (design review rows 47 to 51). Its rule is that the lines it does not
 change stay within a hundredth of release 2.0, and that the growth of the others is
 reported with what it buys. The completion tracker kept within a hundredth until the pass
-of stale symbols (row 51) and is reported since. The table gives the same hierarchical count of the
-release-2.0 netlist (commit 9d1903e, ``flow/top/growth_baseline_2.tsv``) and of
-release 3.0 (commit 69f9f43, ``make growth`` in the fourth run of ``runs/release_3.0``),
-beside the requirements' estimate of each line.
+of stale symbols (row 51) and is reported since. The table gives the same hierarchical
+count of the release-2.0 netlist (commit 9d1903e, ``flow/top/growth_baseline_2.tsv``) and
+of release 3.0 (commit 839e52a, ``make growth`` in the fifth run of
+``runs/release_3.0``), beside the requirements' estimate of each line.
 
 .. list-table::
    :header-rows: 1

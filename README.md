@@ -66,28 +66,36 @@ Figures come from the runs named here, at the commit given with each.
 Release 3.0 (link bring-up and field diagnostics: PRBS-15 test modes on both links,
 per-lane receive status and names, a tap sweep, lane polarity, CRC injection and a
 forwarded-clock frequency count; VERSION 0x00030000), with the reset mends of 6289d88
-(design review rows 47 to 50): `make -j3 release` passes (exit 0 after 4,790 s) on a
-clean clone of commit 69f9f43 with an empty HOME (`runs/release_3.0`, fourth run): CI 23
-of 23 with the 40 short top-level cases, both Murphi models, the ten full-slot runs
-(worst latency 36.04 us), the growth check, the four-state run, the netlist smoke test,
-97.2 % line coverage, the routed crossings of all eight builds, and the timing rule on
-both grades with every seed meeting every clock. The third run, on commit 54019a7 before
-the reset mends, also passed. Later commits change documents and run records only.
+(design review rows 47 to 50) and the pass of stale symbols of b7f1022 (row 51):
+`make -j3 release` passes (exit 0 after 3,799 s) on a clean clone of commit 839e52a
+with an empty HOME (`runs/release_3.0`, fifth run): CI 23 of 23 with the 42 short
+top-level cases, both Murphi models, the ten full-slot runs (worst latency 36.04 us), the
+growth check, the four-state run, the netlist smoke test, 97.1 % line coverage, the routed
+crossings of all eight builds, and the timing rule on both grades with every seed
+meeting every clock. The fourth run, on commit 69f9f43 before the pass, also passed.
+Later commits change documents and run records only.
 
 Met:
 
-- Whole device on both grades (`runs/release_3.0`, fourth run, commit 69f9f43, committed
+- Whole device on both grades (`runs/release_3.0`, fifth run, commit 839e52a, committed
   floorplan): all four seeds of grade 7 and all four of grade 8 meet every clock, with no
-  hold violation on any seed. Grade 7 core_clk 94.1, 110.4, 101.0 and 93.9 MHz; grade 8
-  114.8, 121.6, 112.8 and 112.8 MHz; rx_clk 103.6 to 124.9, tx_clk 102.6 to 125.4,
-  ctrl_clk 71.5 to 90.8, spi_sck 88.4 to 111.8 MHz. Every crossing of every build is
-  listed and within its bound. 37,826 LUT4s, 28,902 flip-flops, 108 EBR, 76 multipliers.
-- Resets at the pins (`runs/resets_at_pins.md`, design review rows 47 to 50): at
-  power-up, after a tx reset and after PRBS send mode a symbol is dropped exactly when its
-  first block could not leave in time, judged by its own stamp; a commit pending across a
-  core reset applies at the first symbol after it; nothing reaches the core or the framer
-  from before its reset. Nine short cases show it, each failing on 6bdbdec, and the
-  bench's late rule now judges a missing or delivered symbol both ways.
+  hold violation on any seed. Grade 7 core_clk 90.65, 106.44, 93.58 and 101.75 MHz against
+  90 (known issues); grade 8 99.00, 119.98, 112.87 and 111.15 MHz; rx_clk 102.1 to 128.5,
+  tx_clk 87.5 to 123.4, ctrl_clk 70.5 to 96.5, spi_sck 86.4 to 120.3 MHz. Every crossing
+  of every build is listed and within its bound. 38,132 LUT4s (two per carry cell, six
+  per LUT RAM; 40,587 TRELLIS_COMB after packing), 28,986 flip-flops, 108 EBR, 76
+  multipliers. A repeat of the whole run on the same commit, on a replaced
+  machine, gave the same figures.
+- Resets at the pins (`runs/resets_at_pins.md` and `runs/long_tx_reset.md`, design
+  review rows 47 to 51): at power-up, after a tx reset of any length and after PRBS send
+  mode a symbol is dropped exactly when its first block could not leave in time, judged
+  by its own stamp, and counted in SYMBOLS_LATE; a stale symbol is passed over in the
+  core, during the reset too, so no descriptor is held and no symbol skipped; a commit
+  pending across a core reset applies at the first symbol after it; nothing reaches the
+  core or the framer from before its reset. Eleven short cases show it, nine failing on
+  6bdbdec and the two long tx reset cases (2.8 and 4.9 symbol periods at full load)
+  failing on cf19750, and the bench's late rule judges a missing or delivered symbol
+  both ways.
 - Normal operation unchanged: the 22 short cases of release 2.0 and the ten full-slot
   runs pass against the same model, every output word compared (worst full-slot latency
   36.04 us, as in release 2.0).
@@ -98,13 +106,13 @@ Met:
   left in mid-traffic with traffic back within one slot, each domain reset during a PRBS
   run with an access right after, and the frequency count at -1,000 ppm.
 - Design review of the link test plan (`doc/design_review.rst`, rows 28 to 46): 19
-  faults, each fixed or stated, with its covering test; rows 47 to 50 the reset faults
+  faults, each fixed or stated, with its covering test; rows 47 to 51 the reset faults
   above, each fixed with its covering tests.
-- Growth (`make growth`, commit 69f9f43): the lines that release 3.0 leaves alone
-  (store and packer, engines, demappers, transpose, completion tracker) within a
-  hundredth of release 2.0 (the tracker -0.6 % in LUTs and +0.1 % in registers, the
-  others unchanged); the receiver grows by 3,020 LUTs, the framer by 820 and the register
-  block by 1,099, what each buys being set out in the hand-off.
+- Growth (`make growth`, commit 839e52a): the lines that release 3.0 leaves alone
+  (store and packer, engines, demappers, transpose) within a hundredth of release 2.0
+  (the store -0.1 % in LUTs, the others unchanged); the receiver grows by 3,020 LUTs, the
+  framer by 922, the register block by 1,099 and the completion tracker, which the reset
+  mends change, by 115 (known issues), what each buys being set out in the hand-off.
 - Loopback fixture (the bench's self-test) passes over the whole CI list and runs in CI;
   the two aimed tx reset cases are skipped with their reason.
 - Planted faults: four rows drawn in the new receiver logic, all caught in CI.
@@ -120,12 +128,12 @@ Open: see the known issues.
 ## Known issues
 
 1. Over the estimates of the requirements' unit table, by the hierarchical count of the
-   release-3.0 RTL (commit 69f9f43, `make growth`): the input link receiver takes 6,054
+   release-3.0 RTL (commit 839e52a, `make growth`): the input link receiver takes 6,054
    LUTs against 2,500 (3,034 in release 2.0; the twelve PRBS checkers and the lane naming
    take most of the growth), the register block 4,259 against 2,500, the output link
-   framer 2,324 against 2,000 and the completion tracker 3,975 against 3,000, most of it
+   framer 2,426 against 2,000 and the completion tracker 4,114 against 3,000, most of it
    the LLR packing (`core_pack`). The whole design stays below the 45,000 estimate
-   (41,165 LUT sites by the same count). The hand-off sets out what each line's growth
+   (41,403 LUT sites by the same count). The hand-off sets out what each line's growth
    buys.
 2. The ECP5 primitive models (and the DP16KD and MULT18X18D models of the netlist test)
    are written from documentation and have not been compared with silicon or with the
@@ -186,16 +194,21 @@ Open: see the known issues.
 13. The bench's modelled eye is 0.945 UI wide, wider than the 0.78 UI that the eye scan is
     designed for, so some lanes show a window cut at tap 0; the sweep case leaves taps
     within about 5 of an eye edge or at the cut unjudged.
-14. Grade 7 core_clk has the thinnest margin of the design. In the second release-3.0
-    run (commit 91a6318) seed 4 reached 88.8 MHz against 90 MHz, on the path from the
-    odd demapper's reset copy through the LLR packing commands to the readout, unchanged
-    since release 2.0, which routes longer on that placement of the larger design; the
-    rule held on the committed seed and two of the other three. In the third run
-    (commit 54019a7) every grade-7 seed meets, the slowest at 97.1 MHz (7.9 % margin). In
-    the fourth run (commit 69f9f43, after the reset mends) every grade-7 seed meets, the
-    slowest at 93.9 MHz (4.3 % margin, seed 4), limited in the transpose array's write
-    address, also unchanged since release 2.0. In release 2.0 the slowest grade-7 seed
-    reached 96.8 MHz.
+14. Grade 7 core_clk has the thinnest margin of the design, and the pass of stale symbols
+    (b7f1022) thinned it further. In the fifth release-3.0 run (commit 839e52a) every
+    grade-7 seed meets, but the committed seed 1 reaches only 90.65 MHz against 90 MHz
+    (0.7 % margin): from the odd demapper's reset copy (the core reset) over a 3.0 ns
+    route into the synchronized tx reset level and through the readout's allocation and
+    command logic, which b7f1022 added to, to the reset of a command data register
+    (11.03 ns, 8.76 ns routing); seed 3 (93.58 MHz) starts on the same register. Another
+    placement could miss the target on this path. Earlier runs: in the second (commit
+    91a6318) seed 4 reached 88.8 MHz on the path from the same reset copy through the LLR
+    packing commands, and the rule held on the committed seed and two of the other three;
+    in the third (commit 54019a7) the slowest seed reached 97.1 MHz (7.9 %); in the fourth
+    (commit 69f9f43) 93.9 MHz (4.3 %, seed 4), in the transpose array's write address. In
+    release 2.0 the slowest grade-7 seed reached 96.8 MHz. A possible mend is registering the
+    readout's view of the core reset and of the tx reset level, which would take this
+    path apart; it was not tried.
 15. The transmitter's start hold releases a symbol still being received once 640 IDLE
     words or fewer are owed, which is safe while its receive window closes within 234 tx
     clocks (2.9 us) of its T0 (`doc/spec/core_rtl.rst`, readout). That delay is about 30
@@ -204,11 +217,35 @@ Open: see the known issues.
 16. A symbol closed with drops carries no stamp, so the late rule cannot judge it. It is
     stale, and dropped, when its window closes in a tx reset, under the start hold or
     before a later tx reset, which also drops such a symbol that could have left in the
-    last 240 of the owed words; otherwise it is sent unjudged.
+    last 240 of the owed words; otherwise it is sent unjudged. A lost symbol made in a tx
+    reset or under the start hold is dropped in the same way, instead of sending its zero
+    blocks after the run.
 17. The top-level cases of frames during a core reset (`short_core_reset_held` and its
     variants) place the reset so that the receiver holds a HEAD entry when it starts.
     ALIVE entries are not visible at the pins, and the placement was confirmed with seed 1
     at +150 ppm only; another seed could hold an ALIVE entry and miss the fault. The
     bench takes the end of the power-up IDLE run from the capture's first lock, to within
     a few words. The new cases have run in Verilator only.
-
+18. Release 3.0 was to leave the completion tracker within a hundredth of release 2.0. It
+    kept to that until the pass of stale symbols (b7f1022, design review row 51), which
+    takes it to 4,114 LUTs and 1,805 registers, 2.9 % and 3.1 % above release 2.0; the
+    release run on 3a1b07e failed its growth check on this. The growth check now reports
+    the line, as it does for the other lines that release 3.0 changes, and the hand-off
+    sets out what the growth buys.
+19. A count of stale symbols written in the few clocks between a tx reset's rise and the
+    rise of its synchronized level in the core is lost with the entries that the reset
+    empties. Those symbols were passed over before the reset, which clears SYMBOLS_LATE
+    anyway, so they are counted nowhere.
+20. A symbol that the late rule drops (not a stale one) is still read out and discarded at
+    the rate at which it would have been sent. That it never delays the symbols behind it
+    rests on the latency budget (`doc/spec/link_tx.rst`, late rule). The two long tx reset
+    cases each drop one such symbol and send the next in time; no case drops two in a row
+    by the late rule at full load.
+21. The two long tx reset cases have run in Verilator only, with seed 1 at +150 ppm in CI
+    (an earlier state of the mend also with seed 2 at -150 ppm and seed 3 at
+    +1,000 ppm). The loopback fixture drops a symbol closed with drops or lost at a tx
+    reset only if it opened before the reset, while the interface also drops one whose
+    input ended in the reset or under the start hold; no case has such a symbol.
+22. `sim/unit/run_core.sh --icarus` without named cases runs the mutant stimuli on the
+    unmutated Icarus build, so the mutants are caught only in the default Verilator run,
+    which CI uses.

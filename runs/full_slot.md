@@ -29,6 +29,15 @@ framer and counted in SYMBOLS_LATE; the eleven delivered symbols are all within 
 The worst latency, 36.04 us on the review's latency case, is 0.05 us better than with the
 earlier core.
 
+## Release 3.0, fifth run: pass of stale symbols
+
+`make full` inside the fifth release-3.0 run (`runs/release_3.0`, clean clone of commit
+839e52a, Verilator, seed 1, RX clock +150 ppm), and again in its repeat on a replaced
+machine: all ten cases pass with every figure as in the fourth run below and the table
+under it (worst 36.036 us on `slot_latency`, `slot_tx_reset` 25.218 us with 12 symbols
+measured). The slot's tx reset is short, so the pass of stale symbols (b7f1022) changes
+no figure here.
+
 ## Release 3.0, fourth run: reset mends
 
 `make full` inside the fourth release-3.0 run (`runs/release_3.0`, clean clone of commit
