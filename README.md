@@ -40,8 +40,9 @@ document build, whole-design synthesis and
 `nextpnr-ecp5 --pack-only`, the I/O placement check, the self-tests of the place-and-route
 report, crossing and growth scripts and the planted faults, and closes with one "N passed, N
 failed" line. It needs yosys, nextpnr-ecp5, ecppack, Verilator 5,
-Icarus Verilog, Python 3 with NumPy, and pytest. On a clean clone of commit 36744c6 it
-passed in 1,070 s (18 minutes) on a 15-core machine (`runs/ci_time.md`).
+Icarus Verilog, Python 3 with NumPy, and pytest. On a clean clone of commit b566179 it
+passed in 587 s (10 minutes) on a 15-core machine, and on commit 36744c6 in 1,070 s on an
+earlier machine of the same kind (`runs/ci_time.md`).
 
 Outside CI:
 

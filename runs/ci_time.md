@@ -40,3 +40,13 @@ grows (synth-pack 490 to 667 s, top-cases 631 to 807 s).
 new (the reset faults of `runs/resets_at_pins.md`), and the unit tests of the core,
 link_tx, link_rx and the table commit gained their checks of the reset mends; the total
 stayed within a minute of the run above.
+
+## Commit b566179: passes in 587 s on a replaced machine
+
+`.ci/run` on a clean clone of commit b566179 with an empty HOME, on a replaced machine of
+the same kind (15 cores): 23 passed, 0 failed, 587 s (10 minutes). The top-level step runs
+the 42 short cases, the two long tx reset cases included, in 457 s; the core unit test
+takes 304 s and link_tx 353 s. The commits since 36744c6 add two top-level cases and the
+core and link_tx unit checks of the pass of stale symbols; the shorter total is this
+machine's, as the release repeat on it shows (top-level cases 439 s against 883 s on the
+earlier machine).
